@@ -1,0 +1,86 @@
+.. =============================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. =============================================================================
+
+==========================
+Baryte-TRK design review
+==========================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was found later by reading
+the same documents. Each finding below was worked through as a concrete case. The
+fixes are in the Baryte-TRK specification and the interface specification. The
+covering test is a run of the top-level testbench (``+test=NAME``), an assertion
+in the RTL, or a timing run.
+
+2. Findings of the first review
+===============================
+
+The findings of the first review are listed in the following table.
+
+=====  ========  =========================================  ==================================================  ==================================
+No.    Severity  Failing case                               Fix                                                 Covered by
+=====  ========  =========================================  ==================================================  ==================================
+R1     high      A coasted window gives both children of    A coasted window runs one branch per survivor,      ``coast`` and ``errors`` runs
+                 a survivor equal metrics, so the kept      copied to its own index with an erased decision.    against the model
+                 half holds only three tracks, then two,    A channel starts from one live survivor and the
+                 then one                                   others at the lowest metric (specification 6.2,
+                                                            6.4)
+R2     high      A synchronized SPI reset loses the first   The SPI shift logic is reset by ``rst_n`` or        ``spi`` run, first transfer at
+                 two bits of the first transfer after       ``spi_cs_n`` high and released by ``spi_cs_n``      the 50 ns minimum
+                 ``rst_n``                                  falling. A read has one turnaround bit
+R3     high      A 32-bit path metric wraps after about     Kept metrics are stored relative to the best        Assertion in ``survivor_select``
+                 3,277 windows                              kept branch and saturate at 27 bits                 in every run, model unit test
+R4     medium    A lost frame leaves a 19-epoch window      Epochs are counted by number, a window closes at    ``errors`` run against the model
+                 that is either coasted or dropped          its close bit or at 20, and every other window is
+                                                            coasted with an erased command
+R5     medium    At 8 survivors and 4 us frames a new       A side is held from its close until the lane's      ``overrun`` run against the model
+                 sample rewrites a window still in use      last fetch. A sample for a held side is dropped,
+                                                            the window damaged, and OVERRUN flagged
+R6     high      An SRAM read leaves about 1 ns of the      Every read is registered beside the macro and       Placed slow-corner timing in
+                 cycle, too little for the side             used a cycle later. MBIST compares beside each      ``func`` and ``mbist``
+                 multiplexer, the wires and the MBIST       macro
+                 compare
+R7     medium    The stage budget of 7.4 ns leaves out the  The budget is 6.9 ns (specification 10.1)          Placed slow-corner timing with
+                 scan flop                                                                                      scan flops
+R8     medium    The burst estimate leaves out slot         ``ceil(64 x SURVIVORS / 10) x 200`` cycles of       ``workload`` run, figure
+                 rounding                                   updates (specification 10.2)                        ``burst_cycles``
+R9     medium    A class write between two rounds of one    Class and gain bank are latched per window at its   ``gains`` run against the model
+                 window splits its branches between two     close. Gain banks change as a whole on commit
+                 gain sets
+R10    medium    MBIST can start during a burst, and SRAM   MBIST starts only with ``LINK_RESET`` set and the   ``mbist`` run, four-state check
+                 contents are undefined after it and after  lane idle, and every channel restarts after it     after reset in every run
+                 reset                                      and after ``rst_n``
+R11    medium    A ``spi_miso`` enable from ``spi_cs_n``    ``spi_miso`` is a plain output driven only by a     ``func`` timing of the SPI ports
+                 has 4.7 ns between the port budgets        flop on ``spi_sclk`` and reset by ``rst_n`` alone
+=====  ========  =========================================  ==================================================  ==================================
+
+3. Findings of the second review
+================================
+
+Each of the following cases held for the plan. They are listed in the following
+table with their fixes.
+
+=====  ========  =========================================  ==================================================  ==================================
+No.    Severity  Failing case                               Fix                                                 Covered by
+=====  ========  =========================================  ==================================================  ==================================
+S1     high      A window closed early at count 12 is       The elapsed count is latched at the close, and a    ``errors`` run (close bits at
+                 coasted over 20 epochs, so the phase       coasted branch holds its state after that many      counts 12 and 19) against the
+                 runs 8 epochs ahead                        updates (specification 5.3)                         model
+S2     high      ``spi_cs_n`` rising right after the last   The write word, its address and its toggle are      ``reset_spi`` run, ``spi_cs_n``
+                 write edge clears the request before the   held in flops that only ``rst_n`` resets            rising 0 ns after edge 40
+                 core clock has taken it
+S3     high      One bad frame damages all windows, and     Three kept sets (four at 4 survivors), and a        ``coast`` run, assertion on the
+                 coasted windows of ``SURVIVORS`` branches  window is issued only when a set is free           kept-set pool
+                 put three channels in flight (four at 4)
+S4     medium    A gap across more than one window end      A gap across one window end closes the window and   ``errors`` run against the model
+                 owes two closes from one frame, and        continues the next one damaged. A gap across more
+                 readings differ                            gives one erased command and restarts the channel
+                                                            (specification 4.4)
+S5     medium    The plan does not say whether the          Commands are estimates. The correlator does not     Interface specification,
+                 correlator applies commands to its         fold them into its wipe-off. No state change is     section 4. The model's correlator
+                 wipe-off, which would correct twice        needed                                              runs open loop
+=====  ========  =========================================  ==================================================  ==================================

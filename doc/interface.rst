@@ -1,0 +1,355 @@
+.. =============================================================================
+.. interface.rst : Baryte-TRK ports, protocols and registers
+.. =============================================================================
+
+=======================================
+Baryte-TRK interface specification
+=======================================
+
+1. Overview
+===========
+
+Baryte-TRK receives one frame of prompt correlations per epoch from the correlator
+on an 8-bit link with a forwarded clock, and returns one command for every closed
+window on a second 8-bit link clocked by the same clock. A host configures it and
+reads its status over SPI. This document gives everything that is seen at the
+ports and registers. The arithmetic behind each command is in the Baryte-TRK
+specification, sections 4 to 6.
+
+2. Ports
+========
+
+The signal ports of ``baryte_chip`` are listed in the following table. All are
+3.3 V pads. Port timing is given in section 8.
+
+==================  ====  =====  ============================================================
+Port                Dir   Bits   Function
+==================  ====  =====  ============================================================
+``clk``             in    1      Core clock, 117.6 MHz
+``rst_n``           in    1      Reset, active low, asynchronous
+``link_in_clk``     in    1      Link clock from the correlator, 50 MHz
+``link_in_frame``   in    1      High during the 140 bytes of a frame
+``link_in_data``    in    8      Frame bytes, sampled on the rising edge of ``link_in_clk``
+``cmd_out_clk``     out   1      ``link_in_clk`` forwarded
+``cmd_out_frame``   out   1      High during the 12 bytes of a command
+``cmd_out_data``    out   8      Command bytes, launched on the rising edge of the link clock
+``spi_sclk``        in    1      SPI clock, 10 MHz at most, low when idle
+``spi_cs_n``        in    1      SPI select, active low
+``spi_mosi``        in    1      SPI data in, sampled on the rising edge of ``spi_sclk``
+``spi_miso``        out   1      SPI data out, launched on the rising edge of ``spi_sclk``
+``irq``             out   1      Interrupt, active high, level
+``test_mode``       in    1      Scan and MBIST test mode, 0 in operation
+``scan_en``         in    1      Scan shift enable, 0 in operation
+``scan_in``         in    8      Scan chain inputs
+``scan_out``        out   8      Scan chain outputs
+==================  ====  =====  ============================================================
+
+3. Correlator link
+==================
+
+3.1 Frame format
+----------------
+
+A frame carries one epoch for all 32 channels. ``link_in_frame`` is high for
+exactly 140 consecutive bytes and low for at least one cycle between frames. The
+bytes are listed in the following table. Multi-byte fields are sent most
+significant byte first.
+
+=========  ======  ===========================================================
+Bytes      Field   Content
+=========  ======  ===========================================================
+0-1        EPOCH   Epoch number, 16 bits, counting up by one per epoch
+2-5        ACTIVE  Active mask, bit n for channel n
+6-9        CLOSE   Close mask, bit n set when this epoch is channel n's 20th
+10-137     DATA    32 samples in channel order, each I then Q, 16 bits signed
+138-139    CRC     CRC of bytes 0 to 137
+=========  ======  ===========================================================
+
+The CRC is CRC-16/CCITT-FALSE: polynomial 0x1021, initial value 0xFFFF, no
+reflection, no final XOR. The CRC of ``123456789`` in ASCII is 0x29B1. A frame is
+good when it has 140 bytes and its CRC matches. Frames must be at least 5 us apart,
+start to start.
+
+3.2 Windows
+-----------
+
+Each active channel collects its samples into windows of up to 20 epochs, one data
+bit. A window closes at its close bit or when its count reaches 20, whichever comes
+first, and every close produces exactly one command. A window that is not 20 good
+consecutive epochs ended by its close bit is damaged and coasted, and its command
+has ``WINDOW_ERASED`` set. The cases and their outcomes are given in the following
+table. ``N`` is the epoch count that the open window would reach with this frame,
+counting skipped epoch numbers.
+
+==============================================  =================================================
+Case                                            Outcome
+==============================================  =================================================
+Good frame, next epoch number, no close bit     Sample added, window stays open
+Close bit at count 20                           Window closes, good
+Count reaches 20 without a close bit            Window closes, damaged
+Close bit at count 1 to 19                      Window closes, damaged, state advanced by the
+                                                count only
+Bad CRC or wrong length                         Taken as the next epoch with no close bit, every
+                                                open window damaged, ``CRC_ERROR`` set
+Skipped epoch numbers, ``N <= 20``              Window damaged, count advanced by the gap,
+                                                ``EPOCH_GAP`` set
+Skipped epoch numbers, ``21 <= N <= 39``        Window closes, damaged. The next window is open
+                                                at count ``N - 20``, damaged. The close bit of
+                                                this frame is ignored
+Repeated epoch number, or ``N >= 40``           Window closes, damaged. The channel restarts
+                                                from the start state with a new damaged window
+                                                at count 1. The close bit is ignored
+Sample for a side still held by the lane        Sample dropped, window damaged, command has
+                                                ``OVERRUN``, ``OVERRUN`` status set
+Active bit clears                               Open window discarded without a command
+Active bit sets                                 Channel starts a fresh window at this sample
+==============================================  =================================================
+
+A channel that starts (after ``rst_n``, after MBIST, when its active bit sets, or
+after a gap of more than one window) begins from one live survivor with zero state
+and the others at the lowest metric. Its decided bits are flagged invalid until it
+has processed 32 windows. Frames at least 5 us apart with windows of 20 epochs never
+overrun.
+
+4. Command link
+===============
+
+Each command is 12 bytes, sent on ``cmd_out_data`` with ``cmd_out_frame`` high,
+one byte per link clock cycle. ``cmd_out_frame`` is low for at least one cycle
+between commands, and ``cmd_out_data`` is 0 while it is low. Commands leave in the
+order in which their windows closed. Within one frame, windows close in channel
+order. The bytes are listed in the following table.
+
+=========  ==============================================================
+Bytes      Content
+=========  ==============================================================
+0          Channel number in bits 4:0, bits 7:5 are 0
+1          Flags (below)
+2-5        Phase estimate, 32 bits unsigned, 2^32 = one cycle
+6-9        Frequency estimate, 32 bits signed, 2^32 = one cycle per epoch
+10-11      CRC-16/CCITT-FALSE of bytes 0 to 9
+=========  ==============================================================
+
+The flag bits of byte 1 are listed in the following table.
+
+=====  ==================  =================================================================
+Bit    Name                Meaning
+=====  ==================  =================================================================
+0      BIT                 Decided data bit, for the window 31 windows before this one
+1      BIT_VALID           The channel has processed at least 32 windows since it started
+2      BIT_ERASED          The window of the decided bit was coasted
+3      WINDOW_ERASED       This window was damaged and coasted
+4      OVERRUN             A sample of this window was dropped at a held side
+5      RESTART             This window started from the start state
+7:6    none                0
+=====  ==================  =================================================================
+
+BIT and BIT_ERASED are 0 when BIT_VALID is 0. The phase is the best survivor's
+predicted phase for the first epoch after the window, and the frequency its
+frequency, both relative to the carrier that the correlator wiped off.
+
+Commands are estimates only. The correlator must not fold them into the wipe-off
+of later correlations, because the tracker's survivors already hold them. A
+correlator that steers its own carrier would make the correction twice.
+
+While ``LINK_RESET`` is set, commands are discarded as they are formed and
+``COMMAND_DROPPED`` is set. A command that is being sent when ``LINK_RESET`` is set
+is cut off. The command path holds back the lane if the link clock stops, so no
+command is lost while ``LINK_RESET`` is clear.
+
+5. SPI register port
+====================
+
+5.1 Protocol
+------------
+
+``spi_sclk`` is low when idle. ``spi_mosi`` is sampled and ``spi_miso`` is launched
+on every rising edge of ``spi_sclk``, so the host samples each ``spi_miso`` bit on
+the rising edge after it was launched. Edges are counted from 1 after ``spi_cs_n``
+falls.
+
+=========  =============================================================
+Edge       Meaning
+=========  =============================================================
+1          R/W bit on ``spi_mosi``: 1 reads, 0 writes
+2-8        Register address, bits 6 to 0
+9-40       Write: data bits 31 to 0 on ``spi_mosi``
+9          Read: turnaround, ``spi_mosi`` ignored
+9-40       Read: data bits 31 to 0 launched on ``spi_miso``, sampled by the host
+           on edges 10 to 41
+=========  =============================================================
+
+A write takes effect when edge 40 has been seen, also if ``spi_cs_n`` rises at once
+after it. A read returns the register's value at about 50 ns after edge 8. Edges
+after the 40th (41st for a read) are ignored until ``spi_cs_n`` rises. A transfer
+cut short before edge 40 has no effect. ``spi_miso`` is 0 after every other rising
+edge and keeps its value while ``spi_cs_n`` is high. ``spi_cs_n`` must be high for
+at least 100 ns between transfers, and the first rising edge of ``spi_sclk`` must
+come at least 50 ns after ``spi_cs_n`` falls. SPI transfers are ignored while
+``rst_n`` is low.
+
+5.2 Register map
+----------------
+
+The registers are listed in the following table. Unlisted addresses read 0 and
+ignore writes. Unused bits read 0.
+
+=======  ===============  ======  ============  ==================================================
+Addr     Name             Access  Reset         Content
+=======  ===============  ======  ============  ==================================================
+0x00     ID               RO      0x42540100+S  Bits 3:0 ``SURVIVORS``, bits 31:8 0x425401
+0x01     CONTROL          RW      0             Bit 0 ``LINK_RESET``
+0x02     ACTION           WO      none          Bit 0 ``MBIST_START``, bit 1 ``GAIN_COMMIT``,
+                                                reads 0
+0x03     STATUS           RW1C    0             Sticky events, bits 6:0 (table below),
+                                                and read-only state in bits 19:16
+0x04     IRQ_MASK         RW      0             Bits 6:0 enable the matching STATUS bits
+0x05     MBIST_RESULT     RO      0             Bits 8:0 fail for ``u_win0``, ``u_win1``,
+                                                ``u_ctx0`` to ``u_ctx4``, ``u_tb0``, ``u_tb1``,
+                                                bit 16 pass (run done, no fail)
+0x06     FRAME_COUNT      RO      0             Bits 15:0 good frames, bits 31:16 bad frames,
+                                                each wrapping
+0x08     CLASS_LO         RW      0             C/N0 class of channels 0 to 15, 2 bits each,
+                                                channel n in bits 2n+1:2n
+0x09     CLASS_HI         RW      0             Channels 16 to 31 likewise
+0x10+    GAIN             RW      see 5.4       Address 0x10 + 4 x class + g, g = 0 for K1,
+                                                1 for K2, 2 for K3, in bits 15:0
+=======  ===============  ======  ============  ==================================================
+
+The bits of STATUS are listed in the following table. Writing 1 to a sticky bit
+clears it. An event in the same cycle as the clear wins, and the bit stays set.
+
+=====  =====================  ====================================================
+Bit    Name                   Set when
+=====  =====================  ====================================================
+0      CRC_ERROR              A bad frame was received
+1      OVERRUN                A sample was dropped at a held side
+2      EPOCH_GAP              A good frame skipped or repeated an epoch number
+3      MBIST_REFUSED          ``MBIST_START`` was written while not allowed
+4      MBIST_DONE             An MBIST run ended
+5      GAIN_WRITE_DROPPED     A GAIN write arrived while ``SHADOW_BUSY`` was set
+6      COMMAND_DROPPED        A command was discarded while ``LINK_RESET`` was set
+16     MBIST_BUSY             (read-only) An MBIST run is in progress
+17     LANE_IDLE              (read-only) No window is queued or in process and no
+                              command is waiting in the core clock domain
+18     SHADOW_BUSY            (read-only) A queued or running window uses the
+                              shadow gain bank
+19     ACTIVE_BANK            (read-only) Gain bank used by windows that close now
+=====  =====================  ====================================================
+
+``irq`` is high while any STATUS bit 6:0 is set together with its IRQ_MASK bit.
+
+5.3 Gain banks
+--------------
+
+There are two banks of 4 classes x 3 gains. Windows latch the active bank and their
+channel's class at their close. GAIN reads and writes go to the other bank, the
+shadow. ``GAIN_COMMIT`` swaps the banks at once, so windows that close after it use
+the new gains. After a swap the new shadow may still be used by queued windows.
+While it is (``SHADOW_BUSY``), GAIN writes are dropped and ``GAIN_WRITE_DROPPED`` is
+set. A host writes a full gain set, commits, and waits for ``SHADOW_BUSY`` to clear
+before the next set.
+
+5.4 Gain reset values
+---------------------
+
+Both banks reset to the values in the following table.
+
+=======  ========  ========  ========
+Class    K1        K2        K3
+=======  ========  ========  ========
+0        0x1000    0x0200    0x0010
+1        0x2000    0x0400    0x0020
+2        0x3000    0x0800    0x0040
+3        0x4000    0x1000    0x0080
+=======  ========  ========  ========
+
+5.5 MBIST
+---------
+
+Writing ``MBIST_START`` while ``LINK_RESET`` is set and ``LANE_IDLE`` is set starts a
+March C- run on all nine SRAMs (Baryte-TRK specification, section 8). Otherwise the
+write sets ``MBIST_REFUSED`` and nothing else happens. During the run
+``MBIST_BUSY`` is set, and frames are discarded. At the end ``MBIST_DONE`` is set,
+MBIST_RESULT holds the outcome, and every channel restarts. MBIST_RESULT is cleared
+when a run starts.
+
+6. Resets
+=========
+
+The resets, their minimum lengths and their outcomes are given in the following
+table.
+
+================  ===================================  ===================================================
+Reset             Minimum length                       Outcome
+================  ===================================  ===================================================
+``rst_n`` low     16 ``link_in_clk`` periods (320 ns)  Every register at its reset value. Every channel
+                  with ``clk`` and ``link_in_clk``     inactive, no window queued, MBIST idle. Outputs
+                  running                              ``cmd_out_frame``, ``cmd_out_data``, ``irq`` and
+                                                       ``spi_miso`` at 0. SRAM contents are not used
+                                                       until written again
+``LINK_RESET``    4 ``link_in_clk`` periods (two SPI   Link receiver, command serializer and both FIFOs
+                  writes are always further apart)     held. A frame in progress is discarded without
+                                                       effect. Commands formed meanwhile are discarded.
+                                                       Tracking of queued windows goes on, and the
+                                                       epoch count resumes by epoch number
+``spi_cs_n`` high 100 ns                               SPI shift logic cleared. A write completed at
+                                                       edge 40 still takes effect
+================  ===================================  ===================================================
+
+No port accepts a transfer while the logic behind it is in reset. Link bytes are
+ignored while ``rst_n`` is low or ``LINK_RESET`` is set. SPI edges are ignored while
+``rst_n`` is low. ``cmd_out_clk`` follows ``link_in_clk`` in every state. The first
+frame may start in the first ``link_in_clk`` cycle after the link's reset has been
+released, and the first SPI transfer may start 50 ns after ``rst_n`` rises.
+
+7. Contention
+=============
+
+Where two requests meet on one address or resource, the outcome is given in the
+following table.
+
+==================================================  ===============================================
+Requests                                            Outcome
+==================================================  ===============================================
+Link sample write and lane fetch on one window      The write takes the cycle, the fetch retries.
+SRAM                                                No update is delayed
+Context SRAM read of parents and write of kept      Never the same word: parents are in the
+branches                                            channel's bank, kept branches in the other
+Traceback SRAM decision write and walk              Never the same word: the write and walk of one
+                                                    window finish before the next window's start
+CLASS or GAIN write and a window's close            A write that reaches the core clock before the
+                                                    channel's close is used by that window
+Two GAIN_COMMIT writes                              Each swaps the banks
+STATUS event and write-1-to-clear in one cycle      The event wins
+``MBIST_START`` during traffic                      Refused, ``MBIST_REFUSED``
+SPI write and a read of the same register in the    The read returns the written value
+next transfer
+==================================================  ===============================================
+
+8. Port timing
+==============
+
+Port timing is given in the following table. Every budget is taken at the pin of
+the clock named.
+
+==================================  ==========  =================================  ============
+Ports                               Clock       Budget                             Modes
+==================================  ==========  =================================  ============
+``link_in_data``, ``link_in_frame`` link_clk    input 2 ns min, 9 ns max           func, mbist
+``cmd_out_data``, ``cmd_out_frame`` cmd_clk     output 0 ns min, 11 ns max, 10 pF  func, mbist
+``spi_cs_n``, ``spi_mosi``          spi_clk     input 45 ns max                    func, mbist
+``spi_miso``                        spi_clk     output 50 ns max                   func, mbist
+``scan_in``, ``scan_out``           scan_clk    input 16 ns, output 20 ns          shift
+``rst_n``, ``irq``                  none        asynchronous                       all
+==================================  ==========  =================================  ============
+
+9. Figures of the testbench
+===========================
+
+The workload run (plusargs beginning ``+test=workload``) closes all 32 windows in
+one frame, repeatedly, and prints three figures. ``FIGURE burst_cycles N`` counts
+``clk`` cycles from the last byte of the frame that closes all 32 windows at the
+pins to the last command byte at the pins. ``FIGURE burst_start_ns`` and
+``FIGURE burst_end_ns`` bound one such burst in simulation time and give the
+window for power. The limit for ``burst_cycles`` is 11,760.

@@ -1,0 +1,565 @@
+.. =============================================================================
+.. spec.rst : Baryte-TRK specification
+.. =============================================================================
+
+=================================
+Baryte-TRK specification
+=================================
+
+1. Design
+=========
+
+Baryte-TRK tracks the carrier phase of 32 GNSS channels from 1 ms prompt
+correlations, decides the navigation data bits by a survivor search, and returns
+the phase and frequency estimates and the decided bits to the correlator. It is a
+single flat level named ``baryte`` in IHP SG13G2. The top module ``baryte_chip``
+holds the pad ring and the core instance ``u_core`` of module ``baryte_core``.
+
+Each channel keeps ``SURVIVORS`` bit-sequence hypotheses (4 to 8, see section 1.1).
+At each bit boundary every survivor spawns two branches, one for each value of the
+new bit, so a window of 20 epochs is processed by 2 x ``SURVIVORS`` branches of 20
+updates each. The best half of the branches become the next survivors.
+
+The main figures are given in the following table.
+
+==========================================  =======================================
+Item                                        Value
+==========================================  =======================================
+Core clock ``clk``                          117.6 MHz (8.5 ns)
+Link clock ``link_in_clk``                  50 MHz, asynchronous to ``clk``
+SPI clock ``spi_sclk``                      10 MHz at most, asynchronous
+Channels                                    32
+Epochs per window                           20
+Branches per window                         2 x ``SURVIVORS`` (``SURVIVORS`` if coasted)
+Lane slots                                  10
+Burst deadline                              11,760 ``clk`` cycles (100 us)
+SRAMs                                       9
+==========================================  =======================================
+
+What is seen at the ports and registers is given in the Baryte-TRK interface
+specification. This document gives the internal organization and the arithmetic
+that decides every command bit for bit. The reference model (``model/``) follows
+both documents.
+
+1.1 Survivor count
+------------------
+
+``SURVIVORS`` is a parameter of ``baryte_core``. Its value in this release is given
+in the README together with the cell count that decided it. Every rule below holds
+for 4 to 8.
+
+2. Data flow and units
+======================
+
+Correlations enter on the west pads, are written into the window buffer, run
+through the update lane, and leave as commands on the west pads. The units of
+``baryte_core`` are listed in the following table.
+
+==================  =============  ===================================================
+Unit                Clock          Function
+==================  =============  ===================================================
+``link_rx``         link           Byte capture, frame alignment, CRC, record build
+``link_fifo``       link to core   Gray-pointer FIFO of link records
+``window_buffer``   core           Window state per channel, SRAM write and arbitration,
+                                   ready queue of closed windows
+``lane_sched``      core           Branch issue into 10 slots, context and sample fetch
+``lane``            core           Epoch updates, one per cycle (section 5)
+``context_store``   core           Five context SRAMs, bank per channel
+``survivor_select`` core           Kept set per channel in flight, metric write-out
+``traceback``       core           Decision words, 32-deep walk, decided bit
+``cmd_builder``     core           Command words in window order
+``cmd_fifo``        core to link   Gray-pointer FIFO of command words
+``cmd_tx``          link           Byte serializer with CRC and forwarded clock
+``spi_slave``       SPI            Shift register, write holding register, read load
+``reg_file``        core           Registers, gain banks, status, interrupt
+``mbist``           core           March C- on all nine SRAMs
+``reset_ctrl``      all            Reset synchronizers
+``clock_ctrl``      all            Test-mode clock multiplexers, lane clock gate
+==================  =============  ===================================================
+
+SRAMs, clock gates, clock multiplexers and synchronizers are used only through the
+wrappers ``sram_1p_512x64``, ``sram_2p_512x32``, ``clock_gate``, ``clock_mux``,
+``sync_bit`` and ``reset_sync``.
+
+3. Link records
+===============
+
+``link_rx`` turns each frame (interface specification, section 3) into records of
+35 bits, a 3-bit kind and 32 bits of data, and writes them into ``link_fifo``.
+
+=====  ============  =====================================================
+Kind   Name          Data
+=====  ============  =====================================================
+0      EPOCH         Epoch number in bits 15:0
+1      ACTIVE        Active mask, bit n for channel n
+2      CLOSE         Close mask, bit n for channel n
+3      SAMPLE        I in bits 31:16, Q in bits 15:0, channels in order 0 to 31
+4      END           Bit 0 set when the frame had 140 bytes and a good CRC
+=====  ============  =====================================================
+
+A frame always ends with an END record, also when it was cut short by
+``link_in_frame`` falling early. Bytes after the 140th are not passed on, and the
+frame's END record is then bad. ``link_fifo`` has 8 entries. It can't overflow,
+because records arrive at most once every four link cycles (80 ns) and
+``window_buffer`` stalls reads for at most 40 core cycles at a frame end.
+
+4. Window buffer
+================
+
+4.1 Memory map
+--------------
+
+Window side 0 is ``u_win0`` and side 1 is ``u_win1``. The word at address
+{channel[4:0], pair[3:0]} holds epochs 2 x pair (bits 31:0) and 2 x pair + 1
+(bits 63:32) of that channel's window. A sample is stored as I in the upper and Q
+in the lower 16 bits of its half, written by bit mask. Pairs 10 to 15 are unused.
+
+4.2 Per-channel state
+---------------------
+
+``window_buffer`` keeps, for each channel, the state in the following table, and a
+global last epoch number ``E`` with its valid bit.
+
+===========  ==========================================================
+Field        Meaning
+===========  ==========================================================
+active       The channel is tracking
+count        Epochs in the open window, 0 to 20
+side         Window side that the open window is written to
+held[1:0]    Side closed and not yet released by the lane
+damaged      The open window is damaged
+overrun      The open window lost a sample to a held side
+fresh        The open window starts from the start state (section 6.4)
+dropped      This frame's sample was dropped
+===========  ==========================================================
+
+4.3 Samples
+-----------
+
+When the SAMPLE record of channel ``c`` arrives, it is written at position
+``count`` of side ``side`` (word {c, count / 2}, half count mod 2), unless
+``held[side]`` is set, in which case it is dropped and ``dropped`` is set. The
+write takes the SRAM port for one cycle and wins over the lane's fetch, which
+retries in the next cycle.
+
+4.4 Frame end
+-------------
+
+The header fields of a frame are trusted only after its CRC has been checked, so
+the window state changes only at the END record. ``window_buffer`` then visits the
+channels in order 0 to 31, one a cycle. For a good frame with epoch number ``e``
+it first sets ``d = (e - E) mod 65536`` (``d = 1`` when ``E`` is not valid), then
+``E = e``. For each channel, with ``A`` and ``C`` its active and close bits:
+
+1. ``A = 0``: an active channel becomes inactive. Its open window is discarded
+   without a command, and ``count`` is cleared. Held sides stay held until
+   released.
+2. ``A = 1`` on an inactive channel: the channel becomes active and opens a fresh
+   window with ``count = 1`` holding this sample. The close bit is taken as below.
+3. ``A = 1`` on an active channel: let ``N = count + d``, or ``N = 64`` when
+   ``d = 0`` or ``d > 63``.
+
+   * ``N <= 20``: ``count = N``. The window is damaged when ``d > 1``. It closes
+     when ``C = 1`` or ``N = 20``, and is damaged when it closes with ``C = 1`` and
+     ``N < 20`` or with ``C = 0`` and ``N = 20``.
+   * ``21 <= N <= 39``: the gap crosses one window end. The open window closes,
+     damaged, with 20 elapsed epochs. A new window opens, damaged, with
+     ``count = N - 20``. ``C`` is ignored in this frame.
+   * ``N >= 40``: the gap crosses more than one window end. The open window closes,
+     damaged, with 20 elapsed epochs. The channel restarts: a new window opens,
+     fresh and damaged, with ``count = 1``. ``C`` is ignored in this frame.
+
+In every case a set ``dropped`` damages the window that holds the sample and marks
+it as overrun, and ``dropped`` is then cleared.
+
+A bad frame (END bit 0) is taken as the next epoch with no close bits: ``E`` is
+incremented, and each active channel proceeds as for ``d = 1`` and ``C = 0``, with
+its window damaged. Inactive channels stay inactive. A bad frame before the first
+good one changes nothing. A frame cut off by ``LINK_RESET`` (records without an
+END) changes nothing. Samples that it wrote lie at the position of the next sample
+and are rewritten by the next good frame, or lie in a window that is damaged.
+
+4.5 Close
+---------
+
+A close pushes an entry into the ready queue, sets ``held[side]``, toggles
+``side``, and clears ``count`` (unless a new window opened above). The entry holds
+the fields in the following table. The class and the gain bank are latched here, so
+a register write applies only to windows that close after it.
+
+===========  =========================================================
+Field        Meaning
+===========  =========================================================
+channel      Channel number
+side         Side of the closed window
+coast        The window is damaged and is coasted (section 6.3)
+overrun      A sample of the window was dropped
+fresh        The window starts from the start state
+elapsed      Epochs from the window start to its close, 1 to 20
+class        C/N0 class of the channel (``CLASS_LO``/``CLASS_HI``)
+bank         Active gain bank
+===========  =========================================================
+
+The ready queue is a FIFO of 64 entries, which is the most windows that can be
+closed and not yet processed (two held sides for each of 32 channels). The lane
+releases a side after the last fetch of its window, and ``held[side]`` is cleared.
+
+``rst_n`` and the end of MBIST make every channel inactive with ``count = 0``,
+``side = 0``, no side held, an empty ready queue and ``E`` not valid.
+
+5. Update lane
+==============
+
+5.1 Slots and stages
+--------------------
+
+The lane interleaves ten slots. Slot ``s`` issues one update in every cycle ``t``
+with ``t mod 10 = s``, so each update of a branch sees the result of the previous
+one after exactly ten cycles. A slot runs one branch for its 20 updates. The state
+of a slot rides in the pipeline registers. The stage map is shown in the following
+table.
+
+=======  ==========================================================================
+Stage    Work
+=======  ==========================================================================
+L0       Predicted phase to table address and quadrant
+L1       Sine and cosine table read and quadrant fold
+L2       Rotate multiplies, four of 16 x 14 bits
+L3       Rotate sums, rounding, saturation, hypothesis sign
+L4       Discriminator pre-rotation and iterations 0 to 3
+L5       Discriminator iterations 4 to 7
+L6       Discriminator iterations 8 to 11, phase error
+L7       Gain multiplies, three of 16 x 16 bits
+L8       State update of phase, frequency and rate, metric
+L9       Prediction to the next epoch
+=======  ==========================================================================
+
+The metric accumulation runs beside the loop and is not part of it. Samples are
+fetched one pair ahead into a 64-bit register per slot, and parent contexts one
+turn ahead, so a link write that takes the window SRAM port, or the two-cycle SRAM
+read, never delays an update.
+
+5.2 Number formats
+------------------
+
+All values are two's complement unless marked unsigned.
+
+==========  ======  ================================================================
+Value       Bits    Scale
+==========  ======  ================================================================
+I, Q        16      Correlator units
+sin, cos    14      8191 = 1.0
+phase       32      Unsigned, 2^32 = one cycle, predicted for the next epoch
+frequency   32      2^32 = one cycle per epoch
+rate        32      2^32 = one cycle per epoch per epoch
+error       16      2^16 = one cycle
+gain        16      Unsigned, K1 in 2^-16, K2 and K3 as used in section 5.3
+metric      27      Correlator units, saturating
+==========  ======  ================================================================
+
+5.3 One update
+--------------
+
+An update of a branch at epoch ``u`` (0 to 19) takes the sample (``I``, ``Q``) of
+epoch ``u`` and the branch state (``phase``, ``freq``, ``rate``, ``metric``), and
+the window's ``coast`` flag, ``elapsed`` count and gains ``K1``, ``K2``, ``K3``. The
+branch's hypothesis ``h`` is section 6.1's. ``sat16`` clamps to -32768..32767 and
+``sat27`` to -2^26..2^26-1. ``>>>`` is an arithmetic shift right (floor).
+
+Table and fold (L0, L1). ``a = phase[31:22]``, ``q = a[9:8]``, ``k = a[7:0]``.
+``S[j] = round(8191 x sin(pi x j / 512))`` for ``j = 0..256`` (``S[0] = 0``,
+``S[256] = 8191``).
+
+====  ============  ============
+q     sin           cos
+====  ============  ============
+0     S[k]          S[256-k]
+1     S[256-k]      -S[k]
+2     -S[k]         -S[256-k]
+3     -S[256-k]     S[k]
+====  ============  ============
+
+Rotate (L2, L3), removing the predicted phase::
+
+    rotated_i = sat16((I x cos + Q x sin + 4096) >>> 13)
+    rotated_q = sat16((Q x cos - I x sin + 4096) >>> 13)
+
+Hypothesis sign (L3). With ``h = 1`` both values are negated, ``sat16(-x)``,
+otherwise they pass unchanged. The results are ``signed_i`` and ``signed_q``.
+
+Discriminator (L4 to L6), a 12-step CORDIC in vectoring mode on 18-bit ``x`` and
+``y`` and a 16-bit angle ``z`` that wraps modulo 2^16::
+
+    x = signed_i ; y = signed_q ; z = 0
+    if x < 0:  x = -x ; y = -y ; z = 32768
+    for i in 0..11:
+        if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+    error = z taken as a signed 16-bit value
+
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5``
+(``round(65536 x atan(2^-i) / (2 x pi))``). The right-hand sides of one step use the
+values from before that step. ``x`` and ``y`` stay within 18 bits for every input.
+A zero sample gives ``error = 18177``.
+
+Gains (L7). With ``coast`` set all three steps are zero::
+
+    step_phase = error x K1
+    step_freq  = (error x K2) >>> 8
+    step_rate  = (error x K3) >>> 16
+
+State update (L8), all modulo 2^32::
+
+    phase_upd = phase + step_phase
+    freq_upd  = freq  + step_freq
+    rate_upd  = rate  + step_rate
+    metric    = sat27(metric + signed_i)        only when coast is clear
+
+Prediction (L9). Without ``coast``, or with ``coast`` and ``u < elapsed``::
+
+    phase = phase_upd + freq_upd
+    freq  = freq_upd + rate_upd
+    rate  = rate_upd
+
+With ``coast`` and ``u >= elapsed`` the state is held. A coasted window so advances
+the state by exactly its elapsed epochs.
+
+6. Branches, selection and traceback
+=====================================
+
+6.1 Branches
+------------
+
+A full window has branches ``b = 0 .. 2 x SURVIVORS - 1``. Branch ``b`` starts from
+parent survivor ``b >> 1`` with hypothesis ``h = b & 1`` (``h = 1`` means the data
+bit is 1 and the symbol is negative). A coasted window has branches
+``b = 0 .. SURVIVORS - 1``, each from parent ``b`` with ``h = 0``, zero gains and no
+metric.
+
+The lane scheduler takes windows from the ready queue in order and issues their
+branches in order of ``b``. A slot that is free at its turn starts the next branch.
+A window's branches may be issued only when the channel's previous window has
+finished selection (6.2) and a kept set is free. Because every branch takes exactly
+200 cycles, branches finish in issue order and windows finish in queue order.
+
+6.2 Kept set
+------------
+
+``survivor_select`` keeps one set of ``SURVIVORS`` entries for each window in
+flight. There are 3 sets (4 when ``SURVIVORS`` is 4), which is the most windows that
+10 slots can hold at once when windows of ``SURVIVORS`` branches follow each other.
+An entry holds a metric and a branch number. Finished branches of a full window
+arrive in order of ``b`` and are inserted as follows.
+
+1. While fewer than ``SURVIVORS`` entries are filled, the branch takes the next
+   free index.
+2. Otherwise the worst entry is found: the lowest metric, and among equal lowest
+   metrics the highest branch number. The branch replaces it only if its metric is
+   strictly higher. Ties so go to the lower branch number.
+
+A branch that enters the set writes its phase, frequency, rate and history words
+(6.3) to its index in the other bank at once. A replaced entry's words are
+overwritten in the same way. The best entry is the highest metric, ties to the
+lowest branch number.
+
+When the last branch has finished, the set is final. Its metrics are written
+relative to the best entry, ``sat27(metric - best)``, so the best stored metric is
+0 and the path metric can't wrap. This is the subtraction of the best parent metric
+at the start of the next window. The decision word is written to the traceback
+memory, and the channel's bank toggles.
+
+In a coasted window branch ``b`` is copied to index ``b`` without comparison, so
+coasting never duplicates a track. The best entry is then the highest metric, ties
+to the lowest index.
+
+6.3 Contexts
+------------
+
+The five context SRAMs hold one word each of a survivor's context at address
+{bank, channel[4:0], index[2:0]}. Parents are read from the channel's current bank
+and kept branches are written to the other bank, so the two ports of a context SRAM
+never address the same word in one cycle.
+
+=========  ==============================================================
+SRAM       Word
+=========  ==============================================================
+u_ctx0     phase
+u_ctx1     frequency
+u_ctx2     rate
+u_ctx3     metric, sign-extended from 27 bits
+u_ctx4     erased history: bit n set when the window n windows back was coasted
+=========  ==============================================================
+
+A kept branch's history is its parent's shifted left by one, with bit 0 set when the
+window was coasted.
+
+6.4 Start state
+---------------
+
+A fresh window takes its parents from the start state instead of the context SRAMs:
+survivor 0 with zero phase, frequency, rate, metric and history, and every other
+survivor the same but with the lowest metric, -2^26. The channel's processed-window
+count is cleared. A window is fresh after the channel becomes active, after
+``rst_n`` and MBIST (which make every channel inactive), and after a gap that
+crosses more than one window end.
+
+6.5 Traceback
+-------------
+
+``u_tb0`` holds channels 0 to 15 and ``u_tb1`` channels 16 to 31, at address
+{channel[3:0], trace[4:0]}, where ``trace`` is a per-channel count of processed
+windows modulo 32. The decision word of a window holds, in bits 4n+3 to 4n, the
+parent index (bits 4n+3 to 4n+1) and hypothesis (bit 4n) of the entry at index n.
+Unused nibbles are 0. A coasted window writes parent n and hypothesis 0 at index n.
+
+After the decision word of window ``k`` is written at ``trace = k``, the walk
+starts from the best entry ``s`` and reads the words at ``k, k-1, ..., k-31``
+(modulo 32). At each word the nibble of ``s`` gives a bit and the next ``s``. The
+bit read from the last word is the decided bit, which belongs to window ``k-31``.
+Its erased flag is bit 31 of the best entry's history. The decision write and the
+walk of one window are never overlapped with another window's, so the two ports of
+a traceback SRAM never address the same word in one cycle.
+
+The channel's processed-window count (including this window) saturates at 32. Below
+32 no walk is made, and the command's decided bit, bit-valid and bit-erased flags
+are 0.
+
+6.6 Commands
+------------
+
+``cmd_builder`` forms one command for every window, in queue order, from the
+channel number, the window's coast, overrun and fresh flags, the decided bit with
+its flags, and the best entry's phase and frequency (interface specification,
+section 4).
+
+7. Memories
+===========
+
+The nine SRAMs are the kit's macros, listed in the following table.
+
+=====================  ===================================  ====================
+Instances              Macro                                Size (um)
+=====================  ===================================  ====================
+u_win0, u_win1         RM_IHPSG13_1P_512x64_c2_bm_bist      784.48 x 191.34
+u_ctx0 to u_ctx4       RM_IHPSG13_2P_512x32_c2_bm_bist      685.49 x 219.77
+u_tb0, u_tb1           RM_IHPSG13_2P_512x32_c2_bm_bist      685.49 x 219.77
+=====================  ===================================  ====================
+
+Every ``A_DLY`` and ``B_DLY`` pin is tied to 1. Every read is registered in the
+wrapper, beside the macro's pin row, and used in the next cycle, because the read
+data arrives 6.5 to 6.6 ns after the clock at the slow corner. The two-port macros
+are read on port A and written on port B. MBIST uses the same ports through the
+macros' BIST inputs, and its comparator sits in each wrapper on the registered
+word.
+
+8. MBIST
+========
+
+MBIST runs March C- on all nine SRAMs in parallel at ``clk``, with solid data
+backgrounds of all zeros and all ones::
+
+    up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+
+over addresses 0 to 511. The two-port macros are written on port B and read on
+port A. ``MEN`` and ``BIST_MEN`` are held low in the two cycles before and after
+each change of ``BIST_EN``. A run takes at most 6,000 cycles. A start is taken only
+while ``LINK_RESET`` is set and the lane is idle (``LANE_IDLE``). Otherwise it is
+refused and ``MBIST_REFUSED`` is set. Records that arrive during a run are
+discarded. At the end every channel restarts as in section 4.5.
+
+9. Clocks, resets and modes
+===========================
+
+9.1 Clocks
+----------
+
+The SDC clock names are listed in the following table.
+
+===============  ===========================================  ========  ==============
+SDC clock        Source                                       Period    Modes
+===============  ===========================================  ========  ==============
+``clk``          port ``clk``                                 8.5 ns    func, mbist
+``link_clk``     port ``link_in_clk``                         20 ns     func, mbist
+``cmd_clk``      generated on port ``cmd_out_clk``            20 ns     func, mbist
+``spi_clk``      port ``spi_sclk``                            100 ns    func, mbist
+``scan_clk``     port ``clk``                                 40 ns     shift
+===============  ===========================================  ========  ==============
+
+``cmd_out_clk`` is the link clock taken from the root of its tree. In test mode
+(``test_mode = 1``) the wrapped multiplexers of ``clock_ctrl`` put the link and SPI
+registers on ``clk``. The lane's registers are behind one clock gate, enabled while
+any slot holds a branch or a window waits in the ready queue. Its test enable is
+``scan_en``.
+
+9.2 Crossings
+-------------
+
+Every crossing between the three clocks is listed below. Each is bounded in the
+SDC by a maximum delay of one period of the faster clock.
+
+=======================  ===========================  ==========================================
+From                     To                           Scheme
+=======================  ===========================  ==========================================
+``link_rx``              ``window_buffer``            ``link_fifo``, Gray pointers synchronized
+``cmd_builder``          ``cmd_tx``                   ``cmd_fifo``, Gray pointers synchronized
+SPI write holding word   ``reg_file``                 Toggle synchronized, word held 4 us
+SPI read request         ``reg_file``                 Toggle synchronized
+``reg_file`` read word   ``spi_slave``                Held word, loaded 100 ns after the request
+``LINK_RESET``           link clock domain            Reset synchronizer
+``rst_n``                every clock domain           Reset synchronizer
+=======================  ===========================  ==========================================
+
+9.3 Resets
+----------
+
+``rst_n`` resets every domain. It is asserted asynchronously and released through
+``reset_sync`` on ``clk`` and on the link clock. The SPI shift logic is reset while
+``rst_n`` is low or ``spi_cs_n`` is high. The SPI write holding register, its toggle
+and ``spi_miso``'s flop are reset by ``rst_n`` alone, so a write completed at the
+last ``spi_sclk`` edge survives ``spi_cs_n`` rising at once. ``LINK_RESET`` holds
+``link_rx``, ``cmd_tx`` and both FIFOs in reset. The outcome of each reset and its
+minimum length are given in the interface specification, section 6. In test mode
+the synchronizers are bypassed and ``rst_n`` reaches every register directly.
+
+9.4 Modes
+---------
+
+``func`` is normal operation. ``shift`` is scan shift at 25 MHz on eight chains,
+with ``test_mode`` and ``scan_en`` at 1. ``mbist`` is the March test at speed on
+``clk``, timed like ``func``.
+
+10. Budgets
+===========
+
+10.1 Stage budget
+-----------------
+
+At the slow corner a stage has 8.5 ns less 0.26 ns of uncertainty, the scan flop's
+0.34 ns setup and 0.38 ns clock-to-output, 5% derate (0.43 ns) and clock skew
+(0.2 ns), so about 6.9 ns of logic. A stage that starts at an SRAM output has about
+1 ns, so no logic follows a macro output in that cycle.
+
+10.2 Burst
+----------
+
+A slot runs a whole branch of 200 cycles, so the updates of a burst in which all 32
+windows close take ``ceil(64 x SURVIVORS / 10) x 200`` cycles: 7,800 at 6 and
+10,400 at 8. After the last update about 160 cycles remain (pipeline drain, the last
+selection and write-out, a 32-step walk of two cycles a step, the command crossing
+and 12 bytes on the link). The burst so takes about 7,960 cycles at 6 (68% of
+11,760) and 10,560 at 8 (90%). Coasted windows have half the branches and take less.
+The testbench measures the figure (interface specification, section 7).
+
+10.3 Frame rate
+---------------
+
+A window spans 20 frames. At the fastest frame rate (5 us) that is 100 us, more than
+the burst, so a side is always released before it is written again and no overrun
+occurs. Frames closer than that, or close bits at short counts, can overrun.
+
+10.4 IR drop
+------------
+
+The limit is 2% per rail at 1.25 times the burst power. Drop is linear in current,
+so the limit at the measured burst power is 1.6%. Baryte is one level, so the whole
+limit belongs to it.

@@ -1,0 +1,33 @@
+// =============================================================================
+// baryte_pkg.sv : shared sizes and field widths
+// =============================================================================
+package baryte_pkg;
+
+  // Survivors per channel, 4 to 8
+  localparam int SURVIVORS     = 6;
+
+  // Channel and window sizes
+  localparam int CHANNELS      = 32;
+  localparam int CHANNEL_BITS  = 5;
+  localparam int EPOCHS        = 20;
+  localparam int EPOCH_BITS    = 5;
+  localparam int SLOTS         = 10;
+  localparam int SLOT_BITS     = 4;
+  localparam int TRACE_DEPTH   = 32;
+
+  // Number formats
+  localparam int SAMPLE_BITS   = 16;
+  localparam int TRIG_BITS     = 14;
+  localparam int ANGLE_BITS    = 16;
+  localparam int STATE_BITS    = 32;
+  localparam int GAIN_BITS     = 16;
+  localparam int METRIC_BITS   = 27;
+  localparam int CLASS_BITS    = 2;
+  localparam int CLASSES       = 4;
+
+  // Memory geometry
+  localparam int SRAM_ADDR_BITS = 9;
+  localparam int WIN_DATA_BITS  = 64;
+  localparam int CTX_DATA_BITS  = 32;
+
+endpackage
