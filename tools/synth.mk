@@ -1,0 +1,99 @@
+# =============================================================================
+# synth.mk : synthesis and equivalence rules
+# =============================================================================
+
+KIT_REFS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW   := $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IO_SLOW        := $(KIT_REFS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SRAM_1P_SLOW   := $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_2P_SLOW   := $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+SYNTH_DIR      := $(LEVEL_DIR)/synth
+SYNTH_RUN      := $(SYNTH_DIR)/run
+SYNTH_NETLIST  := $(SYNTH_DIR)/baryte.v
+SYNTH_SDC      := constraints/flow.sdc
+SYNTH_INPUTS    = design.json $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(shell gatesyn --version))
+
+# The netlist is replaced only when its content changes, so that layout runs
+# only on a new netlist.
+$(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_RUN)
+	mkdir -p $(SYNTH_RUN)
+	gatesyn tools/synth.tcl $(SYNTH_RUN) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_RUN)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_RUN)/synth.log; exit 1; }
+	cmp -s $(SYNTH_RUN)/baryte.v $(SYNTH_NETLIST) || cp $(SYNTH_RUN)/baryte.v $(SYNTH_NETLIST)
+	cat $(SYNTH_RUN)/cell_count.rpt
+	touch $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/done ;
+
+# =============================================================================
+# Equivalence of the last flow netlist with the RTL
+# =============================================================================
+
+# CI points this at the placed netlist; by default the synthesized one.
+EQUIV_NETLIST  ?= $(SYNTH_NETLIST)
+EQUIV_DIR      := $(LEVEL_DIR)/equiv
+EQUIV_CLOCKS   := clk, link_in_clk, spi_sclk
+EQUIV_WALL_S   ?= 1800
+EQUIV_RESET_CYCLES := 4
+EQUIV_INPUTS    = design.json $(RTL_FILES) $(EQUIV_NETLIST) tools/synth.mk tools/drop_ports.py
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) FORCE
+	$(call content_stamp,$@,$(EQUIV_INPUTS),$(shell gatesyn --version) $(shell eqcheck --version) $(EQUIV_NETLIST))
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with every input one folder below.
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_DIR)/done
+	rm -f $@
+	rm -rf $(EQUIV_DIR)/reference $(EQUIV_DIR)/netlist $(EQUIV_DIR)/hints
+	mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/netlist
+	gatesyn ref --top baryte_chip \
+	  --lib $(STDCELL_SLOW) --lib $(IO_SLOW) --lib $(SRAM_1P_SLOW) --lib $(SRAM_2P_SLOW) \
+	  --remove-port scan_out --all-boxes \
+	  --findings $(EQUIV_DIR)/reference/findings.txt \
+	  -o $(EQUIV_DIR)/reference/baryte.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  || { tail -30 $(EQUIV_DIR)/reference.log; exit 1; }
+	python3 tools/drop_ports.py --top baryte_chip --port scan_out \
+	  $(EQUIV_NETLIST) $(EQUIV_DIR)/netlist/baryte.v
+	cp -r $(SYNTH_RUN)/stages $(EQUIV_DIR)/hints
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/reference/findings.txt; then golden_x=dont_care; fi; \
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['reference/baryte.v', 'reference/baryte.v.boxes']" \
+	  "  - ['netlist/baryte.v', 'reference/baryte.v.boxes']" \
+	  "verilog_design1_top: 'baryte_chip'" \
+	  "verilog_design2_top: 'baryte_chip'" \
+	  "liberty_files: ['$(STDCELL_SLOW)', '$(IO_SLOW)', '$(SRAM_1P_SLOW)', '$(SRAM_2P_SLOW)']" \
+	  "mode: replace" \
+	  "golden_x: $$golden_x" \
+	  "coarse_cells: true" \
+	  "clock: [$(EQUIV_CLOCKS)]" \
+	  "control_rule: off" \
+	  "reset: {rst_n: 0}" \
+	  "reset_cycles: $(EQUIV_RESET_CYCLES)" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "hints: ['hints']" \
+	  "threads: 4" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" \
+	  > $(EQUIV_DIR)/job.yaml
+	cd $$(readlink -f $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	  || { tail -30 eqcheck.out; echo "equivalence: not proved ($(EQUIV_NETLIST))"; exit 1; }
+	tail -5 $(EQUIV_DIR)/eqcheck.out
+	touch $@
