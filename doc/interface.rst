@@ -101,6 +101,9 @@ Repeated epoch number, or ``N >= 40``           Window closes, damaged. The chan
                                                 at count 1. The close bit is ignored
 Sample for a side still held by the lane        Sample dropped, window damaged, command has
                                                 ``OVERRUN``, ``OVERRUN`` status set
+Close of a window whose side is still held      Window discarded without a command, ``OVERRUN``
+                                                set. The channel restarts, and its next command
+                                                has ``RESTART`` and ``OVERRUN``
 Active bit clears                               Open window discarded without a command
 Active bit sets                                 Channel starts a fresh window at this sample
 ==============================================  =================================================
@@ -109,7 +112,7 @@ A channel that starts (after ``rst_n``, after MBIST, when its active bit sets, o
 after a gap of more than one window) begins from one live survivor with zero state
 and the others at the lowest metric. Its decided bits are flagged invalid until it
 has processed 32 windows. Frames at least 5 us apart with windows of 20 epochs never
-overrun.
+overrun, and every close then produces a command.
 
 4. Command link
 ===============
@@ -153,8 +156,9 @@ of later correlations, because the tracker's survivors already hold them. A
 correlator that steers its own carrier would make the correction twice.
 
 While ``LINK_RESET`` is set, commands are discarded as they are formed and
-``COMMAND_DROPPED`` is set. A command that is being sent when ``LINK_RESET`` is set
-is cut off. The command path holds back the lane if the link clock stops, so no
+``COMMAND_DROPPED`` is set. Commands that wait in the command FIFO when
+``LINK_RESET`` is set are lost without ``COMMAND_DROPPED``, and a command that is
+being sent is cut off. The command path holds back the lane if the link clock stops, so no
 command is lost while ``LINK_RESET`` is clear.
 
 5. SPI register port
@@ -300,8 +304,11 @@ Reset             Minimum length                       Outcome
 No port accepts a transfer while the logic behind it is in reset. Link bytes are
 ignored while ``rst_n`` is low or ``LINK_RESET`` is set. SPI edges are ignored while
 ``rst_n`` is low. ``cmd_out_clk`` follows ``link_in_clk`` in every state. The first
-frame may start in the first ``link_in_clk`` cycle after the link's reset has been
-released, and the first SPI transfer may start 50 ns after ``rst_n`` rises.
+byte of a frame may be sampled at the fifth rising edge of ``link_in_clk`` after
+``rst_n`` rises, or 12 ``link_in_clk`` cycles after edge 40 of the SPI write that
+clears ``LINK_RESET``. ``LINK_RESET`` must be released between frames, because the
+tail of a frame in progress is received as a short, bad frame. The first SPI
+transfer may start 50 ns after ``rst_n`` rises.
 
 7. Contention
 =============

@@ -200,9 +200,13 @@ class        C/N0 class of the channel (``CLASS_LO``/``CLASS_HI``)
 bank         Active gain bank
 ===========  =========================================================
 
-The ready queue is a FIFO of 64 entries, which is the most windows that can be
-closed and not yet processed (two held sides for each of 32 channels). The lane
-releases a side after the last fetch of its window, and ``held[side]`` is cleared.
+The lane releases a side after the last fetch of its window, and ``held[side]`` is
+cleared. A window that closes while its own side is still held has lost all its
+samples, and queuing it would give its channel a third outstanding window. It is
+discarded without a command, the channel keeps its side and restarts, and its next
+window is fresh, damaged and overrun. Every queued window so holds a side of its
+own, and the ready queue, a FIFO of 64 entries (two sides for each of 32 channels),
+can't overflow.
 
 ``rst_n`` and the end of MBIST make every channel inactive with ``count = 0``,
 ``side = 0``, no side held, an empty ready queue and ``E`` not valid.
