@@ -1,0 +1,558 @@
+# =============================================================================
+# baryte_model.py : port-level reference model of Baryte-TRK
+# =============================================================================
+
+import os
+import re
+
+from frames import parse_frame, build_command, FLAG_BIT, FLAG_BIT_VALID, FLAG_BIT_ERASED
+from frames import FLAG_WINDOW_ERASED, FLAG_OVERRUN, FLAG_RESTART
+from registers import Registers, ADDR_CONTROL, ADDR_ACTION, ADDR_STATUS, decode_gain
+from registers import CRC_ERROR, OVERRUN, EPOCH_GAP, MBIST_REFUSED, MBIST_DONE
+from registers import GAIN_WRITE_DROPPED, COMMAND_DROPPED, MBIST_PASS
+from timing import Timeline, LaneTiming, Span, CLK_NS, LINK_NS, SCLK_NS
+from timing import END_EARLY, END_LATE, RECORD_EARLY, RECORD_LATE, MBIST_SHORTEST, MBIST_LONGEST
+from tracker import WindowBuffer, ChannelTrack, CaseError, CHANNELS
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# Stimulus opcodes
+OP_LINK_BYTE   = 0x01
+OP_LINK_IDLE   = 0x02
+OP_SPI_WRITE   = 0x03
+OP_SPI_READ    = 0x04
+OP_READ_MASK   = 0x05
+OP_SPI_WAIT    = 0x06
+OP_WAIT_CMDS   = 0x07
+OP_RESET       = 0x08
+OP_BURST_MARK  = 0x09
+OP_SPI_CS_GAP  = 0x0A
+OP_IRQ_CHECK   = 0x0C
+OP_COMMENT     = 0x0E
+OP_END         = 0x0F
+
+# SPI transfer timing, ns
+CS_RISE_SLOW       = 50.0
+CS_HIGH_SHORTEST   = 100.0
+CS_HIGH_LONGEST    = 250.0
+WRITE_SETTLE       = 150.0
+READ_SETTLE        = 250.0
+IRQ_SETTLE_CYCLES  = 50
+
+# Link clock cycles from a release of the link reset to the first accepted byte
+LINK_RELEASE_CYCLES = 3
+
+
+def survivors_from_package(path=None):
+    path = path or os.path.join(ROOT, 'rtl', 'baryte_pkg.sv')
+    with open(path) as handle:
+        match = re.search(r'localparam\s+int\s+SURVIVORS\s*=\s*(\d+)\s*;', handle.read())
+    if not match:
+        raise SystemExit(f'{path}: no SURVIVORS parameter')
+    return int(match.group(1))
+
+
+def word(opcode, operand=0):
+    return (opcode << 56) | (operand & ((1 << 56) - 1))
+
+
+class ReadItem:
+    def __init__(self, addr):
+        self.addr = addr
+        self.value = None
+        self.mask = None
+
+
+class Command:
+    def __init__(self, data, mask, timing):
+        self.data = data
+        self.mask = mask
+        self.timing = timing
+        self.fate = None
+        self.logged = False
+
+
+class SpiAction:
+    def __init__(self, kind, addr, data, span):
+        self.kind = kind
+        self.addr = addr
+        self.data = data
+        self.span = span
+        self.item = None
+
+
+class Model:
+    def __init__(self, survivors):
+        self.survivors = survivors
+        self.timeline = Timeline()
+        self.regs = Registers(survivors, self.timeline)
+        self.buffer = WindowBuffer()
+        self.tracks = [ChannelTrack(survivors) for _ in range(CHANNELS)]
+        self.lane = LaneTiming(self.timeline, survivors)
+        self.now = 0.0
+        self.spi_free = self.timeline.span(0.0)
+        self.cs_gap = 50.0
+        self.pending = []
+        self.commands = []
+        self.link_resets = []
+        self.mbist_end = None
+        self.held = {}
+        self.out = []
+        self.waited = 0
+        self.elapsed = 0.0
+
+    # =========================================================================
+    # Stimulus
+    # =========================================================================
+
+    def run(self, ops):
+        self.cut_pending = False
+        for op in ops:
+            if self.cut_pending and op[0] not in ('reset', 'comment'):
+                raise CaseError('a cut frame must be followed by RESET')
+            try:
+                getattr(self, 'op_' + op[0])(*op[1:])
+            except CaseError as error:
+                frames = sum(1 for o in ops[:ops.index(op)] if o[0] == 'frame')
+                raise CaseError(f'{error} (op {op[0]} after {frames} frames)') from None
+        return self.stimulus_words(), self.expect_words()
+
+    def op_comment(self, text):
+        tag = int.from_bytes(text.encode('ascii')[:7].ljust(7, b' '), 'big')
+        self.out.append(word(OP_COMMENT, tag))
+
+    def op_idle(self, cycles):
+        self.now += cycles * LINK_NS
+        self.out.append(word(OP_LINK_IDLE, cycles))
+
+    def op_cs_gap(self, ns):
+        self.cs_gap = float(ns)
+        self.out.append(word(OP_SPI_CS_GAP, int(ns)))
+
+    def op_burst_mark(self, count):
+        self.out.append(word(OP_BURST_MARK, count))
+
+    def op_frame_cut(self, data):
+        """A partial frame that the next RESET cuts off."""
+        self.cut_pending = True
+        self.now += len(data) * LINK_NS
+        self.out.extend(word(OP_LINK_BYTE, byte) for byte in data)
+
+    def op_frame(self, data):
+        self.process_frame(list(data))
+        self.now += len(data) * LINK_NS
+        self.out.extend(word(OP_LINK_BYTE, byte) for byte in data)
+
+    def op_write(self, addr, data, fast=False):
+        start_lo = max(self.now, self.spi_free.lo)
+        start_hi = max(self.now, self.spi_free.hi)
+        edge40 = self.cs_gap + 39 * SCLK_NS
+        effect = self.timeline.span(start_lo + edge40, start_hi + edge40 + WRITE_SETTLE)
+        rise = 0.0 if fast else CS_RISE_SLOW
+        self.spi_free = self.timeline.span(start_lo + edge40 + rise + CS_HIGH_SHORTEST,
+                                           start_hi + edge40 + rise + CS_HIGH_LONGEST)
+        self.pending.append(SpiAction('write', addr, data, effect))
+        operand = (1 << 40 if fast else 0) | (addr << 32) | (data & 0xFFFFFFFF)
+        self.out.append(word(OP_SPI_WRITE, operand))
+
+    def op_read(self, addr):
+        start_lo = max(self.now, self.spi_free.lo)
+        start_hi = max(self.now, self.spi_free.hi)
+        edge8 = self.cs_gap + 7 * SCLK_NS
+        edge41 = self.cs_gap + 40 * SCLK_NS
+        sample = self.timeline.span(start_lo + edge8, start_hi + edge8 + READ_SETTLE)
+        self.spi_free = self.timeline.span(start_lo + edge41 + CS_RISE_SLOW + CS_HIGH_SHORTEST,
+                                           start_hi + edge41 + CS_RISE_SLOW + CS_HIGH_LONGEST)
+        action = SpiAction('read', addr, 0, sample)
+        action.item = ReadItem(addr)
+        self.pending.append(action)
+        self.out.append(action.item)
+
+    def op_spi_wait(self):
+        now = Span(max(self.now, self.spi_free.lo), max(self.now, self.spi_free.hi))
+        self.advance(None)
+        self.reanchor(now)
+        self.out.append(word(OP_SPI_WAIT))
+
+    def op_wait_all(self):
+        for command in self.commands:
+            if command.fate is None:
+                self.settle(command)
+                if command.fate is None and not command.logged:
+                    command.fate = 'sent'
+        sent = [c for c in self.commands if c.fate == 'sent']
+        if len(sent) > self.waited:
+            last = sent[-1].timing.pins
+            now = Span(max(self.now, last.lo), max(self.now, last.hi))
+            self.advance(now.lo)
+            self.reanchor(now)
+            self.arrived(sent)
+        self.waited = len(sent)
+        self.out.append(word(OP_WAIT_CMDS, len(sent)))
+
+    def op_reset(self, cycles):
+        if self.pending or self.spi_free.hi > self.now:
+            raise CaseError('RESET while the SPI thread may be busy')
+        if self.mbist_end is not None and self.mbist_end.hi >= self.now:
+            raise CaseError('rst_n during an MBIST run')
+        if self.link_resets and self.link_resets[-1][1] is None:
+            self.link_resets[-1][1] = self.timeline.span(self.now)
+        for command in self.commands:
+            if command.fate is not None:
+                continue
+            self.settle(command)
+            if command.logged:
+                command.fate = 'dropped'
+                continue
+            pins = command.timing.pins
+            if pins.hi < self.now:
+                command.fate = 'sent'
+            elif pins.lo - 12 * LINK_NS > self.now:
+                command.fate = 'killed'
+            else:
+                raise CaseError('rst_n may cut a command on the link')
+
+        self.cut_pending = False
+        self.regs.reset()
+        self.buffer.restart()
+        self.tracks = [ChannelTrack(self.survivors) for _ in range(CHANNELS)]
+        self.lane.reset()
+        self.held = {}
+        self.mbist_end = None
+        self.now += cycles * LINK_NS
+        self.spi_free = self.timeline.span(self.now)
+        self.reanchor(Span(self.now, self.now))
+        self.out.append(word(OP_RESET, cycles))
+
+    def op_irq(self):
+        self.now += IRQ_SETTLE_CYCLES * LINK_NS
+        when = self.timeline.span(self.now)
+        self.advance(self.now)
+        if any(a.span.lo <= self.now for a in self.pending):
+            raise CaseError('IRQ_CHECK races an SPI write')
+        self.settle_upto(self.now)
+        levels = self.regs.irq_possible(when)
+        if len(levels) != 1:
+            raise CaseError('irq level depends on timing')
+        self.out.append(word(OP_IRQ_CHECK, levels.pop()))
+
+    def op_end(self):
+        self.advance(None)
+        self.settle_all()
+        self.out.append(word(OP_END))
+
+    # =========================================================================
+    # Time
+    # =========================================================================
+
+    def reanchor(self, now):
+        for command in self.commands:
+            if command.fate is None:
+                self.settle(command, final_before=now.lo)
+        self.timeline.reanchor(now)
+        self.elapsed += now.hi
+        self.now = 0.0
+        if not self.pending:
+            self.lane.prune(0.0)
+            self.regs.prune(0.0)
+            self.held = {key: w for key, w in self.held.items() if not w.release.hi < 0.0}
+
+    def arrived(self, sent):
+        """Every command counted by WAIT_CMDS is at the bench by now (time 0), and so
+        its window has left the lane."""
+        for command in sent:
+            timing = command.timing
+            for span in (timing.close, timing.release, timing.seldone, timing.formed, timing.pins):
+                span.hi = min(span.hi, 0.0)
+                span.lo = min(span.lo, span.hi)
+        self.lane.prune(0.0)
+
+    def advance(self, until):
+        """Applies SPI actions that certainly happen before 'until' (all when None)."""
+        while self.pending:
+            action = self.pending[0]
+            if until is not None and not action.span.hi < until:
+                break
+            self.pending.pop(0)
+            self.apply(action)
+
+    # =========================================================================
+    # Commands and LINK_RESET
+    # =========================================================================
+
+    def settle(self, command, final_before=None):
+        """Decides whether a command is sent or discarded by LINK_RESET. A command
+        formed while LINK_RESET is still set is logged as dropped at once and becomes
+        final when the clear is known."""
+        timing = command.timing
+        dropped = False
+        final = False
+        for set_span, clear_span in self.link_resets:
+            if timing.pins.hi < set_span.lo:
+                continue
+            if clear_span is not None and timing.formed.lo > clear_span.hi + 2 * CLK_NS:
+                continue
+            if timing.formed.lo > set_span.hi and (clear_span is None or timing.formed.hi < clear_span.lo):
+                dropped = True
+                final = clear_span is not None
+                break
+            raise CaseError(f'LINK_RESET races the command of channel {timing.channel}')
+        if dropped:
+            if not command.logged:
+                self.regs.event(COMMAND_DROPPED, timing.formed)
+                command.logged = True
+            if final:
+                command.fate = 'dropped'
+            return
+        if command.logged:
+            raise CaseError('LINK_RESET cleared before a command taken as dropped')
+        if final_before is not None and timing.pins.hi < final_before:
+            command.fate = 'sent'
+
+    def settle_upto(self, time):
+        for command in self.commands:
+            if command.fate is None and command.timing.formed.lo <= time:
+                self.settle(command)
+
+    def settle_all(self):
+        """Makes every undecided command final: sent unless taken as dropped."""
+        for command in self.commands:
+            if command.fate is None:
+                self.settle(command)
+                if command.fate is None:
+                    command.fate = 'dropped' if command.logged else 'sent'
+
+    def done_of(self, window):
+        command = window.command
+        if command.logged:
+            return window.formed
+        return window.pins
+
+    # =========================================================================
+    # SPI actions
+    # =========================================================================
+
+    def apply(self, action):
+        span = action.span
+        if action.kind == 'read':
+            self.settle_upto(span.hi)
+            idle = self.lane.idle(span, self.done_of)
+            shadow = self.lane.bank_busy(span, self.regs.shadow_bank)
+            value, mask = self.regs.read(action.addr, span, idle, shadow)
+            action.item.value = value & mask
+            action.item.mask = mask
+            return
+
+        addr, data = action.addr, action.data
+        if addr == ADDR_CONTROL:
+            old = self.regs.link_reset
+            new = data & 1
+            if new and not old:
+                self.link_resets.append([span, None])
+            if old and not new:
+                if self.mbist_end is not None and not self.mbist_end.hi < span.lo:
+                    raise CaseError('LINK_RESET cleared during an MBIST run')
+                self.link_resets[-1][1] = span
+            self.regs.write_plain(addr, data)
+        elif addr == ADDR_ACTION:
+            self.action(data, span)
+        elif addr == ADDR_STATUS:
+            self.regs.clear(data & 0x7F, span)
+        elif decode_gain(addr) is not None:
+            busy = self.lane.bank_busy(span, self.regs.shadow_bank)
+            if busy is None:
+                raise CaseError('GAIN write races SHADOW_BUSY')
+            if busy:
+                self.regs.event(GAIN_WRITE_DROPPED, span)
+            else:
+                self.regs.write_plain(addr, data)
+        else:
+            self.regs.write_plain(addr, data)
+
+    def mbist_busy_possible(self, span):
+        return self.mbist_end is not None and not self.mbist_end.hi < span.lo
+
+    def action(self, data, span):
+        start = data & 1
+        commit = (data >> 1) & 1
+        if start and commit:
+            raise CaseError('MBIST_START and GAIN_COMMIT in one write')
+        if commit:
+            self.regs.active_bank ^= 1
+        if not start:
+            return
+        self.settle_upto(span.hi)
+        if self.mbist_busy_possible(span):
+            raise CaseError('MBIST_START during a run')
+        idle = self.lane.idle(span, self.done_of)
+        if not self.regs.link_reset or idle is False:
+            self.regs.event(MBIST_REFUSED, span)
+            return
+        if idle is None:
+            raise CaseError('MBIST_START races LANE_IDLE')
+
+        end = self.timeline.span(span.lo + MBIST_SHORTEST * CLK_NS, span.hi + MBIST_LONGEST * CLK_NS)
+        self.regs.mbist_result.act(span, 0)
+        self.regs.mbist_result.act(end, MBIST_PASS)
+        self.regs.mbist_busy.act(span, 1)
+        self.regs.mbist_busy.act(end, 0)
+        self.regs.event(MBIST_DONE, end)
+        self.mbist_end = end
+        self.buffer.restart()
+        self.held = {}
+
+    # =========================================================================
+    # Link frames
+    # =========================================================================
+
+    def held_state(self, channel, side, when):
+        window = self.held.get((channel, side))
+        if window is None or window.release.hi < when.lo:
+            return False
+        if window.release.lo > when.hi and window.close.hi < when.lo:
+            return True
+        return None
+
+    def link_reset_during(self, start, last):
+        """'cut' when LINK_RESET certainly rises inside the frame, 'held' when it is set
+        for the whole frame, None when the frame is received."""
+        for action in self.pending:
+            if action.span.lo > last + END_LATE:
+                break
+            if action.kind == 'write' and action.addr == ADDR_CONTROL:
+                new = action.data & 1
+                if new == self.regs.link_reset:
+                    continue
+                if new and action.span.lo > start + 2 * LINK_NS and \
+                        action.span.hi + LINK_RELEASE_CYCLES * LINK_NS < last:
+                    return 'cut', action
+                raise CaseError('LINK_RESET changes at the edge of a frame')
+        if self.regs.link_reset:
+            return 'held', None
+        if self.link_resets and self.link_resets[-1][1] is not None:
+            clear = self.link_resets[-1][1]
+            if not clear.hi + LINK_RELEASE_CYCLES * LINK_NS < start:
+                raise CaseError('frame starts before the link reset is released')
+        return None, None
+
+    def process_frame(self, data):
+        start = self.now
+        last = start + (len(data) - 1) * LINK_NS
+        self.advance(start)
+        state, action = self.link_reset_during(start, last)
+        good, epoch, active, close, samples = parse_frame(data)
+
+        if state == 'held':
+            return
+        if state == 'cut':
+            for channel in samples:
+                record = Span(start + (13 + 4 * channel) * LINK_NS + RECORD_EARLY,
+                              start + (13 + 4 * channel) * LINK_NS + RECORD_LATE)
+                if record.lo < action.span.hi + LINK_RELEASE_CYCLES * LINK_NS:
+                    side = self.buffer.channels[channel].side
+                    if self.held_state(channel, side, record) is not False:
+                        raise CaseError('frame cut by LINK_RESET writes a held side')
+            self.pending.remove(action)
+            self.apply(action)
+            return
+        if self.mbist_busy_possible(Span(start, last)):
+            raise CaseError('frame during an MBIST run')
+
+        for channel, value in samples.items():
+            record = self.timeline.span(start + (13 + 4 * channel) * LINK_NS + RECORD_EARLY,
+                                        start + (13 + 4 * channel) * LINK_NS + RECORD_LATE)
+            side = self.buffer.channels[channel].side
+            held = self.held_state(channel, side, record)
+            self.buffer.sample(channel, value, held)
+
+        end = self.timeline.span(last + END_EARLY, last + END_LATE)
+        self.advance(end.lo)
+        if good:
+            self.regs.good_frames.add(end)
+        else:
+            self.regs.bad_frames.add(end)
+            self.regs.event(CRC_ERROR, end)
+
+        closes, gap = self.buffer.frame_end(good, epoch, active, close)
+        if gap:
+            self.regs.event(EPOCH_GAP, end)
+        drops = [d for d in self.buffer.overruns if d is not False]
+        if drops:
+            self.regs.event(OVERRUN, end, optional=True not in drops)
+        if closes:
+            for pending in self.pending:
+                if pending.span.lo > end.hi:
+                    break
+                if pending.kind == 'write' and (pending.addr in (0x08, 0x09) or
+                                                (pending.addr == ADDR_ACTION and pending.data & 2)):
+                    raise CaseError('CLASS write or GAIN_COMMIT races a window close')
+        for entry in closes:
+            self.close_window(entry, end)
+
+    def close_window(self, entry, end):
+        channel = entry.channel
+        previous = self.held.get((channel, entry.side))
+        if previous is not None and not previous.release.hi < end.lo:
+            raise CaseError(f'channel {channel} closes a window into a side that may be held')
+
+        cls = self.regs.channel_class(channel)
+        bank = self.regs.active_bank
+        gains = self.regs.gains(bank, cls)
+        outcome = self.tracks[channel].process(entry.samples, entry.coast, entry.fresh,
+                                               entry.elapsed, gains)
+
+        flags = 0
+        if outcome.bit_valid:
+            flags |= FLAG_BIT_VALID
+            flags |= FLAG_BIT if outcome.bit else 0
+            flags |= FLAG_BIT_ERASED if outcome.bit_erased else 0
+        flags |= FLAG_WINDOW_ERASED if entry.coast else 0
+        flags |= FLAG_OVERRUN if entry.overrun is True else 0
+        flags |= FLAG_RESTART if entry.fresh else 0
+        data = build_command(channel, flags, outcome.best.phase, outcome.best.freq)
+        mask = (1 << 96) - 1
+        if entry.overrun is None:
+            mask &= ~(FLAG_OVERRUN << 80)
+            mask &= ~0xFFFF
+
+        branches = self.survivors if entry.coast else 2 * self.survivors
+        timing = self.lane.push(channel, bank, branches, end, bool(outcome.bit_valid))
+        command = Command(data, mask, timing)
+        command.entry = entry
+        command.outcome = outcome
+        timing.command = command
+        self.commands.append(command)
+        self.held[(channel, entry.side)] = timing
+
+    # =========================================================================
+    # Output
+    # =========================================================================
+
+    def stimulus_words(self):
+        words = []
+        mask = 0xFFFFFFFF
+        for item in self.out:
+            if isinstance(item, ReadItem):
+                if item.mask is None:
+                    raise CaseError('read never applied')
+                if item.mask != mask:
+                    mask = item.mask
+                    words.append(word(OP_READ_MASK, mask))
+                words.append(word(OP_SPI_READ, (item.addr << 32) | item.value))
+            else:
+                words.append(item)
+        return words
+
+    def duration_us(self):
+        """Latest simulated time of the stimulus, in us."""
+        return (self.elapsed + self.now) / 1000.0
+
+    def sent(self):
+        return [c for c in self.commands if c.fate == 'sent']
+
+    def expect_words(self):
+        result = []
+        for command in self.sent():
+            value = int.from_bytes(bytes(command.data), 'big')
+            result.append((command.mask << 96) | (value & command.mask))
+        return result

@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+# =============================================================================
+# test_model.py : hand-computed checks of the model arithmetic
+# =============================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from frames import crc16, build_command, build_frame, parse_frame
+from tracker import SINE, sin_cos, rotate, cordic, select_full, normalize, Context
+from tracker import ChannelTrack, WindowBuffer, METRIC_LOW, METRIC_HIGH
+
+
+def test_crc():
+    assert crc16(b'123456789') == 0x29B1
+    assert crc16(b'') == 0xFFFF
+    command = build_command(5, 0x0A, 0x12345678, 0xFFFFFFFE)
+    assert command[:10] == [0x05, 0x0A, 0x12, 0x34, 0x56, 0x78, 0xFF, 0xFF, 0xFF, 0xFE]
+    assert crc16(command[:10]) == command[10] << 8 | command[11]
+
+
+def test_frame_fields():
+    data = build_frame(0xFFFF, 0x80000001, 0x00000001, [(-1, 2)] * 32)
+    assert len(data) == 140
+    assert data[:10] == [0xFF, 0xFF, 0x80, 0, 0, 0x01, 0, 0, 0, 0x01]
+    assert data[10:14] == [0xFF, 0xFF, 0x00, 0x02]
+    good, epoch, active, close, samples = parse_frame(data)
+    assert good and epoch == 0xFFFF and active == 0x80000001 and close == 1
+    assert samples[31] == (-1, 2)
+    assert not parse_frame(data[:139])[0]
+    assert not parse_frame(data + [0])[0]
+
+
+def test_table_and_rotate():
+    assert SINE[0] == 0 and SINE[256] == 8191 and SINE[128] == 5792
+    assert sin_cos(0) == (0, 8191)
+    assert sin_cos(1 << 30) == (8191, 0)
+    assert sin_cos(3 << 30) == (-8191, 0)
+
+    # (1000 x 8191 + 4096) >>> 13 = 1000, and a quarter cycle turns I into -Q
+    assert rotate(1000, 0, 0) == (1000, 0)
+    assert rotate(1000, 0, 1 << 30) == (0, -1000)
+    assert rotate(-32768, -32768, 0) == (-32764, -32764)
+
+
+def test_cordic():
+    # Traced by hand step by step: z ends at 7 and 16387
+    assert cordic(0, 0) == 18177
+    assert cordic(1000, 0) == 7
+    assert cordic(0, 1000) == 16387
+    assert cordic(-1000, 0) == 32775 - 65536
+
+
+def metric_set(metrics):
+    return [Context(metric=m) for m in metrics]
+
+
+def test_selection_ties():
+    # Fill b0..b3, b4 replaces b2 (lowest), b5 loses, b6 replaces b4 (lowest 5,
+    # highest number), b7 ties the lowest entry and loses
+    entries, best = select_full(metric_set([5, 5, 3, 7, 5, 3, 7, 5]), 4)
+    assert [b for b, _ in entries] == [0, 1, 6, 3]
+    assert best == 3
+    kept = [ctx for _, ctx in entries]
+    normalize(kept, best)
+    assert [c.metric for c in kept] == [-2, -2, 0, 0]
+
+
+def test_metric_saturation():
+    entries, best = select_full(metric_set([METRIC_HIGH, METRIC_LOW, 0, -5, 7, METRIC_HIGH]), 3)
+    assert [b for b, _ in entries] == [0, 4, 5]
+    kept = [ctx for _, ctx in entries]
+    normalize(kept, best)
+    assert best == 0
+    assert [c.metric for c in kept] == [0, 7 - METRIC_HIGH, 0]
+    spread = metric_set([1000, METRIC_LOW, METRIC_LOW + 5])
+    normalize(spread, 0)
+    assert [c.metric for c in spread] == [0, METRIC_LOW, METRIC_LOW]
+
+
+def test_coast_keeps_tracks():
+    track = ChannelTrack(6)
+    track.contexts = [Context(phase=n << 24, freq=n, metric=-n, history=n) for n in range(6)]
+    outcome = track.process([None] * 20, True, False, 7, (0x1000, 0x200, 0x10))
+    assert [c.phase for c in track.contexts] == [(n << 24) + 7 * n for n in range(6)]
+    assert [c.history for c in track.contexts] == [(n << 1) | 1 for n in range(6)]
+    assert outcome.word == 0x00A86420
+    assert outcome.best_index == 0 and outcome.bit_valid == 0
+
+
+def test_traceback_depth():
+    track = ChannelTrack(4)
+    for k in range(31):
+        outcome = track.process([None] * 20, True, k == 0, 20, (0, 0, 0))
+        assert outcome.bit_valid == 0
+    outcome = track.process([None] * 20, True, False, 20, (0, 0, 0))
+    assert (outcome.bit, outcome.bit_valid, outcome.bit_erased) == (0, 1, 1)
+
+
+def frame(buffer, epoch, active, close, good=True):
+    for channel in range(32):
+        buffer.sample(channel, (0, 0), False)
+    return buffer.frame_end(good, epoch, active, close)
+
+
+def summary(closes):
+    return [(e.channel, e.elapsed, e.coast, e.fresh) for e in closes]
+
+
+def test_window_rules():
+    buffer = WindowBuffer()
+    assert frame(buffer, 7, 0b11, 0b11, good=False) == ([], False)
+    assert not buffer.epoch_valid
+    for epoch in range(100, 119):
+        closes, gap = frame(buffer, epoch, 0b11, 0)
+        assert not closes and not gap
+    assert buffer.channels[0].count == 19
+
+    # Close bit at count 20 on channel 0, count 20 without it on channel 1
+    closes, _ = frame(buffer, 119, 0b11, 0b01)
+    assert summary(closes) == [(0, 20, False, True), (1, 20, True, True)]
+
+    # Close bit at count 18 on channel 1
+    for epoch in range(120, 137):
+        frame(buffer, epoch, 0b11, 0)
+    closes, _ = frame(buffer, 137, 0b11, 0b10)
+    assert summary(closes) == [(1, 18, True, False)]
+
+    # Epoch 138 missing: channel 0 reaches 20 by the gap, channel 1 counts 2, damaged
+    closes, gap = frame(buffer, 139, 0b11, 0)
+    assert gap and summary(closes) == [(0, 20, True, False)]
+    assert buffer.channels[1].count == 2 and buffer.channels[1].damaged
+
+    # Gap of 26 crosses one window end on both, close bits ignored
+    closes, _ = frame(buffer, 165, 0b11, 0b11)
+    assert summary(closes) == [(0, 20, True, False), (1, 20, True, False)]
+    assert [buffer.channels[c].count for c in (0, 1)] == [6, 8]
+
+    # Repeated epoch: restart with a fresh damaged window at count 1
+    closes, _ = frame(buffer, 165, 0b11, 0)
+    assert summary(closes) == [(0, 20, True, False), (1, 20, True, False)]
+    assert buffer.channels[1].fresh and buffer.channels[1].count == 1
+
+    # Bad frame: next epoch, no close bits, every open window damaged
+    closes, gap = frame(buffer, None, None, None, good=False)
+    assert not closes and buffer.last_epoch == 166 and buffer.channels[0].damaged
+    assert buffer.channels[0].count == 2
+
+    # Gap of more than one window end: restart
+    # Gap of more than one window end closes the fresh window opened above and
+    # restarts, and channel 1 drops out without a command
+    closes, _ = frame(buffer, 166 + 45, 0b01, 0)
+    assert summary(closes) == [(0, 20, True, True)]
+    assert buffer.channels[0].fresh and not buffer.channels[1].active
+
+
+TESTS = [test_crc, test_frame_fields, test_table_and_rotate, test_cordic, test_selection_ties,
+         test_metric_saturation, test_coast_keeps_tracks, test_traceback_depth, test_window_rules]
+
+if __name__ == '__main__':
+    failed = 0
+    for test in TESTS:
+        try:
+            test()
+            print(f'PASS {test.__name__}')
+        except AssertionError as error:
+            failed += 1
+            print(f'FAIL {test.__name__} {error}')
+    print('MODEL TEST FAIL' if failed else 'MODEL TEST PASS')
+    sys.exit(1 if failed else 0)
