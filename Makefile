@@ -1,0 +1,99 @@
+# =============================================================================
+# Makefile : Baryte-TRK build, check and sign-off targets
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+PDK_ROOT    ?= /opt/pdk
+export PDK_ROOT
+
+LEVEL       := baryte
+BUILD_DIR   := build
+LEVEL_DIR   := $(BUILD_DIR)/$(LEVEL)
+SIGNOFF_TOML:= signoff/$(LEVEL).toml
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+PLACED_DEF  := $(LEVEL_DIR)/place/placed.def
+PLACED_V    := $(LEVEL_DIR)/place/placed.v
+FINAL_DEF   := $(LEVEL_DIR)/final/$(LEVEL).def
+FINAL_GDS   := $(LEVEL_DIR)/final/$(LEVEL).gds
+
+# Mutants join CI once the bench passes on the RTL
+comma       := ,
+CI_MUTANTS  ?= 0
+CI_CHECKS   := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+.PHONY: all bench bench-ci early ci signoff model FORCE
+all: synth
+
+FORCE:
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# $(call content_stamp,STAMP,FILES,TEXT) rewrites STAMP only when the hashes
+# of FILES or TEXT change, so a stage reruns on a change of content and not on
+# a new date alone.
+define content_stamp
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2; printf '%s\n' "$3"; } > $1.new
+	@if cmp -s $1.new $1; then rm -f $1.new; else mv -f $1.new $1; echo "changed inputs: $1"; fi
+endef
+
+# =============================================================================
+# Tool rules
+# =============================================================================
+
+include $(sort $(wildcard tools/*.mk))
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+bench:
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
+
+bench-ci:
+	signoff run $(SIGNOFF_TOML) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/bench
+
+# The placement run writes its DEF and netlist beside its database
+$(PLACED_DEF) $(PLACED_V): $(LEVEL_DIR)/place/placed.odb ;
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_TOML) --early $(PLACED_DEF)
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_TOML)
+
+# =============================================================================
+# Reference model vectors
+# =============================================================================
+
+MODEL_ARGS ?=
+
+model:
+	python3 model/baryte_model.py $(MODEL_ARGS)
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# Each step runs even if an earlier one failed, and the summary counts them.
+CI_STEPS := bench-ci synth place equiv early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if [ "$$step" = equiv ]; then args="EQUIV_NETLIST=$(PLACED_V)"; else args=""; fi; \
+	  if $(MAKE) --no-print-directory $$step $$args; then \
+	    passed=$$((passed + 1)); echo "=== $$step: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step: FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

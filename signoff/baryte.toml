@@ -1,0 +1,130 @@
+# =============================================================================
+# baryte.toml : sign-off configuration of the baryte chip
+# =============================================================================
+
+include = "signoff/baryte.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/baryte/synth/baryte.v"
+def   = "build/baryte/final/baryte.def"
+gds   = "build/baryte/final/baryte.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# =============================================================================
+# Pad libraries
+# =============================================================================
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# =============================================================================
+# Timing
+# =============================================================================
+
+[[timing.macro_pin]]
+name   = ["u_pad_cmd_out_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
+reason = "the 10 pF board load lies above the output pads' Liberty capacitance limit but inside their delay tables"
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+# Register names below follow the units' RTL, under the instance names
+# u_link_fifo, u_cmd_fifo, u_spi_slave and u_reg_file of baryte_core.
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_slave.*"]
+modes  = ["func", "mbist"]
+reason = "spi_sclk runs only during transfers, so the SPI registers take rst_n directly and it has long settled before the first spi_sclk edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "rst_n asserts asynchronously and is released through reset_sync on clk and on the link clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and rst_n reaches every register directly, under the tester's control"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_reg_file.link_reset"]
+modes  = ["func", "mbist"]
+reason = "LINK_RESET holds the link domain through the link clock's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_link_fifo.write_gray*", "u_core.u_link_fifo.read_gray*",
+          "u_core.u_cmd_fifo.write_gray*", "u_core.u_cmd_fifo.read_gray*"]
+reason = "Gray pointers of the link and command FIFOs, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_slave.spi_write_toggle", "u_core.u_spi_slave.spi_read_toggle"]
+reason = "SPI write and read request toggles, each through a two-stage synchronizer into reg_file"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_link_fifo.entries*", "u_core.u_cmd_fifo.entries*"]
+reason = "FIFO entries, read only once their write pointer has been synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_slave.spi_write_addr*", "u_core.u_spi_slave.spi_write_data*",
+          "u_core.u_spi_slave.spi_read_addr*"]
+reason = "held SPI words, taken only after the toggle that announces them has been synchronized"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_reg_file.read_word*"]
+reason = "read word, loaded 100 ns after the synchronized request and held while spi_slave shifts it out after the turnaround bit"
