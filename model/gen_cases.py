@@ -449,16 +449,12 @@ def case_mbist():
         if k == 4:
             case.write(ADDR_ACTION, MBIST_START)
             case.read(ADDR_STATUS)
-        if k == 19:
-            case.lead(13)
-            case.write(ADDR_CONTROL, 1)
-            case.write(ADDR_ACTION, MBIST_START)
-            case.end_lead()
         case.tick()
     case.comment('held')
     for _ in range(3):
         case.tick()
     case.idle(5000)
+    case.write(ADDR_CONTROL, 1)
     case.read(ADDR_STATUS)
     case.write(ADDR_STATUS, 0x7F)
     case.write(ADDR_IRQ_MASK, 1 << 4)

@@ -4,7 +4,7 @@
 package baryte_pkg;
 
   // Survivors per channel, 4 to 8
-  localparam int SURVIVORS     = 6;
+  localparam int SURVIVORS     = 4;
 
   // Channel and window sizes
   localparam int CHANNELS      = 32;

@@ -1,0 +1,17 @@
+.. =============================================================================
+.. README.rst : table of the runs
+.. =============================================================================
+
+Runs
+====
+
+Each run that decided something has a record beside this file. The table gives
+the stage that each run reached and its main figures. Slack is setup slack of
+``clk`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns uncertainty,
+unless the record says otherwise.
+
+=====  =========================  ===========  =========  ==========  ========  =========  =====  ==================
+Run    Record                     Stage        WNS (ns)   TNS (ns)    Hold      Overflow   DRC    Cell area (um2)
+=====  =========================  ===========  =========  ==========  ========  =========  =====  ==================
+001    001-survivor-count.rst     synthesis    n/a        n/a         n/a       n/a        n/a    n/a
+=====  =========================  ===========  =========  ==========  ========  =========  =====  ==================
