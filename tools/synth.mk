@@ -47,6 +47,10 @@ EQUIV_DIR      := $(LEVEL_DIR)/equiv
 EQUIV_CLOCKS   := clk, link_in_clk, spi_sclk
 EQUIV_WALL_S   ?= 1800
 EQUIV_RESET_CYCLES := 4
+
+# Scan and test mode held off behind their pads, scan chain outputs not compared
+EQUIV_TIES     := --tie u_pad_scan_en.p2c=0 --tie u_pad_test_mode.p2c=0 \
+                  $(foreach bit,0 1 2 3 4 5 6 7,--tie u_pad_scan_out_$(bit).c2p=0)
 EQUIV_INPUTS    = design.json $(RTL_FILES) $(EQUIV_NETLIST) tools/synth.mk tools/drop_ports.py
 
 .PHONY: equiv
@@ -67,7 +71,10 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_DIR)/done
 	  --findings $(EQUIV_DIR)/reference/findings.txt \
 	  -o $(EQUIV_DIR)/reference/baryte.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -30 $(EQUIV_DIR)/reference.log; exit 1; }
-	python3 tools/drop_ports.py --top baryte_chip --port scan_out \
+	mv $(EQUIV_DIR)/reference/baryte.v $(EQUIV_DIR)/reference/baryte_pads.v
+	python3 tools/drop_ports.py --top baryte_chip $(EQUIV_TIES) \
+	  $(EQUIV_DIR)/reference/baryte_pads.v $(EQUIV_DIR)/reference/baryte.v
+	python3 tools/drop_ports.py --top baryte_chip --port scan_out $(EQUIV_TIES) \
 	  $(EQUIV_NETLIST) $(EQUIV_DIR)/netlist/baryte.v
 	cp -r $(SYNTH_RUN)/stages $(EQUIV_DIR)/hints
 	golden_x=free; \
