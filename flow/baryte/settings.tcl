@@ -1,0 +1,64 @@
+# =============================================================================
+# settings.tcl : Baryte-TRK layout settings by stage
+# =============================================================================
+
+# Design
+set top_module        baryte_chip
+set clock_name        clk
+set thread_limit      8
+
+# Floorplan
+set core_utilization  0.53
+set core_ring_space   60.0
+set pad_length        180.0
+set bondpad_size      70.0
+set seal_ring_offset  70.0
+set place_site        CoreSite
+set track_pitch_x     0.48
+set track_pitch_y     0.42
+set signal_layers     Metal2-Metal5
+set track_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Macros
+# A 40 um halo on both sides leaves 60 um of rows in a 140 um shared pin
+# channel, room for the read registers and their buffers
+set macro_halo        40.0
+set pin_channel       140.0
+set keepout_size      300.0
+set keepout_layers    {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Pad ring
+set io_filler_cells   {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set io_corner_cell    sg13g2_Corner
+set bondpad_cell      bondpad_70x70
+
+# Power
+set core_ring_width   10.0
+set core_ring_gap     3.0
+set core_ring_offset  8.0
+set mesh_width        6.0
+set mesh_pitch        90.0
+set macro_strap_width 2.0
+set macro_strap_pitch 60.0
+
+# Scan
+set scan_chains       8
+set scan_exclude      {*stage1*}
+set scan_cells        {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_in_pad       u_pad_scan_in_%d
+set scan_out_pad      u_pad_scan_out_%d
+set scan_enable_pad   u_pad_scan_en
+set scan_buffer       sg13g2_buf_4
+set scan_fanout       8
+
+# Placement
+set place_density     0.62
+set place_seed        1
+
+# Pads would serve as buffers, and clock gates come only from the RTL
+set dont_use_cells    {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
