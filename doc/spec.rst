@@ -567,3 +567,80 @@ occurs. Frames closer than that, or close bits at short counts, can overrun.
 The limit is 2% per rail at 1.25 times the burst power. Drop is linear in current,
 so the limit at the measured burst power is 1.6%. Baryte is one level, so the whole
 limit belongs to it.
+
+10.5 Core and die
+-----------------
+
+The core is square and sized by the floorplan script from the synthesized netlist,
+so that standard cells (with the area that the scan flops add) and macros fill 53%
+of it. The figures of the current netlist are given in the following table.
+
+==========================================  ====================
+Item                                        Value
+==========================================  ====================
+Standard cells after scan swap              805,220 um2
+Macros                                      1,354,756 um2
+Core side at 53%                            2,018 um
+Core ring space, each side                  60 um
+Pad cell, each side                         180 um
+Bond pad beyond the pad cell, each side     70 um
+Seal ring offset, each side                 70 um
+Die side                                    2,783 um
+==========================================  ====================
+
+The die is core + 2 x 380 um. The plan's estimate of 2,520 um for a 1,900 um core
+left out the 70 um bond pads that sit outside the pad cells. The west side carries
+24 pads, 1,920 um, inside the 2,018 um core edge, so the ring is not pad-limited.
+The outline is locked at RTL freeze.
+
+11. Floorplan
+=============
+
+The SRAM signal pins all lie on the lower long edge on Metal2, so R0 faces them
+south and MX north. The macros are placed as in the following table, flush with
+the core edge, with a 40 um halo, and with 140 um shared pin channels where two pin
+edges face each other. A 100 um channel would leave only 20 um of rows between the
+two halos, too little for the read registers and their buffers. Positions are the
+lower left corners in core coordinates.
+
+========  ======  =================  ====================================================
+SRAM      Orient  Position (um)      Place
+========  ======  =================  ====================================================
+u_ctx0    R0      0, 1799            North edge, pins south
+u_ctx1    R0      725, 1799          North edge, pins south
+u_ctx2    R0      1333, 1439         East column below the keep-out, over u_ctx3
+u_ctx3    MX      1333, 1079         Shares the pin channel with u_ctx2
+u_ctx4    R0      1333, 819          East column, pins south
+u_win0    MX      0, 0               South edge, pins north
+u_win1    MX      1234, 0            South edge, pins north
+u_tb1     MX      0, 331             West column, 140 um above the pin edge of u_win0
+u_tb0     R0      0, 691             Shares the pin channel with u_tb1
+========  ======  =================  ====================================================
+
+The read registers of each SRAM are fenced into its pin channel during global
+placement and end at most 85 um from the pin edge. The 300 x 300 um northeast core
+corner holds no rows and carries a placement blockage and routing blockages on
+Metal1 to Metal5, so only TopMetal1, TopMetal2 and fill cross it. The link receiver
+and the command serializer sit on the west edge near their pads, and the lane,
+scheduler, selection and register file fill the centre.
+
+12. Power
+=========
+
+The core ring and mesh are on TopMetal1 (vertical) and TopMetal2 (horizontal),
+6 um straps at a 90 um pitch. Standard-cell rails on Metal1 reach the TopMetal1
+straps through via stacks. Over each SRAM, 2 um Metal5 straps at a 60 um pitch
+cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and rise to TopMetal1,
+leaving most Metal5 tracks over the macros to signals. The ring is fed only from
+the six VDD and six VSS pads.
+
+13. Test
+========
+
+Every register except the synchronizer first stages is a scan flop in one of eight
+chains of equal length (within one flop), stitched by location after the first
+global placement between ``scan_in[n]`` and ``scan_out[n]``. No chain ends on a
+synchronizer's first stage. ``scan_en`` has its own buffer tree with a fanout of
+at most 8. The lane's clock gate takes ``scan_en`` as its test enable. In test mode
+the link and SPI registers run on ``clk`` and the reset synchronizers are bypassed.
+MBIST is started and read over SPI (interface specification, section 5.5).
