@@ -22,7 +22,7 @@ FINAL_GDS   := $(LEVEL_DIR)/final/$(LEVEL).gds
 
 # Mutants join CI once the bench passes on the RTL
 comma       := ,
-CI_MUTANTS  ?= 0
+CI_MUTANTS  ?= 1
 CI_CHECKS   := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 .PHONY: all bench bench-ci early ci signoff model FORCE
@@ -82,7 +82,7 @@ model:
 # =============================================================================
 
 # Each step runs even if an earlier one failed, and the summary counts them.
-CI_STEPS := bench-ci synth place equiv early check-floorplan
+CI_STEPS := bench-ci synth cells-check place equiv early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -14,4 +14,5 @@ unless the record says otherwise.
 Run    Record                     Stage        WNS (ns)   TNS (ns)    Hold      Overflow   DRC    Cell area (um2)
 =====  =========================  ===========  =========  ==========  ========  =========  =====  ==================
 001    001-survivor-count.rst     synthesis    n/a        n/a         n/a       n/a        n/a    n/a
+002    002-trial-placement.rst    placement    0.000      0.000       n/a       n/a        n/a    805,220 (cells)
 =====  =========================  ===========  =========  ==========  ========  =========  =====  ==================
