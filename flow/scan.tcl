@@ -171,6 +171,22 @@ proc scan_groups {flops chains} {
   return $groups
 }
 
+# The last flop of a chain may be one without a reset, and it would drive
+# scan_out with an unknown value after reset. An AND with test mode holds
+# each scan output at 0 in operation.
+proc scan_out_gate {chain tail} {
+  set master [[ord::get_db] findMaster sg13g2_and2_1]
+  set gate [odb::dbInst_create [block] $master scan_out_gate_$chain]
+  set gated [odb::dbNet_create [block] scan_out_gated_$chain]
+  [$gate findITerm A] connect [output_net $tail Q]
+  [$gate findITerm B] connect [pad_core_net u_pad_test_mode p2c]
+  [$gate findITerm X] connect $gated
+  lassign [inst_center $tail] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $gated
+}
+
 proc scan_stitch {} {
   global scan_chains scan_in_pad scan_out_pad
   set groups [scan_groups [scan_flops] $scan_chains]
@@ -184,11 +200,11 @@ proc scan_stitch {} {
       set previous [output_net $inst Q]
     }
 
-    # The scan output pad loses its tie-off and takes the last flop
+    # The scan output pad loses its tie-off and takes the gated last flop
     set pad_input [[find_inst [format $scan_out_pad $chain]] findITerm c2p]
     set tie_net [$pad_input getNet]
     $pad_input disconnect
-    $pad_input connect $previous
+    $pad_input connect [scan_out_gate $chain [lindex $order end]]
     if {$tie_net ne "NULL"} {
       remove_dangling_driver $tie_net
     }
