@@ -1,0 +1,184 @@
+// =============================================================================
+// mbist_tb.sv : MBIST run over SPI on the chip netlist
+// =============================================================================
+`timescale 1ns/1ps
+
+module mbist_tb;
+
+  localparam real CLK_HALF_PERIOD  = 4.25;
+  localparam real LINK_HALF_PERIOD = 10.0;
+  localparam real LINK_OFFSET      = 3.7;
+  localparam real SPI_HALF_PERIOD  = 50.0;
+  localparam real SPI_MOSI_DELAY   = 40.0;
+  localparam real SPI_CS_SETUP     = 50.0;
+  localparam real SPI_CS_HIGH      = 200.0;
+  localparam real RESET_LENGTH     = 16.0 * 2.0 * LINK_HALF_PERIOD;
+  localparam real POLL_INTERVAL    = 5000.0;
+  localparam real RUN_LIMIT        = 2.0e5;
+
+  localparam logic [6:0] ADDR_ID           = 7'h00;
+  localparam logic [6:0] ADDR_CONTROL      = 7'h01;
+  localparam logic [6:0] ADDR_ACTION       = 7'h02;
+  localparam logic [6:0] ADDR_STATUS       = 7'h03;
+  localparam logic [6:0] ADDR_MBIST_RESULT = 7'h05;
+
+  localparam int STATUS_MBIST_REFUSED = 3;
+  localparam int STATUS_MBIST_DONE    = 4;
+  localparam int STATUS_LANE_IDLE     = 17;
+
+  logic       clk           = 1'b0;
+  logic       rst_n         = 1'b0;
+  logic       link_in_clk   = 1'b0;
+  logic       link_in_frame = 1'b0;
+  logic [7:0] link_in_data  = '0;
+  logic       spi_sclk      = 1'b0;
+  logic       spi_cs_n      = 1'b1;
+  logic       spi_mosi      = 1'b0;
+  logic       test_mode     = 1'b0;
+  logic       scan_en       = 1'b0;
+  logic [7:0] scan_in       = '0;
+  wire        cmd_out_clk;
+  wire        cmd_out_frame;
+  wire  [7:0] cmd_out_data;
+  wire        spi_miso;
+  wire        irq;
+  wire  [7:0] scan_out;
+
+  baryte_chip dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .link_in_clk   (link_in_clk),
+    .link_in_frame (link_in_frame),
+    .link_in_data  (link_in_data),
+    .cmd_out_clk   (cmd_out_clk),
+    .cmd_out_frame (cmd_out_frame),
+    .cmd_out_data  (cmd_out_data),
+    .spi_sclk      (spi_sclk),
+    .spi_cs_n      (spi_cs_n),
+    .spi_mosi      (spi_mosi),
+    .spi_miso      (spi_miso),
+    .irq           (irq),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  always #(CLK_HALF_PERIOD) clk = !clk;
+
+  initial begin
+    #(LINK_OFFSET);
+    forever #(LINK_HALF_PERIOD) link_in_clk = !link_in_clk;
+  end
+
+  // Seeded fault: one read data bit of u_ctx2 stuck at 0
+`ifdef MBIST_FAULT
+  initial begin
+    force dut.\u_core.u_ctx2.u_macro .A_DOUT[5] = 1'b0;
+  end
+`endif
+
+  // ===========================================================================
+  // SPI host
+  // ===========================================================================
+
+  // MOSI and MISO move on rising edges: MOSI changes well after each edge and
+  // MISO is taken just before the next.
+  task automatic spi_transfer(input bit read, input logic [6:0] address, input logic [31:0] data,
+                              output logic [31:0] received);
+    logic [40:0] mosi_bits;
+    int          edge_total;
+
+    edge_total = read ? 41 : 40;
+    mosi_bits  = {read, address, read ? 32'd0 : data, 1'b0};
+    received   = '0;
+    spi_mosi   = mosi_bits[40];
+    spi_cs_n   = 1'b0;
+    #(SPI_CS_SETUP);
+    for (int number = 1; number <= edge_total; number++) begin
+      if (read && number >= 10) begin
+        received = {received[30:0], spi_miso};
+      end
+      spi_sclk = 1'b1;
+      #(SPI_MOSI_DELAY);
+      spi_mosi = mosi_bits[40 - number];
+      #(SPI_HALF_PERIOD - SPI_MOSI_DELAY);
+      spi_sclk = 1'b0;
+      #(SPI_HALF_PERIOD);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(SPI_CS_HIGH);
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    spi_transfer(1'b0, address, data, unused);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
+    spi_transfer(1'b1, address, 32'd0, data);
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  initial begin
+    logic [31:0] expected;
+    logic [31:0] value;
+    realtime     started;
+    bit          failed;
+
+    expected = 32'h0001_0000;
+    void'($value$plusargs("expect=%h", expected));
+    failed = 1'b0;
+
+    // Reset at its minimum length with both clocks running
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    #(100.0);
+
+    spi_read(ADDR_ID, value);
+    $display("mbist: ID %h", value);
+    if ($isunknown(value) || value[31:8] != 24'h425401) begin
+      $display("mbist: ID read back wrong, SPI access does not work");
+      failed = 1'b1;
+    end
+
+    spi_write(ADDR_CONTROL, 32'd1);
+    spi_read(ADDR_STATUS, value);
+    $display("mbist: STATUS %h before the start", value);
+    if (value[STATUS_LANE_IDLE] !== 1'b1) begin
+      $display("mbist: LANE_IDLE is not set");
+      failed = 1'b1;
+    end
+
+    spi_write(ADDR_ACTION, 32'd1);
+    started = $realtime;
+    do begin
+      #(POLL_INTERVAL);
+      spi_read(ADDR_STATUS, value);
+    end while (value[STATUS_MBIST_DONE] !== 1'b1 && !$isunknown(value) && $realtime - started < RUN_LIMIT);
+    $display("mbist: STATUS %h after %0.0f ns", value, $realtime - started);
+    if (value[STATUS_MBIST_DONE] !== 1'b1 || value[STATUS_MBIST_REFUSED] !== 1'b0) begin
+      $display("mbist: no MBIST_DONE, or the start was refused");
+      failed = 1'b1;
+    end
+
+    spi_read(ADDR_MBIST_RESULT, value);
+    $display("mbist: MBIST_RESULT %h, expected %h", value, expected);
+    if (value !== expected) begin
+      failed = 1'b1;
+    end
+    $display("mbist: %0.0f ns simulated", $realtime);
+    if (failed) begin
+      $display("mbist: FAIL");
+      $error("MBIST outcome wrong");
+    end else begin
+      $display("mbist: PASS");
+    end
+    $finish;
+  end
+
+endmodule
