@@ -82,7 +82,7 @@ model:
 # =============================================================================
 
 # Each step runs even if an earlier one failed, and the summary counts them.
-CI_STEPS := bench-ci synth cells-check place equiv early check-floorplan
+CI_STEPS := bench-ci synth cells-check place equiv early check-floorplan scan-sim xcheck-sim mbist-sim
 
 ci:
 	@passed=0; failed=0; \
