@@ -67,9 +67,10 @@ table with their fixes.
 =====  ========  =========================================  ==================================================  ==================================
 No.    Severity  Failing case                               Fix                                                 Covered by
 =====  ========  =========================================  ==================================================  ==================================
-S1     high      A window closed early at count 12 is       The elapsed count is latched at the close, and a    ``errors`` run (close bits at
-                 coasted over 20 epochs, so the phase       coasted branch holds its state after that many      counts 12 and 19) against the
-                 runs 8 epochs ahead                        updates (specification 5.3)                         model
+S1     high      A window closed early at count 12 is       The elapsed count is latched at the close, and a    ``errors``, ``coast`` and
+                 coasted over 20 epochs, so the phase       coasted branch holds its state after that many      ``active`` runs (close bits at
+                 runs 8 epochs ahead                        updates (specification 5.3)                         counts below 20) against the
+                                                                                                                model
 S2     high      ``spi_cs_n`` rising right after the last   The write word, its address and its toggle are      ``reset_spi`` run, ``spi_cs_n``
                  write edge clears the request before the   held in flops that only ``rst_n`` resets            rising 0 ns after edge 40
                  core clock has taken it

@@ -343,17 +343,21 @@ metric.
 The lane scheduler takes windows from the ready queue in order and issues their
 branches in order of ``b``. A slot that is free at its turn starts the next branch.
 A window's branches may be issued only when the channel's previous window has
-finished selection (6.2) and a kept set is free. Because every branch takes exactly
+finished selection (6.2) and a window tag is free. Because every branch takes exactly
 200 cycles, branches finish in issue order and windows finish in queue order.
 
 6.2 Kept set
 ------------
 
-``survivor_select`` keeps one set of ``SURVIVORS`` entries for each window in
-flight. There are 3 sets (4 when ``SURVIVORS`` is 4), which is the most windows that
-10 slots can hold at once when windows of ``SURVIVORS`` branches follow each other.
-An entry holds a metric and a branch number. Finished branches of a full window
-arrive in order of ``b`` and are inserted as follows.
+Windows finish in queue order, so ``survivor_select`` fills one kept set of
+``SURVIVORS`` entries at a time, and a copy of the finished set is written out
+while the next one fills. The scheduler holds at most 3 windows in flight (4 when
+``SURVIVORS`` is 4), which is the most that 10 slots can hold at once when windows
+of ``SURVIVORS`` branches follow each other. Each has a tag that carries the
+window's attributes and, after selection, its result. A tag is taken when the
+window is popped from the ready queue and freed when its command has been formed.
+An entry of the kept set holds a metric and a branch number. Finished branches of a
+full window arrive in order of ``b`` and are inserted as follows.
 
 1. While fewer than ``SURVIVORS`` entries are filled, the branch takes the next
    free index.
@@ -416,9 +420,10 @@ windows modulo 32. The decision word of a window holds, in bits 4n+3 to 4n, the
 parent index (bits 4n+3 to 4n+1) and hypothesis (bit 4n) of the entry at index n.
 Unused nibbles are 0. A coasted window writes parent n and hypothesis 0 at index n.
 
-After the decision word of window ``k`` is written at ``trace = k``, the walk
-starts from the best entry ``s`` and reads the words at ``k, k-1, ..., k-31``
-(modulo 32). At each word the nibble of ``s`` gives a bit and the next ``s``. The
+The trace count restarts at 0 in a fresh window. After the decision word of window
+``k`` is written at ``trace = k``, the walk starts from the best entry ``s`` and
+reads the words at ``k, k-1, ..., k-31`` (modulo 32), one word a cycle, since the
+addresses do not depend on the data. At each word the nibble of ``s`` gives a bit and the next ``s``. The
 bit read from the last word is the decided bit, which belongs to window ``k-31``.
 Its erased flag is bit 31 of the best entry's history. The decision write and the
 walk of one window are never overlapped with another window's, so the two ports of
@@ -549,7 +554,7 @@ At the slow corner a stage has 8.5 ns less 0.26 ns of uncertainty, the scan flop
 A slot runs a whole branch of 200 cycles, so the updates of a burst in which all 32
 windows close take ``ceil(64 x SURVIVORS / 10) x 200`` cycles: 7,800 at 6 and
 10,400 at 8. After the last update about 160 cycles remain (pipeline drain, the last
-selection and write-out, a 32-step walk of two cycles a step, the command crossing
+selection and write-out, a 32-word walk of one word a cycle, the command crossing
 and 12 bytes on the link). The burst so takes about 7,960 cycles at 6 (68% of
 11,760) and 10,560 at 8 (90%). Coasted windows have half the branches and take less.
 The testbench measures the figure (interface specification, section 7).
