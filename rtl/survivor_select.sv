@@ -305,10 +305,16 @@ module survivor_select #(
   assign bank_free_id = bank_by_tag[writeout_tag];
 
   // Decision word, parent index and hypothesis of each entry at its index
+  // Each nibble is selected at a constant position, because a part-select at
+  // a variable base is simulated wrongly by the mutant flow's simulator.
   always_comb begin
     decision = '0;
-    for (int j = 0; j < SURVIVORS; j++) begin
-      decision[4*entry_index[j] +: 4] = coast_by_tag[closing_tag] ? {entry_branch[j][2:0], 1'b0} : entry_branch[j];
+    for (int n = 0; n < SURVIVORS; n++) begin
+      for (int j = 0; j < SURVIVORS; j++) begin
+        if (entry_index[j] == 3'(n)) begin
+          decision[4*n +: 4] = coast_by_tag[closing_tag] ? {entry_branch[j][2:0], 1'b0} : entry_branch[j];
+        end
+      end
     end
   end
 
