@@ -23,7 +23,7 @@ FINAL_GDS   := $(LEVEL_DIR)/final/$(LEVEL).gds
 # Mutants join CI once the bench passes on the RTL
 comma       := ,
 CI_MUTANTS  ?= 1
-CI_CHECKS   := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_CHECKS   := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 .PHONY: all bench bench-ci early ci signoff model FORCE
 all: synth

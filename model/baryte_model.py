@@ -27,6 +27,7 @@ OP_WAIT_CMDS   = 0x07
 OP_RESET       = 0x08
 OP_BURST_MARK  = 0x09
 OP_SPI_CS_GAP  = 0x0A
+OP_CLK_STOP    = 0x0B
 OP_IRQ_CHECK   = 0x0C
 OP_COMMENT     = 0x0E
 OP_END         = 0x0F
@@ -41,6 +42,10 @@ IRQ_SETTLE_CYCLES  = 50
 
 # Link clock cycles from a release of the link reset to the first accepted byte
 LINK_RELEASE_CYCLES = 3
+
+# Commands that a stopped link clock can hold back: command FIFO, command
+# builder, traceback and every kept set
+STOP_BACKLOG = 12
 
 
 def survivors_from_package(path=None):
@@ -128,6 +133,33 @@ class Model:
     def op_cs_gap(self, ns):
         self.cs_gap = float(ns)
         self.out.append(word(OP_SPI_CS_GAP, int(ns)))
+
+    def op_clk_stop(self, periods):
+        """One idle link cycle, then the link clock stopped for 'periods' periods.
+        Nothing leaves on the command link meanwhile, so the command path fills
+        and holds back the lane. Every unfinished window may so finish later by
+        the stop and the drain of the backlog on the link."""
+        if self.pending or self.spi_free.hi > self.now:
+            raise CaseError('CLK_STOP while the SPI thread may be busy')
+        if self.regs.link_reset:
+            raise CaseError('CLK_STOP while LINK_RESET is set')
+        stop = self.now + LINK_NS
+        delay = (periods + 1) * LINK_NS + STOP_BACKLOG * 14 * LINK_NS
+        for issue in self.lane.issues:
+            if issue.hi >= stop:
+                issue.hi += delay
+        previous = None
+        for window in self.lane.windows:
+            if window.pins.hi >= stop:
+                for span in (window.release, window.seldone, window.formed):
+                    if span.hi >= stop:
+                        span.hi += delay
+                window.pins.hi += delay
+                if previous is not None:
+                    window.pins.hi = max(window.pins.hi, previous.pins.hi + 14 * LINK_NS)
+            previous = window
+        self.now += (periods + 1) * LINK_NS
+        self.out.append(word(OP_CLK_STOP, periods))
 
     def op_burst_mark(self, count):
         self.out.append(word(OP_BURST_MARK, count))
@@ -473,7 +505,13 @@ class Model:
             self.regs.bad_frames.add(end)
             self.regs.event(CRC_ERROR, end)
 
-        closes, gap = self.buffer.frame_end(good, epoch, active, close)
+        def side_held(channel, side):
+            held = self.held_state(channel, side, end)
+            if held is None:
+                raise CaseError(f'channel {channel} closes a window while its side may be released')
+            return held
+
+        closes, gap = self.buffer.frame_end(good, epoch, active, close, side_held)
         if gap:
             self.regs.event(EPOCH_GAP, end)
         drops = [d for d in self.buffer.overruns if d is not False]

@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from baryte_model import Model, survivors_from_package, ROOT
-from frames import build_frame, CHANNELS
+from frames import build_frame, CHANNELS, FRAME_BYTES
 from registers import ADDR_ID, ADDR_CONTROL, ADDR_ACTION, ADDR_STATUS, ADDR_IRQ_MASK
 from registers import ADDR_MBIST, ADDR_FRAMES, ADDR_CLASS_LO, ADDR_CLASS_HI, gain_address
 from tracker import CaseError
@@ -43,6 +43,7 @@ class Signal:
         self.grid = grid
         self.bits = {}
         self.cn0 = cn0_dbhz
+        self.overrides = {}
 
     def bit(self, n):
         index = (n - self.grid) // 20
@@ -53,15 +54,25 @@ class Signal:
     def gauss(self):
         return (sum(self.rng.random() for _ in range(12)) - 6.0) * NOISE
 
+    def angle(self, n):
+        return 2.0 * math.pi * (self.phase + self.freq * n + 0.5 * self.rate * n * n)
+
     def sample(self, n):
-        angle = 2.0 * math.pi * (self.phase + self.freq * n + 0.5 * self.rate * n * n)
+        angle = self.angle(n)
         sign = -1.0 if self.bit(n) else 1.0
         i = sign * self.amplitude * math.cos(angle) + self.gauss()
         q = sign * self.amplitude * math.sin(angle) + self.gauss()
-        return clamp16(round(i)), clamp16(round(q))
+        return self.overrides.get(n, (clamp16(round(i)), clamp16(round(q))))
 
     def closes(self, n):
         return (n - self.grid) % 20 == 19
+
+    def spike(self, n, turn):
+        """A full-scale sample at epoch n, a corner of the 16-bit square, turned
+        from the carrier and data sign by 'turn' cycles."""
+        angle = self.angle(n) + (math.pi if self.bit(n) else 0.0) + 2.0 * math.pi * turn
+        self.overrides[n] = (32767 if math.cos(angle) >= 0.0 else -32768,
+                             32767 if math.sin(angle) >= 0.0 else -32768)
 
 
 def clamp16(value):
@@ -164,6 +175,9 @@ class Case:
 
     def comment(self, text):
         self.ops.append(('comment', text))
+
+    def clk_stop(self, periods):
+        self.ops.append(('clk_stop', periods))
 
     def burst_mark(self, count):
         self.ops.append(('burst_mark', count))
@@ -334,6 +348,8 @@ def case_errors():
             case.tick(corrupt='short', length=100)
         elif k == 10:
             case.tick(corrupt='long', length=141)
+        elif k == 14:
+            case.tick(corrupt='long', length=150)
         elif k == 4:
             case.skip(2)
             case.tick()
@@ -360,7 +376,19 @@ def case_errors():
     case.slow(4)
     while case.n % 20 != 0:
         case.tick()
-    for _ in range(40):
+    for _ in range(20):
+        case.tick()
+
+    # Frames one link cycle apart, so that records wait while a frame end stalls.
+    # Full-scale samples a quarter cycle behind and ahead of the carrier, in a
+    # good window, saturate the rotated Q low on the branches of either sign.
+    case.comment('tight')
+    for c in (0, 1, 4, 5):
+        case.signals[c].spike(case.n + 8, -0.25)
+        case.signals[c].spike(case.n + 14, 0.25)
+    for _ in range(6):
+        case.tick(step=FRAME_BYTES + 1)
+    for _ in range(14):
         case.tick()
     case.finish()
     return case
@@ -375,8 +403,11 @@ def case_overrun():
         case.tick()
     case.comment('short')
     case.tick(close=ALL)
+
+    # Channels 28 to 31 close again while the lane still holds their first
+    # windows, so these closes are discarded and the channels restart
     for k in range(19):
-        case.tick(close=ALL if k == 18 else 0)
+        case.tick(close=ALL if k == 18 else 0xF0000000 if k == 0 else 0)
     case.spi_wait()
     case.irq()
     case.read(ADDR_STATUS)
@@ -386,8 +417,13 @@ def case_overrun():
     case.spi_wait()
     case.irq()
     case.comment('again')
-    for _ in range(40):
+    for k in range(40):
         case.tick()
+
+        # The link clock stops for 30 us in the burst, so that the command FIFO
+        # fills and the command path holds back the lane
+        if k == 19:
+            case.clk_stop(1500)
     case.finish()
     return case
 
@@ -463,7 +499,12 @@ def case_mbist():
     case.read(ADDR_MBIST)
     case.idle(200)
     case.spi_wait()
-    case.idle(3500)
+
+    # MBIST_BUSY still set in the last March element, about 42 us after the start
+    case.idle(1590)
+    case.read(ADDR_STATUS)
+    case.spi_wait()
+    case.idle(1700)
     case.read(ADDR_MBIST)
     case.read(ADDR_STATUS)
     case.spi_wait()
@@ -513,6 +554,21 @@ def case_reset_core():
     case.read(ADDR_FRAMES)
     case.active = ALL
     for _ in range(40):
+        case.tick()
+
+    # Both FIFOs quiet but with their pointers away from 0, so that rst_n must
+    # clear the core side too (41 frames of 36 records, an odd command count)
+    case.comment('pointer')
+    case.tick(close=1)
+    case.wait_all()
+    case.spi_wait()
+    case.reset(16)
+    case.idle(3)
+    case.read(ADDR_FRAMES)
+    case.read(ADDR_STATUS)
+    case.spi_wait()
+    case.active = 0x000000FF
+    for _ in range(20):
         case.tick()
     case.finish()
     return case
@@ -599,10 +655,13 @@ def case_coast():
     case.comment('trace')
     tracked = (1 << 2) | (1 << 14) | (1 << 16) | (1 << 30)
     case.active = tracked
-    for _ in range(29):
-        case.tick(close=tracked, step=3 * FRAME_STEP // 2)
     for _ in range(40):
         case.tick()
+
+    # Windows 6 to 36 of each tracked channel are coasted one-epoch windows, so
+    # that the bits decided from window 32 on come from the full windows 1 to 5
+    for _ in range(31):
+        case.tick(close=tracked, step=3 * FRAME_STEP // 2)
     case.finish()
     return case
 

@@ -99,10 +99,10 @@ def test_traceback_depth():
     assert (outcome.bit, outcome.bit_valid, outcome.bit_erased) == (0, 1, 1)
 
 
-def frame(buffer, epoch, active, close, good=True):
+def frame(buffer, epoch, active, close, good=True, held=None):
     for channel in range(32):
         buffer.sample(channel, (0, 0), False)
-    return buffer.frame_end(good, epoch, active, close)
+    return buffer.frame_end(good, epoch, active, close, held)
 
 
 def summary(closes):
@@ -156,8 +156,28 @@ def test_window_rules():
     assert buffer.channels[0].fresh and not buffer.channels[1].active
 
 
+def test_close_into_held_side():
+    buffer = WindowBuffer()
+    frame(buffer, 10, 0b11, 0b11)
+    assert [buffer.channels[c].side for c in (0, 1)] == [1, 1]
+    frame(buffer, 11, 0b11, 0b11)
+
+    # Side 0 of channel 1 still held: its close is discarded, the side kept
+    closes, _ = frame(buffer, 12, 0b11, 0b11, held=lambda channel, side: channel == 1 and side == 0)
+    assert summary(closes) == [(0, 1, True, False)]
+    assert buffer.overruns == [False, False, True]
+    window = buffer.channels[1]
+    assert window.side == 0 and window.count == 0
+    assert window.fresh and window.damaged and window.overrun is True
+
+    # The next close of channel 1 is fresh and overrun
+    closes, _ = frame(buffer, 13, 0b11, 0b10)
+    assert [(e.channel, e.elapsed, e.coast, e.fresh, e.overrun) for e in closes] == [(1, 1, True, True, True)]
+
+
 TESTS = [test_crc, test_frame_fields, test_table_and_rotate, test_cordic, test_selection_ties,
-         test_metric_saturation, test_coast_keeps_tracks, test_traceback_depth, test_window_rules]
+         test_metric_saturation, test_coast_keeps_tracks, test_traceback_depth, test_window_rules,
+         test_close_into_held_side]
 
 if __name__ == '__main__':
     failed = 0

@@ -295,6 +295,11 @@ class WindowBuffer:
         self.overruns.append(dropped)
 
     def _close(self, channel, window, elapsed, damaged, closes):
+        """Queues the window and returns True, or discards it when its side is
+        still held, since a queued window would be the channel's third."""
+        if self.side_held(channel, window.side):
+            self.overruns.append(True)
+            return False
         overrun = window.overrun
         if not damaged and overrun is None:
             raise CaseError(f'channel {channel}: a racing drop decides whether the window is coasted')
@@ -303,12 +308,23 @@ class WindowBuffer:
         closes.append(Entry(channel, window.side, damaged, overrun, window.fresh, elapsed,
                             list(window.samples)))
         window.side ^= 1
+        return True
 
-    def frame_end(self, good, epoch, active_mask, close_mask):
+    @staticmethod
+    def _restart(window):
+        """After a discarded close, the next window starts from the start state."""
+        window.damaged = True
+        window.overrun = True
+        window.fresh = True
+
+    def frame_end(self, good, epoch, active_mask, close_mask, side_held=None):
         """Returns (closes, gap) for one END record. self.overruns lists the drops
-        charged to windows in this frame (True, or None where the drop races)."""
+        charged to windows in this frame (True, or None where the drop races) and
+        the discarded closes. side_held(channel, side) tells whether the lane
+        still holds a side at this frame end."""
         closes = []
         self.overruns = []
+        self.side_held = side_held or (lambda channel, side: False)
         if good:
             delta = ((epoch - self.last_epoch) & 0xFFFF) if self.epoch_valid else 1
             gap = self.epoch_valid and delta != 1
@@ -343,8 +359,10 @@ class WindowBuffer:
                 window.samples, window.written = self._position_zero(window)
                 self._apply_drop(window)
                 if close:
-                    self._close(channel, window, 1, True, closes)
+                    queued = self._close(channel, window, 1, True, closes)
                     window.open(0, False, False)
+                    if not queued:
+                        self._restart(window)
                 continue
 
             if good and (delta == 0 or delta > 63):
@@ -359,16 +377,22 @@ class WindowBuffer:
                 self._apply_drop(window)
                 if close or reach == 20:
                     damaged = window.damaged or (close and reach < 20) or (not close and reach == 20)
-                    self._close(channel, window, reach, damaged, closes)
+                    queued = self._close(channel, window, reach, damaged, closes)
                     window.open(0, False, False)
+                    if not queued:
+                        self._restart(window)
             elif reach <= 39:
                 self._apply_drop(window)
-                self._close(channel, window, 20, True, closes)
+                queued = self._close(channel, window, 20, True, closes)
                 window.open(reach - 20, True, False)
+                if not queued:
+                    self._restart(window)
             else:
                 self._apply_drop(window)
-                self._close(channel, window, 20, True, closes)
+                queued = self._close(channel, window, 20, True, closes)
                 window.open(1, True, True)
+                if not queued:
+                    self._restart(window)
         return closes, gap
 
     @staticmethod

@@ -128,3 +128,22 @@ reason = "held SPI words, taken only after the toggle that announces them has be
 scheme = "other"
 from   = ["u_core.u_reg_file.read_word*"]
 reason = "read word, loaded 100 ns after the synchronized request and held while spi_slave shifts it out after the turnaround bit"
+
+# =============================================================================
+# Coverage
+# =============================================================================
+
+[[coverage.exclude]]
+module = "lane_metric"
+text   = ["assign clamped = (sum > 28'sd67108863)"]
+reason = "a branch starts from a stored metric of at most 0, because metrics are written relative to the best entry, and adds at most 20 rotated I values of at most 32767, so the sum stays below 655,341 and never passes 2^26 - 1"
+
+[[coverage.exclude]]
+module = "lane_sincos"
+text   = ["default : sine_value = 13'd0;"]
+reason = "the table is read at the offset (0 to 255) and at 256 minus the offset (1 to 256), so indices 257 to 511 never occur"
+
+[[coverage.exclude]]
+module = "mbist"
+text   = ["default: begin"]
+reason = "phase resets to PHASE_IDLE and is only assigned the six named states, so the codes 6 and 7 never occur"
