@@ -11,6 +11,7 @@
     "rtl/reset_ctrl.sv",
     "rtl/clock_ctrl.sv",
     "rtl/link_rx.sv",
+    "rtl/gray_fifo.sv",
     "rtl/link_fifo.sv",
     "rtl/window_buffer.sv",
     "rtl/lane_sched.sv",

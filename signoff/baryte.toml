@@ -104,8 +104,8 @@ reason = "LINK_RESET holds the link domain through the link clock's reset synchr
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_link_fifo.write_gray*", "u_core.u_link_fifo.read_gray*",
-          "u_core.u_cmd_fifo.write_gray*", "u_core.u_cmd_fifo.read_gray*"]
+from   = ["u_core.u_link_fifo.u_fifo.write_gray*", "u_core.u_link_fifo.u_fifo.read_gray*",
+          "u_core.u_cmd_fifo.u_fifo.write_gray*", "u_core.u_cmd_fifo.u_fifo.read_gray*"]
 reason = "Gray pointers of the link and command FIFOs, each bit through a two-stage synchronizer"
 
 [[crossing]]
@@ -115,7 +115,7 @@ reason = "SPI write and read request toggles, each through a two-stage synchroni
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core.u_link_fifo.entries*", "u_core.u_cmd_fifo.entries*"]
+from   = ["u_core.u_link_fifo.u_fifo.entries*", "u_core.u_cmd_fifo.u_fifo.entries*"]
 reason = "FIFO entries, read only once their write pointer has been synchronized"
 
 [[crossing]]

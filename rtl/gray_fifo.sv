@@ -1,0 +1,113 @@
+// =============================================================================
+// gray_fifo.sv : asynchronous FIFO with Gray-coded pointers
+// =============================================================================
+module gray_fifo #(
+  parameter int WIDTH      = 32,
+  parameter int ADDR_BITS  = 3
+) (
+  // Write side
+  input  wire             write_clk,
+  input  wire             write_rst_n,
+  input  wire             write_valid,
+  output wire             write_full,
+  input  wire [WIDTH-1:0] write_data,
+
+  // Read side
+  input  wire             read_clk,
+  input  wire             read_rst_n,
+  output reg              read_valid,
+  input  wire             read_ready,
+  output reg  [WIDTH-1:0] read_data
+);
+
+  localparam int PTR_BITS = ADDR_BITS + 1;
+
+  function automatic logic [PTR_BITS-1:0] to_gray(input logic [PTR_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  reg  [WIDTH-1:0]    entries [2**ADDR_BITS];
+  reg  [PTR_BITS-1:0] write_bin;
+  reg  [PTR_BITS-1:0] write_gray;
+  reg  [PTR_BITS-1:0] read_bin;
+  reg  [PTR_BITS-1:0] read_gray;
+  wire [PTR_BITS-1:0] read_gray_synced;
+  wire [PTR_BITS-1:0] write_gray_synced;
+
+  // ===========================================================================
+  // Write side
+  // ===========================================================================
+
+  wire                write_take = write_valid && !write_full;
+  wire [PTR_BITS-1:0] write_next = write_bin + 1'b1;
+
+  assign write_full = write_gray == {~read_gray_synced[PTR_BITS-1 -: 2], read_gray_synced[PTR_BITS-3:0]};
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_bin  <= '0;
+      write_gray <= '0;
+    end else if (write_take) begin
+      write_bin  <= write_next;
+      write_gray <= to_gray(write_next);
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_take) begin
+      entries[write_bin[ADDR_BITS-1:0]] <= write_data;
+    end
+  end
+
+  for (genvar i = 0; i < PTR_BITS; i++) begin : g_read_sync
+    sync_bit u_sync (
+      .clk   (write_clk),
+      .rst_n (write_rst_n),
+      .d     (read_gray[i]),
+      .q     (read_gray_synced[i])
+    );
+  end
+
+  // ===========================================================================
+  // Read side
+  // ===========================================================================
+
+  for (genvar i = 0; i < PTR_BITS; i++) begin : g_write_sync
+    sync_bit u_sync (
+      .clk   (read_clk),
+      .rst_n (read_rst_n),
+      .d     (write_gray[i]),
+      .q     (write_gray_synced[i])
+    );
+  end
+
+  wire                fifo_empty = read_gray == write_gray_synced;
+  wire                read_load  = !fifo_empty && (!read_valid || read_ready);
+  wire [PTR_BITS-1:0] read_next  = read_bin + 1'b1;
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_bin   <= '0;
+      read_gray  <= '0;
+      read_valid <= 1'b0;
+    end else begin
+      if (read_load) begin
+        read_bin  <= read_next;
+        read_gray <= to_gray(read_next);
+      end
+      if (read_load) begin
+        read_valid <= 1'b1;
+      end else if (read_ready) begin
+        read_valid <= 1'b0;
+      end
+    end
+  end
+
+  // The word is still until its pointer has passed the synchronizer
+  always_ff @(posedge read_clk) begin
+    if (read_load) begin
+      read_data <= entries[read_bin[ADDR_BITS-1:0]];
+    end
+  end
+
+endmodule
