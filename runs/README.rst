@@ -15,4 +15,5 @@ Run    Record                     Stage        WNS (ns)   TNS (ns)    Hold      
 =====  =========================  ===========  =========  ==========  ========  =========  =====  ==================
 001    001-survivor-count.rst     synthesis    n/a        n/a         n/a       n/a        n/a    n/a
 002    002-trial-placement.rst    placement    0.000      0.000       n/a       n/a        n/a    805,220 (cells)
+003    003-mutants-coverage.rst   bench        n/a        n/a         n/a       n/a        n/a    n/a
 =====  =========================  ===========  =========  ==========  ========  =========  =====  ==================
