@@ -44,7 +44,7 @@ R6     high      An SRAM read leaves about 1 ns of the      Every read is regist
                  cycle, too little for the side             used a cycle later. MBIST compares beside each      ``func`` and ``mbist``
                  multiplexer, the wires and the MBIST       macro
                  compare
-R7     medium    The stage budget of 7.4 ns leaves out the  The budget is 6.9 ns (specification 10.1)          Placed slow-corner timing with
+R7     medium    The stage budget of 7.4 ns leaves out the  The budget is 6.9 ns (specification 10.1)           Placed slow-corner timing with
                  scan flop                                                                                      scan flops
 R8     medium    The burst estimate leaves out slot         ``ceil(64 x SURVIVORS / 10) x 200`` cycles of       ``workload`` run, figure
                  rounding                                   updates (specification 10.2)                        ``burst_cycles``
@@ -52,7 +52,7 @@ R9     medium    A class write between two rounds of one    Class and gain bank 
                  window splits its branches between two     close. Gain banks change as a whole on commit
                  gain sets
 R10    medium    MBIST can start during a burst, and SRAM   MBIST starts only with ``LINK_RESET`` set and the   ``mbist`` run, four-state check
-                 contents are undefined after it and after  lane idle, and every channel restarts after it     after reset in every run
+                 contents are undefined after it and after  lane idle, and every channel restarts after it      after reset in every run
                  reset                                      and after ``rst_n``
 R11    medium    A ``spi_miso`` enable from ``spi_cs_n``    ``spi_miso`` is a plain output driven only by a     ``func`` timing of the SPI ports
                  has 4.7 ns between the port budgets        flop on ``spi_sclk`` and reset by ``rst_n`` alone
@@ -75,7 +75,7 @@ S2     high      ``spi_cs_n`` rising right after the last   The write word, its 
                  write edge clears the request before the   held in flops that only ``rst_n`` resets            rising 0 ns after edge 40
                  core clock has taken it
 S3     high      One bad frame damages all windows, and     Three kept sets (four at 4 survivors), and a        ``coast`` run, assertion on the
-                 coasted windows of ``SURVIVORS`` branches  window is issued only when a set is free           kept-set pool
+                 coasted windows of ``SURVIVORS`` branches  window is issued only when a set is free            kept-set pool
                  put three channels in flight (four at 4)
 S4     medium    A gap across more than one window end      A gap across one window end closes the window and   ``errors`` run against the model
                  owes two closes from one frame, and        continues the next one damaged. A gap across more

@@ -284,22 +284,22 @@ when a run starts.
 The resets, their minimum lengths and their outcomes are given in the following
 table.
 
-================  ===================================  ===================================================
-Reset             Minimum length                       Outcome
-================  ===================================  ===================================================
-``rst_n`` low     16 ``link_in_clk`` periods (320 ns)  Every register at its reset value. Every channel
-                  with ``clk`` and ``link_in_clk``     inactive, no window queued, MBIST idle. Outputs
-                  running                              ``cmd_out_frame``, ``cmd_out_data``, ``irq`` and
-                                                       ``spi_miso`` at 0. SRAM contents are not used
-                                                       until written again
-``LINK_RESET``    4 ``link_in_clk`` periods (two SPI   Link receiver, command serializer and both FIFOs
-                  writes are always further apart)     held. A frame in progress is discarded without
-                                                       effect. Commands formed meanwhile are discarded.
-                                                       Tracking of queued windows goes on, and the
-                                                       epoch count resumes by epoch number
-``spi_cs_n`` high 100 ns                               SPI shift logic cleared. A write completed at
-                                                       edge 40 still takes effect
-================  ===================================  ===================================================
+==================  ===================================  ===================================================
+Reset               Minimum length                       Outcome
+==================  ===================================  ===================================================
+``rst_n`` low       16 ``link_in_clk`` periods (320 ns)  Every register at its reset value. Every channel
+                    with ``clk`` and ``link_in_clk``     inactive, no window queued, MBIST idle. Outputs
+                    running                              ``cmd_out_frame``, ``cmd_out_data``, ``irq`` and
+                                                         ``spi_miso`` at 0. SRAM contents are not used
+                                                         until written again
+``LINK_RESET``      4 ``link_in_clk`` periods (two SPI   Link receiver, command serializer and both FIFOs
+                    writes are always further apart)     held. A frame in progress is discarded without
+                                                         effect. Commands formed meanwhile are discarded.
+                                                         Tracking of queued windows goes on, and the
+                                                         epoch count resumes by epoch number
+``spi_cs_n`` high   100 ns                               SPI shift logic cleared. A write completed at
+                                                         edge 40 still takes effect
+==================  ===================================  ===================================================
 
 No port accepts a transfer while the logic behind it is in reset. Link bytes are
 ignored while ``rst_n`` is low or ``LINK_RESET`` is set. SPI edges are ignored while
@@ -340,16 +340,16 @@ next transfer
 Port timing is given in the following table. Every budget is taken at the pin of
 the clock named.
 
-==================================  ==========  =================================  ============
-Ports                               Clock       Budget                             Modes
-==================================  ==========  =================================  ============
-``link_in_data``, ``link_in_frame`` link_clk    input 2 ns min, 9 ns max           func, mbist
-``cmd_out_data``, ``cmd_out_frame`` cmd_clk     output 0 ns min, 11 ns max, 10 pF  func, mbist
-``spi_cs_n``, ``spi_mosi``          spi_clk     input 45 ns max                    func, mbist
-``spi_miso``                        spi_clk     output 50 ns max                   func, mbist
-``scan_in``, ``scan_out``           scan_clk    input 16 ns, output 20 ns          shift
-``rst_n``, ``irq``                  none        asynchronous                       all
-==================================  ==========  =================================  ============
+======================================  ==========  =================================  ============
+Ports                                   Clock       Budget                             Modes
+======================================  ==========  =================================  ============
+``link_in_data``, ``link_in_frame``     link_clk    input 2 ns min, 9 ns max           func, mbist
+``cmd_out_data``, ``cmd_out_frame``     cmd_clk     output 0 ns min, 11 ns max, 10 pF  func, mbist
+``spi_cs_n``, ``spi_mosi``              spi_clk     input 45 ns max                    func, mbist
+``spi_miso``                            spi_clk     output 50 ns max                   func, mbist
+``scan_in``, ``scan_out``               scan_clk    input 16 ns, output 20 ns          shift
+``rst_n``, ``irq``                      none        asynchronous                       all
+======================================  ==========  =================================  ============
 
 9. Figures of the testbench
 ===========================

@@ -55,27 +55,27 @@ Correlations enter on the west pads, are written into the window buffer, run
 through the update lane, and leave as commands on the west pads. The units of
 ``baryte_core`` are listed in the following table.
 
-==================  =============  ===================================================
-Unit                Clock          Function
-==================  =============  ===================================================
-``link_rx``         link           Byte capture, frame alignment, CRC, record build
-``link_fifo``       link to core   Gray-pointer FIFO of link records
-``window_buffer``   core           Window state per channel, SRAM write and arbitration,
-                                   ready queue of closed windows
-``lane_sched``      core           Branch issue into 10 slots, context and sample fetch
-``lane``            core           Epoch updates, one per cycle (section 5)
-``context_store``   core           Five context SRAMs, bank per channel
-``survivor_select`` core           Kept set per channel in flight, metric write-out
-``traceback``       core           Decision words, 32-deep walk, decided bit
-``cmd_builder``     core           Command words in window order
-``cmd_fifo``        core to link   Gray-pointer FIFO of command words
-``cmd_tx``          link           Byte serializer with CRC and forwarded clock
-``spi_slave``       SPI            Shift register, write holding register, read load
-``reg_file``        core           Registers, gain banks, status, interrupt
-``mbist``           core           March C- on all nine SRAMs
-``reset_ctrl``      all            Reset synchronizers
-``clock_ctrl``      all            Test-mode clock multiplexers, lane clock gate
-==================  =============  ===================================================
+====================  =============  ===================================================
+Unit                  Clock          Function
+====================  =============  ===================================================
+``link_rx``           link           Byte capture, frame alignment, CRC, record build
+``link_fifo``         link to core   Gray-pointer FIFO of link records
+``window_buffer``     core           Window state per channel, SRAM write and arbitration,
+                                     ready queue of closed windows
+``lane_sched``        core           Branch issue into 10 slots, context and sample fetch
+``lane``              core           Epoch updates, one per cycle (section 5)
+``context_store``     core           Five context SRAMs, bank per channel
+``survivor_select``   core           Kept set, metric write-out, window results
+``traceback``         core           Decision words, 32-deep walk, decided bit
+``cmd_builder``       core           Command words in window order
+``cmd_fifo``          core to link   Gray-pointer FIFO of command words
+``cmd_tx``            link           Byte serializer with CRC and forwarded clock
+``spi_slave``         SPI            Shift register, write holding register, read load
+``reg_file``          core           Registers, gain banks, status, interrupt
+``mbist``             core           March C- on all nine SRAMs
+``reset_ctrl``        all            Reset synchronizers
+``clock_ctrl``        all            Test-mode clock multiplexers, lane clock gate
+====================  =============  ===================================================
 
 SRAMs, clock gates, clock multiplexers and synchronizers are used only through the
 wrappers ``sram_1p_512x64``, ``sram_2p_512x32``, ``clock_gate``, ``clock_mux``,

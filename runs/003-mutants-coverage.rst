@@ -23,7 +23,7 @@ Mutant    Survivor                                      Test added
                                                         in a burst (command backpressure)
 22        link FIFO read word loaded every cycle        ``errors``: frames one link cycle apart,
                                                         so records wait during a frame end
-91, 94    held-side close rule, command handshake      ``overrun``: closes into held sides
+91, 94    held-side close rule, command handshake       ``overrun``: closes into held sides
 97        MBIST last-address term                       ``mbist``: STATUS read during the run
 ========  ============================================  ==========================================
 
