@@ -14,17 +14,17 @@ ring, runs at 117.6 MHz, and holds nine SRAMs.
 
 The design is not signed off. It is synthesized and placed at full size on the
 planned floorplan. Clock trees, routing, GDS and the full sign-off run are the next
-stage. The figures below come from the runs named, on commit c6fa530 (RTL of
-cb80519, `SURVIVORS` = 4).
+stage. The figures below come from the runs named, on commit 5eed80f
+(`SURVIVORS` = 4).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock | 8.5 ns | placed setup slack of `clk` +0.33 ns, slow corner, 5% OCV, ideal clocks | `make place` | met at placement |
 | Burst of 32 windows | at most 11,760 cycles | 5,274 cycles | bench `+test=workload` | met |
-| Cell count | about 31,000 | 41,049 logic cells (43,518 with buffers and ties) | `make synth`, runs/001 | 33% over, open |
+| Cell count | about 31,000 | 40,879 logic cells (43,453 with buffers and ties) | `make synth`, runs/001 | 32% over, open |
 | Testbench | 12 runs pass | 12 of 12 | `make bench` | met |
-| Mutants | 26 of 30, 14 of 20 | 22 of 30, control draw passed | `signoff --only mutants` | open |
-| Line and branch coverage | 90% | not measured yet | | open |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants`, runs/003 | met |
+| Line and branch coverage | 90% | 99.4% lines, 99.1% branches | `signoff --only coverage`, runs/003 | met |
 | Equivalence, placed netlist to RTL | proved | proved | `make equiv` | met |
 | Utilization at floorplan | 53% | 53.0% | `make check-floorplan` | met |
 | Keep-out, pad order, macro orientation, scan chains | as planned | 8 chains of 937 or 938 flops, all checks pass | `make check-floorplan` | met |
