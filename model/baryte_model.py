@@ -29,6 +29,7 @@ OP_BURST_MARK  = 0x09
 OP_SPI_CS_GAP  = 0x0A
 OP_CLK_STOP    = 0x0B
 OP_IRQ_CHECK   = 0x0C
+OP_SPI_CUT     = 0x0D
 OP_COMMENT     = 0x0E
 OP_END         = 0x0F
 
@@ -40,8 +41,26 @@ WRITE_SETTLE       = 150.0
 READ_SETTLE        = 250.0
 IRQ_SETTLE_CYCLES  = 50
 
-# Link clock cycles from a release of the link reset to the first accepted byte
-LINK_RELEASE_CYCLES = 3
+
+# Link cycles from edge 40 of the write that clears LINK_RESET to the first
+# byte that may be sampled (interface specification, section 6)
+LINK_RELEASE_LATE  = 12
+
+# The bench starts a transfer within this time of its entry when the SPI thread is idle
+SPI_START_LATE     = 20.0
+
+# LINK_RESET reaches the link domain and the core side of link_fifo after the
+# toggle synchronizer and the CONTROL register, ns after edge 40
+LINK_HOLD_EARLY    = 2 * CLK_NS
+LINK_HOLD_LATE     = 4 * CLK_NS
+
+# window_buffer takes a frame's END record, ns after the last byte's cycle starts:
+# byte sampled, END built, written, write pointer synchronized, record taken
+END_TAKE_EARLY     = 70.0 + 2 * CLK_NS
+END_TAKE_LATE      = 90.0 + 8 * CLK_NS
+
+# rst_n falls within two link cycles of its entry
+RESET_FALL_LATE    = 2 * LINK_NS
 
 # Commands that a stopped link clock can hold back: command FIFO, command
 # builder, traceback and every kept set
@@ -84,6 +103,8 @@ class SpiAction:
         self.data = data
         self.span = span
         self.item = None
+        self.land = span
+        self.edges = None
 
 
 class Model:
@@ -183,7 +204,12 @@ class Model:
         rise = 0.0 if fast else CS_RISE_SLOW
         self.spi_free = self.timeline.span(start_lo + edge40 + rise + CS_HIGH_SHORTEST,
                                            start_hi + edge40 + rise + CS_HIGH_LONGEST)
-        self.pending.append(SpiAction('write', addr, data, effect))
+        action = SpiAction('write', addr, data, effect)
+        action.land = self.timeline.span(start_lo + edge40 + LINK_HOLD_EARLY,
+                                         start_hi + edge40 + SPI_START_LATE + LINK_HOLD_LATE)
+        action.edges = (self.timeline.span(start_lo + self.cs_gap, start_hi + SPI_START_LATE + self.cs_gap),
+                        self.timeline.span(start_lo + edge40, start_hi + SPI_START_LATE + edge40))
+        self.pending.append(action)
         operand = (1 << 40 if fast else 0) | (addr << 32) | (data & 0xFFFFFFFF)
         self.out.append(word(OP_SPI_WRITE, operand))
 
@@ -200,10 +226,32 @@ class Model:
         self.pending.append(action)
         self.out.append(action.item)
 
+    def op_cut(self, addr, data, edges, read=False):
+        """A transfer with spi_cs_n raised just after edge 'edges', before the edge that
+        would complete it, and held high for the minimum time. It has no effect."""
+        if edges > (40 if read else 39):
+            raise CaseError('SPI_CUT is not cut short')
+        start_lo = max(self.now, self.spi_free.lo)
+        start_hi = max(self.now, self.spi_free.hi)
+        last = self.cs_gap + max(edges - 1, 0) * SCLK_NS
+        self.spi_free = self.timeline.span(start_lo + last + CS_HIGH_SHORTEST,
+                                           start_hi + last + CS_HIGH_LONGEST)
+        operand = (int(read) << 48) | (edges << 40) | (addr << 32) | (data & 0xFFFFFFFF)
+        self.out.append(word(OP_SPI_CUT, operand))
+
     def op_spi_wait(self):
         now = Span(max(self.now, self.spi_free.lo), max(self.now, self.spi_free.hi))
+        writes = [a for a in self.pending if a.kind == 'write']
         self.advance(None)
         self.reanchor(now)
+        self.spi_free = self.timeline.span(0.0)
+
+        # Every edge 40 came at least the minimum spi_cs_n high time before the thread fell idle
+        for action in writes:
+            action.edges[1].hi = min(action.edges[1].hi, -CS_HIGH_SHORTEST)
+            action.edges[1].lo = min(action.edges[1].lo, action.edges[1].hi)
+            action.land.hi = min(action.land.hi, action.edges[1].hi + LINK_HOLD_LATE)
+            action.land.lo = min(action.land.lo, action.land.hi)
         self.out.append(word(OP_SPI_WAIT))
 
     def op_wait_all(self):
@@ -223,8 +271,18 @@ class Model:
         self.out.append(word(OP_WAIT_CMDS, len(sent)))
 
     def op_reset(self, cycles):
+        """rst_n low for 'cycles' link cycles. A write in progress, with its first edge
+        before rst_n falls and edge 40 after, is lost, and so are its remaining edges,
+        fewer than 40, which the SPI slave counts as a new transfer after rst_n rises."""
+        busy = None
         if self.pending or self.spi_free.hi > self.now:
-            raise CaseError('RESET while the SPI thread may be busy')
+            action = self.pending[0] if len(self.pending) == 1 else None
+            if action is None or action.kind != 'write' or \
+                    not action.edges[0].hi < self.now or \
+                    not action.edges[1].lo > self.now + RESET_FALL_LATE:
+                raise CaseError('RESET while the SPI thread may be busy')
+            self.pending.clear()
+            busy = self.spi_free
         if self.mbist_end is not None and self.mbist_end.hi >= self.now:
             raise CaseError('rst_n during an MBIST run')
         if self.link_resets and self.link_resets[-1][1] is None:
@@ -252,7 +310,10 @@ class Model:
         self.held = {}
         self.mbist_end = None
         self.now += cycles * LINK_NS
-        self.spi_free = self.timeline.span(self.now)
+        if busy is None:
+            self.spi_free = self.timeline.span(self.now)
+        else:
+            self.spi_free = self.timeline.span(max(self.now, busy.lo), max(self.now, busy.hi))
         self.reanchor(Span(self.now, self.now))
         self.out.append(word(OP_RESET, cycles))
 
@@ -380,11 +441,11 @@ class Model:
             old = self.regs.link_reset
             new = data & 1
             if new and not old:
-                self.link_resets.append([span, None])
+                self.link_resets.append([action.land, None])
             if old and not new:
                 if self.mbist_end is not None and not self.mbist_end.hi < span.lo:
                     raise CaseError('LINK_RESET cleared during an MBIST run')
-                self.link_resets[-1][1] = span
+                self.link_resets[-1][1] = action.land
             self.regs.write_plain(addr, data)
         elif addr == ADDR_ACTION:
             self.action(data, span)
@@ -446,24 +507,32 @@ class Model:
         return None
 
     def link_reset_during(self, start, last):
-        """'cut' when LINK_RESET certainly rises inside the frame, 'held' when it is set
-        for the whole frame, None when the frame is received."""
-        for action in self.pending:
-            if action.span.lo > last + END_LATE:
+        """'cut' when LINK_RESET certainly reaches the link before window_buffer takes
+        the frame's END record (also before the first byte, which has the same outcome),
+        'held' when it is set for the whole frame, None when the frame is received."""
+        take = Span(last + END_TAKE_EARLY, last + END_TAKE_LATE)
+        for action in list(self.pending):
+            if action.land.lo > take.hi:
                 break
             if action.kind == 'write' and action.addr == ADDR_CONTROL:
                 new = action.data & 1
                 if new == self.regs.link_reset:
                     continue
-                if new and action.span.lo > start + 2 * LINK_NS and \
-                        action.span.hi + LINK_RELEASE_CYCLES * LINK_NS < last:
+                if not new and self.pending[0] is action and \
+                        action.edges[1].hi + LINK_RELEASE_LATE * LINK_NS < start + LINK_NS / 2:
+                    self.pending.pop(0)
+                    self.apply(action)
+                    continue
+                if new and action.land.hi < take.lo:
                     return 'cut', action
-                raise CaseError('LINK_RESET changes at the edge of a frame')
+                if new:
+                    raise CaseError('LINK_RESET lands while the END record crosses to the core clock')
+                raise CaseError('LINK_RESET clears during a frame')
         if self.regs.link_reset:
             return 'held', None
         if self.link_resets and self.link_resets[-1][1] is not None:
             clear = self.link_resets[-1][1]
-            if not clear.hi + LINK_RELEASE_CYCLES * LINK_NS < start:
+            if not clear.hi - LINK_HOLD_LATE + LINK_RELEASE_LATE * LINK_NS < start + LINK_NS / 2:
                 raise CaseError('frame starts before the link reset is released')
         return None, None
 
@@ -480,7 +549,7 @@ class Model:
             for channel in samples:
                 record = Span(start + (13 + 4 * channel) * LINK_NS + RECORD_EARLY,
                               start + (13 + 4 * channel) * LINK_NS + RECORD_LATE)
-                if record.lo < action.span.hi + LINK_RELEASE_CYCLES * LINK_NS:
+                if record.lo < action.land.hi:
                     side = self.buffer.channels[channel].side
                     if self.held_state(channel, side, record) is not False:
                         raise CaseError('frame cut by LINK_RESET writes a held side')

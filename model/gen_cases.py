@@ -11,6 +11,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from baryte_model import Model, survivors_from_package, ROOT
+from baryte_model import LINK_HOLD_EARLY, LINK_HOLD_LATE, END_TAKE_EARLY, END_TAKE_LATE, SPI_START_LATE
+from timing import LINK_NS, SCLK_NS
 from frames import build_frame, CHANNELS, FRAME_BYTES
 from registers import ADDR_ID, ADDR_CONTROL, ADDR_ACTION, ADDR_STATUS, ADDR_IRQ_MASK
 from registers import ADDR_MBIST, ADDR_FRAMES, ADDR_CLASS_LO, ADDR_CLASS_HI, gain_address
@@ -159,6 +161,15 @@ class Case:
 
     def read(self, addr):
         self.ops.append(('read', addr))
+
+    def cut(self, addr, data, edges, read=False):
+        self.ops.append(('cut', addr, data, edges, read))
+
+    def frame(self, active, close):
+        """One frame at the next epoch with no idle after it."""
+        self.active = active
+        self.ops.append(('frame', self.frame_bytes(active, close)))
+        self.n += 1
 
     def spi_wait(self):
         self.ops.append(('spi_wait',))
@@ -570,8 +581,74 @@ def case_reset_core():
     case.active = 0x000000FF
     for _ in range(20):
         case.tick()
+    case.wait_all()
+    case.spi_wait()
+    reset_core_sweep(case)
+    reset_core_together(case)
     case.finish()
     return case
+
+
+def reset_core_sweep(case):
+    """rst_n of minimum length falling in each link cycle of a frame and of its END
+    record's crossing. The frame opens a window of channel 5. The next frame comes at
+    the fifth link clock edge after rst_n rises and activates the channel again with a
+    close bit at count 1, and the first SPI transfer starts about 60 ns after the rise."""
+    case.comment('sweep')
+    channel = 1 << 5
+    case.active = channel
+    case.frame(channel, channel)
+    case.wait_all()
+    for cycle in range(1, FRAME_BYTES + 25):
+        case.spi_wait()
+        data = case.frame_bytes(channel, 0)
+        case.n += 1
+        if cycle < FRAME_BYTES:
+            case.ops.append(('frame_cut', data[:cycle]))
+        else:
+            case.ops.append(('frame', data))
+            if cycle > FRAME_BYTES:
+                case.idle(cycle - FRAME_BYTES)
+        case.reset(16)
+        case.idle(3)
+        if cycle % 2:
+            case.write(ADDR_IRQ_MASK, 0x7F & (cycle * 0x25 | 1))
+        else:
+            case.read(ADDR_IRQ_MASK)
+        case.frame(channel, channel)
+        case.wait_all()
+        case.read(ADDR_FRAMES)
+    case.spi_wait()
+
+
+def reset_core_together(case):
+    """rst_n while LINK_RESET is set, and rst_n during a write that would set it."""
+    channel = 1 << 9
+    case.comment('linkrst')
+    case.write(ADDR_CONTROL, 1)
+    case.spi_wait()
+    case.frame(channel, channel)
+    case.idle(20)
+    case.reset(16)
+    case.idle(3)
+    case.read(ADDR_CONTROL)
+    case.frame(channel, channel)
+    case.wait_all()
+    case.read(ADDR_FRAMES)
+    case.spi_wait()
+
+    # rst_n falls after edges 1, 3, 12, 24 and 39 of the write
+    case.comment('spirst')
+    for lead in (4, 13, 60, 120, 194):
+        case.write(ADDR_CONTROL, 1)
+        case.idle(lead)
+        case.reset(16)
+        case.idle(3)
+        case.read(ADDR_CONTROL)
+        case.frame(channel, channel)
+        case.wait_all()
+        case.read(ADDR_FRAMES)
+        case.spi_wait()
 
 
 def case_reset_link():
@@ -601,8 +678,48 @@ def case_reset_link():
     case.skip(2)
     for _ in range(40):
         case.tick()
+    case.wait_all()
+    case.spi_wait()
+    reset_link_sweep(case)
     case.finish()
     return case
+
+
+def reset_link_sweep(case):
+    """LINK_RESET set by a write whose edge 40 is moved one link cycle at a time from
+    before a frame to after its END record has crossed to the core clock. Channel 7
+    closes a window in that frame. A frame that is cut leaves a gap of one epoch in
+    the next one, a frame that is received gives a command that LINK_RESET drops.
+    Offsets where the END record may cross either before or after are left out."""
+    case.comment('sweep')
+    channel = 1 << 7
+    case.frame(channel, channel)
+    case.idle(10)
+    case.frame(channel, channel)
+    case.wait_all()
+    case.spi_wait()
+    edge40 = 50.0 + 39 * SCLK_NS
+    case.sweep_skipped = []
+    for cycle in range(-3, FRAME_BYTES + 12):
+        lead = 199 - cycle
+        land_lo = edge40 + LINK_HOLD_EARLY
+        land_hi = edge40 + SPI_START_LATE + LINK_HOLD_LATE
+        last = (lead + FRAME_BYTES - 1) * LINK_NS
+        if not (land_hi < last + END_TAKE_EARLY or land_lo > last + END_TAKE_LATE):
+            case.sweep_skipped.append(cycle)
+            continue
+        case.write(ADDR_CONTROL, 1)
+        case.idle(lead)
+        case.frame(channel, channel)
+        case.read(ADDR_FRAMES)
+        case.write(ADDR_CONTROL, 0)
+        case.spi_wait()
+        case.idle(12)
+        case.frame(channel, channel)
+        case.wait_all()
+        case.read(ADDR_STATUS)
+        case.write(ADDR_STATUS, 0x7F)
+        case.spi_wait()
 
 
 def case_reset_spi():
@@ -629,8 +746,36 @@ def case_reset_spi():
         if k == 45:
             case.write(ADDR_IRQ_MASK, 0x7F, fast=True)
             case.read(ADDR_IRQ_MASK)
+        if k == 50:
+            case.cut(ADDR_CONTROL, 1, 39)
+            case.cut(ADDR_ACTION, GAIN_COMMIT, 39)
+            case.cut(ADDR_STATUS, 0x7F, 39)
+            case.read(ADDR_STATUS)
+    case.wait_all()
+    case.spi_wait()
+    reset_spi_sweep(case)
     case.finish()
     return case
+
+
+def reset_spi_sweep(case):
+    """spi_cs_n raised at each edge of a write and of a read, a full transfer 100 ns
+    after it with its first edge 50 ns after spi_cs_n falls, and a read that shows
+    that the cut write had no effect."""
+    rng = case.rng
+    case.comment('cutwr')
+    pair = (ADDR_CLASS_LO, ADDR_CLASS_HI)
+    for edges in range(40):
+        target = pair[edges % 2]
+        case.cut(target, rng.getrandbits(32), edges)
+        case.write(pair[(edges + 1) % 2], rng.getrandbits(32))
+        case.read(target)
+    case.spi_wait()
+    case.comment('cutrd')
+    for edges in range(41):
+        case.cut(pair[edges % 2], 0, edges, read=True)
+        case.read(pair[(edges + 1) % 2])
+    case.spi_wait()
 
 
 def case_coast():

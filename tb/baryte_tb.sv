@@ -22,6 +22,7 @@ module baryte_tb;
   localparam logic [7:0] OP_SPI_CS_GAP = 8'h0A;
   localparam logic [7:0] OP_CLK_STOP   = 8'h0B;
   localparam logic [7:0] OP_IRQ_CHECK  = 8'h0C;
+  localparam logic [7:0] OP_SPI_CUT    = 8'h0D;
   localparam logic [7:0] OP_COMMENT    = 8'h0E;
   localparam logic [7:0] OP_END        = 8'h0F;
 
@@ -406,6 +407,8 @@ module baryte_tb;
     logic [31:0] mask;
     logic        tight;
     logic [31:0] gap;
+    logic        cut;
+    logic [7:0]  cut_edges;
   } spi_job_t;
 
   logic [31:0] read_mask  = '1;
@@ -436,6 +439,12 @@ module baryte_tb;
     spi_cs_n = 1'b0;
     #(real'(job.gap));
 
+    // A cut transfer raises spi_cs_n one time step after its last edge and keeps it high for the minimum time
+    if (job.cut) begin
+      spi_cut(job, mosi_bits);
+      return;
+    end
+
     // Edges, spi_miso taken just ahead of each
     for (int number = 1; number <= edge_total; number++) begin
       sample   = spi_miso;
@@ -448,7 +457,7 @@ module baryte_tb;
         report_error($sformatf("spi_miso %b before edge %0d of a %s of address %h", sample, number,
                                job.read ? "read" : "write", job.address));
       end
-      if (!job.read && number == 40 && job.address == ADDR_CONTROL && rst_n === 1'b1) begin
+      if (!job.read && number == 40 && job.address == ADDR_CONTROL && clean) begin
         link_reset_set = job.data[0];
       end
       if (number == edge_total) begin
@@ -493,6 +502,32 @@ module baryte_tb;
     #(SPI_CS_HIGH);
   endtask
 
+  task automatic spi_cut(input spi_job_t job, input logic [40:0] mosi_bits);
+    for (int number = 1; number <= int'(job.cut_edges); number++) begin
+      spi_sclk = 1'b1;
+      if (number == int'(job.cut_edges)) begin
+        break;
+      end
+      #(SPI_MOSI_DELAY);
+      spi_mosi = mosi_bits[40 - number];
+      #(SPI_HALF_PERIOD - SPI_MOSI_DELAY);
+      spi_sclk = 1'b0;
+      #(SPI_HALF_PERIOD);
+    end
+    #(SPI_CS_TIGHT);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+
+    // spi_miso keeps the last bit of a cut read until the next transfer's first edge
+    if (job.cut_edges != 8'd0) begin
+      #(SPI_HALF_PERIOD - SPI_CS_TIGHT);
+      spi_sclk = 1'b0;
+      #(SPI_CS_HIGH - SPI_OFFSET - SPI_HALF_PERIOD + SPI_CS_TIGHT);
+    end else begin
+      #(SPI_CS_HIGH - SPI_OFFSET);
+    end
+  endtask
+
   // Transfers in the order issued
   initial begin
     spi_job_t job;
@@ -533,8 +568,9 @@ module baryte_tb;
     end
   endtask
 
-  task automatic issue_spi(input bit read, input logic [6:0] address, input logic [31:0] data, input bit tight);
-    spi_jobs.push_back('{read, address, data, read_mask, tight, spi_cs_gap});
+  task automatic issue_spi(input bit read, input logic [6:0] address, input logic [31:0] data, input bit tight,
+                           input bit cut = 1'b0, input logic [7:0] cut_edges = 8'd0);
+    spi_jobs.push_back('{read, address, data, read_mask, tight, spi_cs_gap, cut, cut_edges});
     spi_issued++;
     if (!read && address == ADDR_IRQ_MASK && data[6:0] != 7'd0) begin
       irq_enabled = 1'b1;
@@ -648,7 +684,7 @@ module baryte_tb;
         OP_LINK_BYTE:                          run_limit += 2.0 * LINK_HALF_PERIOD;
         OP_IRQ_CHECK:                          run_limit += 2.0 * LINK_HALF_PERIOD * IRQ_SETTLE_CYCLES;
         OP_LINK_IDLE, OP_RESET, OP_CLK_STOP:   run_limit += 2.0 * LINK_HALF_PERIOD * (real'(operand[31:0]) + 2.0);
-        OP_SPI_WRITE, OP_SPI_READ:             run_limit += SPI_TRANSFER_TIME;
+        OP_SPI_WRITE, OP_SPI_READ, OP_SPI_CUT: run_limit += SPI_TRANSFER_TIME;
         OP_SPI_WAIT, OP_WAIT_CMDS, OP_END:     run_limit += WAIT_LIMIT;
         default:                               run_limit += 0.0;
       endcase
@@ -682,6 +718,12 @@ module baryte_tb;
         end
         OP_SPI_WRITE:  issue_spi(1'b0, operand[38:32], operand[31:0], operand[40]);
         OP_SPI_READ:   issue_spi(1'b1, operand[38:32], operand[31:0], 1'b0);
+        OP_SPI_CUT: begin
+          if (operand[47:40] > (operand[48] ? 8'd40 : 8'd39)) begin
+            fail_now($sformatf("SPI_CUT with %0d edges is not cut short", operand[47:40]));
+          end
+          issue_spi(operand[48], operand[38:32], operand[31:0], 1'b0, 1'b1, operand[47:40]);
+        end
         OP_READ_MASK:  read_mask = operand[31:0];
         OP_SPI_WAIT:   wait_spi_idle();
         OP_WAIT_CMDS:  wait_commands(operand[31:0]);
