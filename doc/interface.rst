@@ -301,6 +301,15 @@ Reset               Minimum length                       Outcome
                                                          edge 40 still takes effect
 ==================  ===================================  ===================================================
 
+A frame is in progress until the core has taken its last record, which happens
+within 140 ns of its last byte. A frame that ``rst_n`` or ``LINK_RESET`` meets in
+progress has no effect, and the next frame then shows a skipped epoch. A frame
+taken before ``LINK_RESET`` arrives closes its windows as usual, and their commands
+are dropped with ``COMMAND_DROPPED``. ``LINK_RESET`` takes hold within 4 ``clk``
+periods after edge 40 of the write that sets it. ``rst_n`` clears ``LINK_RESET``.
+A write whose edge 40 comes after ``rst_n`` falls is lost, and edges that follow
+the rise of ``rst_n`` within the same transfer form a short transfer with no effect.
+
 No port accepts a transfer while the logic behind it is in reset. Link bytes are
 ignored while ``rst_n`` is low or ``LINK_RESET`` is set. SPI edges are ignored while
 ``rst_n`` is low. ``cmd_out_clk`` follows ``link_in_clk`` in every state. The first
