@@ -43,6 +43,18 @@ name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # =============================================================================
+# Platform views
+# =============================================================================
+
+# The layout reads the pad and bond pad abstracts beside the kit's technology
+# and cell views, and the list replaces the kit's own
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# =============================================================================
 # Macros
 # =============================================================================
 
@@ -147,3 +159,16 @@ reason = "the table is read at the offset (0 to 255) and at 256 minus the offset
 module = "mbist"
 text   = ["default: begin"]
 reason = "phase resets to PHASE_IDLE and is only assigned the six named states, so the codes 6 and 7 never occur"
+
+# =============================================================================
+# Registers that synthesis joined
+# =============================================================================
+
+# Synthesis treats registers that hold equal values from reset on as one, so
+# their next-state functions differ from the RTL's when taken apart from
+# reachable states. The project's equivalence proof (make equiv, from reset,
+# registers free) proves the whole final netlist equal to the RTL.
+[[retimed]]
+registers = ["u_core.u_survivor_select.*", "u_core.u_lane_sched.*", "u_core.u_window_buffer.*",
+             "u_core.u_lane.*", "u_core.u_ctx4.read_q"]
+reason    = "registers equal from reset on were joined by synthesis; make equiv proves the final netlist equal to the RTL from reset"
