@@ -45,6 +45,7 @@ link_design baryte_chip
 set_dont_touch [get_cells u_pad_*]
 set_dont_touch [get_cells -filter "ref_name == sg13g2_mux2_2" *u_cell]
 set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *u_cell]
+set_dont_touch [get_cells -filter "ref_name == sg13g2_mux2_2" *u_bypass]
 
 # Constraints
 read_sdc $sdc_file
