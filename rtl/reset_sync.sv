@@ -21,7 +21,14 @@ module reset_sync (
     end
   end
 
-  // Scan needs the pad reset straight through, not the synchronizer
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Scan needs the pad reset straight through, not the synchronizer. The
+  // bypass is one mux cell, kept as instantiated, so that no gate mixes the
+  // raw reset into the released one and glitches it.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
