@@ -27,9 +27,12 @@ proc netlist_macros {netlist} {
   return [lsort -unique [regexp -all -inline {RM_IHPSG13_\w+} $text]]
 }
 
-proc macro_view {master kind} {
+proc macro_view {master kind {view_corner ""}} {
   global platform_dir sram_dir corner
-  set suffix [expr {$kind eq "lef" ? ".lef" : "_${corner}.lib"}]
+  if {$view_corner eq ""} {
+    set view_corner $corner
+  }
+  set suffix [expr {$kind eq "lef" ? ".lef" : "_${view_corner}.lib"}]
   foreach folder [list $platform_dir/$kind $sram_dir/$kind] {
     if {[file exists $folder/$master$suffix]} {
       return $folder/$master$suffix
@@ -60,6 +63,25 @@ proc read_liberty_views {macros} {
   read_liberty $platform_dir/lib/sg13g2_io_${io_corner}.lib
   foreach master $macros {
     read_liberty [macro_view $master lib]
+  }
+}
+
+# Slow and fast corners from clock tree synthesis on. The SRAM views of the
+# fast corner are characterized at -55 C, the cells at -40 C.
+set timing_corners {
+  slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
+  fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
+}
+
+proc read_corner_views {macros} {
+  global platform_dir timing_corners
+  define_corners {*}[dict keys $timing_corners]
+  dict for {name views} $timing_corners {
+    read_liberty -corner $name $platform_dir/lib/sg13g2_stdcell_[dict get $views stdcell].lib
+    read_liberty -corner $name $platform_dir/lib/sg13g2_io_[dict get $views io].lib
+    foreach master $macros {
+      read_liberty -corner $name [macro_view $master lib [dict get $views sram]]
+    }
   }
 }
 
@@ -152,4 +174,31 @@ proc report_to {file script} {
   set code [catch {uplevel 1 $script} message options]
   sta::redirect_file_end
   return -options $options $message
+}
+
+# Setup and hold per corner, with failing endpoints counted
+proc report_corner_timing {file parasitics} {
+  global timing_corners
+  set report [open $file w]
+  puts $report "parasitics    $parasitics"
+  puts $report [format "%-8s %-6s %10s %12s %8s" corner check "wns ns" "tns ns" failing]
+  foreach name [dict keys $timing_corners] {
+    foreach check {max min} label {setup hold} {
+      set failing [llength [find_timing_paths -scene $name -path_delay $check -slack_max 0.0 \
+                              -group_path_count 100000 -endpoint_path_count 1]]
+      puts $report [format "%-8s %-6s %10.3f %12.3f %8d" $name $label \
+        [worst_slack -$check -scene $name] [total_negative_slack -$check -scene $name] $failing]
+    }
+  }
+  close $report
+}
+
+# Rising-edge arrivals of each clock at a pin, as {clock early late}
+proc clock_arrivals {pin scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene $pin
+  set text [sta::redirect_string_end]
+  return [lmap {match clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+    list $clock $early $late
+  }]
 }

@@ -62,3 +62,39 @@ set place_seed        1
 
 # Pads would serve as buffers, and clock gates come only from the RTL
 set dont_use_cells    {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Spare cells
+# One group on every grid point that lands on a row, repeated until the groups
+# hold the share of cell area. A pitch of 300 um leaves a register at most
+# 212 um from a grid point.
+set spare_pitch       300.0
+set spare_share       0.02
+set spare_reach       250.0
+set spare_group       {
+  sg13g2_dfrbpq_1 2
+  sg13g2_mux2_1   2
+  sg13g2_nand2_1  4
+  sg13g2_nor2_1   4
+  sg13g2_a21oi_1  2
+  sg13g2_o21ai_1  2
+  sg13g2_xor2_1   2
+  sg13g2_inv_4    2
+  sg13g2_buf_4    2
+}
+set spare_tie_cell    sg13g2_tielo
+set spare_tie_fanout  8
+
+# Clock tree and repair
+set clock_leaf_fanout 8
+set clock_max_skew    0.150
+set hold_margin       0.100
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell      sg13g2_antennanp
+set antenna_margin    10
+set decap_cells       {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share       0.62
+
+# Finish
+set filler_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,223 @@
+# =============================================================================
+# gds.py : final GDS from the DEF, cell layouts, seal ring and fill
+# =============================================================================
+#
+# Run as: klayout -zz -r flow/gds.py -rd design_def=FINAL.def -rd seal=SEAL.gds
+#         -rd report=DENSITY.txt -rd output=FINAL.gds
+
+import os
+import sys
+
+import pya
+
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+SRAM_DIR = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref", "sg13g2_sram")
+
+# Cell layouts, and their abstracts for reading the DEF
+TECH_LEF = os.path.join(PLATFORM, "lef", "sg13g2_tech.lef")
+CELL_LEFS = [os.path.join(PLATFORM, "lef", name)
+             for name in ("sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
+CELL_GDS = [os.path.join(PLATFORM, "gds", name)
+            for name in ("sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds")]
+
+# Cells of the SRAM layouts that hold no shapes of their own
+EMPTY_CELLS = ("RM_IHPSG13_2P_BITKIT_16x2_", "RM_IHPSG13_1P_BITKIT_16x2_")
+
+# Fill, per layer: drawn layer, shape width and height, step in x and y,
+# shapes that it keeps away from (layer, datatype, space) and what it stays
+# off: "cells" (every cell, for device layers), "macros" (SRAMs and pads) or
+# "pads". Sizes and spaces follow the kit's fill rules (AFil, GFil, MFil,
+# TM1Fil, TM2Fil). Metal2 carries little routing over the cells, so its fill
+# stands closer to reach the global density. Small squares then fill the
+# gaps between routed wires, where the 800 um windows of the core fell under
+# the coverage limit with large shapes alone.
+METAL_KEEP = [(26, 0, 1.0)]
+FILL = [
+    ("Activ",      1, 3.4,  3.4,  5.0,  5.0,
+     [(1, 0, 1.0), (5, 0, 1.1), (6, 0, 1.1), (31, 0, 1.0), (46, 21, 1.5), (26, 0, 1.0)], "cells"),
+    ("GatPoly",    5, 5.0,  1.4, 10.0,  2.5,
+     [(1, 0, 1.1), (1, 22, 1.1), (5, 0, 1.1), (6, 0, 1.1), (14, 0, 1.1), (7, 21, 1.1),
+      (28, 0, 1.1), (31, 0, 1.1), (26, 0, 1.0)], "cells"),
+    ("Metal1",     8, 5.0,  2.0,  6.2,  3.2, [(8, 0, 1.0)] + METAL_KEEP, "macros"),
+    ("Metal2",    10, 5.0,  2.0,  5.6,  2.6, [(10, 0, 0.6)] + METAL_KEEP, "macros"),
+    ("Metal3",    30, 5.0,  2.0,  6.2,  3.2, [(30, 0, 1.0)] + METAL_KEEP, "macros"),
+    ("Metal4",    50, 5.0,  2.0,  6.2,  3.2, [(50, 0, 1.0)] + METAL_KEEP, "macros"),
+    ("Metal5",    67, 5.0,  2.0,  6.2,  3.2, [(67, 0, 1.0)] + METAL_KEEP, "pads"),
+    ("Metal2s",   10, 1.0,  1.0,  1.8,  1.8, [(10, 0, 0.5), (10, 22, 0.8)] + METAL_KEEP, "macros"),
+    ("Metal3s",   30, 1.0,  1.0,  1.8,  1.8, [(30, 0, 0.5), (30, 22, 0.8)] + METAL_KEEP, "macros"),
+    ("Metal4s",   50, 1.0,  1.0,  1.8,  1.8, [(50, 0, 0.5), (50, 22, 0.8)] + METAL_KEEP, "macros"),
+    ("Metal5s",   67, 1.0,  1.0,  1.8,  1.8, [(67, 0, 0.5), (67, 22, 0.8)] + METAL_KEEP, "pads"),
+    ("TopMetal1", 126, 5.0, 10.0,  8.0, 13.0, [(126, 0, 3.0)], "pads"),
+    ("TopMetal2", 134, 5.0, 10.0,  8.0, 13.0, [(134, 0, 3.0)], "pads"),
+]
+FILL_DATATYPE = 22
+NO_FILL_DATATYPE = 23
+EDGE_SEAL = (39, 0)
+SEAL_KEEP = 10.0
+
+
+def um(value):
+    return int(round(value * 1000))
+
+
+def read_design(design_def):
+    """DEF through the LEF abstracts, then every cell from its layout."""
+    tech = pya.Technology()
+    tech.load(os.path.join(PLATFORM, "sg13g2.lyt"))
+    options = tech.load_layout_options
+    config = options.lefdef_config
+    srams = sorted({line.split()[2] for line in open(design_def)
+                    if line.lstrip().startswith("- ") and "RM_IHPSG13_" in line})
+    config.lef_files = [TECH_LEF] + CELL_LEFS + [os.path.join(SRAM_DIR, "lef", m + ".lef") for m in srams]
+    config.map_file = os.path.join(PLATFORM, "sg13g2.map")
+    config.read_lef_with_def = False
+
+    layout = pya.Layout()
+    layout.read(design_def, options)
+    top = layout.top_cell()
+    abstracts = [cell for cell in layout.each_cell()
+                 if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA")]
+    for cell in abstracts:
+        cell.clear()
+    for gds in CELL_GDS + [os.path.join(SRAM_DIR, "gds", m + ".gds") for m in srams]:
+        layout.read(gds)
+
+    # Library cells that the design does not use go, with their own trees
+    for cell in list(layout.top_cells()):
+        if cell.cell_index() != top.cell_index():
+            layout.prune_cell(cell.cell_index(), -1)
+
+    missing = [cell.name for cell in abstracts
+               if cell.is_empty() and not cell.name.startswith(EMPTY_CELLS)]
+    if missing:
+        raise RuntimeError("no layout for %d cells, such as %s" % (len(missing), missing[0]))
+    return layout, top
+
+
+def add_seal_ring(layout, top, seal_file):
+    """Seal ring shapes go flat into the top cell."""
+    seal = pya.Layout()
+    seal.read(seal_file)
+    seal_top = seal.top_cell()
+    for index in seal.layer_indexes():
+        info = seal.get_info(index)
+        region = pya.Region(seal_top.begin_shapes_rec(index))
+        if not region.is_empty():
+            top.shapes(layout.layer(info.layer, info.datatype)).insert(region)
+
+
+def layer_region(layout, top, layer, datatype=0, skip=()):
+    """Shapes of a layer, flat, leaving out the insides of the cells named."""
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return pya.Region()
+    shapes = top.begin_shapes_rec(index)
+    for pattern in skip:
+        shapes.unselect_cells(pattern)
+    return pya.Region(shapes)
+
+
+def layer_area(layout, top, layer):
+    """Drawn and fill area of a layer, cell by cell, without flattening. Shapes
+    that overlap inside or across cells count more than once."""
+    totals = {}
+    for cell_index in top.called_cells() + [top.cell_index()]:
+        cell = layout.cell(cell_index)
+        area = 0
+        for datatype in (0, FILL_DATATYPE):
+            index = layout.find_layer(layer, datatype)
+            if index is not None:
+                area += pya.Region(cell.shapes(index)).merged().area()
+        totals[cell_index] = area
+    counts = {top.cell_index(): 1}
+    for cell_index in layout.each_cell_top_down():
+        if cell_index not in counts:
+            continue
+        for instance in layout.cell(cell_index).each_inst():
+            counts[instance.cell_index] = counts.get(instance.cell_index, 0) + counts[cell_index] * instance.size()
+    return sum(totals[index] * counts.get(index, 0) for index in totals)
+
+
+def fill_layer(layout, top, area, blocked, skip, name, layer, width, height, step_x, step_y, keeps):
+    """Rectangles on a grid over the area, clear of the shapes named. Cells
+    that the fill stays off need not be searched for shapes."""
+    keep_out = blocked.dup()
+    if skip is not None:
+        keep_out += layer_region(layout, top, layer, NO_FILL_DATATYPE, skip)
+        for keep_layer, keep_datatype, space in keeps:
+            keep_out += layer_region(layout, top, keep_layer, keep_datatype, skip).sized(um(space))
+    region = (area - keep_out).merged()
+
+    fill_cell = layout.create_cell("FILL_" + name)
+    shape = pya.Box(0, 0, um(width), um(height))
+    fill_cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(shape)
+    top.fill_region(region, fill_cell.cell_index(), pya.Box(0, 0, um(step_x), um(step_y)),
+                    pya.Point(0, 0))
+
+    # Fill goes flat into the top cell, which keeps the cell list the database's
+    shapes = top.shapes(layout.layer(layer, FILL_DATATYPE))
+    count = 0
+    for instance in list(top.each_inst()):
+        if instance.cell_index == fill_cell.cell_index():
+            for transform in instance.cell_inst.each_trans():
+                shapes.insert(shape.transformed(transform))
+                count += 1
+            instance.delete()
+    fill_cell.delete()
+    return count
+
+
+def main():
+    layout, top = read_design(design_def)
+    add_seal_ring(layout, top, seal)
+
+    # Fill stays inside the seal ring
+    ring = layer_region(layout, top, *EDGE_SEAL).merged()
+    if ring.is_empty():
+        raise RuntimeError("no seal ring on layer %d/%d" % EDGE_SEAL)
+    area = ring.holes().sized(-um(SEAL_KEEP))
+
+    # Device layers stay off every cell, so only the top's own shapes could
+    # be near them, and there are none
+    pads = ["sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*", "bondpad*"]
+    skips = {"cells": None, "macros": pads + ["RM_IHPSG13_*"], "pads": pads}
+    blocked = {"cells": pya.Region(), "macros": pya.Region(), "pads": pya.Region()}
+    # The DEF's vias come in as cells of their own, which block nothing
+    for instance in top.each_inst():
+        name = layout.cell(instance.cell_index).name
+        if name.startswith("VIA"):
+            continue
+        box = pya.Region(instance.bbox())
+        blocked["cells"] += box.sized(um(1.6))
+        if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+            blocked["pads"] += box.sized(um(3.0))
+            blocked["macros"] += box.sized(um(3.0))
+        elif name.startswith("RM_IHPSG13_"):
+            blocked["macros"] += box.sized(um(1.0))
+    for key in blocked:
+        blocked[key].merge()
+
+    counts = {}
+    for name, layer, width, height, step_x, step_y, keeps, stays_off in FILL:
+        counts[name] = fill_layer(layout, top, area, blocked[stays_off], skips[stays_off], name, layer,
+                                  width, height, step_x, step_y, keeps)
+        print("fill: %s %d shapes" % (name, counts[name]), flush=True)
+
+    # Density over the die, drawing and fill together
+    die_area = top.bbox().area()
+    with open(report, "w") as out:
+        out.write("Density over the die, with overlaps inside cells counted twice\n")
+        out.write("%-10s %10s %10s\n" % ("layer", "fill", "density %"))
+        layers = {}
+        for name, layer, width, height, step_x, step_y, keeps, stays_off in FILL:
+            entry = layers.setdefault(layer, [name, 0])
+            entry[1] += counts[name]
+        for layer, (name, count) in layers.items():
+            density = 100.0 * layer_area(layout, top, layer) / die_area
+            out.write("%-10s %10d %10.1f\n" % (name, count, density))
+
+    layout.write(output)
+
+
+main()
