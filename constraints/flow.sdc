@@ -20,11 +20,8 @@ set_clock_groups -physically_exclusive \
 set_clock_groups -logically_exclusive \
   -group [get_clocks scan_clk] -group [get_clocks {link_clk cmd_clk spi_clk}]
 
-# Test clock muxes
-set test_clock_pins {}
-foreach cell [get_cells -filter "ref_name == sg13g2_mux2_2" *u_cell] {
-  lappend test_clock_pins [get_pins [get_full_name $cell]/A1]
-}
+# Test clock muxes, found by name because repair may resize their cells
+set test_clock_pins [get_pins {u_core.u_clock_ctrl.u_link_mux.u_cell/A1 u_core.u_clock_ctrl.u_spi_mux.u_cell/A1}]
 # The muxes pass the clk pad only with test_mode high, where scan_clk stands
 # for it, so clk stops at their test inputs
 set_sense -type clock -stop_propagation -clocks [get_clocks clk] $test_clock_pins
@@ -39,6 +36,10 @@ source $constraints/crossings.sdc
 # Scan enable, so that it gets a buffer tree timed for shift
 set_input_delay -clock scan_clk -max 16.000 [get_ports scan_en]
 set_input_delay -clock scan_clk -min  0.000 [get_ports scan_en]
+# scan_en is held by case analysis in every sign-off mode and changes on the
+# tester only between shift and capture, so its hold to the scan flops is not
+# repaired, which would take thousands of buffers behind a 2 ns clock tree
+set_false_path -hold -from [get_ports scan_en]
 
 # Forwarded clock pad in shift mode
 # scan_clk leaves on cmd_out_clk through the link clock mux, as data that

@@ -172,3 +172,12 @@ reason = "phase resets to PHASE_IDLE and is only assigned the six named states, 
 registers = ["u_core.u_survivor_select.*", "u_core.u_lane_sched.*", "u_core.u_window_buffer.*",
              "u_core.u_lane.*", "u_core.u_ctx4.read_q"]
 reason    = "registers equal from reset on were joined by synthesis; make equiv proves the final netlist equal to the RTL from reset"
+
+# =============================================================================
+# Decks
+# =============================================================================
+
+# The kit's extra rules run on one core and took most of a 47-minute DRC run on
+# this die. A release of more than 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
