@@ -65,8 +65,17 @@ $(PLACED_DEF) $(PLACED_V): $(LEVEL_DIR)/place/placed.odb ;
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_TOML) --early $(PLACED_DEF)
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_TOML)
+# The whole sign-off, then the project's own checks; every one runs, and any
+# failure fails the target
+SIGNOFF_ARGS ?= -j 8
+
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_TOML) $(SIGNOFF_ARGS) || status=1; \
+	for check in cells-check check-floorplan own-checks; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # =============================================================================
 # Reference model vectors
