@@ -629,6 +629,51 @@ Metal1 to Metal5, so only TopMetal1, TopMetal2 and fill cross it. The link recei
 and the command serializer sit on the west edge near their pads, and the lane,
 scheduler, selection and register file fill the centre.
 
+11.1 Clock trees
+----------------
+
+The trees are built by the layout flow from the plan in
+``flow/baryte/clocks.tcl``, with a fanout of at most 8 at every level. Before the
+trees are built, the SRAM clock pins, the test inputs of the two clock
+multiplexers and the ``cmd_out_clk`` pad input are taken off their nets. After it,
+each SRAM clock is hung on a trunk net of the ``clk`` tree whose arrival lies
+ahead of the read registers, with a repeater every 400 um, the clock
+multiplexers' test inputs on a net early enough for shift mode, and
+``cmd_out_clk`` on the root of the link tree. Clocking an SRAM ahead gives its read
+path time and covers the macro's input hold. The figures of the final layout at
+the slow corner (extracted) are given in the following table.
+
+==================  =========  ================  ==========
+Sinks               Count      Arrival (ns)      Skew (ns)
+==================  =========  ================  ==========
+``clk`` registers   6,839      3.88 to 4.03      0.15
+``clk`` SRAM pins   32         3.08 to 3.50      0.42
+``link_clk``        586        4.36 to 4.44      0.08
+``spi_clk``         94         3.44              0.00
+==================  =========  ================  ==========
+
+Each SRAM is clocked 0.48 ns (``u_ctx0``) to 0.86 ns (``u_win1``) ahead of its read
+registers. The arrivals include about 1.9 ns that the flow's extraction puts on
+the pad pin of each clock port, which the sign-off's extraction does not.
+
+11.2 Spare cells and decap
+--------------------------
+
+Spare-cell groups are placed after global placement on a grid, with their inputs
+tied and kept from optimization. Decap cells fill the row space that placement
+left empty and are placed before detailed routing, so that the router sees them.
+The figures of the final layout are given in the following table.
+
+==============================  ==================  =======================
+Figure                          Value               Target
+==============================  ==================  =======================
+Spare groups                    48
+Spare area                      16,896 um2, 1.84%   about 2% of cell area
+Worst register to a group       209 um              250 um at most
+Decap area                      799,639 um2
+Decap share of empty rows       62.0%               60% at least
+==============================  ==================  =======================
+
 12. Power
 =========
 
