@@ -16,4 +16,5 @@ Run    Record                     Stage        WNS (ns)   TNS (ns)    Hold      
 001    001-survivor-count.rst     synthesis    n/a        n/a         n/a       n/a        n/a    n/a
 002    002-trial-placement.rst    placement    0.000      0.000       n/a       n/a        n/a    805,220 (cells)
 003    003-mutants-coverage.rst   bench        n/a        n/a         n/a       n/a        n/a    n/a
+004    004-clock-tree-to-gds.rst  GDS          +0.372     0.000       +0.081    0          0      916,522 (cells)
 =====  =========================  ===========  =========  ==========  ========  =========  =====  ==================
