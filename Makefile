@@ -25,7 +25,7 @@ comma       := ,
 CI_MUTANTS  ?= 1
 CI_CHECKS   := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
-.PHONY: all bench bench-ci early ci signoff model FORCE
+.PHONY: all bench bench-ci early placed-checks ci signoff model FORCE
 all: synth
 
 FORCE:
@@ -65,6 +65,11 @@ $(PLACED_DEF) $(PLACED_V): $(LEVEL_DIR)/place/placed.odb ;
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_TOML) --early $(PLACED_DEF)
 
+# Legal placement, macros and supply connections of the placed layout
+placed-checks: $(PLACED_DEF)
+	signoff run $(SIGNOFF_TOML) --only placement,macros,grid -D layout=$(LEVEL_DIR)/place/placed \
+	  --out $(BUILD_DIR)/signoff/placed
+
 # The whole sign-off, then the project's own checks; every one runs, and any
 # failure fails the target
 SIGNOFF_ARGS ?= -j 8
@@ -91,7 +96,7 @@ model:
 # =============================================================================
 
 # Each step runs even if an earlier one failed, and the summary counts them.
-CI_STEPS := bench-ci synth cells-check place equiv early check-floorplan scan-sim xcheck-sim mbist-sim
+CI_STEPS := bench-ci synth cells-check place equiv early placed-checks check-floorplan scan-sim xcheck-sim mbist-sim
 
 ci:
 	@passed=0; failed=0; \

@@ -5,9 +5,13 @@
 include = "signoff/baryte.limits.toml"
 design  = "design.json"
 
+# CI judges the placed layout with -D layout=build/baryte/place/placed
+[vars]
+layout = "build/baryte/final/baryte"
+
 [files]
 synth = "build/baryte/synth/baryte.v"
-def   = "build/baryte/final/baryte.def"
+def   = "$layout.def"
 gds   = "build/baryte/final/baryte.gds"
 
 # =============================================================================
