@@ -56,6 +56,8 @@ MACRO_STACKS = [
 # Cells through which a chain or the scan enable may pass, input A to X or Y
 PASS_MASTERS = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTERS    = re.compile(r"sg13g2_inv_\d+$")
+# The AND with test mode in front of each scan output pad passes the chain
+OUTPUT_GATES = re.compile(r"scan_out_gate_\d+$")
 PASS_OUTPUTS = ("X", "Y")
 
 
@@ -520,7 +522,8 @@ def follow(design, pin_net, net, target_pins):
             master = component["master"]
             if pin in target_pins:
                 reached.append((inst, pin))
-            elif pin == "A" and (PASS_MASTERS.match(master) or INVERTERS.match(master)):
+            elif pin == "A" and (PASS_MASTERS.match(master) or INVERTERS.match(master)
+                                 or OUTPUT_GATES.match(inst)):
                 inverted ^= bool(INVERTERS.match(master))
                 passed.append(inst)
                 for output in PASS_OUTPUTS:
