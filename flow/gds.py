@@ -28,8 +28,8 @@ EMPTY_CELLS = ("RM_IHPSG13_2P_BITKIT_16x2_", "RM_IHPSG13_1P_BITKIT_16x2_")
 # shapes that it keeps away from (layer, datatype, space) and what it stays
 # off: "cells" (every cell, for device layers), "macros" (SRAMs and pads) or
 # "pads". Sizes and spaces follow the kit's fill rules (AFil, GFil, MFil,
-# TM1Fil, TM2Fil). Metal2 carries little routing over the cells, so its fill
-# stands closer to reach the global density. Small squares then fill the
+# TM1Fil, TM2Fil). Metal fill stands 0.5 um from wires (the rule is 0.42)
+# and 0.6 um from other fill, to reach the global density. Small squares then fill the
 # gaps between routed wires, where the 800 um windows of the core fell under
 # the coverage limit with large shapes alone.
 METAL_KEEP = [(26, 0, 1.0)]
@@ -40,14 +40,14 @@ FILL = [
      [(1, 0, 1.1), (1, 22, 1.1), (5, 0, 1.1), (6, 0, 1.1), (14, 0, 1.1), (7, 21, 1.1),
       (28, 0, 1.1), (31, 0, 1.1), (26, 0, 1.0)], "cells"),
     ("Metal1",     8, 5.0,  2.0,  6.2,  3.2, [(8, 0, 1.0)] + METAL_KEEP, "macros"),
-    ("Metal2",    10, 5.0,  2.0,  5.6,  2.6, [(10, 0, 0.6)] + METAL_KEEP, "macros"),
-    ("Metal3",    30, 5.0,  2.0,  6.2,  3.2, [(30, 0, 1.0)] + METAL_KEEP, "macros"),
-    ("Metal4",    50, 5.0,  2.0,  6.2,  3.2, [(50, 0, 1.0)] + METAL_KEEP, "macros"),
-    ("Metal5",    67, 5.0,  2.0,  6.2,  3.2, [(67, 0, 1.0)] + METAL_KEEP, "pads"),
-    ("Metal2s",   10, 1.0,  1.0,  1.8,  1.8, [(10, 0, 0.5), (10, 22, 0.8)] + METAL_KEEP, "macros"),
-    ("Metal3s",   30, 1.0,  1.0,  1.8,  1.8, [(30, 0, 0.5), (30, 22, 0.8)] + METAL_KEEP, "macros"),
-    ("Metal4s",   50, 1.0,  1.0,  1.8,  1.8, [(50, 0, 0.5), (50, 22, 0.8)] + METAL_KEEP, "macros"),
-    ("Metal5s",   67, 1.0,  1.0,  1.8,  1.8, [(67, 0, 0.5), (67, 22, 0.8)] + METAL_KEEP, "pads"),
+    ("Metal2",    10, 5.0,  2.0,  5.6,  2.6, [(10, 0, 0.5)] + METAL_KEEP, "macros"),
+    ("Metal3",    30, 5.0,  2.0,  5.6,  2.6, [(30, 0, 0.5)] + METAL_KEEP, "macros"),
+    ("Metal4",    50, 5.0,  2.0,  5.6,  2.6, [(50, 0, 0.5)] + METAL_KEEP, "macros"),
+    ("Metal5",    67, 5.0,  2.0,  5.6,  2.6, [(67, 0, 0.5)] + METAL_KEEP, "pads"),
+    ("Metal2s",   10, 1.0,  1.0,  1.6,  1.6, [(10, 0, 0.5), (10, 22, 0.6)] + METAL_KEEP, "macros"),
+    ("Metal3s",   30, 1.0,  1.0,  1.6,  1.6, [(30, 0, 0.5), (30, 22, 0.6)] + METAL_KEEP, "macros"),
+    ("Metal4s",   50, 1.0,  1.0,  1.6,  1.6, [(50, 0, 0.5), (50, 22, 0.6)] + METAL_KEEP, "macros"),
+    ("Metal5s",   67, 1.0,  1.0,  1.6,  1.6, [(67, 0, 0.5), (67, 22, 0.6)] + METAL_KEEP, "pads"),
     ("TopMetal1", 126, 5.0, 10.0,  8.0, 13.0, [(126, 0, 3.0)], "pads"),
     ("TopMetal2", 134, 5.0, 10.0,  8.0, 13.0, [(134, 0, 3.0)], "pads"),
 ]
