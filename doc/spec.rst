@@ -44,9 +44,9 @@ both documents.
 1.1 Survivor count
 ------------------
 
-``SURVIVORS`` is a parameter of ``baryte_core``. Its value in this release is given
-in the README together with the cell count that decided it. Every rule below holds
-for 4 to 8.
+``SURVIVORS`` is a parameter of ``baryte_core``, set to 4 in this release because
+that value comes nearest the planned cell count. Every rule below holds for 4 to 8.
+The RTL is frozen. Later changes are made as ECOs on the frozen layout.
 
 2. Data flow and units
 ======================

@@ -17,4 +17,5 @@ Run    Record                     Stage        WNS (ns)   TNS (ns)    Hold      
 002    002-trial-placement.rst    placement    0.000      0.000       n/a       n/a        n/a    805,220 (cells)
 003    003-mutants-coverage.rst   bench        n/a        n/a         n/a       n/a        n/a    n/a
 004    004-clock-tree-to-gds.rst  GDS          +0.372     0.000       +0.081    0          0      916,522 (cells)
+005    005-first-signoff.rst      sign-off     +0.328     0.000       +0.068    0          14     933,473 (cells)
 =====  =========================  ===========  =========  ==========  ========  =========  =====  ==================

@@ -12,33 +12,43 @@ ring, runs at 117.6 MHz, and holds nine SRAMs.
 
 ## Status
 
-The design is not signed off. It is synthesized and placed at full size on the
-planned floorplan. Clock trees, routing, GDS and the full sign-off run are the next
-stage. The figures below come from the runs named, on commit 5eed80f
-(`SURVIVORS` = 4).
+The design is not signed off. It has been taken to a GDS with seal ring and fill,
+and the whole sign-off ran on it: 28 checks passed and one failed, DRC, on Metal2
+to Metal5 fill density over the lane. The RTL is frozen at commit 959838a
+(`SURVIVORS` = 4); later changes go in as ECOs. The figures below come from
+sign-off run 005 (runs/005-first-signoff.rst) on the layout of commit 0c0bf4f,
+unless the row names another run. The layout picture is drawn by
+`flow/picture.tcl` from that run's final DEF and reduced to 640 pixels.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 8.5 ns | placed setup slack of `clk` +0.33 ns, slow corner, 5% OCV, ideal clocks | `make place` | met at placement |
+| Core clock, setup in every mode, slow corner with 5% OCV | no violation at 8.5 ns | +0.328 ns worst slack | sign-off 005 | met |
+| Hold, slow and fast | no violation | +0.068 ns worst slack | sign-off 005 | met |
 | Burst of 32 windows | at most 11,760 cycles | 5,274 cycles | bench `+test=workload` | met |
-| Cell count | about 31,000 | 40,879 logic cells (43,453 with buffers and ties) | `make synth`, runs/001 | 32% over, open |
-| Testbench | 12 runs pass | 12 of 12 | `make bench` | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants`, runs/003 | met |
-| Line and branch coverage | 90% | 99.4% lines, 99.1% branches | `signoff --only coverage`, runs/003 | met |
-| Equivalence, placed netlist to RTL | proved | proved | `make equiv` | met |
-| Utilization at floorplan | 53% | 53.0% | `make check-floorplan` | met |
-| Keep-out, pad order, macro orientation, scan chains | as planned | 8 chains of 937 or 938 flops, all checks pass | `make check-floorplan` | met |
-| Setup and hold, every mode, slow and fast | no violation | not routed yet | | open |
-| Static IR drop | at most 1.6% at burst power | not measured yet | | open |
-| Antenna violations | 0 | not routed yet | | open |
-| Fill density, DRC, LVS | clean | no GDS yet | | open |
-| Spare cells | about 2% of cell area, 250 um | not inserted yet | | open |
-| Decap | 60% of empty row space | not inserted yet | | open |
+| Static IR drop | at most 1.6% at burst power | 0.46% at 75.9 mW | sign-off 005 | met |
+| Antenna violations | 0 | 0 | sign-off 005 | met |
+| DRC on the final GDS | clean | 14 markers, all fill density (Metal2 global 33.6% against 35%, 800 um windows under 25%) | sign-off 005 | open |
+| DRC density after the fill change | clean | Metal2 global 34.5%, 3 windows under 25% (kit's density deck alone) | runs/005 | open |
+| LVS on the final GDS | clean | 26 of 26 items | sign-off 005 | met |
+| Spare cells | about 2% of cell area, 250 um | 1.84%, worst register 209 um | `make figures` | met |
+| Decap | 60% of empty row space | 62.0% | `make figures` | met |
+| Utilization at floorplan | 53% | 53.0% (56.2% routed) | `make check-floorplan` | met |
+| Keep-out, pad order, macro orientation, scan chains | as planned | all checks pass, 8 chains of 937 or 938 flops | `make check-floorplan` | met |
+| Cell count | about 31,000 | 40,889 logic cells (43,528 with buffers and ties) | sign-off 005, runs/001 | 32% over, open |
+| Testbench, gate-level runs | pass | 12 of 12 runs, 24 of 24 netlist runs | sign-off 005 | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off 005, runs/003 | met |
+| Line and branch coverage | 90% | 99.4% and 99.2% | sign-off 005 | met |
+| Equivalence and crossings | proved, clean | proved, 13 of 13 items | sign-off 005, `make equiv` | met |
+| Scan shift, MBIST, reset X check | pass | pass on the final netlist | `make own-checks` | met |
 
 Open items and their reasons are listed in `signoff/pending`. The locked cell limit
 of 62,000 is read by the sign-off as the planned size, which allows 93,000 cells,
 looser than the requirements' 31,000. `make cells-check` holds the netlist to
-46,500 meanwhile.
+46,500 meanwhile. Known weaknesses: LINK_RESET is not swept across a command being
+sent on `cmd_out`; two test-mode pins (the SPI clock multiplexer's test input and
+the lane clock gate's scan enable) are covered by no bench run; the equivalence of
+the final netlist with the RTL rests, for the registers that synthesis joined, on
+the project's own proof and on random cycles in the sign-off.
 
 ## Documents
 
