@@ -57,3 +57,13 @@ M5Fil.h            1 window               none
 Metal2 stays short by 0.5% of the die. The next step is fill on Metal2 over the
 pad ring's free area and a finer shape between the lane's wires, or a floorplan
 that spreads the lane; these remain open in ``signoff/pending``.
+
+Second whole run
+----------------
+
+``make signoff`` then ran again on the GDS with the closer fill (commit 9f588c4),
+with the density rules listed in ``signoff/pending``. It ended in SIGNOFF OPEN:
+29 checks passed, and drc is open with 4 markers, all listed (M2.j, M2Fil.h in two
+windows, M3Fil.h in one). The record check found every main figure within 2% of
+``runs/signoff.csv``. The project's own checks, the cell ceiling and the
+floorplan check passed.

@@ -13,8 +13,10 @@ ring, runs at 117.6 MHz, and holds nine SRAMs.
 ## Status
 
 The design is not signed off. It has been taken to a GDS with seal ring and fill,
-and the whole sign-off ran on it: 28 checks passed and one failed, DRC, on Metal2
-to Metal5 fill density over the lane. The RTL is frozen at commit 959838a
+and the whole sign-off ran on it. The last run (`make signoff` on commit 7eeafda)
+ended in SIGNOFF OPEN: 29 checks passed, and DRC is open with 4 fill density
+markers over the lane, listed in `signoff/pending`; the project's own checks all
+passed. The RTL is frozen at commit 959838a
 (`SURVIVORS` = 4); later changes go in as ECOs. The figures below come from
 sign-off run 005 (runs/005-first-signoff.rst) on the layout of commit 0c0bf4f,
 unless the row names another run. The layout picture is drawn by
@@ -28,7 +30,7 @@ unless the row names another run. The layout picture is drawn by
 | Static IR drop | at most 1.6% at burst power | 0.46% at 75.9 mW | sign-off 005 | met |
 | Antenna violations | 0 | 0 | sign-off 005 | met |
 | DRC on the final GDS | clean | 14 markers, all fill density (Metal2 global 33.6% against 35%, 800 um windows under 25%) | sign-off 005 | open |
-| DRC density after the fill change | clean | Metal2 global 34.5%, 3 windows under 25% (kit's density deck alone) | runs/005 | open |
+| DRC after the fill change | clean | 4 markers: Metal2 global 34.5%, 2 Metal2 and 1 Metal3 window under 25% | second run of 005 | open |
 | LVS on the final GDS | clean | 26 of 26 items | sign-off 005 | met |
 | Spare cells | about 2% of cell area, 250 um | 1.84%, worst register 209 um | `make figures` | met |
 | Decap | 60% of empty row space | 62.0% | `make figures` | met |
