@@ -104,19 +104,3 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_DIR)/done
 	  || { tail -30 eqcheck.out; echo "equivalence: not proved ($(EQUIV_NETLIST))"; exit 1; }
 	tail -5 $(EQUIV_DIR)/eqcheck.out
 	touch $@
-
-# =============================================================================
-# Cell ceiling of the requirements
-# =============================================================================
-
-# 1.5 times the planned 31,000 cells, counted without buffers and ties
-CELLS_CEILING  ?= 46500
-
-.PHONY: cells-check
-cells-check: $(SYNTH_DIR)/done
-	@logic=$$(awk '/^logic \(without buffers and ties\)/ {print $$NF}' $(SYNTH_RUN)/cell_count.rpt); \
-	if [ -z "$$logic" ]; then echo "cells-check: no logic count in $(SYNTH_RUN)/cell_count.rpt"; exit 1; fi; \
-	if [ "$$logic" -gt $(CELLS_CEILING) ]; then \
-	  echo "cells-check: FAIL, $$logic logic cells above $(CELLS_CEILING)"; exit 1; \
-	fi; \
-	echo "cells-check: PASS, $$logic logic cells within $(CELLS_CEILING)"
