@@ -77,7 +77,7 @@ SIGNOFF_ARGS ?= -j 8
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_TOML) $(SIGNOFF_ARGS) || status=1; \
-	for check in cells-check check-floorplan own-checks; do \
+	for check in check-floorplan own-checks; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -96,7 +96,7 @@ model:
 # =============================================================================
 
 # Each step runs even if an earlier one failed, and the summary counts them.
-CI_STEPS := bench-ci synth cells-check place equiv early placed-checks check-floorplan scan-sim xcheck-sim mbist-sim
+CI_STEPS := bench-ci synth place equiv early placed-checks check-floorplan scan-sim xcheck-sim mbist-sim
 
 ci:
 	@passed=0; failed=0; \

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling on synthesized cells: twice the planned 31,000
-cells = 62000
+# Planned size: the first synthesis at SURVIVORS = 4 (43,518 cells with buffers
+# and ties), which corrects the first estimate of 31,000
+cells = 43500
 
 [limits]
 # 2% per rail at 1.25 times the burst power; static drop is linear in current, so 2 / 1.25 at the burst power
@@ -41,7 +42,7 @@ rc = "min"
 # Clocks
 [[timing.clock]]
 name = "scan_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
@@ -106,3 +107,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_burst_cycles"
 max = 11760
+
+# Outline at RTL freeze: square core of 2,018.4 um at 53% utilization, die 2,783 um
+[[goal]]
+figure = "die_area_um2"
+max = 7746000
