@@ -357,6 +357,7 @@ Ports                                   Clock       Budget                      
 ``spi_cs_n``, ``spi_mosi``              spi_clk     input 45 ns max                    func, mbist
 ``spi_miso``                            spi_clk     output 50 ns max                   func, mbist
 ``scan_in``, ``scan_out``               scan_clk    input 16 ns, output 20 ns          shift
+``scan_out``                            scan_clk    40 ns maximum delay                capture
 ``rst_n``, ``irq``                      none        asynchronous                       all
 ======================================  ==========  =================================  ============
 

@@ -491,7 +491,7 @@ SDC clock        Source                                       Period    Modes
 ``link_clk``     port ``link_in_clk``                         20 ns     func, mbist
 ``cmd_clk``      generated on port ``cmd_out_clk``            20 ns     func, mbist
 ``spi_clk``      port ``spi_sclk``                            100 ns    func, mbist
-``scan_clk``     port ``clk``                                 40 ns     shift
+``scan_clk``     port ``clk``                                 40 ns     shift, capture
 ===============  ===========================================  ========  ==============
 
 ``cmd_out_clk`` is the link clock taken from the root of its tree. In test mode
@@ -534,8 +534,13 @@ the synchronizers are bypassed and ``rst_n`` reaches every register directly.
 ---------
 
 ``func`` is normal operation. ``shift`` is scan shift at 25 MHz on eight chains,
-with ``test_mode`` and ``scan_en`` at 1. ``mbist`` is the March test at speed on
-``clk``, timed like ``func``.
+with ``test_mode`` and ``scan_en`` at 1. ``capture`` is the scan capture pulse on
+the same 40 ns clock, with ``test_mode`` at 1 and ``scan_en`` at 0. Every register
+then takes ``scan_clk`` through the test multiplexers, so the paths across the
+FIFOs and the SPI holding words become paths within one clock and are timed for
+setup and hold, and the layout repairs their hold on ``scan_clk``. The tester holds
+the functional inputs still during capture. ``mbist`` is the March test at speed
+on ``clk``, timed like ``func``.
 
 10. Budgets
 ===========

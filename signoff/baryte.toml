@@ -27,6 +27,10 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 [[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+[[mode]]
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
 
@@ -109,8 +113,14 @@ reason = "rst_n asserts asynchronously and is released through reset_sync on clk
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-modes  = ["shift"]
+modes  = ["shift", "capture"]
 reason = "in test mode the reset synchronizers are bypassed and rst_n reaches every register directly, under the tester's control"
+
+[[crossing]]
+scheme = "other"
+from   = ["link_in_data*", "link_in_frame", "spi_mosi"]
+modes  = ["capture"]
+reason = "the tester holds the functional inputs still through each capture pulse of scan_clk and changes them only between patterns"
 
 [[crossing]]
 scheme = "reset"
