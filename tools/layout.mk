@@ -17,6 +17,7 @@ PLACE_DIR       := $(LAYOUT_BUILD)/place
 CTS_DIR         := $(LAYOUT_BUILD)/cts
 GRT_DIR         := $(LAYOUT_BUILD)/grt
 ROUTE_DIR       := $(LAYOUT_BUILD)/route
+ECO_DIR         := $(LAYOUT_BUILD)/eco
 FINAL_DIR       := $(LAYOUT_BUILD)/final
 KLAYOUT         ?= klayout
 KIT_KLAYOUT     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -45,7 +46,7 @@ define layout_picture
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(1)/picture.log 2>&1 || { tail -n 20 $(1)/picture.log; exit 1; }
 endef
 
-.PHONY: floorplan place cts grt route final check-floorplan
+.PHONY: floorplan place cts grt route eco final check-floorplan
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
@@ -56,6 +57,8 @@ cts: $(CTS_DIR)/cts.odb
 grt: $(GRT_DIR)/grt.odb
 
 route: $(ROUTE_DIR)/routed.odb
+
+eco: $(ECO_DIR)/eco.odb
 
 final: $(FINAL_DIR)/$(LAYOUT_DESIGN).gds $(FINAL_DIR)/$(LAYOUT_DESIGN).png
 
@@ -75,8 +78,11 @@ $(GRT_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
 $(ROUTE_DIR)/inputs.sha256: $(GRT_DIR)/grt.odb FORCE
 	$(call content_stamp,$@,$(GRT_DIR)/grt.odb $(wildcard constraints/*.sdc) $(LAYOUT_SOURCES) tools/layout.mk,$(LAYOUT_THREADS))
 
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/routed.odb FORCE
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/routed.odb FORCE
 	$(call content_stamp,$@,$(ROUTE_DIR)/routed.odb $(wildcard constraints/*.sdc) $(LAYOUT_SOURCES) tools/layout.mk,$(LAYOUT_THREADS))
+
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/eco.odb FORCE
+	$(call content_stamp,$@,$(ECO_DIR)/eco.odb $(wildcard constraints/*.sdc) $(LAYOUT_SOURCES) tools/layout.mk,$(LAYOUT_THREADS))
 
 $(FINAL_DIR)/gds_inputs.sha256: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb FORCE
 	$(call content_stamp,$@,$(FINAL_DIR)/$(LAYOUT_DESIGN).def flow/gds.py tools/layout.mk,$(shell $(KLAYOUT) -v))
@@ -101,9 +107,14 @@ $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sha256
 	  echo "layout: global route overflows, see $(GRT_DIR)/reports/congestion.rpt"; exit 1; fi
 	$(call layout_stage,$(ROUTE_DIR),flow/route.tcl,LAYOUT_INPUT=$(GRT_DIR)/grt.odb)
 
+# Post-route repairs, each for a named cause, with a database of their own
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
+	$(call layout_stage,$(ECO_DIR),flow/$(LAYOUT_DESIGN)/eco.tcl,LAYOUT_INPUT=$(ROUTE_DIR)/routed.odb)
+	@cat $(ECO_DIR)/reports/eco.txt
+
 # The final stage writes its DEF, netlist and SPEF beside its database
 $(FINAL_DIR)/$(LAYOUT_DESIGN).odb: $(FINAL_DIR)/inputs.sha256
-	$(call layout_stage,$(FINAL_DIR),flow/finish.tcl,LAYOUT_INPUT=$(ROUTE_DIR)/routed.odb)
+	$(call layout_stage,$(FINAL_DIR),flow/finish.tcl,LAYOUT_INPUT=$(ECO_DIR)/eco.odb)
 
 $(FINAL_DIR)/$(LAYOUT_DESIGN).def $(FINAL_DIR)/$(LAYOUT_DESIGN).v: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb ;
 
