@@ -32,6 +32,11 @@ PAD_ORDER = {
 }
 SUPPLY_MASTERS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss",
                   "IOVDD": "sg13g2_IOPadIOVdd", "IOVSS": "sg13g2_IOPadIOVss"}
+# The pad document numbers the ring counterclockwise from the north end of
+# the west side
+RING_SIDES               = ["west", "south", "east", "north"]
+BOND_PREFIX              = "IO_BOND_"
+PAD_TOLERANCE_UM         = 0.001
 
 # Core edges each macro is flush with, and its pin side
 MACRO_PLAN = {
@@ -93,6 +98,28 @@ def read_settings(path):
     return settings
 
 
+def read_pad_document(path):
+    """Rows of the pad table, keyed by instance."""
+    lines = Path(path).read_text().splitlines()
+    for index, line in enumerate(lines[:-2]):
+        if re.match(r"=+( +=+)+\s*$", line) and lines[index + 1].split()[:1] == ["Pad"]:
+            break
+    else:
+        raise ValueError("%s has no pad table" % path)
+    starts = [match.start() for match in re.finditer(r"=+", lines[index])]
+    cut = lambda text: [text[start:end].strip() for start, end in zip(starts, starts[1:] + [None])]
+    header = cut(lines[index + 1])
+    rows = {}
+    for line in lines[index + 3:]:
+        if re.match(r"=+( +=+)+\s*$", line):
+            return rows
+        row = dict(zip(header, cut(line)))
+        rows[row["Instance"]] = {"number": int(row["Pad"]), "side": row["Side"], "position": float(row["Position"]),
+                                 "cell": row["Cell"], "signal": row["Signal"],
+                                 "bond": (float(row["Bond x"]), float(row["Bond y"]))}
+    raise ValueError("the pad table of %s does not end" % path)
+
+
 def read_lef_views(paths):
     """Size and class of each macro, and the layers of each via."""
     masters, vias = {}, {}
@@ -140,7 +167,7 @@ def statements(body):
 def read_def(path):
     text = Path(path).read_text(errors="replace")
     design = {"units": 1000.0, "components": {}, "rows": [], "blockages": [], "vias": {},
-              "special_shapes": [], "nets": {}, "wires": []}
+              "special_shapes": [], "nets": {}, "special_nets": {}, "wires": []}
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if units:
         design["units"] = float(units.group(1))
@@ -176,6 +203,9 @@ def read_def(path):
 
     for statement in statements(section(text, "SPECIALNETS")):
         design["special_shapes"].extend(routed_shapes(statement))
+        head = statement.split("+")[0]
+        design["special_nets"][unescape(statement.split()[1])] = [
+            (unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
 
     for statement in statements(section(text, "NETS")):
         name = unescape(statement.split()[1])
@@ -360,6 +390,51 @@ def check_pads(design, faults):
             got.append(supply[0] if supply else name)
         if got != expected:
             faults.add("pads: %s side holds %s, planned %s" % (side, " ".join(got), " ".join(expected)))
+
+
+def check_pad_document(design, masters, document, faults, report):
+    """Every pad where the pad document puts it: side, place in the ring,
+    position, cell, signal and bond pad."""
+    units = design["units"]
+    die = [value / units for value in design["die"]]
+    connections = dict(design["special_nets"])
+    connections.update(design["nets"])
+    pad_net = {inst: net for net, pins in connections.items() for inst, pin in pins if pin == "pad"}
+    placed = []
+    for name, component in design["components"].items():
+        if not component["master"].startswith("sg13g2_IOPad") or component["x"] is None:
+            continue
+        box = [value / units for value in component_box(component, masters, units)]
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        side = min(distances, key=distances.get)
+        position = {"west": die[3] - y, "south": x - die[0], "east": y - die[1], "north": die[2] - x}[side]
+        bond = design["components"].get(BOND_PREFIX + name)
+        bond_centre = None
+        if bond is not None and bond["x"] is not None:
+            bond_box = [value / units for value in component_box(bond, masters, units)]
+            bond_centre = ((bond_box[0] + bond_box[2]) / 2, (bond_box[1] + bond_box[3]) / 2)
+        supply = [kind for kind, cell in SUPPLY_MASTERS.items() if cell == component["master"]]
+        signal = supply[0] if supply else pad_net.get(name)
+        placed.append((RING_SIDES.index(side), position, name, side, component["master"], signal, bond_centre))
+    placed.sort()
+
+    close = lambda a, b: abs(a - b) <= PAD_TOLERANCE_UM
+    for number, (_, position, name, side, master, signal, bond) in enumerate(placed, 1):
+        row = document.get(name)
+        if row is None:
+            faults.add("pad order: %s is not in the pad document" % name)
+            continue
+        if row["number"] != number or row["side"] != side or not close(row["position"], position):
+            faults.add("pad order: %s is pad %d on the %s side at %.3f um, the document has pad %d on the %s side at %.3f um"
+                       % (name, number, side, position, row["number"], row["side"], row["position"]))
+        faults.check(row["cell"] == master, "pad order: %s is %s, the document has %s" % (name, master, row["cell"]))
+        faults.check(row["signal"] == signal, "pad order: %s carries %s, the document has %s" % (name, signal, row["signal"]))
+        faults.check(bond is not None and close(bond[0], row["bond"][0]) and close(bond[1], row["bond"][1]),
+                     "pad order: the bond pad of %s is not at %.3f %.3f" % (name, *row["bond"]))
+    for name in sorted(set(document) - {entry[2] for entry in placed}):
+        faults.add("pad order: %s of the pad document is not placed" % name)
+    report.append("pad order: %d pads placed, %d in the pad document" % (len(placed), len(document)))
 
 
 def check_supply_fillers(design, masters, faults):
@@ -623,6 +698,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--settings", required=True, help="layout settings (Tcl)")
+    parser.add_argument("--pad-order", required=True, help="pad order document (reStructuredText)")
     args = parser.parse_args()
 
     faults = Faults()
@@ -632,7 +708,8 @@ def main():
         masters, vias = read_lef_views(lef_paths())
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
-    except (OSError, ValueError, IndexError, AttributeError) as error:
+        pad_document = read_pad_document(args.pad_order)
+    except (OSError, ValueError, IndexError, AttributeError, KeyError) as error:
         print("check_floorplan: cannot read the inputs: %s" % error)
         return 1
     site = masters.get("site:" + settings.get("place_site", "CoreSite"))
@@ -651,6 +728,7 @@ def main():
     check_keepout(floorplan, masters, vias, faults, "floorplan")
     check_keepout(placed, masters, vias, faults, "placed")
     check_pads(placed, faults)
+    check_pad_document(placed, masters, pad_document, faults, report)
     check_supply_fillers(placed, masters, faults)
     check_macros(placed, masters, faults, report)
     check_read_registers(placed, masters, faults, report)

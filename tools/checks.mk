@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk : scan, MBIST, reset and layout figure checks of the chip
+# checks.mk : scan, MBIST, reset, figure and pad order checks
 # =============================================================================
 
 CHECKS_DIR      ?= $(BUILD_DIR)/checks
@@ -28,7 +28,7 @@ CHECKS_SIM       = poppy sim -nospecify +define+FUNCTIONAL --threads $(CHECKS_TH
 elapsed = $$(awk -v from=$$start -v to=$$(date +%s%N) 'BEGIN { printf "%.1f", (to - from) / 1e9 }')
 require = for file in $(2); do test -f $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
 
-.PHONY: scan-sim scan-sim-cut mbist-sim xcheck-sim figures own-checks
+.PHONY: scan-sim scan-sim-cut mbist-sim xcheck-sim figures check-floorplan-swap own-checks
 
 # =============================================================================
 # Scan shift through every chain
@@ -135,10 +135,30 @@ figures:
 	echo "figures: PASS"
 
 # =============================================================================
-# All four
+# Pad order on a copy with two pads swapped
 # =============================================================================
 
-OWN_CHECKS := scan-sim mbist-sim xcheck-sim figures
+PAD_SWAP        ?= u_pad_spi_mosi u_pad_spi_miso
+PAD_SWAP_DIR    ?= $(CHECKS_DIR)/pad_swap
+
+# The floorplan check must fail on the copy, and for the pad order. It runs
+# the check's command, not its target, which would remake the layout.
+check-floorplan-swap:
+	@mkdir -p $(PAD_SWAP_DIR)
+	@$(call require,check-floorplan-swap,$(PLACED_DEF) $(FLOORPLAN_DIR)/floorplan.def doc/pad_order.rst)
+	@python3 scripts/pad_order.py --def $(PLACED_DEF) --swap $(PAD_SWAP) --swapped-def $(PAD_SWAP_DIR)/placed.def
+	@if $(CHECK_FLOORPLAN) $(PAD_SWAP_DIR)/placed.def > $(PAD_SWAP_DIR)/check.log 2>&1; then \
+	  echo "check-floorplan-swap: FAIL, the swapped pads were not found"; exit 1; \
+	fi
+	@grep '^FAULT pad order: $(firstword $(PAD_SWAP)) ' $(PAD_SWAP_DIR)/check.log \
+	  || { tail -n 5 $(PAD_SWAP_DIR)/check.log; echo "check-floorplan-swap: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-floorplan-swap: PASS, the swapped pads were found"
+
+# =============================================================================
+# All of them
+# =============================================================================
+
+OWN_CHECKS := scan-sim mbist-sim xcheck-sim figures check-floorplan-swap
 
 own-checks:
 	@passed=0; failed=0; \
