@@ -96,7 +96,7 @@ model:
 # =============================================================================
 
 # Each step runs even if an earlier one failed, and the summary counts them.
-CI_STEPS := bench-ci synth place equiv early placed-checks check-floorplan scan-sim xcheck-sim mbist-sim
+CI_STEPS := bench-ci synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim
 
 ci:
 	@passed=0; failed=0; \
