@@ -45,7 +45,9 @@ both documents.
 ------------------
 
 ``SURVIVORS`` is a parameter of ``baryte_core``, set to 4 in this release because
-that value comes nearest the planned cell count. Every rule below holds for 4 to 8.
+that value came nearest the first estimate of 31,000 cells. The planned size is the
+first synthesis at 4, corrected to 43,500 cells with buffers and ties. Every rule
+below holds for 4 to 8.
 The RTL is frozen. Later changes are made as ECOs on the frozen layout.
 
 2. Data flow and units
@@ -601,6 +603,9 @@ Die side                                    2,783 um
 The die is core + 2 x 380 um. The plan's estimate of 2,520 um for a 1,900 um core
 left out the 70 um bond pads that sit outside the pad cells. The west side carries
 24 pads, 1,920 um, inside the 2,018 um core edge, so the ring is not pad-limited.
+The outline is frozen with the RTL: a die area of 7,745,089 um2 against the
+specification's limit of 7,746,000 um2. Closure keeps the outline, the 53% starting
+utilization and the keep-out.
 The outline is locked at RTL freeze.
 
 11. Floorplan
