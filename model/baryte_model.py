@@ -2,6 +2,7 @@
 # baryte_model.py : port-level reference model of Baryte-TRK
 # =============================================================================
 
+import math
 import os
 import re
 
@@ -32,6 +33,8 @@ OP_IRQ_CHECK   = 0x0C
 OP_SPI_CUT     = 0x0D
 OP_COMMENT     = 0x0E
 OP_END         = 0x0F
+OP_CMD_CUT     = 0x10
+OP_TEST_WRITE  = 0x11
 
 # SPI transfer timing, ns
 CS_RISE_SLOW       = 50.0
@@ -61,6 +64,25 @@ END_TAKE_LATE      = 90.0 + 8 * CLK_NS
 
 # rst_n falls within two link cycles of its entry
 RESET_FALL_LATE    = 2 * LINK_NS
+
+# The bench starts a transfer that it takes while idle this long after the entry,
+# and samples the first byte of a frame this long after the frame's entry
+SPI_OFFSET         = 7.3
+FIRST_BYTE_SAMPLE  = 1.5 * LINK_NS
+
+# A command that waits in the command FIFO while the link clock is stopped leaves
+# its first byte at this rising edge after the restart: two synchronizer stages,
+# the FIFO read register and the serializer
+RESTART_FIRST_BYTE = 4
+
+# Test-mode write: edge 40 after the entry, ns, and the link cycles the entry takes
+TEST_EDGE40_EARLY  = 386.0
+TEST_EDGE40_LATE   = 396.0
+TEST_WRITE_CYCLES  = 32
+
+# Link cycles between the sweep frame and the stop, so that its END record is written
+SWEEP_STOP_LEAD    = 6
+COMMAND_BYTES      = 12
 
 # Commands that a stopped link clock can hold back: command FIFO, command
 # builder, traceback and every kept set
@@ -182,6 +204,97 @@ class Model:
         self.now += (periods + 1) * LINK_NS
         self.out.append(word(OP_CLK_STOP, periods))
 
+    def op_link_reset_on_command(self, data, offset, gap):
+        """One step of the LINK_RESET sweep across a command on cmd_out. The write that
+        sets LINK_RESET is issued first, with spi_cs_n falling 'gap' ns before edge 1.
+        The frame follows, and its closes form commands while the link clock is stopped
+        after it. The clock restarts so that the first command's byte 'offset' is
+        launched in the link cycle in which LINK_RESET lands. Offsets 1 to 11 cut the
+        command after that many bytes. At offset 0 its first byte is cut before the
+        bench samples it, and at -1 it is lost in the FIFO. Offset 12 lets it finish.
+        Every later command of the frame is lost in the FIFO."""
+        if not -1 <= offset <= 12:
+            raise CaseError('sweep offset outside -1 to 12')
+        if self.pending or self.spi_free.hi > self.now:
+            raise CaseError('sweep step while the SPI thread may be busy')
+        if self.regs.link_reset:
+            raise CaseError('sweep step while LINK_RESET is set')
+        for command in self.commands:
+            if command.fate in (None, 'sent') and not command.timing.pins.hi < self.now:
+                raise CaseError('sweep step while a command may be on the link')
+
+        issue = self.now
+        previous_gap = self.cs_gap
+        self.op_cs_gap(gap)
+        self.op_write(ADDR_CONTROL, 1, exact=True)
+        land = self.pending[-1].land
+        self.op_cs_gap(previous_gap)
+
+        # Link cycle of the landing, rising edges at 10 ns past each model step
+        cycle = issue + LINK_NS / 2 + LINK_NS * math.floor((land.lo - issue - LINK_NS / 2) / LINK_NS)
+        if not (cycle < land.lo and land.hi < cycle + LINK_NS):
+            raise CaseError('LINK_RESET may land on a link clock edge')
+
+        count = len(self.commands)
+        self.op_frame(data)
+        formed = self.commands[count:]
+        if not formed:
+            raise CaseError('sweep frame closes no window')
+        self.op_idle(SWEEP_STOP_LEAD)
+
+        # The clock stops after the next falling edge, and its first rising edge
+        # comes half a cycle after the stop's last period
+        stop = self.now + LINK_NS
+        first = cycle - LINK_NS * offset
+        periods = round((first - stop - LINK_NS / 2 - (RESTART_FIRST_BYTE - 1) * LINK_NS) / LINK_NS)
+        restart = stop + periods * LINK_NS
+        if periods < 1:
+            raise CaseError('sweep gap too short for the stop')
+        for command in formed:
+            timing = command.timing
+            if not timing.formed.lo > stop:
+                raise CaseError('a sweep command may leave before the link clock stops')
+            if not timing.formed.hi + 4 * CLK_NS < restart:
+                raise CaseError('a sweep command may be formed after the link clock restarts')
+
+        for number, command in enumerate(formed):
+            pins = command.timing.pins
+            if number == 0 and offset == 12:
+                command.fate = 'sent'
+                pins.lo = pins.hi = first + COMMAND_BYTES * LINK_NS
+            elif number == 0 and offset >= 1:
+                command.fate = 'cut'
+                command.cut = offset
+                pins.lo = pins.hi = cycle + LINK_NS
+            else:
+                command.fate = 'killed'
+                pins.lo = pins.hi = cycle + LINK_NS
+        if formed[0].fate == 'cut':
+            self.out.append(word(OP_CMD_CUT, offset))
+        self.out.append(word(OP_CLK_STOP, periods))
+        self.now = restart
+
+    def op_test_write(self, addr, data):
+        """A register write in test mode on clk, timed as the testbench makes it. It
+        takes effect like an SPI write whose edge 40 lies within the TEST_EDGE40
+        bounds after the entry."""
+        if self.pending or self.spi_free.hi > self.now:
+            raise CaseError('TEST_WRITE while the SPI thread may be busy')
+        if self.regs.link_reset:
+            raise CaseError('TEST_WRITE while LINK_RESET is set')
+        if addr in (ADDR_CONTROL, ADDR_ACTION, ADDR_STATUS) or decode_gain(addr) is not None:
+            raise CaseError('TEST_WRITE is for plain registers')
+        for command in self.commands:
+            if command.fate in (None, 'sent') and not command.timing.pins.hi < self.now:
+                raise CaseError('TEST_WRITE while a command may be on the link')
+        effect = self.timeline.span(self.now + TEST_EDGE40_EARLY, self.now + TEST_EDGE40_LATE + WRITE_SETTLE)
+        action = SpiAction('write', addr, data, effect)
+        action.edges = (effect, effect)
+        self.pending.append(action)
+        self.now += TEST_WRITE_CYCLES * LINK_NS
+        self.spi_free = self.timeline.span(self.now)
+        self.out.append(word(OP_TEST_WRITE, (addr << 32) | (data & 0xFFFFFFFF)))
+
     def op_burst_mark(self, count):
         self.out.append(word(OP_BURST_MARK, count))
 
@@ -196,7 +309,9 @@ class Model:
         self.now += len(data) * LINK_NS
         self.out.extend(word(OP_LINK_BYTE, byte) for byte in data)
 
-    def op_write(self, addr, data, fast=False):
+    def op_write(self, addr, data, fast=False, exact=False):
+        """An SPI write. An exact write needs the SPI thread idle, so that its edges
+        come at known times and a frame may follow at the earliest allowed cycle."""
         start_lo = max(self.now, self.spi_free.lo)
         start_hi = max(self.now, self.spi_free.hi)
         edge40 = self.cs_gap + 39 * SCLK_NS
@@ -205,10 +320,19 @@ class Model:
         self.spi_free = self.timeline.span(start_lo + edge40 + rise + CS_HIGH_SHORTEST,
                                            start_hi + edge40 + rise + CS_HIGH_LONGEST)
         action = SpiAction('write', addr, data, effect)
-        action.land = self.timeline.span(start_lo + edge40 + LINK_HOLD_EARLY,
-                                         start_hi + edge40 + SPI_START_LATE + LINK_HOLD_LATE)
-        action.edges = (self.timeline.span(start_lo + self.cs_gap, start_hi + SPI_START_LATE + self.cs_gap),
-                        self.timeline.span(start_lo + edge40, start_hi + SPI_START_LATE + edge40))
+        if exact:
+            if self.pending or start_hi != self.now:
+                raise CaseError('an exact write while the SPI thread may be busy')
+            first = self.now + SPI_OFFSET + self.cs_gap
+            last = first + 39 * SCLK_NS
+            action.land = self.timeline.span(last + LINK_HOLD_EARLY, last + LINK_HOLD_LATE)
+            action.land.exact = True
+            action.edges = (self.timeline.span(first), self.timeline.span(last))
+        else:
+            action.land = self.timeline.span(start_lo + edge40 + LINK_HOLD_EARLY,
+                                             start_hi + edge40 + SPI_START_LATE + LINK_HOLD_LATE)
+            action.edges = (self.timeline.span(start_lo + self.cs_gap, start_hi + SPI_START_LATE + self.cs_gap),
+                            self.timeline.span(start_lo + edge40, start_hi + SPI_START_LATE + edge40))
         self.pending.append(action)
         operand = (1 << 40 if fast else 0) | (addr << 32) | (data & 0xFFFFFFFF)
         self.out.append(word(OP_SPI_WRITE, operand))
@@ -260,7 +384,7 @@ class Model:
                 self.settle(command)
                 if command.fate is None and not command.logged:
                     command.fate = 'sent'
-        sent = [c for c in self.commands if c.fate == 'sent']
+        sent = self.sent()
         if len(sent) > self.waited:
             last = sent[-1].timing.pins
             now = Span(max(self.now, last.lo), max(self.now, last.hi))
@@ -506,6 +630,14 @@ class Model:
             return True
         return None
 
+    def released(self, edge40, start, land):
+        """True when the first byte of a frame that starts at 'start' comes late enough
+        after edge 40 of the write that clears LINK_RESET. The bound is exact for an
+        exact write, and one link cycle early otherwise."""
+        if getattr(land, 'exact', False):
+            return edge40 + LINK_RELEASE_LATE * LINK_NS <= start + FIRST_BYTE_SAMPLE
+        return edge40 + LINK_RELEASE_LATE * LINK_NS < start + LINK_NS / 2
+
     def link_reset_during(self, start, last):
         """'cut' when LINK_RESET certainly reaches the link before window_buffer takes
         the frame's END record (also before the first byte, which has the same outcome),
@@ -519,7 +651,7 @@ class Model:
                 if new == self.regs.link_reset:
                     continue
                 if not new and self.pending[0] is action and \
-                        action.edges[1].hi + LINK_RELEASE_LATE * LINK_NS < start + LINK_NS / 2:
+                        self.released(action.edges[1].hi, start, action.land):
                     self.pending.pop(0)
                     self.apply(action)
                     continue
@@ -532,7 +664,7 @@ class Model:
             return 'held', None
         if self.link_resets and self.link_resets[-1][1] is not None:
             clear = self.link_resets[-1][1]
-            if not clear.hi - LINK_HOLD_LATE + LINK_RELEASE_LATE * LINK_NS < start + LINK_NS / 2:
+            if not self.released(clear.hi - LINK_HOLD_LATE, start, clear):
                 raise CaseError('frame starts before the link reset is released')
         return None, None
 
@@ -655,7 +787,8 @@ class Model:
         return (self.elapsed + self.now) / 1000.0
 
     def sent(self):
-        return [c for c in self.commands if c.fate == 'sent']
+        """Commands that reach the bench, whole or cut, in order."""
+        return [c for c in self.commands if c.fate in ('sent', 'cut')]
 
     def expect_words(self):
         result = []

@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from baryte_model import Model, survivors_from_package, ROOT
 from baryte_model import LINK_HOLD_EARLY, LINK_HOLD_LATE, END_TAKE_EARLY, END_TAKE_LATE, SPI_START_LATE
+from baryte_model import SPI_OFFSET, FIRST_BYTE_SAMPLE, LINK_RELEASE_LATE
 from timing import LINK_NS, SCLK_NS
 from frames import build_frame, CHANNELS, FRAME_BYTES
 from registers import ADDR_ID, ADDR_CONTROL, ADDR_ACTION, ADDR_STATUS, ADDR_IRQ_MASK
@@ -156,8 +157,11 @@ class Case:
         self.ops.append(('idle', self.lead_cycles))
 
     # SPI and control
-    def write(self, addr, data, fast=False):
-        self.ops.append(('write', addr, data, fast))
+    def write(self, addr, data, fast=False, exact=False):
+        self.ops.append(('write', addr, data, fast, exact))
+
+    def test_write(self, addr, data):
+        self.ops.append(('test_write', addr, data))
 
     def read(self, addr):
         self.ops.append(('read', addr))
@@ -326,8 +330,24 @@ def case_spi():
     case.irq()
     for _ in range(20):
         case.tick()
+    spi_test_mode(case)
     case.finish()
     return case
+
+
+def spi_test_mode(case):
+    """Writes in test mode, where clk clocks the SPI registers, each bit set up in the
+    low phase of clk before its rising edge, and read back over SPI."""
+    case.comment('testmode')
+    case.wait_all()
+    case.spi_wait()
+    case.test_write(ADDR_CLASS_HI, 0x3C96A5E1)
+    case.read(ADDR_CLASS_HI)
+    case.spi_wait()
+    case.test_write(ADDR_CLASS_LO, 0x81C3E7FF)
+    case.read(ADDR_CLASS_LO)
+    case.read(ADDR_CLASS_HI)
+    case.spi_wait()
 
 
 def case_errors():
@@ -681,6 +701,7 @@ def case_reset_link():
     case.wait_all()
     case.spi_wait()
     reset_link_sweep(case)
+    reset_command_sweep(case)
     case.finish()
     return case
 
@@ -718,6 +739,52 @@ def reset_link_sweep(case):
         case.frame(channel, channel)
         case.wait_all()
         case.read(ADDR_STATUS)
+        case.write(ADDR_STATUS, 0x7F)
+        case.spi_wait()
+
+
+# spi_cs_n falls this long before edge 1 of a transfer, unless a case sets it
+SPI_CS_LEAD = 50.0
+
+# spi_cs_n falls this long before edge 1 of the write that sets LINK_RESET in the
+# command sweep. 67 ns modulo one link cycle puts edge 40 4.3 ns after a rising link
+# edge, so that LINK_RESET lands 2 to 4 clk periods later inside the next link cycle.
+# The whole gap outlasts the lane's work on the sweep windows.
+SWEEP_GAP = 67 + 300 * int(LINK_NS)
+
+
+def release_lead():
+    """Link cycles from an exact write that clears LINK_RESET to the frame whose first
+    byte is sampled at the earliest allowed link cycle, 12 cycles after edge 40."""
+    edge40 = SPI_OFFSET + SPI_CS_LEAD + 39 * SCLK_NS
+    return math.ceil((edge40 + LINK_RELEASE_LATE * LINK_NS - FIRST_BYTE_SAMPLE) / LINK_NS)
+
+
+def reset_command_sweep(case):
+    """LINK_RESET landing in each link cycle of a command on cmd_out, from the cycle
+    before its first byte to the cycle after its last. Channels 11 and 12 close a
+    window in the sweep frame, and the link clock stops until both commands wait in
+    the command FIFO, so that the restart places the first command's bytes against
+    the landing. The second command is lost in the FIFO. STATUS then shows no
+    COMMAND_DROPPED, and a frame at the earliest cycle after the release closes both
+    windows again."""
+    case.comment('cmdcut')
+    case.wait_all()
+    case.spi_wait()
+    pair = (1 << 11) | (1 << 12)
+    case.active = pair
+    for offset in range(-1, 13):
+        data = case.frame_bytes(pair, pair)
+        case.n += 1
+        case.ops.append(('link_reset_on_command', data, offset, SWEEP_GAP))
+        case.spi_wait()
+        case.read(ADDR_STATUS)
+        case.spi_wait()
+        case.write(ADDR_CONTROL, 0, exact=True)
+        case.idle(release_lead())
+        case.frame(pair, pair)
+        case.wait_all()
+        case.read(ADDR_FRAMES)
         case.write(ADDR_STATUS, 0x7F)
         case.spi_wait()
 

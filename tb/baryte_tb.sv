@@ -25,6 +25,8 @@ module baryte_tb;
   localparam logic [7:0] OP_SPI_CUT    = 8'h0D;
   localparam logic [7:0] OP_COMMENT    = 8'h0E;
   localparam logic [7:0] OP_END        = 8'h0F;
+  localparam logic [7:0] OP_CMD_CUT    = 8'h10;
+  localparam logic [7:0] OP_TEST_WRITE = 8'h11;
 
   // Case file depths
   localparam int STIM_DEPTH   = 1 << 18;
@@ -51,6 +53,15 @@ module baryte_tb;
 
   // A tight release raises spi_cs_n one time step after edge 40, so that the edge is seen first.
   localparam real SPI_CS_TIGHT = 0.001;
+
+  // LINK_RESET holds the link within this many clk periods of edge 40
+  localparam int LINK_HOLD_CYCLES = 4;
+
+  // Test-mode write: inputs change this long after a falling edge of clk, and the
+  // entry takes a fixed number of link cycles
+  localparam real TEST_INPUT_DELAY  = 0.5;
+  localparam int  TEST_CS_EDGES     = 6;
+  localparam int  TEST_WRITE_CYCLES = 32;
 
   localparam int COMMAND_BYTES     = 12;
   localparam int IRQ_SETTLE_CYCLES = 50;
@@ -245,6 +256,7 @@ module baryte_tb;
   real reset_fall_time = 0.0;
   bit  outputs_live    = 1'b0;
   bit  link_reset_set  = 1'b0;
+  real link_reset_time = 0.0;
   bit  irq_enabled     = 1'b0;
   bit  miso_in_use     = 1'b0;
 
@@ -305,6 +317,7 @@ module baryte_tb;
 
   int          command_length       = 0;
   logic [95:0] command_bytes        = '0;
+  int          cut_bytes            = 0;
   real         previous_edge_time   = 0.0;
   longint      previous_edge_cycles = 0;
   real         last_byte_time       = 0.0;
@@ -324,14 +337,42 @@ module baryte_tb;
     logic [95:0] mask;
     logic [95:0] want;
 
-    // Reset and LINK_RESET cut a command short
-    if (command_length < COMMAND_BYTES && (rst_n !== 1'b1 || link_reset_set)) begin
+    index = commands_received;
+
+    // A command that LINK_RESET cuts short must show the first bytes of the expected one
+    if (cut_bytes != 0) begin
+      commands_received++;
       commands_cut++;
-      $display("note at %0.3f ns: a command was cut off after %0d bytes by a reset", $realtime, command_length);
+      if (command_length != cut_bytes || !link_reset_set) begin
+        command_errors++;
+        report_error($sformatf("command %0d has %0d bytes, expected to be cut by LINK_RESET after %0d",
+                               index, command_length, cut_bytes));
+      end else if (index >= expected_total) begin
+        command_errors++;
+        report_error($sformatf("cut command %0d unexpected: %0d expected", index, expected_total));
+      end else begin
+        mask = expected[index][191:96] >> (8 * (COMMAND_BYTES - cut_bytes));
+        want = expected[index][95:0] >> (8 * (COMMAND_BYTES - cut_bytes));
+        if ((command_bytes & mask) !== (want & mask)) begin
+          command_errors++;
+          report_error($sformatf("cut command %0d mismatch: got %h expected %h mask %h", index,
+                                 command_bytes & mask, want & mask, mask));
+        end
+      end
+      $display("note at %0.3f ns: command %0d cut off after %0d bytes by LINK_RESET", $realtime, index,
+               command_length);
+      cut_bytes = 0;
       return;
     end
 
-    index = commands_received;
+    // Every other command that a reset cuts short is an error, as no case lets that happen
+    if (command_length < COMMAND_BYTES && (rst_n !== 1'b1 || link_reset_set)) begin
+      commands_cut++;
+      command_errors++;
+      report_error($sformatf("a command was cut off after %0d bytes by a reset, none expected", command_length));
+      return;
+    end
+
     commands_received++;
 
     if (command_length != COMMAND_BYTES) begin
@@ -374,6 +415,10 @@ module baryte_tb;
           report_error($sformatf("command link unknown: cmd_out_frame %b cmd_out_data %h",
                                  command_link.cmd_out_frame, command_link.cmd_out_data));
         end else if (command_link.cmd_out_frame) begin
+          if (link_reset_set && $realtime - link_reset_time > LINK_HOLD_CYCLES * clk_period) begin
+            command_errors++;
+            report_error("cmd_out_frame high after LINK_RESET has taken hold");
+          end
           if (command_length < COMMAND_BYTES) begin
             command_bytes = {command_bytes[87:0], command_link.cmd_out_data};
           end
@@ -458,7 +503,8 @@ module baryte_tb;
                                job.read ? "read" : "write", job.address));
       end
       if (!job.read && number == 40 && job.address == ADDR_CONTROL && clean) begin
-        link_reset_set = job.data[0];
+        link_reset_set  = job.data[0];
+        link_reset_time = $realtime;
       end
       if (number == edge_total) begin
         break;
@@ -617,6 +663,65 @@ module baryte_tb;
     rst_n = 1'b1;
   endtask
 
+  // A write in test mode, where clk clocks the SPI registers. spi_cs_n falls in func
+  // mode, test_mode rises in a low phase of clk, each bit is set up in the low phase
+  // before its rising edge, and test_mode falls in a low phase of both clocks after
+  // edge 40, so that no clock multiplexer makes an edge of its own.
+  task automatic test_write(input logic [6:0] address, input logic [31:0] data);
+    logic [39:0] bits;
+    real         link_end;
+    real         write_end;
+
+    if (spi_issued != spi_done) begin
+      fail_now("TEST_WRITE while an SPI transfer is in progress");
+    end
+    bits = {1'b0, address, data};
+    fork
+      begin
+        repeat (TEST_WRITE_CYCLES) begin
+          drive_idle();
+        end
+        link_end = $realtime;
+      end
+      begin
+        @(negedge clk);
+        #(TEST_INPUT_DELAY);
+        spi_cs_n = 1'b0;
+        spi_mosi = bits[39];
+        repeat (TEST_CS_EDGES) begin
+          @(negedge clk);
+        end
+        #(TEST_INPUT_DELAY);
+        test_mode = 1'b1;
+
+        for (int number = 1; number <= 40; number++) begin
+          @(posedge clk);
+          @(negedge clk);
+          if (spi_miso !== 1'b0) begin
+            output_errors++;
+            report_error($sformatf("spi_miso %b after edge %0d of a test-mode write", spi_miso, number));
+          end
+          #(TEST_INPUT_DELAY);
+          if (number < 40) begin
+            spi_mosi = bits[39 - number];
+          end
+        end
+
+        @(negedge link_in_clk);
+        @(negedge clk);
+        #(TEST_INPUT_DELAY);
+        test_mode = 1'b0;
+        spi_mosi  = 1'b0;
+        spi_cs_n  = 1'b1;
+        #(SPI_CS_HIGH);
+        write_end = $realtime;
+      end
+    join
+    if (write_end > link_end) begin
+      fail_now("a test-mode write outlasted its link cycles");
+    end
+  endtask
+
   // ===========================================================================
   // Verdict
   // ===========================================================================
@@ -685,6 +790,7 @@ module baryte_tb;
         OP_IRQ_CHECK:                          run_limit += 2.0 * LINK_HALF_PERIOD * IRQ_SETTLE_CYCLES;
         OP_LINK_IDLE, OP_RESET, OP_CLK_STOP:   run_limit += 2.0 * LINK_HALF_PERIOD * (real'(operand[31:0]) + 2.0);
         OP_SPI_WRITE, OP_SPI_READ, OP_SPI_CUT: run_limit += SPI_TRANSFER_TIME;
+        OP_TEST_WRITE:                         run_limit += 2.0 * LINK_HALF_PERIOD * TEST_WRITE_CYCLES;
         OP_SPI_WAIT, OP_WAIT_CMDS, OP_END:     run_limit += WAIT_LIMIT;
         default:                               run_limit += 0.0;
       endcase
@@ -740,6 +846,13 @@ module baryte_tb;
             burst_target = operand[15:0];
           end
         end
+        OP_CMD_CUT: begin
+          if (operand[7:0] == 8'd0 || operand[7:0] >= COMMAND_BYTES || cut_bytes != 0) begin
+            fail_now($sformatf("CMD_CUT of %0d bytes, with %0d still declared", operand[7:0], cut_bytes));
+          end
+          cut_bytes = operand[7:0];
+        end
+        OP_TEST_WRITE: test_write(operand[38:32], operand[31:0]);
         OP_COMMENT:    $display("section %s at %0.0f ns", operand, $realtime);
         OP_END: begin
           break;
@@ -762,6 +875,9 @@ module baryte_tb;
     end
     if (command_length != 0) begin
       report_error($sformatf("a command of %0d bytes is still open at the end", command_length));
+    end
+    if (cut_bytes != 0) begin
+      report_error($sformatf("a command cut after %0d bytes was declared and never came", cut_bytes));
     end
     if (burst_state == BURST_ARMED || burst_state == BURST_RUNNING) begin
       report_error($sformatf("the marked burst saw %0d of %0d commands", burst_commands, burst_target));
