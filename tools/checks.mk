@@ -28,7 +28,7 @@ CHECKS_SIM       = poppy sim -nospecify +define+FUNCTIONAL --threads $(CHECKS_TH
 elapsed = $$(awk -v from=$$start -v to=$$(date +%s%N) 'BEGIN { printf "%.1f", (to - from) / 1e9 }')
 require = for file in $(2); do test -f $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
 
-.PHONY: scan-sim scan-sim-cut mbist-sim xcheck-sim figures check-floorplan-swap own-checks
+.PHONY: scan-sim scan-sim-cut mbist-sim xcheck-sim figures ir-figures handoff-sims check-floorplan-swap own-checks
 
 # =============================================================================
 # Scan shift through every chain
@@ -37,6 +37,7 @@ require = for file in $(2); do test -f $$file || { echo "$(1): FAIL, $$file is m
 SCAN_DIR        ?= $(CHECKS_DIR)/scan
 SCAN_FLOW_LOG   ?= $(LEVEL_DIR)/place/run.log
 SCAN_CUT        ?= 3:500
+SCAN_PATTERNS   ?= 4
 
 scan-sim:
 	@mkdir -p $(SCAN_DIR)
@@ -45,7 +46,7 @@ scan-sim:
 	@start=$$(date +%s%N); traced=0; status=0; judged=0; \
 	python3 scripts/scan_chains.py $(CHECKS_NETLIST) --report $(SCAN_DIR)/chains.txt \
 	  --plusargs $(SCAN_DIR)/chains.args $(if $(wildcard $(SCAN_FLOW_LOG)),--flow-log $(SCAN_FLOW_LOG)) || traced=1; \
-	$(CHECKS_SIM) $(CHECKS_NETLIST) tests/scan_shift_tb.sv --top scan_shift_tb \
+	$(CHECKS_SIM) $(CHECKS_NETLIST) tests/scan_shift_tb.sv --top scan_shift_tb +patterns=$(SCAN_PATTERNS) \
 	  $$(cat $(SCAN_DIR)/chains.args 2>/dev/null) > $(SCAN_DIR)/sim.log 2>&1 || status=$$?; \
 	grep '^scan: chain\|^scan: [0-9]' $(SCAN_DIR)/sim.log || true; \
 	python3 scripts/sim_verdict.py $(SCAN_DIR)/sim.log --prefix scan --status $$status --name "shift run" || judged=1; \
@@ -65,25 +66,32 @@ scan-sim-cut:
 	@echo "scan-sim-cut: PASS, the cut chain was found"
 
 # =============================================================================
-# MBIST over SPI, clean and with one stuck read data bit in u_ctx2
+# MBIST over SPI, clean and with one stuck read data bit in each macro type
 # =============================================================================
 
 MBIST_DIR       ?= $(CHECKS_DIR)/mbist
-MBIST_PASS      := 00010000
-MBIST_CTX2_FAIL := 00000010
+MBIST_RUNS      := clean ctx2 win0
+
+# Expected MBIST_RESULT of each run
+MBIST_PASS      ?= 00010000
+MBIST_CTX2_FAIL ?= 00000010
+MBIST_WIN0_FAIL ?= 00000001
+
+mbist_args_clean := +expect=$(MBIST_PASS)
+mbist_args_ctx2  := +define+MBIST_FAULT_CTX2 +expect=$(MBIST_CTX2_FAIL)
+mbist_args_win0  := +define+MBIST_FAULT_WIN0 +expect=$(MBIST_WIN0_FAIL)
 
 mbist-sim:
 	@mkdir -p $(MBIST_DIR)
 	@$(call require,mbist-sim,$(CHECKS_MODELS) $(CHECKS_NETLIST))
 	@echo "mbist-sim: $(CHECKS_NETLIST)"
 	@start=$$(date +%s%N); failed=0; \
-	for run in clean fault; do \
-	  status=0; \
-	  if [ $$run = clean ]; then args="+expect=$(MBIST_PASS)"; else args="+define+MBIST_FAULT +expect=$(MBIST_CTX2_FAIL)"; fi; \
-	  $(CHECKS_SIM) $(CHECKS_NETLIST) tests/mbist_tb.sv --top mbist_tb $$args > $(MBIST_DIR)/$$run.log 2>&1 || status=$$?; \
-	  grep '^mbist: [A-Z]' $(MBIST_DIR)/$$run.log | grep -v 'PASS$$\|FAIL$$' || true; \
-	  python3 scripts/sim_verdict.py $(MBIST_DIR)/$$run.log --prefix mbist --status $$status --name "$$run run" || failed=1; \
-	done; \
+	$(foreach run,$(MBIST_RUNS),status=0; \
+	  $(CHECKS_SIM) $(CHECKS_NETLIST) tests/mbist_tb.sv --top mbist_tb $(mbist_args_$(run)) \
+	    > $(MBIST_DIR)/$(run).log 2>&1 || status=$$?; \
+	  grep '^mbist: ' $(MBIST_DIR)/$(run).log | grep -v 'PASS$$\|FAIL$$\|simulated$$' | sed 's/^mbist:/mbist $(run):/' || true; \
+	  python3 scripts/sim_verdict.py $(MBIST_DIR)/$(run).log --prefix mbist --status $$status \
+	    --name "mbist $(run) run" || failed=1;) \
 	echo "mbist-sim: $(elapsed) s"; \
 	if [ $$failed -ne 0 ]; then echo "mbist-sim: FAIL"; exit 1; fi; \
 	echo "mbist-sim: PASS"
@@ -113,7 +121,7 @@ xcheck-sim:
 FIGURES_DIR          ?= $(CHECKS_DIR)/figures
 FIGURES_SPARE_PREFIX ?= spare_
 FIGURES_SPEF         ?=
-FIGURES_MODES        := func shift
+FIGURES_MODES        := func shift capture
 
 figures:
 	@mkdir -p $(FIGURES_DIR)
@@ -129,10 +137,96 @@ figures:
 	  reports="$$reports --clock-report $(FIGURES_DIR)/clocks_$$mode.txt"; \
 	done; \
 	python3 scripts/layout_figures.py --def $(CHECKS_DEF) --spare-prefix $(FIGURES_SPARE_PREFIX) \
-	  --output-clocks cmd_clk --table $(FIGURES_DIR)/figures.txt $$reports || failed=1; \
+	  --output-clocks cmd_clk --table $(FIGURES_DIR)/figures.txt --spare-list $(FIGURES_DIR)/spare_groups.txt \
+	  $$reports || failed=1; \
 	echo "figures: $(elapsed) s"; \
 	if [ $$failed -ne 0 ]; then echo "figures: FAIL"; exit 1; fi; \
 	echo "figures: PASS"
+
+# =============================================================================
+# Static IR drop from the sign-off report
+# =============================================================================
+
+IR_REPORT ?= $(BUILD_DIR)/signoff/$(LEVEL)/report.json
+IR_SCALE  ?= 1.25
+
+ir-figures:
+	@mkdir -p $(FIGURES_DIR)
+	@echo "ir-figures: $(IR_REPORT)"
+	@start=$$(date +%s%N); failed=0; \
+	python3 scripts/ir_figures.py --report $(IR_REPORT) --def $(CHECKS_DEF) --scale $(IR_SCALE) \
+	  --table $(FIGURES_DIR)/ir.txt || failed=1; \
+	echo "ir-figures: $(elapsed) s"; \
+	if [ $$failed -ne 0 ]; then echo "ir-figures: FAIL"; exit 1; fi; \
+	echo "ir-figures: PASS"
+
+# =============================================================================
+# Netlist simulations of the hand-off netlist
+# =============================================================================
+
+HANDOFF_NETLIST   ?= $(LEVEL_DIR)/handoff/$(LEVEL).v
+HANDOFF_SIMS_DIR  ?= $(CHECKS_DIR)/handoff
+HANDOFF_SIMS_FILE ?= $(CHECKS_DIR)/handoff_sims.txt
+HANDOFF_SIMS      := scan-sim mbist-sim xcheck-sim
+
+# The netlist is chosen when the recipe runs, so a hand-off written earlier in
+# the same make call is taken. A failed check leaves gaps in the summary, not a
+# cut-short file, and still fails the target.
+handoff-sims:
+	@mkdir -p $(HANDOFF_SIMS_DIR)
+	@if [ -f $(HANDOFF_NETLIST) ]; then \
+	  netlist=$(HANDOFF_NETLIST); source="hand-off netlist"; \
+	else \
+	  netlist=$(FINAL_NETLIST); source="final netlist, $(HANDOFF_NETLIST) does not exist"; \
+	fi; \
+	echo "handoff-sims: $$netlist ($$source)"; \
+	$(call require,handoff-sims,$$netlist); \
+	start=$$(date +%s%N); passed=0; failed=0; \
+	for check in $(HANDOFF_SIMS); do \
+	  if $(MAKE) --no-print-directory $$check CHECKS_NETLIST=$$netlist SCAN_DIR=$(HANDOFF_SIMS_DIR)/scan \
+	       MBIST_DIR=$(HANDOFF_SIMS_DIR)/mbist XCHECK_DIR=$(HANDOFF_SIMS_DIR)/xcheck \
+	       > $(HANDOFF_SIMS_DIR)/$$check.txt 2>&1; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  grep "^$$check: [A-Z]" $(HANDOFF_SIMS_DIR)/$$check.txt | tail -1 || echo "$$check: FAIL, no verdict"; \
+	done; \
+	set +e +o pipefail; \
+	{ \
+	  echo "Hand-off netlist simulations"; \
+	  echo; \
+	  echo "Netlist  $$netlist ($$source)"; \
+	  echo "SHA-256  $$(sha256sum $$netlist | cut -d' ' -f1)"; \
+	  echo "Result   $$passed passed, $$failed failed"; \
+	  echo; \
+	  echo "Scan shift: $$(grep -h '^scan-sim: [A-Z]' $(HANDOFF_SIMS_DIR)/scan-sim.txt | cut -d' ' -f2-)"; \
+	  grep -h '^scan: chain ' $(HANDOFF_SIMS_DIR)/scan-sim.txt | \
+	    awk 'BEGIN { printf "  %-6s %-7s %-9s %-9s %-11s %s\n", "Chain", "Length", "Patterns", "Compared", "Mismatches", "Unknown" } \
+	         { printf "  %-6s %-7s %-9s %-9s %-11s %s\n", $$3, $$5, $$7, $$9, $$11, $$13 }'; \
+	  grep -h '^scan: [0-9]' $(HANDOFF_SIMS_DIR)/scan-sim.txt | sed 's/^scan: /  /'; \
+	  echo "  $$(grep -h '^scan-sim: [0-9.]* s$$' $(HANDOFF_SIMS_DIR)/scan-sim.txt | cut -d' ' -f2-) run time"; \
+	  echo; \
+	  echo "MBIST: $$(grep -h '^mbist-sim: [A-Z]' $(HANDOFF_SIMS_DIR)/mbist-sim.txt | cut -d' ' -f2-)"; \
+	  grep -h '^mbist [a-z0-9]*: u_' $(HANDOFF_SIMS_DIR)/mbist-sim.txt | \
+	    awk '{ run = $$2; sub(":", "", run); sub(",", "", $$5); if (!(run in seen)) { seen[run] = 1; runs[++count] = run } \
+	           if (!($$3 in type)) { type[$$3] = $$4; macros[++total] = $$3 } result[$$3, run] = $$5 } \
+	         END { printf "  %-7s %-10s", "Macro", "Type"; for (i = 1; i <= count; i++) printf " %-6s", runs[i]; print ""; \
+	               for (m = 1; m <= total; m++) { printf "  %-7s %-10s", macros[m], type[macros[m]]; \
+	                 for (i = 1; i <= count; i++) printf " %-6s", result[macros[m], runs[i]]; print "" } }' | \
+	    sed 's/ *$$//'; \
+	  grep -h '^mbist [a-z0-9]*: \(run\|MBIST_RESULT\)\|^mbist [a-z0-9]* run: ' $(HANDOFF_SIMS_DIR)/mbist-sim.txt | \
+	    sed 's/^mbist /  /'; \
+	  echo "  $$(grep -h '^mbist-sim: [0-9.]* s$$' $(HANDOFF_SIMS_DIR)/mbist-sim.txt | cut -d' ' -f2-) run time"; \
+	  echo; \
+	  echo "Outputs after reset: $$(grep -h '^xcheck-sim: [A-Z]' $(HANDOFF_SIMS_DIR)/xcheck-sim.txt | cut -d' ' -f2-)"; \
+	  grep -h '^xcheck: [a-z]' $(HANDOFF_SIMS_DIR)/xcheck-sim.txt | grep -v '^xcheck: at ' | sed 's/^xcheck: /  /'; \
+	  echo "  $$(grep -h '^xcheck-sim: [0-9.]* s$$' $(HANDOFF_SIMS_DIR)/xcheck-sim.txt | cut -d' ' -f2-) run time"; \
+	} > $(HANDOFF_SIMS_FILE); \
+	echo "handoff-sims: $(HANDOFF_SIMS_FILE) written"; \
+	echo "handoff-sims: $(elapsed) s"; \
+	echo "handoff-sims: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # =============================================================================
 # Pad order on a copy with two pads swapped
@@ -155,10 +249,10 @@ check-floorplan-swap:
 	@echo "check-floorplan-swap: PASS, the swapped pads were found"
 
 # =============================================================================
-# All of them
+# All own checks
 # =============================================================================
 
-OWN_CHECKS := scan-sim mbist-sim xcheck-sim figures check-floorplan-swap
+OWN_CHECKS := scan-sim mbist-sim xcheck-sim figures ir-figures check-floorplan-swap
 
 own-checks:
 	@passed=0; failed=0; \
