@@ -13,13 +13,14 @@ module mbist_tb;
   localparam real SPI_CS_SETUP     = 50.0;
   localparam real SPI_CS_HIGH      = 200.0;
   localparam real RESET_LENGTH     = 16.0 * 2.0 * LINK_HALF_PERIOD;
-  localparam real POLL_INTERVAL    = 5000.0;
   localparam real RUN_LIMIT        = 2.0e5;
+  localparam int  RUN_CYCLES_MAX   = 6000;
 
   localparam logic [6:0] ADDR_ID           = 7'h00;
   localparam logic [6:0] ADDR_CONTROL      = 7'h01;
   localparam logic [6:0] ADDR_ACTION       = 7'h02;
   localparam logic [6:0] ADDR_STATUS       = 7'h03;
+  localparam logic [6:0] ADDR_IRQ_MASK     = 7'h04;
   localparam logic [6:0] ADDR_MBIST_RESULT = 7'h05;
 
   localparam int STATUS_MBIST_REFUSED = 3;
@@ -71,12 +72,31 @@ module mbist_tb;
     forever #(LINK_HALF_PERIOD) link_in_clk = !link_in_clk;
   end
 
-  // Seeded fault: one read data bit of u_ctx2 stuck at 0
-`ifdef MBIST_FAULT
+  // Seeded faults: one read data bit of a two-port and of a single-port macro
+`ifdef MBIST_FAULT_CTX2
   initial begin
     force dut.\u_core.u_ctx2.u_macro .A_DOUT[5] = 1'b0;
   end
 `endif
+`ifdef MBIST_FAULT_WIN0
+  initial begin
+    force dut.\u_core.u_win0.u_macro .A_DOUT[40] = 1'b1;
+  end
+`endif
+
+  // Fail bits of MBIST_RESULT in order
+  localparam int MACROS = 9;
+  localparam string MACRO_NAMES [MACROS] = '{"u_win0", "u_win1", "u_ctx0", "u_ctx1", "u_ctx2", "u_ctx3",
+                                             "u_ctx4", "u_tb0", "u_tb1"};
+  localparam string MACRO_TYPES [MACROS] = '{"1P_512x64", "1P_512x64", "2P_512x32", "2P_512x32", "2P_512x32",
+                                             "2P_512x32", "2P_512x32", "2P_512x32", "2P_512x32"};
+
+  // Run length in clk cycles, from the last SPI edge of the start write to irq
+  int      clk_edges = 0;
+  int      start_edge;
+  realtime last_sclk_rise;
+
+  always @(posedge clk) clk_edges++;
 
   // ===========================================================================
   // SPI host
@@ -100,6 +120,8 @@ module mbist_tb;
         received = {received[30:0], spi_miso};
       end
       spi_sclk = 1'b1;
+      last_sclk_rise = $realtime;
+      start_edge     = clk_edges;
       #(SPI_MOSI_DELAY);
       spi_mosi = mosi_bits[40 - number];
       #(SPI_HALF_PERIOD - SPI_MOSI_DELAY);
@@ -128,6 +150,8 @@ module mbist_tb;
     logic [31:0] expected;
     logic [31:0] value;
     realtime     started;
+    int          start_cycle;
+    int          run_cycles;
     bit          failed;
 
     expected = 32'h0001_0000;
@@ -147,20 +171,39 @@ module mbist_tb;
     end
 
     spi_write(ADDR_CONTROL, 32'd1);
+    spi_write(ADDR_IRQ_MASK, 32'd1 << STATUS_MBIST_DONE);
     spi_read(ADDR_STATUS, value);
     $display("mbist: STATUS %h before the start", value);
-    if (value[STATUS_LANE_IDLE] !== 1'b1) begin
-      $display("mbist: LANE_IDLE is not set");
+    if (value[STATUS_LANE_IDLE] !== 1'b1 || irq !== 1'b0) begin
+      $display("mbist: LANE_IDLE is not set or irq is not low");
       failed = 1'b1;
     end
 
+    // irq rises one cycle after MBIST_DONE, so the count also holds the start
+    // crossing and two register stages
     spi_write(ADDR_ACTION, 32'd1);
-    started = $realtime;
-    do begin
-      #(POLL_INTERVAL);
-      spi_read(ADDR_STATUS, value);
-    end while (value[STATUS_MBIST_DONE] !== 1'b1 && !$isunknown(value) && $realtime - started < RUN_LIMIT);
-    $display("mbist: STATUS %h after %0.0f ns", value, $realtime - started);
+    started     = last_sclk_rise;
+    start_cycle = start_edge;
+    fork
+      wait (irq === 1'b1);
+      #(RUN_LIMIT);
+    join_any
+    disable fork;
+    run_cycles = clk_edges - start_cycle;
+    if (irq !== 1'b1) begin
+      $display("mbist: no irq within %0.0f ns of the start", RUN_LIMIT);
+      failed = 1'b1;
+    end else begin
+      $display("mbist: run %0d clk cycles, %0.0f ns, from the start write to irq", run_cycles,
+               $realtime - started);
+      if (run_cycles > RUN_CYCLES_MAX) begin
+        $display("mbist: run longer than %0d cycles", RUN_CYCLES_MAX);
+        failed = 1'b1;
+      end
+    end
+
+    spi_read(ADDR_STATUS, value);
+    $display("mbist: STATUS %h after the run", value);
     if (value[STATUS_MBIST_DONE] !== 1'b1 || value[STATUS_MBIST_REFUSED] !== 1'b0) begin
       $display("mbist: no MBIST_DONE, or the start was refused");
       failed = 1'b1;
@@ -168,6 +211,10 @@ module mbist_tb;
 
     spi_read(ADDR_MBIST_RESULT, value);
     $display("mbist: MBIST_RESULT %h, expected %h", value, expected);
+    for (int index = 0; index < MACROS; index++) begin
+      $display("mbist: %s %s %s, expected %s", MACRO_NAMES[index], MACRO_TYPES[index],
+               $isunknown(value[index]) ? "x" : value[index] ? "fail" : "pass", expected[index] ? "fail" : "pass");
+    end
     if (value !== expected) begin
       failed = 1'b1;
     end

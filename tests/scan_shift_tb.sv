@@ -8,9 +8,8 @@ module scan_shift_tb;
   localparam int  CHAINS       = 8;
   localparam real SCAN_PERIOD  = 40.0;
   localparam int  MARK_BITS    = 34;
-  localparam int  RANDOM_BITS  = 128;
-  localparam int  PATTERN_BITS = MARK_BITS + RANDOM_BITS;
   localparam int  MAX_LENGTH   = 4096;
+  localparam int  MAX_PATTERNS = 8;
 
   logic       clk           = 1'b0;
   logic       rst_n         = 1'b0;
@@ -57,27 +56,38 @@ module scan_shift_tb;
   int invert [CHAINS];
   int longest = 0;
 
-  // Per chain: a lone 1 in zeros, a lone 0 in ones, then random bits
-  logic [PATTERN_BITS-1:0] pattern [CHAINS];
+  // Each pattern fills a chain once. Pattern 0 holds a lone 1 in zeros and a
+  // lone 0 in ones, pattern 1 alternates in pairs, pattern 2 toggles each
+  // cycle, and the rest are random.
+  int patterns = 4;
+  int stream_bits [CHAINS];
+  logic pattern [CHAINS][MAX_PATTERNS * MAX_LENGTH];
 
   task automatic build_patterns(input int unsigned seed);
     int unsigned state;
+    int          offset;
     state = seed;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      pattern[chain] = '0;
-      pattern[chain][8] = 1'b1;
-      for (int bit_index = 17; bit_index < MARK_BITS; bit_index++) begin
-        pattern[chain][bit_index] = bit_index != 25;
-      end
-      for (int bit_index = MARK_BITS; bit_index < PATTERN_BITS; bit_index++) begin
-        state = state * 32'd1664525 + 32'd1013904223 + chain;
-        pattern[chain][bit_index] = state[31];
+      stream_bits[chain] = patterns * length[chain];
+      for (int number = 0; number < patterns; number++) begin
+        offset = number * length[chain];
+        for (int bit_index = 0; bit_index < length[chain]; bit_index++) begin
+          state = state * 32'd1664525 + 32'd1013904223 + chain;
+          case (number)
+            0:       pattern[chain][offset + bit_index] = bit_index < MARK_BITS ?
+                                                          bit_index == 8 || (bit_index >= 17 && bit_index != 25) :
+                                                          state[31];
+            1:       pattern[chain][offset + bit_index] = bit_index[1];
+            2:       pattern[chain][offset + bit_index] = bit_index[0];
+            default: pattern[chain][offset + bit_index] = state[31];
+          endcase
+        end
       end
     end
   endtask
 
   function automatic logic pattern_bit(input int chain, input int index);
-    if (index < 0 || index >= PATTERN_BITS) begin
+    if (index < 0 || index >= stream_bits[chain]) begin
       return 1'b0;
     end
     return pattern[chain][index];
@@ -98,6 +108,7 @@ module scan_shift_tb;
 
     seed = 32'd1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("patterns=%d", patterns));
     failed = 1'b0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       length[chain]     = 0;
@@ -131,6 +142,11 @@ module scan_shift_tb;
       end
       longest = length[chain] > longest ? length[chain] : longest;
     end
+    if (patterns < 1 || patterns > MAX_PATTERNS) begin
+      $display("scan: FAIL, %0d patterns asked, 1 to %0d allowed", patterns, MAX_PATTERNS);
+      $error("bad pattern count");
+      $finish;
+    end
     build_patterns(seed);
 
     // Reset reaches every register directly in test mode
@@ -140,11 +156,11 @@ module scan_shift_tb;
 
     // Bit i enters before rising edge i + 1 and leaves chain n after edge
     // i + length[n], where it is read at the falling edge.
-    cycles = longest + PATTERN_BITS;
+    cycles = (patterns + 1) * longest;
     for (int edge_count = 0; edge_count <= cycles; edge_count++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         index = edge_count - length[chain];
-        if (edge_count >= length[chain] && index < PATTERN_BITS) begin
+        if (edge_count >= length[chain] && index < stream_bits[chain]) begin
           expected = pattern_bit(chain, index) ^ invert[chain][0];
           seen     = scan_out[chain];
           compared[chain]++;
@@ -164,11 +180,13 @@ module scan_shift_tb;
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("scan: chain %0d length %0d compared %0d mismatches %0d unknown %0d first_bad %0d",
-               chain, length[chain], compared[chain], mismatches[chain], unknowns[chain], first_bad[chain]);
-      failed |= compared[chain] != PATTERN_BITS || mismatches[chain] != 0;
+      $display("scan: chain %0d length %0d patterns %0d compared %0d mismatches %0d unknown %0d first_bad %0d",
+               chain, length[chain], patterns, compared[chain], mismatches[chain], unknowns[chain],
+               first_bad[chain]);
+      failed |= compared[chain] != stream_bits[chain] || mismatches[chain] != 0;
     end
-    $display("scan: %0d shift cycles at %0.1f ns, %0.0f ns simulated", cycles, SCAN_PERIOD, $realtime);
+    $display("scan: %0d patterns through %0d chains, %0d shift cycles at %0.1f ns, %0.0f ns simulated",
+             patterns, CHAINS, cycles, SCAN_PERIOD, $realtime);
     if (failed) begin
       $display("scan: FAIL");
       $error("scan shift mismatch");

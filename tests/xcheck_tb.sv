@@ -58,18 +58,26 @@ module xcheck_tb;
     forever #(LINK_HALF_PERIOD) link_in_clk = !link_in_clk;
   end
 
-  // Every output but the forwarded clock, sampled each nanosecond from the end
-  // of the minimum reset on. The four functional ones must also read 0 while
-  // rst_n is still low.
-  int unknown_samples [5];
+  // Every output pad, sampled each nanosecond from the end of the minimum
+  // reset on. The four functional ones must also read 0 while rst_n is still
+  // low.
+  localparam int GROUPS = 6;
+  localparam string GROUP_NAMES [GROUPS] = '{"cmd_out_clk", "cmd_out_frame", "cmd_out_data", "irq", "spi_miso",
+                                             "scan_out"};
+
+  int unknown_samples [GROUPS];
   int nonzero_samples;
   int reports;
 
+  function automatic logic [GROUPS-1:0] unknown_groups();
+    return {$isunknown(scan_out), $isunknown(spi_miso), $isunknown(irq), $isunknown(cmd_out_data),
+            $isunknown(cmd_out_frame), $isunknown(cmd_out_clk)};
+  endfunction
+
   task automatic sample_outputs(input bit in_reset);
-    logic [4:0] unknown;
-    unknown = {$isunknown(scan_out), $isunknown(spi_miso), $isunknown(irq), $isunknown(cmd_out_data),
-               $isunknown(cmd_out_frame)};
-    for (int index = 0; index < 5; index++) begin
+    logic [GROUPS-1:0] unknown;
+    unknown = unknown_groups();
+    for (int index = 0; index < GROUPS; index++) begin
       unknown_samples[index] += unknown[index];
     end
     if (in_reset && {cmd_out_frame, cmd_out_data, irq, spi_miso} !== '0) begin
@@ -78,17 +86,20 @@ module xcheck_tb;
     if ((unknown != '0 || (in_reset && {cmd_out_frame, cmd_out_data, irq, spi_miso} !== '0)) &&
         reports < REPORT_LIMIT) begin
       reports++;
-      $display("xcheck: at %0.1f ns cmd_out_frame %b cmd_out_data %b irq %b spi_miso %b scan_out %b",
-               $realtime, cmd_out_frame, cmd_out_data, irq, spi_miso, scan_out);
+      $display("xcheck: at %0.1f ns cmd_out_clk %b cmd_out_frame %b cmd_out_data %b irq %b spi_miso %b scan_out %b",
+               $realtime, cmd_out_clk, cmd_out_frame, cmd_out_data, irq, spi_miso, scan_out);
     end
   endtask
 
-  initial begin
-    string names [5];
-    bit    failed;
+  task automatic show_pads(input string moment);
+    $display("xcheck: pads %s: cmd_out_clk %b cmd_out_frame %b cmd_out_data %b irq %b spi_miso %b scan_out %b",
+             moment, cmd_out_clk, cmd_out_frame, cmd_out_data, irq, spi_miso, scan_out);
+  endtask
 
-    names = '{"cmd_out_frame", "cmd_out_data", "irq", "spi_miso", "scan_out"};
-    for (int index = 0; index < 5; index++) begin
+  initial begin
+    bit failed;
+
+    for (int index = 0; index < GROUPS; index++) begin
       unknown_samples[index] = 0;
     end
     nonzero_samples = 0;
@@ -98,15 +109,17 @@ module xcheck_tb;
     rst_n = 1'b0;
     #(RESET_LENGTH);
     sample_outputs(1'b1);
+    show_pads("at the end of reset");
     rst_n = 1'b1;
     repeat (int'(WATCH_TIME / SAMPLE_STEP)) begin
       #(SAMPLE_STEP);
       sample_outputs(1'b0);
     end
+    show_pads($sformatf("%0.0f ns after reset", WATCH_TIME));
 
     failed = nonzero_samples != 0;
-    for (int index = 0; index < 5; index++) begin
-      $display("xcheck: %s unknown in %0d samples", names[index], unknown_samples[index]);
+    for (int index = 0; index < GROUPS; index++) begin
+      $display("xcheck: %s unknown in %0d samples", GROUP_NAMES[index], unknown_samples[index]);
       failed |= unknown_samples[index] != 0;
     end
     $display("xcheck: functional outputs not 0 at the end of reset in %0d samples", nonzero_samples);
