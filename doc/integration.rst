@@ -1,5 +1,5 @@
 .. =============================================================================
-.. integration.rst : notes for board and system integration
+.. integration.rst : notes for chip and board integration
 .. =============================================================================
 
 ==================================
@@ -13,41 +13,74 @@ Baryte-TRK sits beside the correlator on one board. The correlator drives
 ``link_in_clk``, ``link_in_frame`` and ``link_in_data`` and receives
 ``cmd_out_clk``, ``cmd_out_frame`` and ``cmd_out_data``, which are timed against
 the forwarded clock as it leaves its pad. A host processor owns the SPI port and
-``irq``. ``clk`` comes from a 117.6 MHz oscillator. ``test_mode``, ``scan_en`` and
-``scan_in`` are tied low on the board and used only on a tester. Baryte is the only
-device on its SPI bus, because ``spi_miso`` is always driven.
+``irq``. ``test_mode``, ``scan_en`` and ``scan_in`` are tied low on the board and
+driven only by a tester. Baryte is the only device on its SPI bus, because
+``spi_miso`` is always driven. The pad ring, with each pad's side, position, cell
+and bond pad centre, is given in the Baryte-TRK pad order document.
 
-The pad ring has six VDD, six VSS, four IOVDD and four IOVSS pads spread over all
-four sides. Core supply is 1.2 V and pad supply 3.3 V. The supply pads of each rail
-should be joined on the board.
-
-2. Start-up
+2. Supplies
 ===========
 
-A host brings the chip into operation in the following order.
+The supplies and their pads are listed in the following table. The supply rails
+run through every pad cell, so the pads of one rail are joined in the ring, and
+they should also be joined on the board.
 
-1. Hold ``rst_n`` low for at least 320 ns with ``clk`` and ``link_in_clk``
-   running, then release it.
+=========  ========  =====  ===========================================================
+Supply     Voltage   Pads   Place
+=========  ========  =====  ===========================================================
+VDD        1.2 V     6      Core and SRAMs: one on the west and on the south side, two
+                            on the east and on the north side
+VSS        0 V       6      Core ground, beside each VDD pad
+IOVDD      3.3 V     4      Pad ring, one on each side
+IOVSS      0 V       4      Pad ring ground, beside each IOVDD pad
+=========  ========  =====  ===========================================================
+
+The core draws 75.9 mW at the typical corner over the burst in which all 32
+windows close in one frame, the highest load of the workload. The static drop on
+the core grid is then 0.46% on VDD and 0.39% on VSS, and 0.57% and 0.49% at 1.25
+times that power, against 2% per rail. The pads' own current is not included.
+
+3. Clocks
+=========
+
+The clocks and their sources are listed in the following table.
+
+==================  =====================  ==========  ==========================================
+Pad                 Source                 Frequency   Use
+==================  =====================  ==========  ==========================================
+``clk``             Oscillator             117.6 MHz   Core, lane, SRAMs, MBIST
+``link_in_clk``     Correlator             50 MHz      Link receiver, command serializer;
+                                                       forwarded on ``cmd_out_clk``
+``spi_sclk``        Host                   10 MHz max  SPI shift logic, low when idle
+``clk``             Tester (test mode)     25 MHz max  Every register, in scan shift and capture
+==================  =====================  ==========  ==========================================
+
+``clk`` and ``link_in_clk`` must run while ``rst_n`` is low and during operation.
+``cmd_out_clk`` follows ``link_in_clk`` in every state, reset included.
+
+4. Reset and start-up
+=====================
+
+The minimum reset lengths are given in the interface specification, section 6. A
+host brings the chip into operation in the following order.
+
+1. Hold ``rst_n`` low for at least 320 ns (16 ``link_in_clk`` periods) with
+   ``clk`` and ``link_in_clk`` running, then release it. The first SPI transfer
+   may start 50 ns later.
 2. Write the gain banks (GAIN, shadow bank), then ``GAIN_COMMIT``, and wait until
    ``SHADOW_BUSY`` clears. Write the other bank the same way if both should match.
 3. Write ``CLASS_LO`` and ``CLASS_HI`` for the channels in use.
 4. Set ``IRQ_MASK`` for the events that the host handles.
-5. The correlator starts sending frames, at least 5 us apart. Channels start when
-   their active bit sets.
+5. The correlator starts sending frames, at least 5 us apart, from the fifth
+   rising edge of ``link_in_clk`` after ``rst_n`` rises. Channels start when their
+   active bit sets.
 
-Every command is 12 bytes with its own CRC. ``BIT_VALID`` rises after a channel has
-processed 32 windows.
+``LINK_RESET`` holds the link receiver, the command serializer and both FIFOs for
+as long as it is set (4 ``link_in_clk`` periods at least), and must be released
+between frames. Every command is 12 bytes with its own CRC. ``BIT_VALID`` rises
+after a channel has processed 32 windows.
 
-3. Memory test
-==============
-
-MBIST runs only with the link held. The host sets ``LINK_RESET``, waits until
-``LANE_IDLE`` reads 1, writes ``MBIST_START``, and waits for ``MBIST_DONE``
-(about 45 us). ``MBIST_RESULT`` then reads 0x00010000 when all nine SRAMs pass.
-Every channel restarts afterwards, so tracking resumes from the start state when
-``LINK_RESET`` is cleared between frames.
-
-4. Timing at the pins
+5. Timing at the pins
 =====================
 
 The port budgets are those of the interface specification, section 8. The
@@ -55,11 +88,84 @@ correlator must launch link bytes so that they arrive 2 to 9 ns after the rising
 edge of ``link_in_clk`` at the pin, and must sample ``cmd_out_data`` on the next
 rising edge of ``cmd_out_clk``, which leaves the chip up to 11 ns before the data
 is valid. The output pads drive the 10 pF board load within their delay tables,
-although it lies above their Liberty capacitance limit.
+although it lies above their Liberty capacitance limit. SPI inputs must be valid
+within 45 ns of the rising ``spi_sclk`` edge and ``spi_miso`` is valid within
+50 ns of it.
 
-5. Hand-off views
+6. Test modes
+=============
+
+6.1 Scan
+--------
+
+The chip has eight scan chains of 937 or 938 registers between ``scan_in[7:0]``
+and ``scan_out[7:0]``. Every register but the first stage of each synchronizer is
+on a chain. A tester enters scan as follows.
+
+1. Drive ``test_mode`` high. The link and SPI registers move onto ``clk`` through
+   the test clock multiplexers, and the reset synchronizers are bypassed, so
+   ``rst_n`` reaches every register directly.
+2. Hold ``rst_n`` high and the functional inputs still.
+3. Shift with ``scan_en`` high and ``clk`` at 25 MHz at most, 938 cycles a pattern.
+4. Capture with ``scan_en`` low for one ``clk`` pulse, then shift again.
+
+``scan_out`` is gated by ``test_mode`` and stays low in operation.
+
+6.2 Memory test
+---------------
+
+MBIST runs in operation (``test_mode`` low), at speed on ``clk``, and only with the
+link held. The host sets ``LINK_RESET``, waits until ``LANE_IDLE`` reads 1, writes
+``MBIST_START``, and waits for ``MBIST_DONE`` (5,134 ``clk`` cycles, about 44 us).
+``MBIST_RESULT`` then reads 0x00010000 when all nine SRAMs pass. A failing SRAM
+clears the pass bit and sets its own bit (0x00000001 for ``u_win0``, 0x00000010 for
+``u_ctx2``). Every channel restarts afterwards, so tracking resumes from
+the start state when ``LINK_RESET`` is cleared between frames.
+
+7. Keep-out
+===========
+
+The 300 x 300 um northeast corner of the core is reserved for the radiation
+lot-acceptance monitor. It holds no rows, a placement blockage and routing
+blockages on Metal1 to Metal5, so no cell or signal wire of Baryte is drawn there.
+Only metal fill and the TopMetal1 and TopMetal2 power straps cross it. The monitor
+may be drawn there on the device layers and Metal1 to Metal5, after the fill is
+cleared from its outline. Its supply can be taken from the TopMetal1 straps.
+
+8. Hand-off views
 =================
 
-``make signoff`` builds the final GDS with seal ring and fill, the netlist, the
-parasitics of each corner and the SDC of each mode under ``build/baryte/final``.
-The pad order is written once, in ``flow/baryte/pads.tcl``.
+``make handoff`` builds the views from the final routed layout under
+``build/baryte/handoff`` (after ``make signoff``, which builds the layout). The
+views are listed in the following table.
+
+==================================  ==========================================================
+View                                Content
+==================================  ==========================================================
+``baryte.gds``                      Final layout with seal ring and fill, the one judged by
+                                    DRC and LVS
+``baryte.lef``                      Abstract: die outline, pins on their bond pads, supply
+                                    pins, obstructions
+``baryte.v``, ``baryte_pg.v``       Final netlist without and with supply pins
+``baryte_CORNER.lib``               Timing model at the slow (1.08 V, 125 C), typical
+                                    (1.2 V, 25 C) and fast (1.32 V, -40 C) corner
+``baryte_CORNER.spef``              Parasitics of the final layout at each corner
+``sdc/MODE.sdc``                    Constraints of func, shift, capture and mbist, each
+                                    standing alone
+==================================  ==========================================================
+
+The timing models and the SPEF files come from the layout flow's own extraction.
+The sign-off extracts the layout with the kit's rules and reads setup at the slow
+corner about 0.14 ns better than the models do, so the models are the more
+pessimistic.
+
+9. Known weaknesses
+===================
+
+* Two mutants of the bench's draw change no output under any input sequence of
+  the RTL: a bit of a comparison that only bits 26 and 27 decide, and a counter
+  that no output reads in the MBIST march. Two more act only through clocks and
+  read enables whose extra activity the design discards (the lane clock gate's
+  scan enable, caught by the scan simulation of the netlist, and an SRAM read
+  enable during MBIST).
+* Reads over SPI in test mode are not defined and not tested.

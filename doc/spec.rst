@@ -606,7 +606,6 @@ left out the 70 um bond pads that sit outside the pad cells. The west side carri
 The outline is frozen with the RTL: a die area of 7,745,089 um2 against the
 specification's limit of 7,746,000 um2. Closure keeps the outline, the 53% starting
 utilization and the keep-out.
-The outline is locked at RTL freeze.
 
 11. Floorplan
 =============
