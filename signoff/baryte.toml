@@ -175,17 +175,28 @@ text   = ["default: begin"]
 reason = "phase resets to PHASE_IDLE and is only assigned the six named states, so the codes 6 and 7 never occur"
 
 # =============================================================================
-# Registers that synthesis joined
+# Registers paired by value
 # =============================================================================
 
-# Synthesis treats registers that hold equal values from reset on as one, so
-# their next-state functions differ from the RTL's when taken apart from
-# reachable states. The project's equivalence proof (make equiv, from reset,
-# registers free) proves the whole final netlist equal to the RTL.
+# Synthesis keeps a flip-flop for every bit of these unpacked arrays and names
+# each by its element. The rtl check's reading of the RTL numbers the same
+# elements the other way round or joins their rows, so it cannot pair them by
+# name. What they feed rests on the check's random runs, and make equiv proves
+# them with the rest of the netlist.
 [[retimed]]
-registers = ["u_core.u_survivor_select.*", "u_core.u_lane_sched.*", "u_core.u_window_buffer.*",
-             "u_core.u_lane.*", "u_core.u_ctx4.read_q"]
-reason    = "registers equal from reset on were joined by synthesis; make equiv proves the final netlist equal to the RTL from reset"
+registers = ["u_core.u_lane.valid",
+             "u_core.u_lane_sched.tag_channel", "u_core.u_lane_sched.tag_side",
+             "u_core.u_lane_sched.tag_coast", "u_core.u_lane_sched.tag_overrun",
+             "u_core.u_lane_sched.tag_fresh", "u_core.u_lane_sched.tag_elapsed",
+             "u_core.u_lane_sched.tag_class", "u_core.u_lane_sched.tag_bank",
+             "u_core.u_lane_sched.arm_tag", "u_core.u_lane_sched.arm_branch",
+             "u_core.u_lane_sched.fetch_tag", "u_core.u_lane_sched.fetch_pair",
+             "u_core.u_survivor_select.entry_metric", "u_core.u_survivor_select.entry_branch",
+             "u_core.u_survivor_select.entry_index", "u_core.u_survivor_select.history_valid",
+             "u_core.u_survivor_select.history_kept", "u_core.u_survivor_select.history_best",
+             "u_core.u_survivor_select.history_index", "u_core.u_survivor_select.result_phase",
+             "u_core.u_survivor_select.result_freq", "u_core.u_survivor_select.result_erased"]
+reason    = "unpacked arrays whose elements the rtl check names in another order than synthesis, or with joined rows; every bit keeps its own flip-flop"
 
 # =============================================================================
 # Decks
