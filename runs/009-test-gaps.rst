@@ -59,8 +59,9 @@ bench run can kill them.
   low every lane valid bit is 0, so extra lane clocks move only data that nothing
   uses. A bench copy with ``scan_en`` at 1 through all twelve runs passed. The
   enable matters for scan shift: the same change made in a copy of the final
-  netlist failed the scan shift simulation (``make scan-sim``) on all eight
-  chains, 3,748 or 3,752 mismatches each.
+  netlist failed the scan shift simulation (``make scan-sim``) on seven of the
+  eight chains, with every bit unknown (3,748 or 3,752 mismatches each); chain 0
+  holds no lane register.
 
 Not checked: reads over SPI in test mode, which the interface specification does
 not define, and ``scan_en`` at 1 in the bench.
