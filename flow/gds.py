@@ -24,33 +24,51 @@ CELL_GDS = [os.path.join(PLATFORM, "gds", name)
 # Cells of the SRAM layouts that hold no shapes of their own
 EMPTY_CELLS = ("RM_IHPSG13_2P_BITKIT_16x2_", "RM_IHPSG13_1P_BITKIT_16x2_")
 
-# Fill, per layer: drawn layer, shape width and height, step in x and y,
-# shapes that it keeps away from (layer, datatype, space) and what it stays
-# off: "cells" (every cell, for device layers), "macros" (SRAMs and pads) or
-# "pads". Sizes and spaces follow the kit's fill rules (AFil, GFil, MFil,
-# TM1Fil, TM2Fil). Metal fill stands 0.5 um from wires (the rule is 0.42)
-# and 0.6 um from other fill, to reach the global density. Small squares then fill the
-# gaps between routed wires, where the 800 um windows of the core fell under
-# the coverage limit with large shapes alone.
-METAL_KEEP = [(26, 0, 1.0)]
+# Fill on a fixed pattern, per layer: drawn layer, shape width and height, step
+# in x and y, shapes that it keeps away from (layer, datatype, space) and what
+# it stays off: "cells" (every cell, for device layers), "macros" (SRAMs and
+# pads) or "pads". Sizes and spaces follow the kit's fill rules (AFil, GFil,
+# MFil, TM1Fil, TM2Fil). Metal2 to Metal5 take strips instead (below).
+TRANS_KEEP = [(26, 0, 1.0)]
 FILL = [
     ("Activ",      1, 3.4,  3.4,  5.0,  5.0,
      [(1, 0, 1.0), (5, 0, 1.1), (6, 0, 1.1), (31, 0, 1.0), (46, 21, 1.5), (26, 0, 1.0)], "cells"),
     ("GatPoly",    5, 5.0,  1.4, 10.0,  2.5,
      [(1, 0, 1.1), (1, 22, 1.1), (5, 0, 1.1), (6, 0, 1.1), (14, 0, 1.1), (7, 21, 1.1),
       (28, 0, 1.1), (31, 0, 1.1), (26, 0, 1.0)], "cells"),
-    ("Metal1",     8, 5.0,  2.0,  6.2,  3.2, [(8, 0, 1.0)] + METAL_KEEP, "macros"),
-    ("Metal2",    10, 5.0,  2.0,  5.6,  2.6, [(10, 0, 0.5)] + METAL_KEEP, "macros"),
-    ("Metal3",    30, 5.0,  2.0,  5.6,  2.6, [(30, 0, 0.5)] + METAL_KEEP, "macros"),
-    ("Metal4",    50, 5.0,  2.0,  5.6,  2.6, [(50, 0, 0.5)] + METAL_KEEP, "macros"),
-    ("Metal5",    67, 5.0,  2.0,  5.6,  2.6, [(67, 0, 0.5)] + METAL_KEEP, "pads"),
-    ("Metal2s",   10, 1.0,  1.0,  1.6,  1.6, [(10, 0, 0.5), (10, 22, 0.6)] + METAL_KEEP, "macros"),
-    ("Metal3s",   30, 1.0,  1.0,  1.6,  1.6, [(30, 0, 0.5), (30, 22, 0.6)] + METAL_KEEP, "macros"),
-    ("Metal4s",   50, 1.0,  1.0,  1.6,  1.6, [(50, 0, 0.5), (50, 22, 0.6)] + METAL_KEEP, "macros"),
-    ("Metal5s",   67, 1.0,  1.0,  1.6,  1.6, [(67, 0, 0.5), (67, 22, 0.6)] + METAL_KEEP, "pads"),
+    ("Metal1",     8, 5.0,  2.0,  6.2,  3.2, [(8, 0, 1.0)] + TRANS_KEEP, "macros"),
     ("TopMetal1", 126, 5.0, 10.0,  8.0, 13.0, [(126, 0, 3.0)], "pads"),
     ("TopMetal2", 134, 5.0, 10.0,  8.0, 13.0, [(134, 0, 3.0)], "pads"),
 ]
+
+# Strip fill, per layer: drawn layer, routing direction, space to wires and
+# what it stays off. Metal2 stays off the SRAMs only and fills the pad ring
+# too, since the pads and pad fillers carry little or no Metal2. Wires keep
+# 0.43 um (the rule is 0.42) as a margin for slanted edges in the pads.
+STRIP_FILL = [
+    ("Metal2", 10, "vertical",   0.43, "srams"),
+    ("Metal3", 30, "horizontal", 0.43, "macros"),
+    ("Metal4", 50, "vertical",   0.43, "macros"),
+    ("Metal5", 67, "horizontal", 0.43, "pads"),
+]
+
+# Strip passes: least and most width across the wires, length along them,
+# row step and origin, and space between strips of a row. The first pass lays
+# 2 x 5 um blocks over open ground at about 50% density. Its gaps of 1.2 um
+# are too narrow for later strips, which keeps Metal3 to Metal5 under the
+# 60% global limit. The later passes fill the room left between wires, each
+# strip as wide as its gap allows, 0.6 um from other strips.
+STRIP_PASSES = [
+    (2.0, 2.0, 5.0, 6.2, 0.0, 1.2),
+    (1.0, 5.0, 5.0, 5.6, 0.0, 0.6),
+    (1.0, 5.0, 5.0, 5.6, 2.8, 0.6),
+    (1.0, 5.0, 2.0, 2.6, 0.0, 0.6),
+    (1.0, 5.0, 2.0, 2.6, 1.3, 0.6),
+    (1.0, 5.0, 1.0, 1.6, 0.0, 0.6),
+    (1.0, 5.0, 1.0, 1.6, 0.8, 0.6),
+]
+STRIP_SPACE = 0.6
+GRID = 5
 FILL_DATATYPE = 22
 NO_FILL_DATATYPE = 23
 EDGE_SEAL = (39, 0)
@@ -168,6 +186,64 @@ def fill_layer(layout, top, area, blocked, skip, name, layer, width, height, ste
     return count
 
 
+def strip_row(room, least, most, length, step, origin, space):
+    """Vertical strips in rows at a fixed step, in database units. Each gap
+    of a row takes strips from least to most wide, as many as fit."""
+    # Lower left corners where a strip of the least width fits. The mode
+    # argument is needed, since sized(dx, dy) alone reads dy as the mode.
+    anchors = room.sized(-least // 2, -length // 2, 2).moved(pya.Vector(-least // 2, -length // 2))
+    if anchors.is_empty():
+        return pya.Region()
+
+    # Rows cut the anchors into gaps
+    bounds = anchors.bbox()
+    first = (bounds.bottom - origin) // step
+    last = (bounds.top - origin) // step + 1
+    rows = pya.Region([pya.Box(bounds.left, origin + row * step, bounds.right, origin + row * step + 1)
+                       for row in range(first, last + 1)])
+
+    strips = []
+    for gap in (anchors & rows).each():
+        box = gap.bbox()
+        left = -(-box.left // GRID) * GRID
+        room_across = (box.right - left) // GRID * GRID + least
+        if room_across < least:
+            continue
+        count = min(-(-(room_across + space) // (most + space)), (room_across + space) // (least + space))
+        width = min(most, (room_across - (count - 1) * space) // count // GRID * GRID)
+        for index in range(count):
+            x = left + index * (width + space)
+            strips.append(pya.Box(x, box.bottom, x + width, box.bottom + length))
+
+    # Strips that cross a slanted edge of the room go. Region.inside() is far
+    # slower here, since the room is one polygon with millions of holes.
+    strips = pya.Region(strips)
+    crossing = strips & (pya.Region(strips.bbox()) - room)
+    return strips - strips.interacting(crossing)
+
+
+def fill_strips(layout, top, area, blocked, skip, layer, direction, wire_space):
+    """Strips along the routing direction, pass by pass, each in the room that
+    the earlier passes left. Horizontal layers are mirrored at 45 degrees so
+    that their rows run across the wires too."""
+    keep_out = blocked.dup()
+    keep_out += layer_region(layout, top, layer, NO_FILL_DATATYPE, skip)
+    keep_out += layer_region(layout, top, layer, 0, skip).sized(um(wire_space))
+    for keep_layer, keep_datatype, space in TRANS_KEEP:
+        keep_out += layer_region(layout, top, keep_layer, keep_datatype, skip).sized(um(space))
+    mirror = pya.Trans(pya.Trans.M45) if direction == "horizontal" else pya.Trans()
+    room = (area - keep_out).merged().transformed(mirror)
+
+    shapes = top.shapes(layout.layer(layer, FILL_DATATYPE))
+    count = 0
+    for least, most, length, step, origin, space in STRIP_PASSES:
+        strips = strip_row(room, um(least), um(most), um(length), um(step), um(origin), um(space))
+        shapes.insert(strips.transformed(mirror.inverted()))
+        count += strips.count()
+        room -= strips.sized(um(STRIP_SPACE))
+    return count
+
+
 def main():
     layout, top = read_design(design_def)
     add_seal_ring(layout, top, seal)
@@ -181,8 +257,9 @@ def main():
     # Device layers stay off every cell, so only the top's own shapes could
     # be near them, and there are none
     pads = ["sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*", "bondpad*"]
-    skips = {"cells": None, "macros": pads + ["RM_IHPSG13_*"], "pads": pads}
-    blocked = {"cells": pya.Region(), "macros": pya.Region(), "pads": pya.Region()}
+    srams = ["RM_IHPSG13_*"]
+    skips = {"cells": None, "macros": pads + srams, "pads": pads, "srams": srams}
+    blocked = {key: pya.Region() for key in skips}
     # The DEF's vias come in as cells of their own, which block nothing
     for instance in top.each_inst():
         name = layout.cell(instance.cell_index).name
@@ -195,25 +272,27 @@ def main():
             blocked["macros"] += box.sized(um(3.0))
         elif name.startswith("RM_IHPSG13_"):
             blocked["macros"] += box.sized(um(1.0))
+            blocked["srams"] += box.sized(um(1.0))
     for key in blocked:
         blocked[key].merge()
 
-    counts = {}
+    layers = {}
     for name, layer, width, height, step_x, step_y, keeps, stays_off in FILL:
-        counts[name] = fill_layer(layout, top, area, blocked[stays_off], skips[stays_off], name, layer,
-                                  width, height, step_x, step_y, keeps)
-        print("fill: %s %d shapes" % (name, counts[name]), flush=True)
+        count = fill_layer(layout, top, area, blocked[stays_off], skips[stays_off], name, layer,
+                           width, height, step_x, step_y, keeps)
+        layers[layer] = (name, count)
+        print("fill: %s %d shapes" % (name, count), flush=True)
+    for name, layer, direction, wire_space, stays_off in STRIP_FILL:
+        count = fill_strips(layout, top, area, blocked[stays_off], skips[stays_off], layer, direction, wire_space)
+        layers[layer] = (name, count)
+        print("fill: %s %d strips" % (name, count), flush=True)
 
     # Density over the die, drawing and fill together
     die_area = top.bbox().area()
     with open(report, "w") as out:
         out.write("Density over the die, with overlaps inside cells counted twice\n")
         out.write("%-10s %10s %10s\n" % ("layer", "fill", "density %"))
-        layers = {}
-        for name, layer, width, height, step_x, step_y, keeps, stays_off in FILL:
-            entry = layers.setdefault(layer, [name, 0])
-            entry[1] += counts[name]
-        for layer, (name, count) in layers.items():
+        for layer, (name, count) in sorted(layers.items()):
             density = 100.0 * layer_area(layout, top, layer) / die_area
             out.write("%-10s %10d %10.1f\n" % (name, count, density))
 
