@@ -2,16 +2,16 @@ name,figure,value
 baryte,bench_burst_cycles,5274
 baryte,bench_burst_end_ns,143024
 baryte,bench_burst_start_ns,98193
-baryte,cell_area_um2,933473
+baryte,cell_area_um2,936762
 baryte,core_area_um2,4.07418e+06
 baryte,die_area_um2,7.74509e+06
-baryte,excepted_endpoints,7064
-baryte,exceptions,24
-baryte,hold_slack_ns,0.067985
+baryte,excepted_endpoints,10542
+baryte,exceptions,28
+baryte,hold_slack_ns,0.138795
 baryte,max_delays_ns,68.5
 baryte,period_ns,8.5
-baryte,power_mw,75.8584
-baryte,setup_slack_ns,0.327725
+baryte,power_mw,75.9091
+baryte,setup_slack_ns,0.327713
 baryte,synth_cells,43528
-baryte,timed_endpoints,53605
-baryte,wire_length_um,2.95728e+06
+baryte,timed_endpoints,71495
+baryte,wire_length_um,2.96179e+06
