@@ -10,12 +10,17 @@ the stage that each run reached and its main figures. Slack is setup slack of
 ``clk`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns uncertainty,
 unless the record says otherwise.
 
-=====  =========================  ===========  =========  ==========  ========  =========  =====  ==================
-Run    Record                     Stage        WNS (ns)   TNS (ns)    Hold      Overflow   DRC    Cell area (um2)
-=====  =========================  ===========  =========  ==========  ========  =========  =====  ==================
-001    001-survivor-count.rst     synthesis    n/a        n/a         n/a       n/a        n/a    n/a
-002    002-trial-placement.rst    placement    0.000      0.000       n/a       n/a        n/a    805,220 (cells)
-003    003-mutants-coverage.rst   bench        n/a        n/a         n/a       n/a        n/a    n/a
-004    004-clock-tree-to-gds.rst  GDS          +0.372     0.000       +0.081    0          0      916,522 (cells)
-005    005-first-signoff.rst      sign-off     +0.328     0.000       +0.068    0          14     933,473 (cells)
-=====  =========================  ===========  =========  ==========  ========  =========  =====  ==================
+===  =============================  ================  ========  ========  ======  ========  ===  ===============
+Run  Record                         Stage             WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Cell area (um2)
+===  =============================  ================  ========  ========  ======  ========  ===  ===============
+001  001-survivor-count.rst         synthesis         n/a       n/a       n/a     n/a       n/a  n/a
+002  002-trial-placement.rst        placement         0.000     0.000     n/a     n/a       n/a  805,220 (cells)
+003  003-mutants-coverage.rst       bench             n/a       n/a       n/a     n/a       n/a  n/a
+004  004-clock-tree-to-gds.rst      GDS               +0.372    0.000     +0.081  0         0    916,522 (cells)
+005  005-first-signoff.rst          sign-off          +0.328    0.000     +0.068  0         14   933,473 (cells)
+006  006-capture-mode.rst           sign-off, timing  +0.328    0.000     +0.068  0         n/a  933,473 (cells)
+007  007-eco-stage.rst              ECO, timing       +0.328    0.000     +0.139  0         0    936,762 (cells)
+008  008-equivalence-exception.rst  sign-off, rtl     n/a       n/a       n/a     n/a       n/a  n/a
+009  009-test-gaps.rst              bench, mutants    n/a       n/a       n/a     n/a       n/a  n/a
+010  010-closure-signoff.rst        sign-off          +0.328    0.000     +0.139  0         0    936,762 (cells)
+===  =============================  ================  ========  ========  ======  ========  ===  ===============
