@@ -671,7 +671,8 @@ the pad pin of each clock port, which the sign-off's extraction does not.
 Spare-cell groups are placed after global placement on a grid, with their inputs
 tied and kept from optimization. Decap cells fill the row space that placement
 left empty and are placed before detailed routing, so that the router sees them.
-The figures of the final layout are given in the following table.
+The figures of the final layout (sign-off run 010) are given in the following
+table.
 
 ==============================  ==================  =======================
 Figure                          Value               Target
@@ -680,7 +681,7 @@ Spare groups                    48
 Spare area                      16,896 um2, 1.84%   about 2% of cell area
 Worst register to a group       209 um              250 um at most
 Decap area                      799,639 um2
-Decap share of empty rows       62.0%               60% at least
+Decap share of empty rows       65.8%               60% at least
 ==============================  ==================  =======================
 
 12. Power

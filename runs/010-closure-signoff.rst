@@ -14,13 +14,26 @@ the lane under 25% (Metal2 22.1% and 24.7%, Metal3 23.7%). The density of every
 metal was measured in every window of that GDS, with drawing and fill apart, and
 drawn per layer. Two causes stood out.
 
-* The fill was a fixed pattern of 5 x 2 um blocks and 1 x 1 um squares on a fixed
-  pitch. Between the lane's wires the free tracks run long and narrow, and a gap
-  that did not hold a whole step of the pattern took nothing, although it held a
-  strip of the 1 um minimum width.
-* Metal2 fill stayed 3 um off every pad cell and pad filler, so the pad ring, a
-  band 180 um wide around the die that carries little Metal2 of its own, and the
-  space between the core ring and the pads took almost none.
+* The pad ring took no Metal2 fill. Fill stayed 3 um off every pad cell, pad
+  filler and corner, and the pad row, 21.6% of the die, holds only 11.3% Metal2
+  of its own (the fillers and corners none).
+* Fill barely entered the lane. Each fill shape was placed only where its whole
+  step box fitted (5.6 x 2.6 um for the blocks, 1.6 x 1.6 um for the squares), on
+  one fixed grid, so it stood 0.5 um from wires on two sides and 1.1 um on the
+  others. In a 40 um patch of the lane 32.5% of the Metal2 area was free for fill
+  at the rule spacing, but only 10.5% was filled, and on Metal3 19% and 1.9%.
+
+The worst windows before the change are given in the following table, each by
+its extent (the deck names a window by its centre).
+
+========  ========  ========================  ============  =========================
+Layer     Global    Worst window (um)         Coverage      Drawing and fill there
+========  ========  ========================  ============  =========================
+Metal2    34.48%    x 800-1600, y 1200-2000   22.07%        9.0% and 13.1%
+Metal3    51.54%    x 800-1600, y 1200-2000   23.69%        12.5% and 11.2%
+Metal4    50.67%                              25.86%
+Metal5    56.41%                              32.06%
+========  ========  ========================  ============  =========================
 
 ``flow/gds.py`` now lays Metal2 to Metal5 fill as strips along each layer's
 routing direction, 0.43 um from wires (the rule is 0.42), in passes. The first
@@ -29,7 +42,9 @@ fills the room left between wires with strips 1 to 5 um wide, as wide as the gap
 allows, 0.6 um from other fill, on rows at a fixed step and origin on the 5 nm
 grid. Metal2 fill now also covers the pad ring and the space inside it, at the
 same spacing from the pads' own shapes. Metal1, the device layers and the top
-metals keep their fixed patterns. The figures over a partition of the die into
+metals keep their fixed patterns. In the 40 um lane patch the fill rose from 10.5%
+to 28.0% on Metal2 and from 1.9% to 10.9% on Metal3, and of the global Metal2
+gain the pad ring gives 9.25% of the die. The figures over a partition of the die into
 400 um squares are given in the following table, for the layout of commit
 4fd9aef.
 
@@ -43,7 +58,15 @@ Metal5    56.0%            47.1% to 59.6%
 ========  ===============  ==========================  ==============
 
 The kit's density deck found no marker, and the GDS merge took 186 s (278 s
-before). The global maximum of 60% on Metal3 to Metal5 is kept by
+before). A first version laid the open-ground blocks at 68.7% and took Metal5 to
+about 63%, over the 60% global maximum. The kit's extra deck holds fill rules that
+the main deck does not (fill width, fill space, fill to TRANS). They were run from
+a scratch script together with the 5 um maximum, 0.42 um to metal, 0.6 um between
+fill shapes and the 5 nm grid, 52 checks that flagged every case of a deliberately
+bad GDS, and found nothing on the new fill. A full run of the main deck with its
+recommended rules left only ``Pad.fR`` (metal exit length at the pads, judged on
+drawn metal) and ``metal1_pin_Offgrid`` inside the kit's SRAM and clamp cells,
+neither of which the sign-off counts and neither caused by fill. The global maximum of 60% on Metal3 to Metal5 is kept by
 the first pass, whose 1.2 um gaps are too narrow for later strips.
 
 Whole sign-off

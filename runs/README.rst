@@ -23,4 +23,5 @@ Run  Record                         Stage             WNS (ns)  TNS (ns)  Hold  
 008  008-equivalence-exception.rst  sign-off, rtl     n/a       n/a       n/a     n/a       n/a  n/a
 009  009-test-gaps.rst              bench, mutants    n/a       n/a       n/a     n/a       n/a  n/a
 010  010-closure-signoff.rst        sign-off          +0.328    0.000     +0.139  0         0    936,762 (cells)
+011  011-release.rst                release, views    +0.328    0.000     +0.139  0         0    936,762 (cells)
 ===  =============================  ================  ========  ========  ======  ========  ===  ===============
