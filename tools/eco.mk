@@ -1,0 +1,126 @@
+# =============================================================================
+# eco.mk : revision 1.1 metal ECO on the release 1.0 layout
+# =============================================================================
+
+ECO_NAME        := eco1
+ECO_DIR_SOURCE  := eco/1.1
+ECO_BUILD       := $(BUILD_DIR)/$(ECO_NAME)
+ECO_SRC         := $(ECO_BUILD)/src
+ECO_DESIGN      := $(ECO_BUILD)/design.json
+ECO_FINAL       := $(ECO_BUILD)/final
+ECO_TOML        := signoff/$(LEVEL)_$(ECO_NAME).toml
+ECO_PATCHES     := $(sort $(wildcard $(ECO_DIR_SOURCE)/*.patch))
+ECO_COPIED      := design.json rtl tb tests model
+ECO_CHECKS_DIR  := $(BUILD_DIR)/checks/$(ECO_NAME)
+ECO_THREADS     ?= 8
+ECO_START       := $(LEVEL_DIR)/final/$(LEVEL)
+
+# The patched copy's RTL files, read when a recipe runs
+eco_rtl_files    = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+.PHONY: eco-src eco-synth eco-layout eco-final eco-equiv eco-bench eco-signoff eco-own-checks
+
+eco-src: $(ECO_DESIGN)
+
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth LEVEL_DIR=$(ECO_BUILD) RTL_FILES="$(eco_rtl_files)"
+
+eco-layout: $(ECO_FINAL)/$(LEVEL).odb
+
+eco-final: $(ECO_FINAL)/$(LEVEL).gds $(ECO_FINAL)/$(LEVEL).png
+
+# =============================================================================
+# Patched copy
+# =============================================================================
+
+# The release 1.0 sources with the ECO's patches applied, and a design file
+# whose paths point into the copy
+$(ECO_BUILD)/src.sha256: FORCE
+	$(call content_stamp,$@,$(ECO_PATCHES) tools/eco.mk $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort),)
+
+$(ECO_DESIGN): $(ECO_BUILD)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; \
+	  root = sys.argv[1]; design = json.load(open(root + "/design.json")); \
+	  moved = lambda paths: [root + "/" + path for path in paths]; \
+	  design["files"] = moved(design["files"]); design["inc"] = moved(design["inc"]); \
+	  design["bench"]["files"] = moved(design["bench"]["files"]); \
+	  design["bench"]["data"] = moved(design["bench"]["data"]); \
+	  design["model"] = root + "/" + design["model"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@.new
+	mv -f $@.new $@
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+ECO_LAYOUT_INPUTS = $(ECO_START).odb $(ECO_START).def \
+                    $(ECO_DIR_SOURCE)/metal.tcl $(LAYOUT_SOURCES) $(LAYOUT_SDC) tools/eco.mk
+
+$(ECO_FINAL)/inputs.sha256: $(ECO_START).odb FORCE
+	$(call content_stamp,$@,$(ECO_LAYOUT_INPUTS),$(shell $(LAYPNR) -version 2>&1 | head -1) $(ECO_THREADS))
+
+# The spare gates are wired on the release 1.0 final database
+$(ECO_FINAL)/$(LEVEL).odb: $(ECO_FINAL)/inputs.sha256
+	$(call layout_stage,$(ECO_FINAL),$(ECO_DIR_SOURCE)/metal.tcl,LAYOUT_INPUT=$(ECO_START).odb LAYOUT_THREADS=$(ECO_THREADS))
+	@cat $(ECO_FINAL)/reports/eco.txt
+
+$(ECO_FINAL)/$(LEVEL).def $(ECO_FINAL)/$(LEVEL).v: $(ECO_FINAL)/$(LEVEL).odb ;
+
+$(ECO_FINAL)/gds_inputs.sha256: $(ECO_FINAL)/$(LEVEL).odb FORCE
+	$(call content_stamp,$@,$(ECO_FINAL)/$(LEVEL).def flow/gds.py tools/eco.mk,$(shell $(KLAYOUT) -v))
+
+# Seal ring and merged, filled GDS as in release 1.0
+$(ECO_FINAL)/$(LEVEL).gds: $(ECO_FINAL)/gds_inputs.sha256
+	@side=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(ECO_FINAL)/$(LEVEL).def); \
+	env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
+	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$side -rd height=$$side \
+	  -rd output=$(ECO_FINAL)/sealring.gds > $(ECO_FINAL)/sealring.log 2>&1 \
+	  || { tail -n 20 $(ECO_FINAL)/sealring.log; exit 1; }
+	@start=$$(date +%s); ulimit -v 16000000; \
+	env LAYOUT_DESIGN=$(LEVEL) $(KLAYOUT) -zz -r flow/gds.py \
+	  -rd design_def=$(ECO_FINAL)/$(LEVEL).def -rd seal=$(ECO_FINAL)/sealring.gds \
+	  -rd report=$(ECO_FINAL)/reports/density.txt -rd output=$(ECO_FINAL)/partial.gds > $(ECO_FINAL)/gds.log 2>&1 \
+	  || { tail -n 30 $(ECO_FINAL)/gds.log; rm -f $(ECO_FINAL)/partial.gds; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(ECO_FINAL)/reports/gds_runtime.txt
+	@mv -f $(ECO_FINAL)/partial.gds $@
+	@cat $(ECO_FINAL)/reports/density.txt
+
+$(ECO_FINAL)/$(LEVEL).png: $(ECO_FINAL)/$(LEVEL).odb
+	$(call layout_picture,$(ECO_FINAL),$(ECO_FINAL)/$(LEVEL).def,$@)
+
+# =============================================================================
+# Equivalence and sign-off
+# =============================================================================
+
+# The ECO's final netlist against the patched RTL, with the patched
+# synthesis' stages as hints
+eco-equiv: $(ECO_FINAL)/$(LEVEL).v eco-synth
+	$(MAKE) --no-print-directory equiv LEVEL_DIR=$(ECO_BUILD) RTL_FILES="$(eco_rtl_files)" \
+	  EQUIV_NETLIST=$(ECO_FINAL)/$(LEVEL).v
+
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_TOML) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(ECO_NAME)_bench
+
+# The own checks on the ECO's layout and netlist, in a folder of their own
+ECO_CHECK_VARS = CHECKS_NETLIST=$(ECO_FINAL)/$(LEVEL).v CHECKS_DEF=$(ECO_FINAL)/$(LEVEL).def \
+                 CHECKS_DIR=$(ECO_CHECKS_DIR) IR_REPORT=$(BUILD_DIR)/signoff/$(LEVEL)_$(ECO_NAME)/report.json
+
+eco-own-checks:
+	@status=0; \
+	$(CHECK_FLOORPLAN) $(ECO_FINAL)/$(LEVEL).def || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) || status=1; \
+	exit $$status
+
+eco-signoff: eco-final eco-synth
+	@status=0; \
+	signoff run $(ECO_TOML) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
