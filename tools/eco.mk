@@ -47,6 +47,9 @@ $(ECO_DESIGN): $(ECO_BUILD)/src.sha256
 	  echo "eco: applying $$patch"; \
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
 	done
+	# The bench runs from the project's root, so it reads the copy's cases
+	sed -i 's|"tests/cases/|"$(ECO_SRC)/tests/cases/|' $(ECO_SRC)/tb/baryte_tb.sv
+	test $$(grep -c '"$(ECO_SRC)/tests/cases/' $(ECO_SRC)/tb/baryte_tb.sv) -eq 2
 	python3 -c 'import json, sys; \
 	  root = sys.argv[1]; design = json.load(open(root + "/design.json")); \
 	  moved = lambda paths: [root + "/" + path for path in paths]; \
