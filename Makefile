@@ -44,6 +44,17 @@ define content_stamp
 endef
 
 # =============================================================================
+# Hand-off release
+# =============================================================================
+
+# The views are those of release 1.1, the metal ECO on the release 1.0 layout
+HANDOFF_FINAL     ?= $(BUILD_DIR)/eco1/final/$(LEVEL)
+HANDOFF_DIR       ?= $(BUILD_DIR)/eco1/handoff
+HANDOFF_NETLIST   ?= $(HANDOFF_DIR)/$(LEVEL).v
+HANDOFF_SIMS_DIR  ?= $(BUILD_DIR)/checks/eco1/handoff
+HANDOFF_SIMS_FILE ?= $(BUILD_DIR)/checks/eco1/handoff_sims.txt
+
+# =============================================================================
 # Tool rules
 # =============================================================================
 
@@ -70,16 +81,18 @@ placed-checks: $(PLACED_DEF)
 	signoff run $(SIGNOFF_TOML) --only placement,macros,grid -D layout=$(LEVEL_DIR)/place/placed \
 	  --out $(BUILD_DIR)/signoff/placed
 
-# The whole sign-off, then the project's own checks; every one runs, and any
-# failure fails the target
+# The whole sign-off of release 1.0 and of the 1.1 ECO, each followed by the
+# project's own checks on its layout; every one runs, and any failure fails
+# the target
 SIGNOFF_ARGS ?= -j 8
 
-signoff: final
+signoff: final eco-final eco-synth
 	@status=0; \
 	signoff run $(SIGNOFF_TOML) $(SIGNOFF_ARGS) || status=1; \
 	for check in check-floorplan own-checks; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -96,7 +109,7 @@ model:
 # =============================================================================
 
 # Each step runs even if an earlier one failed, and the summary counts them.
-CI_STEPS := bench-ci synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim
+CI_STEPS := bench-ci eco-bench synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim
 
 ci:
 	@passed=0; failed=0; \
