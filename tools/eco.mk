@@ -18,7 +18,7 @@ ECO_START       := $(LEVEL_DIR)/final/$(LEVEL)
 # The patched copy's RTL files, read when a recipe runs
 eco_rtl_files    = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: eco-src eco-synth eco-layout eco-final eco-equiv eco-bench eco-signoff eco-own-checks
+.PHONY: eco-src eco-synth eco-layout eco-final eco-equiv eco-bench eco-signoff eco-own-checks eco-mutants eco-masks eco-netlist-diff eco-cases
 
 eco-src: $(ECO_DESIGN)
 
@@ -120,6 +120,9 @@ eco-own-checks:
 	@status=0; \
 	$(CHECK_FLOORPLAN) $(ECO_FINAL)/$(LEVEL).def || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) || status=1; \
+	for check in eco-netlist-diff eco-mutants eco-masks; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
 eco-signoff: eco-final eco-synth
@@ -127,3 +130,39 @@ eco-signoff: eco-final eco-synth
 	signoff run $(ECO_TOML) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# =============================================================================
+# Mutants of the new logic and masks that changed
+# =============================================================================
+
+ECO_MUTANT_JOBS ?= 3
+
+# Each mutant of the lines that the patches add, judged by the bench on a copy
+# of the patched RTL
+eco-mutants: $(ECO_DESIGN)
+	@mkdir -p $(ECO_CHECKS_DIR)
+	python3 scripts/eco_mutants.py --config $(ECO_TOML) --source $(ECO_BUILD) --work $(ECO_BUILD)/mutants \
+	  --report $(ECO_CHECKS_DIR)/mutants.txt --jobs $(ECO_MUTANT_JOBS) --threads 4
+
+# The patched model regenerates exactly the patched case files
+eco-cases: $(ECO_DESIGN)
+	rm -rf $(ECO_BUILD)/cases
+	mkdir -p $(ECO_BUILD)/cases/rtl
+	cp -r $(ECO_SRC)/model $(ECO_BUILD)/cases/
+	cp $(ECO_SRC)/rtl/baryte_pkg.sv $(ECO_BUILD)/cases/rtl/
+	python3 $(ECO_BUILD)/cases/model/gen_cases.py > $(ECO_BUILD)/cases/gen_cases.log
+	diff -r $(ECO_BUILD)/cases/tests/cases $(ECO_SRC)/tests/cases
+	@echo "eco-cases: the patched model gives the patched cases"
+
+# Cells and connections of the ECO's netlist that differ from release 1.0's;
+# it fails on a cell added, removed or resized
+eco-netlist-diff: $(ECO_FINAL)/$(LEVEL).v $(ECO_START).v
+	@mkdir -p $(ECO_CHECKS_DIR)
+	python3 scripts/netlist_diff.py $(ECO_START).v $(ECO_FINAL)/$(LEVEL).v --report $(ECO_CHECKS_DIR)/netlist_diff.txt
+
+# Layers of the ECO's GDS that differ from release 1.0's
+eco-masks: $(ECO_FINAL)/$(LEVEL).gds $(ECO_START).gds
+	@mkdir -p $(ECO_CHECKS_DIR)
+	$(KLAYOUT) -b -r scripts/mask_diff.py -rd before=$(ECO_START).gds -rd after=$(ECO_FINAL)/$(LEVEL).gds \
+	  -rd report=$(ECO_CHECKS_DIR)/masks.txt
+	@cat $(ECO_CHECKS_DIR)/masks.txt
