@@ -3,14 +3,19 @@
 # =============================================================================
 
 include = "signoff/baryte.limits.toml"
-design  = "build/eco1/design.json"
+design  = "$eco/design.json"
 
 # The patched copy of the RTL, model and bench, its synthesis, and the ECO's
-# final layout. Everything below the frozen table follows signoff/baryte.toml.
+# final layout. The mutation run of the new logic judges copies of the RTL
+# with -D eco=FOLDER. Everything below the frozen table follows
+# signoff/baryte.toml.
+[vars]
+eco = "build/eco1"
+
 [files]
-synth = "build/eco1/synth/baryte.v"
-def   = "build/eco1/final/baryte.def"
-gds   = "build/eco1/final/baryte.gds"
+synth = "$eco/synth/baryte.v"
+def   = "$eco/final/baryte.def"
+gds   = "$eco/final/baryte.gds"
 
 # =============================================================================
 # Frozen layout

@@ -223,6 +223,33 @@ dict set joins command_drop [concat $pointer_compare [list $status_bit $status_n
   [register_of u_core.u_cmd_builder.cmd_valid]]]
 dict set joins metal_revision [list $read_bit $read_select $high_and [lindex $low_zero_inverters 0]]
 
+# Setup and hold slack at the registers that the change feeds
+proc endpoint_slack {file label endpoints} {
+  global timing_corners
+  set summary [open $file a]
+  foreach {name endpoint} $endpoints {
+    foreach corner [dict keys $timing_corners] {
+      foreach check {max min} {
+        set paths [find_timing_paths -scene $corner -path_delay $check -to [get_pins $endpoint] -group_path_count 1]
+        set slack none
+        if {[llength $paths] > 0} {
+          set slack [format %.3f [get_property [lindex $paths 0] slack]]
+        }
+        puts $summary [format "%-8s %-14s %-6s %-6s %10s" $label $name $corner \
+          [expr {$check eq {max} ? {setup} : {hold}}] $slack]
+      }
+    }
+  }
+  close $summary
+}
+
+set endpoints [list status_bit_6 [$status_bit getName]/D read_word_4 [$read_bit getName]/D]
+set summary [open $report_dir/touched_slack.txt w]
+puts $summary [format "%-8s %-14s %-6s %-6s %10s" layout endpoint corner check "slack ns"]
+close $summary
+read_spef [file rootname $start].spef
+endpoint_slack $report_dir/touched_slack.txt "1.0" $endpoints
+
 # =============================================================================
 # Spare groups
 # =============================================================================
@@ -466,21 +493,7 @@ report_to touched_paths.txt {
     }
   }
 }
-set summary [open $report_dir/touched_slack.txt w]
-puts $summary [format "%-22s %-6s %-6s %10s" endpoint corner check "slack ns"]
-foreach {label endpoint} [list status_bit_6 [$status_bit getName]/D read_word_4 [$read_bit getName]/D] {
-  foreach name [dict keys $timing_corners] {
-    foreach check {max min} {
-      set paths [find_timing_paths -scene $name -path_delay $check -to [get_pins $endpoint] -group_path_count 1]
-      set slack none
-      if {[llength $paths] > 0} {
-        set slack [format %.3f [get_property [lindex $paths 0] slack]]
-      }
-      puts $summary [format "%-22s %-6s %-6s %10s" $label $name [expr {$check eq {max} ? {setup} : {hold}}] $slack]
-    }
-  }
-}
-close $summary
+endpoint_slack $report_dir/touched_slack.txt "1.1" $endpoints
 
 # Connections, each under the function it builds
 set report [open $report_dir/eco.txt w]
@@ -507,6 +520,55 @@ dict for {label inst} $gate_of {
   puts $report [format "%-17s %-26s %12.1f" $label [$inst getName] \
     [distance_um [inst_center $inst] [dict get $choice $function,centre]]]
 }
+puts $report ""
+
+# Spare gates left after the ECO, and each register's reach to a group that
+# still holds a free gate
+set spare_area 0.0
+set used_area 0.0
+set free_centres [dict create]
+foreach inst [[block] getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  if {[dict exists $placed_gates [$inst getName]]} {
+    set used_area [expr {$used_area + $area}]
+  } else {
+    set spare_area [expr {$spare_area + $area}]
+    if {[$master getType] eq "CORE" && [is_free $inst]} {
+      dict set free_centres $group [dict get $group_centres $group]
+    }
+  }
+}
+lassign [cell_areas] standard_area
+set worst 0.0
+set worst_name ""
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set centre [inst_center $inst]
+  set nearest ""
+  foreach group [dict keys $free_centres] {
+    set distance [distance_um $centre [dict get $free_centres $group]]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_name [$inst getName]
+  }
+}
+puts $report [format "spare gates used      %8d in %d group" [dict size $placed_gates] \
+  [llength [lsort -unique [lmap function [dict keys $functions] {dict get $choice $function}]]]]
+puts $report [format "used gate area        %8.1f um2" $used_area]
+puts $report [format "spare area left       %8.0f um2, %.2f %% of standard cell area" $spare_area \
+  [expr {100.0 * $spare_area / $standard_area}]]
+puts $report [format "groups with free gates %7d" [dict size $free_centres]]
+puts $report [format "worst register reach  %8.1f um (%s)" $worst $worst_name]
 puts $report ""
 puts $report [format "nets rerouted  %8d" [dict size $touched]]
 puts $report [format "drc markers    %8d" [detailed_route_num_drvs]]
