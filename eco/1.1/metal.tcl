@@ -542,7 +542,13 @@ foreach inst [[block] getInsts] {
     }
   }
 }
-lassign [cell_areas] standard_area
+set standard_area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    set standard_area [expr {$standard_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  }
+}
 set worst 0.0
 set worst_name ""
 foreach inst [[block] getInsts] {
