@@ -118,7 +118,9 @@ ECO_CHECK_VARS = CHECKS_NETLIST=$(ECO_FINAL)/$(LEVEL).v CHECKS_DEF=$(ECO_FINAL)/
 
 eco-own-checks:
 	@status=0; \
-	$(CHECK_FLOORPLAN) $(ECO_FINAL)/$(LEVEL).def || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(LEVEL_DIR)/floorplan/floorplan.def \
+	  --settings flow/$(LEVEL)/settings.tcl --pad-order doc/pad_order.rst --spare-prefix spare_ \
+	  --placed $(ECO_FINAL)/$(LEVEL).def || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) || status=1; \
 	for check in eco-netlist-diff eco-mutants eco-masks; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
