@@ -607,7 +607,7 @@ def follow(design, pin_net, net, target_pins):
     return reached, passed, inverted
 
 
-def check_scan(design, masters, faults, report):
+def check_scan(design, masters, faults, report, spare_prefix=None):
     pin_net = net_loads(design)
     flops = {name for name, component in design["components"].items()
              if re.match(r"sg13g2_sdf\w+", component["master"])}
@@ -652,8 +652,10 @@ def check_scan(design, masters, faults, report):
     for inst in sorted(flops - set(in_chain)):
         faults.add("scan: scan flop %s is in no chain" % inst)
         break
+    # Spare flops stay out of the chains, so that an ECO can take them
     plain = sorted(name for name, component in design["components"].items()
-                   if re.match(r"sg13g2_df\w+", component["master"]) and not SYNCHRONIZER_FIRST_STAGE.search(name))
+                   if re.match(r"sg13g2_df\w+", component["master"]) and not SYNCHRONIZER_FIRST_STAGE.search(name)
+                   and not (spare_prefix and name.startswith(spare_prefix)))
     faults.check(not plain, "scan: %d flops are not scan flops, such as %s" % (len(plain), plain[:1]))
     for inst in in_chain:
         if SYNCHRONIZER_FIRST_STAGE.search(inst):
@@ -699,6 +701,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--settings", required=True, help="layout settings (Tcl)")
     parser.add_argument("--pad-order", required=True, help="pad order document (reStructuredText)")
+    parser.add_argument("--spare-prefix", help="name prefix of spare cells, whose flops are in no chain")
     args = parser.parse_args()
 
     faults = Faults()
@@ -733,7 +736,7 @@ def main():
     check_macros(placed, masters, faults, report)
     check_read_registers(placed, masters, faults, report)
     check_signal_layers(placed, vias, faults)
-    check_scan(placed, masters, faults, report)
+    check_scan(placed, masters, faults, report, args.spare_prefix)
 
     for line in report:
         print(line)

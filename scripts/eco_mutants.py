@@ -51,9 +51,10 @@ MUTANTS = [
 EQUIVALENT = [
     ("rise_when_set",      "reg_file.sv",  "link_reset_rise = write_control && spi_write_data[0] && !link_reset",
                                            "link_reset_rise = write_control && spi_write_data[0] && 1'b1",
-     "a write of 1 while LINK_RESET is set finds the FIFO empty, since LINK_RESET holds its core side in reset "
-     "outside test mode and stops its writes in every mode, and a command held by cmd_builder sets the bit "
-     "through the discard cause in the same cycle"),
+     "a write of 1 while LINK_RESET is set finds the FIFO empty outside test mode, where LINK_RESET holds its "
+     "core side in reset. In test mode the FIFO can only keep words that it held at the set edge, which set the "
+     "bit then, and no STATUS write can clear it before a second write of 1 in the same test-mode interval. A "
+     "command held by cmd_builder sets the bit through the discard cause in the same cycle"),
 ]
 
 
