@@ -85,3 +85,42 @@ S5     medium    The plan does not say whether the          Commands are estimat
                  correlator applies commands to its         fold them into its wipe-off. No state change is     section 4. The model's correlator
                  wipe-off, which would correct twice        needed                                              runs open loop
 =====  ========  =========================================  ==================================================  ==================================
+
+4. Review of the revision 1.1 ECO
+=================================
+
+The change of revision 1.1 (interface specification, section 4.1) was reviewed
+before its patch was written, by a reviewer who had only the change, the interface
+specification and this specification. The cases worked were the link side taking
+a command near the CONTROL write, ``LINK_RESET`` written in consecutive writes,
+each reset alone during the change, and MBIST start and refusal around it. The
+findings are listed in the following table.
+
+=====  ========  =========================================  ==================================================  ==================================
+No.    Severity  Failing case                               Fix                                                 Covered by
+=====  ========  =========================================  ==================================================  ==================================
+E1     high      The last command of a burst is on the      None in this ECO. The change is defined on the      ``reset_link`` run, ``dropped``
+                 pins, or waits in the link side's output   core clock domain's view. Counting the link side    steps: a command in the output
+                 register, when ``LINK_RESET`` is set. It   needs a pointer of sent commands synchronized back  register or on the pins is lost
+                 is lost and ``COMMAND_DROPPED`` stays 0,   into ``clk``, new registers on both clock trees     and the bit stays 0
+                 so a host still cannot tell                and a new crossing. The interface specification
+                                                            states the residual loss and the host's procedure
+                                                            (sections 4.1, integration notes section 4)
+E2     medium    The outcome is stated in internal terms    Section 4.1 gives the set edge against edge 40,     ``reset_link`` sweep of the set
+                 that a test at the ports cannot observe    the link side's take against the first byte on      edge around the take, with the
+                                                            the pins, and the counting window in ``clk``        uncertain offsets masked
+                                                            edges
+E3     medium    A command still in the lane at the set     Section 4.1 states that such commands set the bit   ``reset_link`` run, ``five``
+                 edge sets the bit later, when it is        as they are discarded, and that a host reads        step
+                 formed and discarded                       STATUS once ``LANE_IDLE`` is 1
+E4     low       A STATUS clear cannot meet this event in   Section 4.1 says so, and keeps the rule that an     ``reset_link`` run, clears in
+                 the same cycle, since both are SPI writes  event wins over its clear for the other cause       the transfers just before and
+                                                                                                                after the write
+E5     low       Section 6 and the ``LANE_IDLE`` row speak  Both rewritten: commands formed after the set       Document change
+                 of commands dropped with the bit and of    edge are dropped with the bit, and ``LANE_IDLE``
+                 commands waiting in the core clock domain  counts only ``cmd_builder``
+                 in ways that the change contradicts
+E6     low       A host that checks ID against 0x42540104,  ID bits 31:8 name the chip and its base layers,     ``spi`` run, ID read
+                 or takes bits 7:0 as ``SURVIVORS``,        7:4 give the metal revision, 3:0 ``SURVIVORS``
+                 rejects revision 1.1                       (section 5.2, integration notes section 10)
+=====  ========  =========================================  ==================================================  ==================================

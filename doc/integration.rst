@@ -80,6 +80,15 @@ as long as it is set (4 ``link_in_clk`` periods at least), and must be released
 between frames. Every command is 12 bytes with its own CRC. ``BIT_VALID`` rises
 after a channel has processed 32 windows.
 
+A host that sets ``LINK_RESET`` in traffic and must know whether corrections were
+lost clears ``COMMAND_DROPPED`` first, writes CONTROL, waits until ``LANE_IDLE``
+reads 1 and then reads STATUS. In revision 1.1 the bit then reports every command
+lost on the core side, including those that waited in the command FIFO. At most
+the command in the link side's output register and the one on the pins can be
+lost without it, and the correlator sees the second cut short. Revision 1.0 sets
+the bit only for commands formed while ``LINK_RESET`` is set (interface
+specification, sections 4.1 and 4.2).
+
 5. Timing at the pins
 =====================
 
@@ -135,9 +144,9 @@ cleared from its outline. Its supply can be taken from the TopMetal1 straps.
 8. Hand-off views
 =================
 
-``make handoff`` builds the views from the final routed layout under
-``build/baryte/handoff`` (after ``make signoff``, which builds the layout). The
-views are listed in the following table.
+``make handoff`` builds the views of release 1.1 from the ECO's final layout
+under ``build/eco1/handoff`` (after ``make signoff``, which builds both layouts).
+The views are listed in the following table.
 
 ==================================  ==========================================================
 View                                Content
@@ -169,3 +178,24 @@ pessimistic.
   scan enable, caught by the scan simulation of the netlist, and an SRAM read
   enable during MBIST).
 * Reads over SPI in test mode are not defined and not tested.
+
+10. Revisions
+=============
+
+The revisions are told apart by ID (address 0x00), as given in the following
+table. Bits 31:8 name the chip and its base layers, bits 7:4 the metal revision,
+and bits 3:0 ``SURVIVORS``. A host should check bits 31:8 alone to recognize the
+chip and read the revision from bits 7:4.
+
+========  ==============  ===============  ================================================
+Release   Metal revision  ID at 4 surv.    Behaviour
+========  ==============  ===============  ================================================
+1.0       0               0x42540104       ``LINK_RESET`` drops waiting commands without
+                                           ``COMMAND_DROPPED`` (erratum)
+1.1       1               0x42540114       ``COMMAND_DROPPED`` also set when ``LINK_RESET``
+                                           meets commands held on the core side
+========  ==============  ===============  ================================================
+
+Release 1.1 is a metal-only change of release 1.0. The base layers, the placement,
+the pad ring, the clock tree and the power grid are those of release 1.0, so the
+die, the pin positions, the supplies and the timing at the pins are unchanged.

@@ -155,11 +155,91 @@ Commands are estimates only. The correlator must not fold them into the wipe-off
 of later correlations, because the tracker's survivors already hold them. A
 correlator that steers its own carrier would make the correction twice.
 
-While ``LINK_RESET`` is set, commands are discarded as they are formed and
-``COMMAND_DROPPED`` is set. Commands that wait in the command FIFO when
-``LINK_RESET`` is set are lost without ``COMMAND_DROPPED``, and a command that is
-being sent is cut off. The command path holds back the lane if the link clock stops, so no
-command is lost while ``LINK_RESET`` is clear.
+The command path holds back the lane if the link clock stops, so no command is
+lost while ``LINK_RESET`` is clear. While ``LINK_RESET`` is set, commands are
+discarded as they are formed and ``COMMAND_DROPPED`` is set. Section 4.1 gives the
+commands that are lost when ``LINK_RESET`` is set.
+
+4.1 Commands lost at LINK_RESET
+-------------------------------
+
+A command passes four places on its way to the pins. ``cmd_builder`` holds it
+until the command FIFO takes it. The FIFO holds up to 4 commands on its core
+side. The link side then moves it into the FIFO's output register, and the
+serializer sends it. The link side moves a command into the output register one
+link clock period before the serializer launches its first byte, or at the
+launch of the first byte of the command before it when the serializer is busy.
+When the link clock restarts after a stop with commands waiting in the FIFO,
+the link side moves the first one into the output register at the third rising
+edge of ``link_in_clk``, and its first byte is launched at the fourth.
+
+Setting ``LINK_RESET`` empties all four places. The write that sets it takes
+effect at one rising edge of ``clk``, the set edge, 2 to 4 ``clk`` periods after
+edge 40 of the write. The core side of the FIFO is reset at the set edge, and the
+link side at once, since the reset is asserted asynchronously. A command that is
+being sent is cut off, and the commands in the FIFO and the output register are
+lost. A command that ``cmd_builder`` still holds after the set edge is discarded
+in the next cycle, like every command formed while ``LINK_RESET`` is set.
+
+In revision 1.1 the set edge also sets ``COMMAND_DROPPED`` when the core clock
+domain still counts a command as its own in the cycle that ends with that edge.
+This is the case when either of the following holds.
+
+* ``cmd_builder`` holds a command for the FIFO. This includes a command that
+  the FIFO takes at the set edge itself.
+* The FIFO's write pointer differs from its read pointer as seen in the core
+  clock domain. The read pointer reaches that domain through two ``clk``
+  flip-flops. A command that the link side moves into its output register at a
+  rising edge of ``link_in_clk`` is therefore still counted at the first and
+  second rising edges of ``clk`` after that link edge, and no longer from the
+  third on. A metastable first stage can add one ``clk`` edge.
+
+The outcome of each case is given in the following table.
+
+============================================================  ==============================
+Case at the set edge                                          ``COMMAND_DROPPED``
+============================================================  ==============================
+FIFO empty as seen by the core, no command held               Not set
+One or more commands in the FIFO, as seen by the core         Set
+Command held by ``cmd_builder``, FIFO empty                   Set
+Link side moved the last command out 1 or 2 ``clk`` edges    Set
+before
+Link side moved the last command out 3 or more ``clk`` edges  Not set
+before
+Command in the link side's output register or being sent      Not set by it alone, lost
+CONTROL write of 1 while ``LINK_RESET`` is already set        Not set by the write. The FIFO
+                                                              is already empty, and commands
+                                                              formed meanwhile set the bit
+                                                              as they are discarded
+CONTROL write of 0                                            Not set by the write
+``rst_n`` falls before edge 40 of the write                   Not set, the write is lost
+``spi_cs_n`` rises before edge 40                             Not set, the write has no
+                                                              effect
+============================================================  ==============================
+
+A write of 1 to STATUS bit 6 cannot take effect at the set edge, because it is
+a separate SPI write and two SPI writes are at least one transfer apart. The rule
+that an event wins over its clear in the same cycle applies to the other cause of
+bit 6. ``rst_n`` clears the bit with every other register. A host that reads
+``COMMAND_DROPPED`` as 0 after setting ``LINK_RESET`` knows that no command was
+lost on the core side. At most the command in the link side's output register and
+the one being sent can have been lost without the bit, and the one being sent
+reaches the correlator as a command shorter than 12 bytes. Windows that are still in the lane at
+the set edge form their commands later, and each of those sets the bit as it is
+discarded. To see the outcome of one reset alone, a host clears bit 6 before the
+CONTROL write and reads STATUS once ``LANE_IDLE`` is 1.
+
+4.2 Revision 1.0 erratum
+------------------------
+
+In revision 1.0 (metal revision 0 in ID), setting ``LINK_RESET`` does not set
+``COMMAND_DROPPED``. The commands in the command FIFO and on the link side, and a
+command that the FIFO takes at the set edge, are lost without it, and a host
+cannot tell from STATUS whether corrections were lost. The bit is set in revision
+1.0 only by commands that ``cmd_builder`` offers while ``LINK_RESET`` is set,
+which includes a command that it still holds at the set edge because the FIFO
+is full. A host that must work with both revisions
+reads ID bits 7:4 (section 5.2).
 
 5. SPI register port
 ====================
@@ -196,12 +276,16 @@ come at least 50 ns after ``spi_cs_n`` falls. SPI transfers are ignored while
 ----------------
 
 The registers are listed in the following table. Unlisted addresses read 0 and
-ignore writes. Unused bits read 0.
+ignore writes. Unused bits read 0. ID bits 31:8 name the chip and its base
+layers, bits 7:4 give the metal revision (0 in revision 1.0, 1 in revision 1.1)
+and bits 3:0 give ``SURVIVORS``, so ID reads 0x42540114 in revision 1.1 at
+``SURVIVORS`` = 4.
 
 =======  ===============  ======  ============  ==================================================
 Addr     Name             Access  Reset         Content
 =======  ===============  ======  ============  ==================================================
-0x00     ID               RO      0x42540100+S  Bits 3:0 ``SURVIVORS``, bits 31:8 0x425401
+0x00     ID               RO      0x42540110+S  Bits 3:0 ``SURVIVORS``, bits 7:4 metal
+                                                revision, bits 31:8 0x425401
 0x01     CONTROL          RW      0             Bit 0 ``LINK_RESET``
 0x02     ACTION           WO      none          Bit 0 ``MBIST_START``, bit 1 ``GAIN_COMMIT``,
                                                 reads 0
@@ -232,10 +316,13 @@ Bit    Name                   Set when
 3      MBIST_REFUSED          ``MBIST_START`` was written while not allowed
 4      MBIST_DONE             An MBIST run ended
 5      GAIN_WRITE_DROPPED     A GAIN write arrived while ``SHADOW_BUSY`` was set
-6      COMMAND_DROPPED        A command was discarded while ``LINK_RESET`` was set
+6      COMMAND_DROPPED        A command was discarded while ``LINK_RESET`` was
+                              set, or ``LINK_RESET`` was set while the core clock
+                              domain held a command (section 4.1)
 16     MBIST_BUSY             (read-only) An MBIST run is in progress
-17     LANE_IDLE              (read-only) No window is queued or in process and no
-                              command is waiting in the core clock domain
+17     LANE_IDLE              (read-only) No window is queued or in process and
+                              ``cmd_builder`` holds no command. Commands in the
+                              command FIFO and on the link side are not counted
 18     SHADOW_BUSY            (read-only) A queued or running window uses the
                               shadow gain bank
 19     ACTIVE_BANK            (read-only) Gain bank used by windows that close now
@@ -304,8 +391,8 @@ Reset               Minimum length                       Outcome
 A frame is in progress until the core has taken its last record, which happens
 within 140 ns of its last byte. A frame that ``rst_n`` or ``LINK_RESET`` meets in
 progress has no effect, and the next frame then shows a skipped epoch. A frame
-taken before ``LINK_RESET`` arrives closes its windows as usual, and their commands
-are dropped with ``COMMAND_DROPPED``. ``LINK_RESET`` takes hold within 4 ``clk``
+taken before ``LINK_RESET`` arrives closes its windows as usual, and the commands
+that they form after the set edge are dropped with ``COMMAND_DROPPED``. ``LINK_RESET`` takes hold within 4 ``clk``
 periods after edge 40 of the write that sets it. ``rst_n`` clears ``LINK_RESET``.
 A write whose edge 40 comes after ``rst_n`` falls is lost, and edges that follow
 the rise of ``rst_n`` within the same transfer form a short transfer with no effect.

@@ -50,6 +50,29 @@ first synthesis at 4, corrected to 43,500 cells with buffers and ties. Every rul
 below holds for 4 to 8.
 The RTL is frozen. Later changes are made as ECOs on the frozen layout.
 
+1.2 Revisions
+-------------
+
+Release 1.0 is the frozen design. Release 1.1 is a metal-only ECO of its final
+layout. Its RTL changes are patches in ``eco/1.1`` that the build applies to a
+copy of the sources, and its logic is built from spare gates (section 11.2). The
+releases are listed in the following table.
+
+=======  ==============  ================================================================
+Release  Metal revision  Change
+=======  ==============  ================================================================
+1.0      0               Frozen design
+1.1      1               ``COMMAND_DROPPED`` is set when ``LINK_RESET`` rises while the
+                         core clock domain holds a command (interface specification,
+                         section 4.1). ID bits 7:4 give the metal revision
+=======  ==============  ================================================================
+
+In release 1.1 ``gray_fifo`` gives its write side a flag, set while the write
+pointer differs from the read pointer synchronized into the write clock.
+``cmd_fifo`` ORs it with ``cmd_valid`` into ``commands_held``, and ``reg_file``
+raises STATUS bit 6 in the cycle in which a CONTROL write takes ``LINK_RESET``
+from 0 to 1 while ``commands_held`` is high.
+
 2. Data flow and units
 ======================
 
