@@ -13,7 +13,9 @@ ECO_PATCHES     := $(sort $(wildcard $(ECO_DIR_SOURCE)/*.patch))
 ECO_COPIED      := design.json rtl tb tests model
 ECO_CHECKS_DIR  := $(BUILD_DIR)/checks/$(ECO_NAME)
 ECO_THREADS     ?= 8
-ECO_START       := $(LEVEL_DIR)/final/$(LEVEL)
+# The release 1.0 final database, named apart from LEVEL_DIR, which the
+# patched copy's synthesis and equivalence runs set to the ECO's folder
+ECO_START       := $(BUILD_DIR)/$(LEVEL)/final/$(LEVEL)
 
 # The patched copy's RTL files, read when a recipe runs
 eco_rtl_files    = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
