@@ -20,7 +20,7 @@ ECO_START       := $(BUILD_DIR)/$(LEVEL)/final/$(LEVEL)
 # The patched copy's RTL files, read when a recipe runs
 eco_rtl_files    = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: eco-src eco-synth eco-layout eco-final eco-equiv eco-bench eco-signoff eco-own-checks eco-mutants eco-masks eco-netlist-diff eco-cases
+.PHONY: eco-src eco-synth eco-layout eco-final eco-equiv eco-bench eco-signoff eco-own-checks eco-mutants eco-masks eco-netlist-diff eco-cases eco-equivalent-mutant
 
 eco-src: $(ECO_DESIGN)
 
@@ -163,6 +163,20 @@ eco-cases: $(ECO_DESIGN)
 eco-netlist-diff: $(ECO_FINAL)/$(LEVEL).v $(ECO_START).v
 	@mkdir -p $(ECO_CHECKS_DIR)
 	python3 scripts/netlist_diff.py $(ECO_START).v $(ECO_FINAL)/$(LEVEL).v --report $(ECO_CHECKS_DIR)/netlist_diff.txt
+
+# The mutant listed as equivalent, synthesized and proved equal to the
+# patched RTL from reset, with test_mode and scan_en held at 0
+ECO_EQUIVALENT  := rise_when_set
+ECO_EQUIVALENT_DIR := $(ECO_BUILD)/equivalent
+
+eco-equivalent-mutant: eco-synth
+	python3 scripts/eco_mutants.py --config $(ECO_TOML) --source $(ECO_BUILD) --work $(ECO_EQUIVALENT_DIR) \
+	  --write $(ECO_EQUIVALENT)
+	$(MAKE) --no-print-directory synth LEVEL_DIR=$(ECO_EQUIVALENT_DIR) \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_EQUIVALENT_DIR)/design.json"))["files"]))')"
+	$(MAKE) --no-print-directory equiv LEVEL_DIR=$(ECO_BUILD) RTL_FILES="$(eco_rtl_files)" \
+	  EQUIV_DIR=$(ECO_EQUIVALENT_DIR)/equiv EQUIV_NETLIST=$(ECO_EQUIVALENT_DIR)/synth/$(LEVEL).v
+	@echo "eco-equivalent-mutant: $(ECO_EQUIVALENT) proved equal to the patched RTL"
 
 # Layers of the ECO's GDS that differ from release 1.0's
 eco-masks: $(ECO_FINAL)/$(LEVEL).gds $(ECO_START).gds
