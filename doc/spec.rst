@@ -707,6 +707,10 @@ Decap area                      799,639 um2
 Decap share of empty rows       65.8%               60% at least
 ==============================  ==================  =======================
 
+The revision 1.1 ECO used 7 gates of group 22 (76.2 um2). 16,819 um2 of spare
+cells remain, 1.83% of the cell area, and every group still holds free gates, so
+no register lies farther than 209 um from one (run 013).
+
 12. Power
 =========
 

@@ -90,10 +90,11 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--source", required=True, help="the patched copy's folder, holding design.json and src/")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--report")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--only", nargs="*", help="names of mutants to run")
+    parser.add_argument("--write", help="only write the copy of this mutant into the work folder")
     args = parser.parse_args()
 
     source = pathlib.Path(args.source)
@@ -104,6 +105,14 @@ def main():
     mutants = [mutant for mutant in every if not args.only or mutant[0] in args.only]
     if args.only and len(mutants) != len(args.only):
         raise SystemExit(f"eco_mutants: unknown mutant among {args.only}")
+
+    if args.write:
+        chosen = [mutant for mutant in every if mutant[0] == args.write]
+        if not chosen:
+            raise SystemExit(f"eco_mutants: unknown mutant {args.write}")
+        make_copy(source, work, chosen[0])
+        print(f"eco_mutants: {args.write} written to {work}")
+        return 0
 
     runs = [("none", None)] + [(mutant[0], mutant) for mutant in mutants]
     for name, mutant in runs:
