@@ -178,6 +178,12 @@ pessimistic.
   scan enable, caught by the scan simulation of the netlist, and an SRAM read
   enable during MBIST).
 * Reads over SPI in test mode are not defined and not tested.
+* A command that the link side has already taken, in its output register or on
+  the pins, is lost at ``LINK_RESET`` without ``COMMAND_DROPPED`` in both
+  revisions (interface specification, section 4.1).
+* The bench checks the revision 1.1 cause of ``COMMAND_DROPPED`` only where its
+  outcome is certain, so the two ``clk`` edges of the read pointer's synchronizer
+  are not checked exactly.
 
 10. Revisions
 =============

@@ -10,8 +10,8 @@ from 0 to 1 while the core clock domain holds a command, and puts the metal
 revision in ID bits 7:4 (interface specification, sections 4.1 and 5.2). It is a
 metal-only change of the release 1.0 final database, built from the spare groups
 that the floorplan placed. The figures below come from the working build of
-commit acafd30 unless a line names the clean clone of run 014, which rebuilt the
-same layout.
+commit acafd30. The clean clone of run 014 rebuilt the same ECO layout, with an
+identical final DEF, and its figures are the same.
 
 Logic and spare gates
 ---------------------
@@ -75,7 +75,7 @@ Layer                      Differing shapes   Differing area (um2)
 =========================  =================  =====================
 Metal2, Metal2 fill        479, 40            23.0, 70.9
 Metal3, Metal3 fill        295, 111           101.0, 320.0
-Metal4, Metal4 fill        99, 124            55.1, 372.5
+Metal4, Metal4 fill        99, 116            55.1, 341.8
 Metal5, Metal5 fill        52, 660            359.9, 2,610.0
 Via1 to Via4               32, 74, 39, 26     0.8, 2.7, 1.4, 0.9
 =========================  =================  =====================
@@ -136,8 +136,14 @@ the rising edge changes no output under any input, because a second write of 1
 finds the FIFO empty outside test mode, in test mode can only find words that set
 the bit at the first edge, and a command held by ``cmd_builder`` sets the bit
 through the discard cause in the same cycle. It is listed as equivalent with that
-reason and still runs. The script failed as it should on a mutant that changes
-nothing.
+reason and still runs. ``make eco-equivalent-mutant`` synthesizes it and proves
+the netlist equal to the patched RTL from reset with ``test_mode`` and ``scan_en``
+at 0, so the claim is proved for operation and argued for test mode. The same
+target on a mutant that the bench kills found no proof in 21 minutes and failed.
+The mutation script failed as it should on a mutant that changes nothing.
+
+``make eco-equiv`` proves the ECO's final netlist equal to the patched RTL from
+reset, and the sign-off's equiv check proves it equal to the patched synthesis.
 
 The ECO configuration's frozen, equiv, structure, crossings, size, timing,
 layout and decks groups passed in partial runs on this build, with rtl proving
@@ -158,4 +164,4 @@ What stays open or unchecked
 * The forming sweep rests on the lane's timing depending only on its state after
   ``rst_n`` and on the phase of its inputs, which the specifications do not state.
 * The mutant that drops ``!link_reset`` is equivalent, so not every mutant of the
-  new logic is killed.
+  new logic is killed. The equivalence is proved with ``test_mode`` at 0 only.

@@ -24,4 +24,7 @@ Run  Record                         Stage             WNS (ns)  TNS (ns)  Hold  
 009  009-test-gaps.rst              bench, mutants    n/a       n/a       n/a     n/a       n/a  n/a
 010  010-closure-signoff.rst        sign-off          +0.328    0.000     +0.139  0         0    936,762 (cells)
 011  011-release.rst                release, views    +0.328    0.000     +0.139  0         0    936,762 (cells)
+012  012-rtl-check-x-inputs.rst     sign-off, rtl     n/a       n/a       n/a     n/a       n/a  n/a
+013  013-metal-eco.rst              ECO, sign-off     +0.328    0.000     +0.139  0         0    936,762 (cells)
+014  014-release-1.1.rst            release, views    +0.328    0.000     +0.139  0         0    936,762 (cells)
 ===  =============================  ================  ========  ========  ======  ========  ===  ===============

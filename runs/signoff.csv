@@ -15,3 +15,19 @@ baryte,setup_slack_ns,0.327713
 baryte,synth_cells,43528
 baryte,timed_endpoints,71495
 baryte,wire_length_um,2.96179e+06
+baryte_eco1,bench_burst_cycles,5274
+baryte_eco1,bench_burst_end_ns,143024
+baryte_eco1,bench_burst_start_ns,98193
+baryte_eco1,cell_area_um2,936762
+baryte_eco1,core_area_um2,4.07418e+06
+baryte_eco1,die_area_um2,7.74509e+06
+baryte_eco1,excepted_endpoints,10542
+baryte_eco1,exceptions,28
+baryte_eco1,hold_slack_ns,0.138795
+baryte_eco1,max_delays_ns,68.5
+baryte_eco1,period_ns,8.5
+baryte_eco1,power_mw,75.9094
+baryte_eco1,setup_slack_ns,0.327713
+baryte_eco1,synth_cells,43562
+baryte_eco1,timed_endpoints,71495
+baryte_eco1,wire_length_um,2.96302e+06

@@ -12,46 +12,73 @@ ring, runs at 117.6 MHz, and holds nine SRAMs.
 
 ## Status
 
-Release 1.0 is the design of commit 4fd9aef. `make signoff` on that commit, in a
-fresh clone with an empty build folder, rebuilt the netlist, layout and GDS and
-ended in **SIGNOFF PASS** at level `baryte`, with 29 checks passed and the
-project's own checks passing (run 010). The release run on the same layout,
-`signoff run signoff/baryte.toml --release`, also ended in SIGNOFF PASS, with 30
-checks passed and nothing open (run 011).
-`signoff/pending` is empty. The RTL has been frozen since commit 959838a
-(`SURVIVORS` = 4). Later commits change only documents and run records. The
-figures below come from sign-off run 010 (runs/010-closure-signoff.rst) unless
-the row names another run, and the layout picture is that run's final DEF drawn
-by `flow/picture.tcl` and reduced to 640 pixels with ImageMagick.
+Release 1.1 is a metal-only ECO of release 1.0: `COMMAND_DROPPED` is now set
+when `LINK_RESET` meets commands still held on the core side, and ID bits 7:4
+give the metal revision (ID 0x42540114). Its RTL, model and case changes are
+patches in `eco/1.1` that the build applies to a copy of the 1.0 sources, and
+`eco/1.1/metal.tcl` builds the logic from seven spare gates on the release 1.0
+final database. Release 1.1 is the design of commit acafd30, and release 1.0
+stays the design of commit 4fd9aef, whose layout `make final` rebuilds unchanged.
+
+`make signoff` on commit acafd30, in a fresh clone with an empty build folder,
+rebuilt both layouts and ended in **SIGNOFF PASS** for both configurations,
+`signoff/baryte.toml` (1.0 as released) and `signoff/baryte_eco1.toml` (the ECO),
+with the project's own checks passing on both layouts (run 014). The release run
+of the ECO configuration, `signoff run signoff/baryte_eco1.toml --release`, also
+ended in SIGNOFF PASS with nothing open (run 014). `signoff/pending` is empty.
+The figures below come from the ECO configuration's sign-off in run 014
+(runs/014-release-1.1.rst) unless the row names another run. The layout picture
+is the ECO's final DEF drawn by `flow/picture.tcl`, reduced to 640 pixels.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup in func, shift, capture and mbist, slow and fast corners, 5% OCV | no violation at 8.5 ns | +0.328 ns worst slack (func, slow) | sign-off 010 | met |
-| Hold, every mode, slow and fast | no violation | +0.139 ns worst slack | sign-off 010 | met |
+| Core clock, setup in func, shift, capture and mbist, slow and fast corners, 5% OCV | no violation at 8.5 ns, nothing given away against 1.0 | +0.328 ns worst slack (func, slow), as 1.0 | sign-off 014 | met |
+| Hold, every mode, slow and fast | no violation, nothing given away against 1.0 | +0.139 ns worst slack, as 1.0 | sign-off 014 | met |
+| Paths through the new logic | no violation | setup +3.88 ns, hold +0.35 ns (fast) | run 013 | met |
 | Burst of 32 windows | at most 11,760 cycles | 5,274 cycles | bench `+test=workload` | met |
-| Static IR drop per rail at 1.25 x burst power | at most 2% (1.6% at burst power) | VDD 0.571%, VSS 0.485% (0.456% and 0.388% at 75.9 mW) | sign-off 010, `make ir-figures` | met |
-| Antenna violations | 0 | 0 | sign-off 010 | met |
-| DRC on the final GDS, density included | clean | clean | sign-off 010 | met |
-| LVS on the final GDS | clean | 26 of 26 items | sign-off 010 | met |
-| Planned size | at most 1.5 x 43,500 cells | 40,889 logic cells (43,528 with buffers and ties) | sign-off 010 | met |
-| Die area | at most 7,746,000 um2 | 7,745,089 um2 (2,783 um square) | sign-off 010 | met |
-| Spare cells | about 2% of cell area, 250 um | 48 groups of 28 cells, 1.84%, worst register 209 um | `make figures`, run 010 | met |
-| Decap | 60% of empty row space | 65.8% | `make figures`, run 010 | met |
-| Keep-out, pad order, macro orientation, scan chains | as planned | all checks pass, 8 chains of 937 or 938 flops | `make check-floorplan`, run 010 | met |
-| Testbench, gate-level runs | pass | 12 of 12 runs, 24 of 24 netlist runs | sign-off 010 | met |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | sign-off 010, runs/009 | met |
-| Line and branch coverage | 90% | 99.4% and 99.2% | sign-off 010 | met |
-| Equivalence, RTL match, crossings | proved, clean | proved; 7,302 of 7,517 registers proved, 215 points on random runs | sign-off 010, runs/008 | met |
-| Scan shift, MBIST, reset X check | pass | pass on the final netlist | `make own-checks`, run 010 | met |
+| Static IR drop per rail at 1.25 x burst power | at most 2% (1.6% at burst power) | VDD 0.571%, VSS 0.485% (0.456% and 0.388% at 75.9 mW) | sign-off 014, `make ir-figures` | met |
+| Antenna violations | 0 | 0 | sign-off 014 | met |
+| DRC on the final GDS, density included | clean | clean | sign-off 014 | met |
+| LVS on the final GDS | clean | 26 of 26 items | sign-off 014 | met |
+| ECO: cells added, removed, moved, resized | 0 each | 0 each | sign-off 014, frozen | met |
+| ECO: frozen ports, pins, pin order, outline, placement, base layers, clock tree, TopMetal1, TopMetal2 | unchanged | 9 of 9 unchanged | sign-off 014, frozen | met |
+| ECO: nets rerouted | recorded | 23 | sign-off 014 | recorded |
+| ECO: masks changed | recorded | Via1 to Via4, Metal2 to Metal5 and their fill | `make eco-masks`, run 013 | recorded |
+| Planned size | at most 1.5 x 43,500 cells | 41,028 logic cells in the patched synthesis (43,562 with buffers and ties) | sign-off 014 | met |
+| Die area | at most 7,746,000 um2 | 7,745,089 um2 (2,783 um square) | sign-off 014 | met |
+| Spare cells | about 2% of cell area, 250 um | 7 gates used in group 22; 1.83% left, all 48 groups with free gates, worst register 209 um | run 013 | met |
+| Decap | 60% of empty row space | 65.8%, as 1.0 | `make figures`, run 014 | met |
+| Keep-out, pad order, macro orientation, scan chains | as planned | all checks pass on the ECO's final layout, 8 chains of 937 or 938 flops | floorplan check, run 014 | met |
+| Testbench, gate-level runs | pass | 12 of 12 runs on the patched RTL, 24 of 24 netlist runs | sign-off 014 | met |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | sign-off 014 | met |
+| Mutants of the new logic | every one killed | 17 of 17 killed, 1 proved equivalent in operation | `make eco-mutants`, run 013 | see weaknesses |
+| Line and branch coverage | 90% | 6 of 6 items, as 1.0 | sign-off 014 | met |
+| Equivalence, RTL match, crossings | proved, clean | ECO netlist proved equal to the patched synthesis and, by `make eco-equiv`, to the patched RTL; crossings clean | sign-off 014, run 013 | met |
+| Scan shift, MBIST, reset X check | pass | pass on the ECO's final netlist | own checks, run 014 | met |
 
 Known weaknesses, none of which fails a check:
 
-- Four mutants of the sign-off's draw survive. They change no output of the RTL
-  under any input sequence (runs/009). One of them, the lane clock gate's scan
-  enable, is caught by the scan shift simulation of the netlist.
-- The rtl check pairs 23 unpacked arrays by value, not by name, because it numbers
-  their elements the other way round from synthesis (runs/008). `make equiv`
-  proves the whole final netlist equal to the RTL from reset.
+- A command that the link side has already taken, in its output register or on
+  the pins, is still lost at `LINK_RESET` without `COMMAND_DROPPED` (interface
+  specification, section 4.1; design review E1). The change is defined on the
+  core clock domain's view.
+- One mutant of the new logic, which drops `!link_reset` from the rising edge,
+  changes no output. `make eco-equivalent-mutant` proves it equal to the patched
+  RTL with `test_mode` at 0; test mode rests on an argument (run 013).
+- The bench masks `COMMAND_DROPPED` at the two offsets of each command where the
+  set edge may meet the read pointer's synchronizer, so the two-flop window itself
+  is not checked. The sweep across a command's formation rests on the lane's
+  timing depending only on its state after `rst_n` (run 013).
+- The rtl check leaves 82 SRAM address inputs unknown in its random runs, because
+  six unreset arrays of `lane_sched` are loaded only by a good frame, which random
+  link input never forms. The proof covers them, and no enabled access has an
+  unknown address (run 012). The same probe hit the metric saturation assertion of
+  `survivor_select` with random full-scale samples, the limit on metric spread
+  known since release 1.0.
+- Four mutants of the sign-off's draw survive, as in release 1.0. They change no
+  output of the RTL under any input sequence (runs/009). One of them, the lane
+  clock gate's scan enable, is caught by the scan shift simulation of the netlist.
+- The rtl check pairs 23 unpacked arrays by value, not by name (runs/008).
 - The antenna check cannot judge the inputs of the bond pad and the two output pad
   cells, whose abstracts carry no gate area. The IR drop leaves out the pads' own
   current, and IOVDD and IOVSS are not analysed.
@@ -60,19 +87,21 @@ Known weaknesses, none of which fails a check:
 
 ## Hand-off views
 
-`make handoff` builds the views from the final routed database of `make signoff`
-under `build/baryte/handoff`, and fails when one is missing or empty. The views of
-release 1.0 were built in the clean clone of run 010, after its sign-off, and are recorded in run 011.
+`make handoff` builds the views of release 1.1 from the ECO's final database
+under `build/eco1/handoff`, and fails when one is missing or empty. The views of
+release 1.1 were built in the clean clone of run 014, after its sign-off. Those of
+release 1.0 are recorded in run 011 and are rebuilt by `make handoff
+HANDOFF_FINAL=build/baryte/final/baryte HANDOFF_DIR=build/baryte/handoff`.
 
 | View | File | Make target | Run |
 |---|---|---|---|
-| GDS with seal ring and fill | `baryte.gds` | `make handoff` (from `make final`) | 010 |
-| LEF abstract | `baryte.lef` | `make handoff` | 011 |
-| Netlist, without and with supply pins | `baryte.v`, `baryte_pg.v` | `make handoff` | 011 |
-| Liberty, slow, typical and fast | `baryte_CORNER.lib` | `make handoff` | 011 |
-| SPEF, slow, typical and fast | `baryte_CORNER.spef` | `make handoff` | 011 |
-| SDC of func, shift, capture and mbist | `sdc/MODE.sdc` | `make handoff` | 011 |
-| Netlist simulations | `build/checks/handoff_sims.txt` | `make handoff-sims` | 011 |
+| GDS with seal ring and fill | `baryte.gds` | `make handoff` (from `make eco-final`) | 014 |
+| LEF abstract | `baryte.lef` | `make handoff` | 014 |
+| Netlist, without and with supply pins | `baryte.v`, `baryte_pg.v` | `make handoff` | 014 |
+| Liberty, slow, typical and fast | `baryte_CORNER.lib` | `make handoff` | 014 |
+| SPEF, slow, typical and fast | `baryte_CORNER.spef` | `make handoff` | 014 |
+| SDC of func, shift, capture and mbist | `sdc/MODE.sdc` | `make handoff` | 014 |
+| Netlist simulations | `build/checks/eco1/handoff_sims.txt` | `make handoff-sims` | 014 |
 
 ## Documents
 
@@ -82,9 +111,10 @@ release 1.0 were built in the clean clone of run 010, after its sign-off, and ar
 | [doc/interface.rst](doc/interface.rst) | Ports, frame and command formats, SPI registers, resets, contention |
 | [doc/integration.rst](doc/integration.rst) | Supplies, clocks, reset, test modes, keep-out, hand-off views |
 | [doc/pad_order.rst](doc/pad_order.rst) | Pad ring order, pad cells, signals and bond pad centres (generated) |
-| [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and covering tests |
+| [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan and in the revision 1.1 change, their fixes and covering tests |
 | [runs/README.rst](runs/README.rst) | Table of the runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | Tools, their versions and which runs each step |
+| [eco/1.1](eco/1.1) | Revision 1.1: RTL, model and case patches, and the metal ECO script |
 
 ## Build and test
 
@@ -95,16 +125,20 @@ kit in `$PDK_ROOT`, OpenROAD, KLayout, ImageMagick and Python 3, and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage, mutants, synthesis, flow through placement, equivalence, early sign-off, floorplan and pad order checks, netlist simulations |
+| `make ci` | The test command: bench, coverage, mutants, the ECO's bench and cases, synthesis, flow through placement, equivalence, early sign-off, floorplan and pad order checks, netlist simulations |
 | `make synth` | Synthesis into `build/baryte/synth/baryte.v` |
 | `make place` | Floorplan, pads, power grid, scan, placement into `build/baryte/place/` |
-| `make final` | Clock trees, routing, the ECO stage, fill, seal ring and GDS into `build/baryte/final/` |
-| `make bench` | The testbench's twelve runs through `signoff` |
-| `make signoff` | The layout from a clean checkout to GDS, the whole sign-off and the own checks |
-| `make handoff` | The hand-off views of the final layout |
+| `make final` | Release 1.0: clock trees, routing, the post-route repair stage, fill, seal ring and GDS into `build/baryte/final/` |
+| `make eco-synth` | Release 1.1: the patched copy of the sources in `build/eco1/src`, synthesized into `build/eco1/synth/` |
+| `make eco-final` | Release 1.1: the metal ECO on the 1.0 final database, fill, seal ring and GDS into `build/eco1/final/` |
+| `make bench` | The testbench's twelve runs through `signoff` (`make eco-bench` for release 1.1) |
+| `make signoff` | Both layouts from a clean checkout to GDS, both sign-offs and the own checks on both layouts |
+| `make eco-equiv` | Proves the ECO's final netlist equal to the patched RTL |
+| `make eco-mutants` | Mutants of the new logic against the bench |
+| `make handoff` | The hand-off views of release 1.1 |
 | `make handoff-sims` | Scan, MBIST and reset simulations of the hand-off netlist |
 | `make pad-order` | Regenerates `doc/pad_order.rst` from the final DEF |
-| `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model |
+| `python3 model/gen_cases.py` | Regenerates the 1.0 bench cases from the reference model (`make eco-cases` checks the 1.1 ones) |
 
 `build/` is not committed. Make it a link to a folder under `/var/cache` on a
 work machine, so that a fresh clone starts empty.
