@@ -18,7 +18,9 @@ ended with exit code 0.
 
 The 1.0 final DEF was identical to the one of run 010, so ``make final`` still
 rebuilds the release 1.0 database unchanged, and its recorded figures in
-``runs/signoff.csv`` did not change. The 1.0 sign-off ended in::
+``runs/signoff.csv`` did not change. The two 1.0 GDS files differ in their bytes
+only: ``scripts/mask_diff.py`` found 0 of 57 layers different between them, so
+the difference is in the files' headers. The 1.0 sign-off ended in::
 
     SIGNOFF PASS baryte: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
