@@ -196,26 +196,26 @@ This is the case when either of the following holds.
 
 The outcome of each case is given in the following table.
 
-============================================================  ==============================
-Case at the set edge                                          ``COMMAND_DROPPED``
-============================================================  ==============================
-FIFO empty as seen by the core, no command held               Not set
-One or more commands in the FIFO, as seen by the core         Set
-Command held by ``cmd_builder``, FIFO empty                   Set
-Link side moved the last command out 1 or 2 ``clk`` edges    Set
-before
-Link side moved the last command out 3 or more ``clk`` edges  Not set
-before
-Command in the link side's output register or being sent      Not set by it alone, lost
-CONTROL write of 1 while ``LINK_RESET`` is already set        Not set by the write. The FIFO
-                                                              is already empty, and commands
-                                                              formed meanwhile set the bit
-                                                              as they are discarded
-CONTROL write of 0                                            Not set by the write
-``rst_n`` falls before edge 40 of the write                   Not set, the write is lost
-``spi_cs_n`` rises before edge 40                             Not set, the write has no
-                                                              effect
-============================================================  ==============================
+==================================================================  ==============================
+Case at the set edge                                                ``COMMAND_DROPPED``
+==================================================================  ==============================
+FIFO empty as seen by the core, no command held                     Not set
+One or more commands in the FIFO, as seen by the core               Set
+Command held by ``cmd_builder``, FIFO empty                         Set
+Link side took the last command 1 or 2 ``clk`` edges earlier        Set
+Link side took the last command 3 ``clk`` edges earlier             Not set, or set after a
+                                                                    metastable first stage
+Link side took the last command 4 or more ``clk`` edges earlier     Not set
+Command in the link side's output register or being sent            Not set by it alone, lost
+CONTROL write of 1 while ``LINK_RESET`` is already set              Not set by the write. The FIFO
+                                                                    is already empty, and commands
+                                                                    formed meanwhile set the bit
+                                                                    as they are discarded
+CONTROL write of 0                                                  Not set by the write
+``rst_n`` falls before edge 40 of the write                         Not set, the write is lost
+``spi_cs_n`` rises before edge 40                                   Not set, the write has no
+                                                                    effect
+==================================================================  ==============================
 
 A write of 1 to STATUS bit 6 cannot take effect at the set edge, because it is
 a separate SPI write and two SPI writes are at least one transfer apart. The rule
@@ -224,10 +224,10 @@ bit 6. ``rst_n`` clears the bit with every other register. A host that reads
 ``COMMAND_DROPPED`` as 0 after setting ``LINK_RESET`` knows that no command was
 lost on the core side. At most the command in the link side's output register and
 the one being sent can have been lost without the bit, and the one being sent
-reaches the correlator as a command shorter than 12 bytes. Windows that are still in the lane at
-the set edge form their commands later, and each of those sets the bit as it is
-discarded. To see the outcome of one reset alone, a host clears bit 6 before the
-CONTROL write and reads STATUS once ``LANE_IDLE`` is 1.
+reaches the correlator as a command shorter than 12 bytes. Windows that are still
+in the lane at the set edge form their commands later, and each of those sets the
+bit as it is discarded. To see the outcome of one reset alone, a host clears bit 6
+before the CONTROL write and reads STATUS once ``LANE_IDLE`` is 1.
 
 4.2 Revision 1.0 erratum
 ------------------------
