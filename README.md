@@ -26,6 +26,10 @@ rebuilt both layouts and ended in **SIGNOFF PASS** for both configurations,
 with the project's own checks passing on both layouts (run 014). The release run
 of the ECO configuration, `signoff run signoff/baryte_eco1.toml --release`, also
 ended in SIGNOFF PASS with nothing open (run 014). `signoff/pending` is empty.
+Later commits change documents and run records, add the proof of the
+equivalent mutant (`make eco-equivalent-mutant`) and mend `make eco-equiv`, whose
+ECO rules now name the 1.0 database apart from `LEVEL_DIR`. `make signoff` reads
+the same files through them.
 The figures below come from the ECO configuration's sign-off in run 014
 (runs/014-release-1.1.rst) unless the row names another run. The layout picture
 is the ECO's final DEF drawn by `flow/picture.tcl`, reduced to 640 pixels.
