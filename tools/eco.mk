@@ -20,7 +20,7 @@ ECO_START       := $(BUILD_DIR)/$(LEVEL)/final/$(LEVEL)
 # The patched copy's RTL files, read when a recipe runs
 eco_rtl_files    = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: eco-src eco-synth eco-layout eco-final eco-equiv eco-bench eco-signoff eco-own-checks eco-mutants eco-masks eco-netlist-diff eco-cases eco-equivalent-mutant
+.PHONY: eco-src eco-synth eco-layout eco-final eco-equiv eco-bench eco-signoff eco-own-checks eco-mutants eco-masks eco-netlist-diff eco-cases eco-equivalent-mutant eco-touched-paths
 
 eco-src: $(ECO_DESIGN)
 
@@ -124,7 +124,7 @@ eco-own-checks:
 	  --settings flow/$(LEVEL)/settings.tcl --pad-order doc/pad_order.rst --spare-prefix spare_ \
 	  --placed $(ECO_FINAL)/$(LEVEL).def || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) || status=1; \
-	for check in eco-netlist-diff eco-mutants eco-masks; do \
+	for check in eco-netlist-diff eco-touched-paths eco-mutants eco-masks; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -177,6 +177,29 @@ eco-equivalent-mutant: eco-synth
 	$(MAKE) --no-print-directory equiv LEVEL_DIR=$(ECO_BUILD) RTL_FILES="$(eco_rtl_files)" \
 	  EQUIV_DIR=$(ECO_EQUIVALENT_DIR)/equiv EQUIV_NETLIST=$(ECO_EQUIVALENT_DIR)/synth/$(LEVEL).v
 	@echo "eco-equivalent-mutant: $(ECO_EQUIVALENT) proved equal to the patched RTL"
+
+# Worst setup and hold slack through the new nets in every mode at the slow
+# and fast corners, one timer session each, on the ECO stage's parasitics
+ECO_TOUCHED_DIR := $(ECO_CHECKS_DIR)/touched
+ECO_MODES       := func shift capture mbist
+
+eco-touched-paths: $(ECO_FINAL)/$(LEVEL).def
+	@mkdir -p $(ECO_TOUCHED_DIR)
+	@failed=0; \
+	for mode in $(ECO_MODES); do \
+	  for corner in slow fast; do \
+	    TOUCHED_DEF=$(ECO_FINAL)/$(LEVEL).def TOUCHED_SPEF=$(ECO_FINAL)/$(LEVEL).spef TOUCHED_SDC=constraints/$$mode.sdc \
+	    TOUCHED_MODE=$$mode TOUCHED_CORNER=$$corner TOUCHED_REPORT=$(ECO_TOUCHED_DIR)/$$mode.$$corner.txt \
+	      $(OPENROAD) -no_splash -threads 1 -exit scripts/touched_paths.tcl > $(ECO_TOUCHED_DIR)/$$mode.$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for mode in $(ECO_MODES); do for corner in slow fast; do \
+	  test -s $(ECO_TOUCHED_DIR)/$$mode.$$corner.txt || { echo "eco-touched-paths: $$mode $$corner gave no report"; failed=1; }; \
+	done; done; \
+	cat $(ECO_TOUCHED_DIR)/*.txt > $(ECO_CHECKS_DIR)/touched_paths.txt; \
+	cat $(ECO_CHECKS_DIR)/touched_paths.txt; \
+	exit $$failed
 
 # Layers of the ECO's GDS that differ from release 1.0's
 eco-masks: $(ECO_FINAL)/$(LEVEL).gds $(ECO_START).gds
