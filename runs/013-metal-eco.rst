@@ -109,7 +109,21 @@ Endpoint              Corner  Check   1.0 (ns)    1.1 (ns)
 ====================  ======  ======  ==========  ==========
 
 The worst paths through the new nets start at ``spi_read_addr[0]`` (setup +3.88
-ns, slow) and at ``spi_write_addr[5]`` (+5.83 ns). The sign-off timing of the ECO
+ns, slow) and at ``spi_write_addr[5]`` (+5.83 ns). ``make eco-touched-paths``
+times the paths through the seven new nets in each mode, with the mode's
+constraints and the ECO stage's parasitics, one timer session for each mode and
+corner. The worst slack is given in the following table. Every worst path ends
+at ``read_word[4]``.
+
+=======  ================  ================  ================  ================
+Mode     Setup, slow (ns)  Hold, slow (ns)   Setup, fast (ns)  Hold, fast (ns)
+=======  ================  ================  ================  ================
+func     +3.882            +0.922            +6.627            +0.349
+mbist    +3.882            +0.922            +6.627            +0.349
+shift    +35.075           +0.922            +37.855           +0.349
+capture  +35.075           +0.922            +37.855           +0.349
+=======  ================  ================  ================  ================
+ The sign-off timing of the ECO
 layout equalled release 1.0's in every mode and corner: setup +0.328 ns (func and
 mbist, slow), hold +0.139 ns (fast), capture and shift +2.423 ns setup.
 
