@@ -123,9 +123,10 @@ mbist    +3.882            +0.922            +6.627            +0.349
 shift    +35.075           +0.922            +37.855           +0.349
 capture  +35.075           +0.922            +37.855           +0.349
 =======  ================  ================  ================  ================
- The sign-off timing of the ECO
-layout equalled release 1.0's in every mode and corner: setup +0.328 ns (func and
-mbist, slow), hold +0.139 ns (fast), capture and shift +2.423 ns setup.
+
+The sign-off timing of the ECO layout equalled release 1.0's in every mode and
+corner: setup +0.328 ns (func and mbist, slow), hold +0.139 ns (fast), capture and
+shift +2.423 ns setup.
 
 Verification
 ------------
