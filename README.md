@@ -38,7 +38,7 @@ is the ECO's final DEF drawn by `flow/picture.tcl`, reduced to 640 pixels.
 |---|---|---|---|---|
 | Core clock, setup in func, shift, capture and mbist, slow and fast corners, 5% OCV | no violation at 8.5 ns, nothing given away against 1.0 | +0.328 ns worst slack (func, slow), as 1.0 | sign-off 014 | met |
 | Hold, every mode, slow and fast | no violation, nothing given away against 1.0 | +0.139 ns worst slack, as 1.0 | sign-off 014 | met |
-| Paths through the new logic | no violation | setup +3.88 ns, hold +0.35 ns (fast) | run 013 | met |
+| Paths through the new logic, every mode, slow and fast | no violation | setup +3.88 ns (func and mbist, slow), hold +0.35 ns (fast) | `make eco-touched-paths`, run 013 | met |
 | Burst of 32 windows | at most 11,760 cycles | 5,274 cycles | bench `+test=workload` | met |
 | Static IR drop per rail at 1.25 x burst power | at most 2% (1.6% at burst power) | VDD 0.571%, VSS 0.485% (0.456% and 0.388% at 75.9 mW) | sign-off 014, `make ir-figures` | met |
 | Antenna violations | 0 | 0 | sign-off 014 | met |
