@@ -110,8 +110,8 @@ E2     medium    The outcome is stated in internal terms    Section 4.1 gives th
                  that a test at the ports cannot observe    the link side's take against the first byte on      edge around the take, with the
                                                             the pins, and the counting window in ``clk``        uncertain offsets masked
                                                             edges
-E3     medium    A command still in the lane at the set     Section 4.1 states that such commands set the bit   ``reset_link`` run, ``five``
-                 edge sets the bit later, when it is        as they are discarded, and that a host reads        step
+E3     medium    A command still in the lane at the set     Section 4.1 states that such commands set the bit   ``reset_link`` run, ``forming``
+                 edge sets the bit later, when it is        as they are discarded, and that a host reads        sweep
                  formed and discarded                       STATUS once ``LANE_IDLE`` is 1
 E4     low       A STATUS clear cannot meet this event in   Section 4.1 says so, and keeps the rule that an     ``reset_link`` run, clears in
                  the same cycle, since both are SPI writes  event wins over its clear for the other cause       the transfers just before and
