@@ -53,7 +53,35 @@ exception.
 ``make eco-netlist-diff`` compares the 1.0 and 1.1 final netlists: 58,114 cells
 in both, 0 added, removed or resized, and 25 pins changed, all on the seven
 spare gates and the two pins above. The inverter that drove the old D net of
-``read_word[4]`` is left with no load.
+``read_word[4]`` is left with no load. The changed pins, as the comparison of
+run 014 listed them, are::
+
+    cell                                         master             pin    before                           after
+    \u_core.u_reg_file.read_word[4]$_DFFE_PN0P_  sg13g2_sdfrbpq_1   D      _24497_                          eco1_read_word4_next
+    _62554_                                      sg13g2_o21ai_1     B1     _26594_                          eco1_status_keep_n
+    spare_22_mux2_1_0_0                          sg13g2_mux2_1      A0     spare_22_tie1_net                _34941_
+    spare_22_mux2_1_0_0                          sg13g2_mux2_1      S      spare_22_tie2_net                \u_core.u_reg_file.link_reset
+    spare_22_mux2_1_0_0                          sg13g2_mux2_1      X      (open)                           eco1_link_reset_rise
+    spare_22_mux2_1_0_1                          sg13g2_mux2_1      A1     spare_22_tie2_net                _26594_
+    spare_22_mux2_1_0_1                          sg13g2_mux2_1      S      spare_22_tie2_net                eco1_reset_drop_n
+    spare_22_mux2_1_0_1                          sg13g2_mux2_1      X      (open)                           eco1_status_keep_n
+    spare_22_nand2_1_0_0                         sg13g2_nand2_1     A      spare_22_tie2_net                eco1_fifo_upper_same
+    spare_22_nand2_1_0_0                         sg13g2_nand2_1     B      spare_22_tie2_net                _04960_
+    spare_22_nand2_1_0_0                         sg13g2_nand2_1     Y      (open)                           eco1_fifo_pending
+    spare_22_nand2_1_0_1                         sg13g2_nand2_1     A      spare_22_tie2_net                _24241_
+    spare_22_nand2_1_0_1                         sg13g2_nand2_1     B      spare_22_tie2_net                _24244_
+    spare_22_nand2_1_0_1                         sg13g2_nand2_1     Y      (open)                           eco1_read_address_n
+    spare_22_nor2_1_0_0                          sg13g2_nor2_1      A      spare_22_tie3_net                _04959_
+    spare_22_nor2_1_0_0                          sg13g2_nor2_1      B      spare_22_tie3_net                _04961_
+    spare_22_nor2_1_0_0                          sg13g2_nor2_1      Y      (open)                           eco1_fifo_upper_same
+    spare_22_o21ai_1_0_0                         sg13g2_o21ai_1     A1     spare_22_tie5_net                eco1_fifo_pending
+    spare_22_o21ai_1_0_0                         sg13g2_o21ai_1     A2     spare_22_tie5_net                \u_core.u_cmd_builder.cmd_valid
+    spare_22_o21ai_1_0_0                         sg13g2_o21ai_1     B1     spare_22_tie5_net                eco1_link_reset_rise
+    spare_22_o21ai_1_0_0                         sg13g2_o21ai_1     Y      (open)                           eco1_reset_drop_n
+    spare_22_o21ai_1_0_1                         sg13g2_o21ai_1     A1     spare_22_tie5_net                eco1_read_address_n
+    spare_22_o21ai_1_0_1                         sg13g2_o21ai_1     A2     spare_22_tie5_net                net60478
+    spare_22_o21ai_1_0_1                         sg13g2_o21ai_1     B1     spare_22_tie5_net                _24496_
+    spare_22_o21ai_1_0_1                         sg13g2_o21ai_1     Y      (open)                           eco1_read_word4_next
 
 Routing
 -------
