@@ -7,7 +7,8 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # Core clock
-create_clock -name clk -period 8.500 [get_ports clk]
+source [file join [file dirname [info script]] period.sdc]
+create_clock -name clk -period $::clk_period [get_ports clk]
 
 # Correlator link and forwarded command clock
 create_clock -name link_clk -period 20.000 [get_ports link_in_clk]

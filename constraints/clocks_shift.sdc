@@ -6,6 +6,9 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
+# Core clock period, for the bounds on the asynchronous pads
+source [file join [file dirname [info script]] period.sdc]
+
 # Shift clock, 25 MHz
 create_clock -name scan_clk -period 40.000 -add [get_ports clk]
 

@@ -9,28 +9,28 @@
 # between unrelated clocks.
 
 # Link to core: link_fifo write pointer and words, cmd_fifo read pointer
-set_max_delay 8.500 -ignore_clock_latency \
+set_max_delay $::clk_period -ignore_clock_latency \
   -from [get_clocks link_clk] -to [get_clocks clk]
 # Synchronized crossing, no hold relation between the clocks
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
 
 # Core to link: cmd_fifo write pointer and words, link_fifo read pointer and
 # LINK_RESET into its reset synchronizer
-set_max_delay 8.500 -ignore_clock_latency \
+set_max_delay $::clk_period -ignore_clock_latency \
   -from [get_clocks clk] -to [get_clocks {link_clk cmd_clk}]
 # Synchronized crossing, no hold relation between the clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks {link_clk cmd_clk}]
 
 # SPI to core: write and read request toggles, and the write holding word,
 # which stays still for 4 us after its toggle
-set_max_delay 8.500 -ignore_clock_latency \
+set_max_delay $::clk_period -ignore_clock_latency \
   -from [get_clocks spi_clk] -to [get_clocks clk]
 # Synchronized crossing, no hold relation between the clocks
 set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks clk]
 
 # Core to SPI: the read word of reg_file, loaded 100 ns after the request and
 # held while spi_slave shifts it out
-set_max_delay 8.500 -ignore_clock_latency \
+set_max_delay $::clk_period -ignore_clock_latency \
   -from [get_clocks clk] -to [get_clocks spi_clk]
 # Held word, no hold relation between the clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_clk]
