@@ -15,16 +15,17 @@ read_sdc $::env(LAYOUT_SDC)
 set_layer_values
 set_dont_use $dont_use_cells
 
-# Core size from the netlist, flops counted as their scan twins
+# Core outline of release 1.0, held so that every revision stays pin
+# compatible. The utilization that the netlist gives is reported below and
+# held to its target by the floorplan check.
 lassign [cell_areas] standard_area macro_area
 set scan_area [scan_swap_area]
 set cell_area [expr {$standard_area + $scan_area + $macro_area}]
-set side [expr {sqrt($cell_area / $core_utilization)}]
 set site [find_site $place_site]
 set site_width [to_um [$site getWidth]]
 set row_height [to_um [$site getHeight]]
-set rows [expr {round($side / $row_height)}]
-set sites [expr {round($rows * $row_height / $site_width)}]
+set rows $core_rows
+set sites $core_sites
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin [expr {$core_ring_space + $pad_length + $bondpad_size + $seal_ring_offset}]
@@ -33,8 +34,8 @@ set margin [expr {$core_ring_space + $pad_length + $bondpad_size + $seal_ring_of
 set core_x [expr {ceil($margin / $site_width) * $site_width}]
 set core_y [expr {ceil($margin / $row_height) * $row_height}]
 set die_side [expr {ceil(max($core_x * 2.0 + $core_width, $core_y * 2.0 + $core_height))}]
-puts [format "floorplan: cells %.0f um2 (standard %.0f, scan swap %.0f, macros %.0f), core side %.1f um" \
-  $cell_area $standard_area $scan_area $macro_area $side]
+puts [format "floorplan: cells %.0f um2 (standard %.0f, scan swap %.0f, macros %.0f), utilization %.2f%%" \
+  $cell_area $standard_area $scan_area $macro_area [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $place_site \
   -die_area [list 0 0 $die_side $die_side] \

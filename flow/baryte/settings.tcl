@@ -8,7 +8,12 @@ set clock_name        clk
 set thread_limit      8
 
 # Floorplan
+# The outline of release 1.0 (2,018.40 x 2,018.52 um core, 2,783 um die),
+# sized there at 53% utilization and fixed since, so that every revision is
+# pin compatible
 set core_utilization  0.53
+set core_rows         534
+set core_sites        4205
 set core_ring_space   60.0
 set pad_length        180.0
 set bondpad_size      70.0
