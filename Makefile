@@ -15,6 +15,16 @@ LEVEL_DIR   := $(BUILD_DIR)/$(LEVEL)
 SIGNOFF_TOML:= signoff/$(LEVEL).toml
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# Speed grades of the one layout, each with its sign-off configuration
+# signoff/GRADE.toml and its design description
+GRADES            := baryte baryte_125
+DESIGN_baryte     := design.json
+DESIGN_baryte_125 := design_125.json
+SIGNOFF_125_TOML  := signoff/baryte_125.toml
+
+# Core clock period of a design description, its first clock
+design_period = $(shell python3 -c 'import json; print(json.load(open("$(1)"))["clocks"][0]["period_ns"])')
+
 PLACED_DEF  := $(LEVEL_DIR)/place/placed.def
 PLACED_V    := $(LEVEL_DIR)/place/placed.v
 FINAL_DEF   := $(LEVEL_DIR)/final/$(LEVEL).def
@@ -25,7 +35,7 @@ comma       := ,
 CI_MUTANTS  ?= 1
 CI_CHECKS   := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
-.PHONY: all bench bench-ci early placed-checks ci signoff model FORCE
+.PHONY: all bench bench-ci bench-125 cases early placed-checks ci signoff model FORCE
 all: synth
 
 FORCE:
@@ -44,17 +54,6 @@ define content_stamp
 endef
 
 # =============================================================================
-# Hand-off release
-# =============================================================================
-
-# The views are those of release 1.1, the metal ECO on the release 1.0 layout
-HANDOFF_FINAL     ?= $(BUILD_DIR)/eco1/final/$(LEVEL)
-HANDOFF_DIR       ?= $(BUILD_DIR)/eco1/handoff
-HANDOFF_NETLIST   ?= $(HANDOFF_DIR)/$(LEVEL).v
-HANDOFF_SIMS_DIR  ?= $(BUILD_DIR)/checks/eco1/handoff
-HANDOFF_SIMS_FILE ?= $(BUILD_DIR)/checks/eco1/handoff_sims.txt
-
-# =============================================================================
 # Tool rules
 # =============================================================================
 
@@ -70,6 +69,9 @@ bench:
 bench-ci:
 	signoff run $(SIGNOFF_TOML) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/bench
 
+bench-125:
+	signoff run $(SIGNOFF_125_TOML) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench_125
+
 # The placement run writes its DEF and netlist beside its database
 $(PLACED_DEF) $(PLACED_V): $(LEVEL_DIR)/place/placed.odb ;
 
@@ -81,19 +83,47 @@ placed-checks: $(PLACED_DEF)
 	signoff run $(SIGNOFF_TOML) --only placement,macros,grid -D layout=$(LEVEL_DIR)/place/placed \
 	  --out $(BUILD_DIR)/signoff/placed
 
-# The whole sign-off of release 1.0 and of the 1.1 ECO, each followed by the
-# project's own checks on its layout; every one runs, and any failure fails
-# the target
+# The whole sign-off of each speed grade on the one layout, each followed by
+# the project's own checks at its core clock period, in a folder of its own.
+# Every one runs, and any failure fails the target.
 SIGNOFF_ARGS ?= -j 8
 
-signoff: final eco-final eco-synth
+signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_TOML) $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan own-checks; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(foreach grade,$(GRADES), \
+	  signoff run signoff/$(grade).toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory own-checks CHECKS_DIR=$(BUILD_DIR)/checks/$(grade) \
+	    IR_REPORT=$(BUILD_DIR)/signoff/$(grade)/report.json \
+	    CLK_PERIOD_NS=$(call design_period,$(DESIGN_$(grade))) || status=1;) \
 	exit $$status
+
+# =============================================================================
+# Failing endpoints at a period
+# =============================================================================
+
+# The endpoints of a routed layout below WORKLIST_SLACK at the slow corner,
+# grouped by lane stage and unit, on sign-off's parasitics. Run 015 read the
+# release 1.0 final database at 8.0 ns this way.
+WORKLIST_DEF    ?= $(FINAL_DEF)
+WORKLIST_SPEF   ?= $(BUILD_DIR)/signoff/$(LEVEL)_125/parasitics/slow_1p08V_125C.spef
+WORKLIST_PERIOD ?= 8.0
+WORKLIST_SLACK  ?= 0.0
+WORKLIST_DIR    ?= $(BUILD_DIR)/checks/worklist
+
+.PHONY: worklist
+worklist:
+	@mkdir -p $(WORKLIST_DIR)
+	@test -s $(WORKLIST_DEF) || { echo "worklist: no layout $(WORKLIST_DEF)"; exit 1; }
+	@test -s $(WORKLIST_SPEF) || { echo "worklist: no parasitics $(WORKLIST_SPEF)"; exit 1; }
+	@for mode in func mbist; do \
+	  ENDPOINT_DEF=$(WORKLIST_DEF) ENDPOINT_SPEF=$(WORKLIST_SPEF) ENDPOINT_SDC=constraints/$$mode.sdc \
+	  ENDPOINT_CORNER=slow ENDPOINT_REPORT=$(WORKLIST_DIR)/$$mode.txt ENDPOINT_SLACK_MAX=$(WORKLIST_SLACK) \
+	  CLK_PERIOD_NS=$(WORKLIST_PERIOD) openroad -no_splash -threads 4 -exit scripts/endpoint_slack.tcl \
+	    > $(WORKLIST_DIR)/$$mode.log 2>&1 || { tail -20 $(WORKLIST_DIR)/$$mode.log; exit 1; }; \
+	  echo "mode $$mode"; \
+	  python3 scripts/endpoint_groups.py $(WORKLIST_DIR)/$$mode.txt --below $(WORKLIST_SLACK) || exit 1; \
+	done
 
 # =============================================================================
 # Reference model vectors
@@ -104,12 +134,27 @@ MODEL_ARGS ?=
 model:
 	python3 model/baryte_model.py $(MODEL_ARGS)
 
+# The model regenerates the committed cases of both speed grades. CASES_COMMITTED
+# may name another folder, such as a copy with one case changed, which must fail.
+CASES_DIR       := $(BUILD_DIR)/cases
+CASES_COMMITTED ?= tests/cases
+
+cases:
+	rm -rf $(CASES_DIR)
+	mkdir -p $(CASES_DIR)/out
+	python3 model/gen_cases.py --period $(call design_period,$(DESIGN_baryte)) --out $(CASES_DIR)/out \
+	  > $(CASES_DIR)/baryte.log
+	python3 model/gen_cases.py --period $(call design_period,$(DESIGN_baryte_125)) --out $(CASES_DIR)/out \
+	  > $(CASES_DIR)/baryte_125.log
+	diff -r $(CASES_DIR)/out $(CASES_COMMITTED)
+	@echo "cases: the model gives the committed cases of $(GRADES)"
+
 # =============================================================================
 # Continuous integration
 # =============================================================================
 
 # Each step runs even if an earlier one failed, and the summary counts them.
-CI_STEPS := bench-ci eco-bench eco-cases synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim
+CI_STEPS := bench-ci bench-125 cases synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim
 
 ci:
 	@passed=0; failed=0; \

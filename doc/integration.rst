@@ -200,6 +200,8 @@ Release   Metal revision  ID at 4 surv.    Behaviour
                                            ``COMMAND_DROPPED`` (erratum)
 1.1       1               0x42540114       ``COMMAND_DROPPED`` also set when ``LINK_RESET``
                                            meets commands held on the core side
+2.0       0               0x42540204       As 1.1, on new base layers, in speed grades of
+                                           117.6 MHz and 125 MHz
 ========  ==============  ===============  ================================================
 
 Release 1.1 is a metal-only change of release 1.0. The base layers, the placement,

@@ -277,15 +277,15 @@ come at least 50 ns after ``spi_cs_n`` falls. SPI transfers are ignored while
 
 The registers are listed in the following table. Unlisted addresses read 0 and
 ignore writes. Unused bits read 0. ID bits 31:8 name the chip and its base
-layers, bits 7:4 give the metal revision (0 in revision 1.0, 1 in revision 1.1)
-and bits 3:0 give ``SURVIVORS``, so ID reads 0x42540114 in revision 1.1 at
-``SURVIVORS`` = 4.
+layers (0x425402 from revision 2.0), bits 7:4 give the metal revision (0 in
+revision 2.0) and bits 3:0 give ``SURVIVORS``, so ID reads 0x42540204 in revision
+2.0 at ``SURVIVORS`` = 4.
 
 =======  ===============  ======  ============  ==================================================
 Addr     Name             Access  Reset         Content
 =======  ===============  ======  ============  ==================================================
-0x00     ID               RO      0x42540110+S  Bits 3:0 ``SURVIVORS``, bits 7:4 metal
-                                                revision, bits 31:8 0x425401
+0x00     ID               RO      0x42540200+S  Bits 3:0 ``SURVIVORS``, bits 7:4 metal
+                                                revision, bits 31:8 0x425402
 0x01     CONTROL          RW      0             Bit 0 ``LINK_RESET``
 0x02     ACTION           WO      none          Bit 0 ``MBIST_START``, bit 1 ``GAIN_COMMIT``,
                                                 reads 0

@@ -53,9 +53,10 @@ The RTL is frozen. Later changes are made as ECOs on the frozen layout.
 1.2 Revisions
 -------------
 
-Release 1.0 is the frozen design. Release 1.1 is a metal-only ECO of its final
-layout. Its RTL changes are patches in ``eco/1.1`` that the build applies to a
-copy of the sources, and its logic is built from spare gates (section 11.2). The
+Release 1.0 is the first design. Release 1.1 is a metal-only ECO of its final
+layout, whose logic was built from spare gates (section 11.2). Revision 2.0 holds
+the change of release 1.1 in its sources and has new base layers. Its one layout is
+sold in two speed grades, with ``clk`` at 8.5 ns and at 8.0 ns (125 MHz). The
 releases are listed in the following table.
 
 =======  ==============  ================================================================
@@ -65,6 +66,8 @@ Release  Metal revision  Change
 1.1      1               ``COMMAND_DROPPED`` is set when ``LINK_RESET`` rises while the
                          core clock domain holds a command (interface specification,
                          section 4.1). ID bits 7:4 give the metal revision
+2.0      0               New base layers with the change of 1.1, ID bits 31:8 0x425402,
+                         speed grades of 117.6 MHz and 125 MHz
 =======  ==============  ================================================================
 
 In release 1.1 ``gray_fifo`` gives its write side a flag, set while the write

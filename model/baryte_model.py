@@ -53,14 +53,9 @@ LINK_RELEASE_LATE  = 12
 SPI_START_LATE     = 20.0
 
 # LINK_RESET reaches the link domain and the core side of link_fifo after the
-# toggle synchronizer and the CONTROL register, ns after edge 40
-LINK_HOLD_EARLY    = 2 * CLK_NS
-LINK_HOLD_LATE     = 4 * CLK_NS
-
-# window_buffer takes a frame's END record, ns after the last byte's cycle starts:
-# byte sampled, END built, written, write pointer synchronized, record taken
-END_TAKE_EARLY     = 70.0 + 2 * CLK_NS
-END_TAKE_LATE      = 90.0 + 8 * CLK_NS
+# toggle synchronizer and the CONTROL register, clk periods after edge 40
+LINK_HOLD_EARLY    = 2
+LINK_HOLD_LATE     = 4
 
 # rst_n falls within two link cycles of its entry
 RESET_FALL_LATE    = 2 * LINK_NS
@@ -87,6 +82,27 @@ COMMAND_BYTES      = 12
 # Commands that a stopped link clock can hold back: command FIFO, command
 # builder, traceback and every kept set
 STOP_BACKLOG = 12
+
+# Commands that wait with the link clock stopped without holding back the lane:
+# the command FIFO's 4 words on its core side and the one held by cmd_builder
+CMD_FIFO_WORDS = 4
+CMD_WAIT_MOST  = CMD_FIFO_WORDS + 1
+
+# The FIFO's read pointer reaches clk through two flip-flops. A command that the
+# link side moves into its output register at a link edge is still counted by the
+# core clock domain at the first and second rising clk edges after that edge, and
+# at the third when the first stage goes metastable (interface specification,
+# section 4.1): certainly at a clk edge up to 2 periods after the link edge, and
+# certainly not at one more than 3 periods after it.
+COUNT_SURE     = 2
+COUNT_LATE     = 3
+
+
+def end_take(clk_ns):
+    """Earliest and latest take of a frame's END record by window_buffer, ns after
+    the last byte's cycle starts: byte sampled, END built, written, write pointer
+    synchronized, record taken"""
+    return 70.0 + 2 * clk_ns, 90.0 + 8 * clk_ns
 
 
 def survivors_from_package(path=None):
@@ -117,6 +133,11 @@ class Command:
         self.fate = None
         self.logged = False
 
+        # The time from which the core clock domain no longer counts the command,
+        # when known better than from its pins, and whether a reset has emptied it
+        self.core_end = None
+        self.gone = False
+
 
 class SpiAction:
     def __init__(self, kind, addr, data, span):
@@ -130,13 +151,19 @@ class SpiAction:
 
 
 class Model:
-    def __init__(self, survivors):
+    def __init__(self, survivors, clk_ns=CLK_NS):
         self.survivors = survivors
+        self.clk_ns = clk_ns
+        self.hold_early = LINK_HOLD_EARLY * clk_ns
+        self.hold_late = LINK_HOLD_LATE * clk_ns
+        self.take_early, self.take_late = end_take(clk_ns)
+        self.count_sure = COUNT_SURE * clk_ns
+        self.count_late = COUNT_LATE * clk_ns
         self.timeline = Timeline()
         self.regs = Registers(survivors, self.timeline)
         self.buffer = WindowBuffer()
         self.tracks = [ChannelTrack(survivors) for _ in range(CHANNELS)]
-        self.lane = LaneTiming(self.timeline, survivors)
+        self.lane = LaneTiming(self.timeline, survivors, clk_ns)
         self.now = 0.0
         self.spi_free = self.timeline.span(0.0)
         self.cs_gap = 50.0
@@ -148,6 +175,7 @@ class Model:
         self.out = []
         self.waited = 0
         self.elapsed = 0.0
+        self.forming = []
 
     # =========================================================================
     # Stimulus
@@ -204,17 +232,34 @@ class Model:
         self.now += (periods + 1) * LINK_NS
         self.out.append(word(OP_CLK_STOP, periods))
 
-    def op_link_reset_on_command(self, data, offset, gap):
+    def op_link_reset_on_command(self, data, offset, gap, transfer='set'):
         """One step of the LINK_RESET sweep across a command on cmd_out. The write that
         sets LINK_RESET is issued first, with spi_cs_n falling 'gap' ns before edge 1.
         The frame follows, and its closes form commands while the link clock is stopped
         after it. The clock restarts so that the first command's byte 'offset' is
         launched in the link cycle in which LINK_RESET lands. Offsets 1 to 11 cut the
         command after that many bytes. At offset 0 its first byte is cut before the
-        bench samples it, and at -1 it is lost in the FIFO. Offset 12 lets it finish.
-        Every later command of the frame is lost in the FIFO."""
-        if not -1 <= offset <= 12:
-            raise CaseError('sweep offset outside -1 to 12')
+        bench samples it, and at -1 to -4 it is lost in the FIFO or the output register.
+        Offset 12 lets it finish. Every later command of the frame is lost in the FIFO
+        or the output register.
+
+        The frame may close 1 to 5 windows, as many as the FIFO and cmd_builder hold
+        while the link clock is stopped. The set edge sets COMMAND_DROPPED (revision
+        1.1) when the core clock domain still counts one of them (see core_holds), so
+        the model records for each command the link edge at which the link side moves
+        it into the FIFO's output register: the first one a link period before its
+        first byte, the second at the first byte of the first one, and every later one
+        not before the first byte of the command before it.
+
+        'transfer' 'write0' makes the write one of 0 while LINK_RESET is clear, and
+        'cut' makes it a write of 1 cut after edge 39. Neither has an effect: the
+        commands wait in the FIFO and cmd_builder at the time where the write would
+        take effect, and then all leave whole. 'offset' is then at most -3."""
+        if transfer not in ('set', 'write0', 'cut'):
+            raise CaseError(f'sweep transfer {transfer} unknown')
+        lowest, highest = (-4, 12) if transfer == 'set' else (-12, -3)
+        if not lowest <= offset <= highest:
+            raise CaseError(f'sweep offset outside {lowest} to {highest}')
         if self.pending or self.spi_free.hi > self.now:
             raise CaseError('sweep step while the SPI thread may be busy')
         if self.regs.link_reset:
@@ -226,8 +271,14 @@ class Model:
         issue = self.now
         previous_gap = self.cs_gap
         self.op_cs_gap(gap)
-        self.op_write(ADDR_CONTROL, 1, exact=True)
-        land = self.pending[-1].land
+        if transfer == 'cut':
+            # The instant where the write would have taken effect at its edge 40
+            self.op_cut(ADDR_CONTROL, 1, 39)
+            last = issue + SPI_OFFSET + gap + 39 * SCLK_NS
+            land = self.timeline.span(last + self.hold_early, last + self.hold_late)
+        else:
+            self.op_write(ADDR_CONTROL, 1 if transfer == 'set' else 0, exact=True)
+            land = self.pending[-1].land
         self.op_cs_gap(previous_gap)
 
         # Link cycle of the landing, rising edges at 10 ns past each model step
@@ -240,6 +291,8 @@ class Model:
         formed = self.commands[count:]
         if not formed:
             raise CaseError('sweep frame closes no window')
+        if len(formed) > CMD_WAIT_MOST:
+            raise CaseError('sweep frame closes more windows than the command path holds')
         self.op_idle(SWEEP_STOP_LEAD)
 
         # The clock stops after the next falling edge, and its first rising edge
@@ -254,8 +307,31 @@ class Model:
             timing = command.timing
             if not timing.formed.lo > stop:
                 raise CaseError('a sweep command may leave before the link clock stops')
-            if not timing.formed.hi + 4 * CLK_NS < restart:
+            if not timing.formed.hi + 4 * self.clk_ns < restart:
                 raise CaseError('a sweep command may be formed after the link clock restarts')
+            if not timing.formed.hi < land.lo:
+                raise CaseError('a sweep command may be formed after the write takes effect')
+
+        # Link edges that move each command into the output register
+        for number, command in enumerate(formed):
+            if number == 0:
+                move = (first - LINK_NS, first - LINK_NS)
+            else:
+                move = (first + (COMMAND_BYTES + 1) * LINK_NS * (number - 1),
+                        first + (COMMAND_BYTES + 2) * LINK_NS * (number - 1))
+            command.core_end = self.timeline.span(move[0] + self.count_sure, move[1] + self.count_late)
+
+        if transfer != 'set':
+            if not land.hi < formed[0].core_end.lo - self.count_sure:
+                raise CaseError('a waiting command may leave before the write would take effect')
+            for number, command in enumerate(formed):
+                pins = command.timing.pins
+                command.fate = 'sent'
+                pins.lo = first + (COMMAND_BYTES + (COMMAND_BYTES + 1) * number) * LINK_NS
+                pins.hi = first + (COMMAND_BYTES + (COMMAND_BYTES + 2) * number) * LINK_NS
+            self.out.append(word(OP_CLK_STOP, periods))
+            self.now = restart
+            return
 
         for number, command in enumerate(formed):
             pins = command.timing.pins
@@ -273,6 +349,94 @@ class Model:
             self.out.append(word(OP_CMD_CUT, offset))
         self.out.append(word(OP_CLK_STOP, periods))
         self.now = restart
+
+    def op_link_reset_on_forming(self, data, gap, periods, tail):
+        """One step of the LINK_RESET sweep across the formation of a command. The step
+        follows rst_n, so that the lane is idle and every step starts from the same
+        state. The write that sets LINK_RESET is issued first, with spi_cs_n falling
+        'gap' ns before edge 1, and the frame follows and closes one window. The link
+        clock stops after the frame's END record is written and restarts 'periods'
+        periods later, after the set edge and the formation. A STATUS read follows the
+        restart, then 'tail' idle link cycles, by which the read has ended.
+
+        COMMAND_DROPPED is set wherever the set edge falls (interface specification,
+        section 4.1). A command formed before it waits in the FIFO, one that the FIFO
+        takes at the set edge is held by cmd_builder, and one formed later is discarded
+        while LINK_RESET is set. The command is lost in every case. The step records
+        edge 40, the set edge and the formation against the frame for forming_check."""
+        if self.pending or self.spi_free.hi > self.now:
+            raise CaseError('forming step while the SPI thread may be busy')
+        if self.regs.link_reset:
+            raise CaseError('forming step while LINK_RESET is set')
+        if self.lane.windows:
+            raise CaseError('forming step while the lane may hold a window')
+
+        previous_gap = self.cs_gap
+        self.op_cs_gap(gap)
+        self.op_write(ADDR_CONTROL, 1, exact=True)
+        write = self.pending[-1]
+        land = write.land
+        self.op_cs_gap(previous_gap)
+
+        start = self.now
+        count = len(self.commands)
+        self.op_frame(data)
+        last = start + (len(data) - 1) * LINK_NS
+        if len(self.commands) != count + 1:
+            raise CaseError('forming step frame must close exactly one window')
+        command = self.commands[-1]
+        formed = command.timing.formed
+        self.op_idle(SWEEP_STOP_LEAD)
+
+        stop = self.now + LINK_NS
+        restart = stop + periods * LINK_NS
+
+        # Set at the set edge or, for a command formed at or after it, at the edge after
+        # the formation
+        event = self.timeline.span(min(land.lo, formed.lo + self.clk_ns), max(land.hi, formed.hi + self.clk_ns))
+        if not formed.lo > stop:
+            raise CaseError('the forming step command may leave before the link clock stops')
+        if not event.hi < restart:
+            raise CaseError('the link clock may restart before the forming step is decided')
+        if not self.spi_free.hi <= restart:
+            raise CaseError('the forming step write may outlast the stop')
+        self.regs.event(COMMAND_DROPPED, event)
+        command.fate = 'killed'
+        command.gone = True
+        command.timing.pins.lo = formed.lo
+        command.timing.pins.hi = formed.hi + self.clk_ns
+        self.forming.append(tuple(round(value - last, 3) for value in
+                                  (write.edges[1].lo, land.lo, land.hi, formed.lo, formed.hi)))
+        self.out.append(word(OP_CLK_STOP, periods))
+        self.now = restart
+
+        self.op_read(ADDR_STATUS)
+        item = self.out[-1]
+        self.op_idle(tail)
+        if self.spi_free.hi > self.now:
+            raise CaseError('the forming step read may outlast its tail')
+        self.advance(self.now)
+        if self.pending or not item.value >> COMMAND_DROPPED & 1:
+            raise CaseError('COMMAND_DROPPED not certainly set at the forming step read')
+
+    def op_forming_check(self):
+        """Checks the forming steps since the last check. The formation bounds must be
+        the same in every step, edge 40 must move by less than one clk period from step
+        to step, and the set edges must run from at or before the FIFO's take edge of
+        the earliest formation (one clk period after it) to at or after that of the
+        latest. The set edge then meets every take edge that the bounds allow."""
+        steps = sorted(self.forming)
+        self.forming = []
+        bounds = {step[3:] for step in steps}
+        if len(bounds) != 1:
+            raise CaseError('forming steps with different formation bounds')
+        earliest, latest = bounds.pop()
+        if steps[0][2] > earliest + self.clk_ns:
+            raise CaseError('forming sweep starts after the earliest take edge')
+        if steps[-1][1] < latest + self.clk_ns:
+            raise CaseError('forming sweep ends before the latest take edge')
+        if any(after[0] - before[0] >= self.clk_ns for before, after in zip(steps, steps[1:])):
+            raise CaseError('forming sweep steps by a clk period or more')
 
     def op_test_write(self, addr, data):
         """A register write in test mode on clk, timed as the testbench makes it. It
@@ -325,12 +489,12 @@ class Model:
                 raise CaseError('an exact write while the SPI thread may be busy')
             first = self.now + SPI_OFFSET + self.cs_gap
             last = first + 39 * SCLK_NS
-            action.land = self.timeline.span(last + LINK_HOLD_EARLY, last + LINK_HOLD_LATE)
+            action.land = self.timeline.span(last + self.hold_early, last + self.hold_late)
             action.land.exact = True
             action.edges = (self.timeline.span(first), self.timeline.span(last))
         else:
-            action.land = self.timeline.span(start_lo + edge40 + LINK_HOLD_EARLY,
-                                             start_hi + edge40 + SPI_START_LATE + LINK_HOLD_LATE)
+            action.land = self.timeline.span(start_lo + edge40 + self.hold_early,
+                                             start_hi + edge40 + SPI_START_LATE + self.hold_late)
             action.edges = (self.timeline.span(start_lo + self.cs_gap, start_hi + SPI_START_LATE + self.cs_gap),
                             self.timeline.span(start_lo + edge40, start_hi + SPI_START_LATE + edge40))
         self.pending.append(action)
@@ -374,7 +538,7 @@ class Model:
         for action in writes:
             action.edges[1].hi = min(action.edges[1].hi, -CS_HIGH_SHORTEST)
             action.edges[1].lo = min(action.edges[1].lo, action.edges[1].hi)
-            action.land.hi = min(action.land.hi, action.edges[1].hi + LINK_HOLD_LATE)
+            action.land.hi = min(action.land.hi, action.edges[1].hi + self.hold_late)
             action.land.lo = min(action.land.lo, action.land.hi)
         self.out.append(word(OP_SPI_WAIT))
 
@@ -425,6 +589,10 @@ class Model:
                 command.fate = 'killed'
             else:
                 raise CaseError('rst_n may cut a command on the link')
+
+        # rst_n empties the command path, so no command before it counts at a later set edge
+        for command in self.commands:
+            command.gone = True
 
         self.cut_pending = False
         self.regs.reset()
@@ -507,7 +675,7 @@ class Model:
         for set_span, clear_span in self.link_resets:
             if timing.pins.hi < set_span.lo:
                 continue
-            if clear_span is not None and timing.formed.lo > clear_span.hi + 2 * CLK_NS:
+            if clear_span is not None and timing.formed.lo > clear_span.hi + 2 * self.clk_ns:
                 continue
             if timing.formed.lo > set_span.hi and (clear_span is None or timing.formed.hi < clear_span.lo):
                 dropped = True
@@ -539,6 +707,37 @@ class Model:
                 if command.fate is None:
                     command.fate = 'dropped' if command.logged else 'sent'
 
+    def core_end(self, command):
+        """Span of the time from which the core clock domain no longer counts a
+        command: 2 clk periods (3 with a metastable first stage) after the link edge
+        that moves it into the FIFO's output register. That edge comes one link period
+        before its first byte is launched, or up to 14 before it while the serializer
+        is busy with the command before."""
+        if command.core_end is not None:
+            return command.core_end
+        pins = command.timing.pins
+        return Span(pins.lo - (2 * COMMAND_BYTES + 2) * LINK_NS + self.count_sure,
+                    pins.hi - (COMMAND_BYTES + 1) * LINK_NS + self.count_late)
+
+    def core_holds(self, when):
+        """Whether the core clock domain counts a command in the cycle that ends with
+        the set edge of LINK_RESET, which lies within 'when': True, False or None
+        (unknown). A command is counted from the cycle after cmd_builder forms it
+        (cmd_builder holds it, also when the FIFO takes it at that edge) until the read
+        pointer that shows it moved to the output register has crossed to clk."""
+        unknown = False
+        for command in self.commands:
+            if command.gone or command.logged or command.fate == 'dropped':
+                continue
+            formed = command.timing.formed
+            end = self.core_end(command)
+            if not formed.lo < when.hi or end.hi < when.lo:
+                continue
+            if formed.hi < when.lo and when.hi <= end.lo:
+                return True
+            unknown = True
+        return None if unknown else False
+
     def done_of(self, window):
         command = window.command
         if command.logged:
@@ -566,6 +765,17 @@ class Model:
             new = data & 1
             if new and not old:
                 self.link_resets.append([action.land, None])
+
+                # Revision 1.1: the set edge sets COMMAND_DROPPED when the core
+                # clock domain still counts a command (interface specification,
+                # section 4.1). A write of 1 to STATUS bit 6 is a transfer of its
+                # own, so it can never meet this event in one cycle.
+                held = self.core_holds(action.land)
+                if held is not False:
+                    self.regs.event(COMMAND_DROPPED, action.land, optional=held is None)
+                for command in self.commands:
+                    if command.fate in ('killed', 'cut'):
+                        command.gone = True
             if old and not new:
                 if self.mbist_end is not None and not self.mbist_end.hi < span.lo:
                     raise CaseError('LINK_RESET cleared during an MBIST run')
@@ -608,7 +818,7 @@ class Model:
         if idle is None:
             raise CaseError('MBIST_START races LANE_IDLE')
 
-        end = self.timeline.span(span.lo + MBIST_SHORTEST * CLK_NS, span.hi + MBIST_LONGEST * CLK_NS)
+        end = self.timeline.span(span.lo + MBIST_SHORTEST * self.clk_ns, span.hi + MBIST_LONGEST * self.clk_ns)
         self.regs.mbist_result.act(span, 0)
         self.regs.mbist_result.act(end, MBIST_PASS)
         self.regs.mbist_busy.act(span, 1)
@@ -642,7 +852,7 @@ class Model:
         """'cut' when LINK_RESET certainly reaches the link before window_buffer takes
         the frame's END record (also before the first byte, which has the same outcome),
         'held' when it is set for the whole frame, None when the frame is received."""
-        take = Span(last + END_TAKE_EARLY, last + END_TAKE_LATE)
+        take = Span(last + self.take_early, last + self.take_late)
         for action in list(self.pending):
             if action.land.lo > take.hi:
                 break
@@ -664,7 +874,7 @@ class Model:
             return 'held', None
         if self.link_resets and self.link_resets[-1][1] is not None:
             clear = self.link_resets[-1][1]
-            if not self.released(clear.hi - LINK_HOLD_LATE, start, clear):
+            if not self.released(clear.hi - self.hold_late, start, clear):
                 raise CaseError('frame starts before the link reset is released')
         return None, None
 
@@ -796,3 +1006,16 @@ class Model:
             value = int.from_bytes(bytes(command.data), 'big')
             result.append((command.mask << 96) | (value & command.mask))
         return result
+
+
+def forming_bounds(survivors, data, clk_ns=CLK_NS):
+    """Earliest and latest formation of the command of the window that the frame
+    'data' closes right after rst_n, ns after the start of its last byte's cycle"""
+    model = Model(survivors, clk_ns)
+    model.op_reset(16)
+    model.op_idle(3)
+    start = model.now
+    model.op_frame(list(data))
+    formed = model.commands[-1].timing.formed
+    last = start + (len(data) - 1) * LINK_NS
+    return formed.lo - last, formed.hi - last

@@ -2,7 +2,11 @@
 # registers.py : register map, gain banks and status bits
 # =============================================================================
 
-ID_BASE        = 0x42540100
+# Chip and base layer revision in ID bits 31:8, 0x425402 from revision 2.0
+ID_BASE        = 0x42540200
+
+# Metal revision in ID bits 7:4, restarting at 0 with each base layer revision
+METAL_REVISION = 0
 
 ADDR_ID        = 0x00
 ADDR_CONTROL   = 0x01
@@ -39,6 +43,11 @@ GAIN_RESET = [
     [0x3000, 0x0800, 0x0040],
     [0x4000, 0x1000, 0x0080],
 ]
+
+
+def id_value(survivors, revision=METAL_REVISION):
+    """ID: bits 31:8 0x425402, bits 7:4 the metal revision, bits 3:0 SURVIVORS."""
+    return ID_BASE | (revision << 4) | survivors
 
 
 def gain_address(cls, g):
@@ -179,7 +188,7 @@ class Registers:
         """(value, mask) of a read sampled within the span 'when'. lane_idle and
         shadow_busy are True, False or None (unknown)."""
         if addr == ADDR_ID:
-            return ID_BASE + self.survivors, 0xFFFFFFFF
+            return id_value(self.survivors), 0xFFFFFFFF
         if addr == ADDR_CONTROL:
             return self.control, 0xFFFFFFFF
         if addr == ADDR_IRQ_MASK:

@@ -10,7 +10,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from frames import crc16, build_command, build_frame, parse_frame
 from tracker import SINE, sin_cos, rotate, cordic, select_full, normalize, Context
-from tracker import ChannelTrack, WindowBuffer, METRIC_LOW, METRIC_HIGH
+from tracker import ChannelTrack, WindowBuffer, METRIC_LOW, METRIC_HIGH, CaseError
+from registers import Registers, ADDR_ID, id_value
+from timing import Timeline, Span
+from baryte_model import Model, Command
 
 
 def test_crc():
@@ -175,9 +178,103 @@ def test_close_into_held_side():
     assert [(e.channel, e.elapsed, e.coast, e.fresh, e.overrun) for e in closes] == [(1, 1, True, True, True)]
 
 
+def test_id():
+    # Bits 31:8 0x425402, bits 7:4 the metal revision (0 in revision 2.0), bits 3:0 SURVIVORS
+    assert id_value(4) == 0x42540204
+    assert id_value(4, revision=1) == 0x42540214
+    assert id_value(3) == 0x42540203
+    regs = Registers(4, Timeline())
+    assert regs.read(ADDR_ID, Span(0.0, 0.0), True, False) == (0x42540204, 0xFFFFFFFF)
+
+
+def test_set_edge_count():
+    # A command formed at -1000 ns and moved into the output register at the link
+    # edge at 0 ns is counted at a set edge up to 17 ns after that edge (first or
+    # second clk edge), maybe up to 25.5 ns (third, metastable), never later. The set
+    # edge lies within 17 ns (2 to 4 clk periods after edge 40).
+    model = Model(4)
+    assert (model.count_sure, model.count_late) == (17.0, 25.5)
+    command = Command([0] * 12, 0, None)
+    command.timing = type('T', (), {'formed': Span(-1200.0, -1000.0)})()
+    command.core_end = Span(model.count_sure, model.count_late)
+    command.fate = 'killed'
+    model.commands.append(command)
+    assert model.core_holds(Span(-18.7, -1.7)) is True
+    assert model.core_holds(Span(-8.0, 9.0)) is True
+    assert model.core_holds(Span(1.3, 18.3)) is None
+    assert model.core_holds(Span(21.3, 38.3)) is None
+    assert model.core_holds(Span(25.6, 42.6)) is False
+    assert model.core_holds(Span(-1110.0, -1093.0)) is None
+    assert model.core_holds(Span(-1300.0, -1283.0)) is False
+
+    # A command discarded as it was formed, or emptied by a reset, is not counted
+    command.logged = True
+    assert model.core_holds(Span(-18.7, -1.7)) is False
+    command.logged = False
+    command.gone = True
+    assert model.core_holds(Span(-18.7, -1.7)) is False
+
+
+def test_forming_check():
+    # Each step records edge 40, the set edge bounds and the formation bounds, ns after
+    # the frame's last byte. The FIFO takes the command 1754 ns after it at the earliest
+    # and 1844 ns at the latest, so the set edges must run from at most 1754 ns to at
+    # least 1844 ns, with edge 40 moving by less than one clk period.
+    model = Model(4)
+
+    def sweep(first, last, step, latest=1835.5):
+        model.forming = [(float(edge), edge + 17.0, edge + 34.0, 1745.5, latest)
+                         for edge in range(first, last + 1, step)]
+
+    sweep(1720, 1832, 8)
+    model.op_forming_check()
+
+    # Late start, early end, a step of 9 ns, different formation bounds
+    failing = [(1721, 1832, 8), (1720, 1824, 8), (1720, 1837, 9)]
+    for first, last, step in failing:
+        sweep(first, last, step)
+        try:
+            model.op_forming_check()
+        except CaseError:
+            continue
+        raise AssertionError(f'forming sweep {first} to {last} by {step} accepted')
+    sweep(1720, 1832, 8)
+    model.forming[-1] = model.forming[-1][:4] + (1836.0,)
+    try:
+        model.op_forming_check()
+    except CaseError:
+        pass
+    else:
+        raise AssertionError('forming steps with different bounds accepted')
+
+
+def test_period():
+    # At the 125 MHz grade every bound counted in clk periods follows the period
+    model = Model(4, clk_ns=8.0)
+    assert (model.hold_early, model.hold_late) == (16.0, 32.0)
+    assert (model.take_early, model.take_late) == (86.0, 154.0)
+    assert (model.count_sure, model.count_late) == (16.0, 24.0)
+
+    # The forming sweep's 8 ns step of the 117.6 MHz grade is a whole clk period there
+    def sweep(step):
+        model.forming = [(float(edge), edge + 16.0, edge + 32.0, 1745.5, 1835.5)
+                         for edge in range(1720, 1833, step)]
+
+    sweep(7)
+    model.op_forming_check()
+    sweep(8)
+    try:
+        model.op_forming_check()
+    except CaseError:
+        pass
+    else:
+        raise AssertionError('forming sweep by one clk period accepted at 8.0 ns')
+
+
 TESTS = [test_crc, test_frame_fields, test_table_and_rotate, test_cordic, test_selection_ties,
          test_metric_saturation, test_coast_keeps_tracks, test_traceback_depth, test_window_rules,
-         test_close_into_held_side]
+         test_close_into_held_side, test_id, test_set_edge_count, test_forming_check,
+         test_period]
 
 if __name__ == '__main__':
     failed = 0

@@ -11,6 +11,7 @@ import weakref
 from collections import deque
 from dataclasses import dataclass
 
+# Core clock period of the 117.6 MHz grade, which a model takes unless given another
 CLK_NS     = 8.5
 LINK_NS    = 20.0
 SCLK_NS    = 100.0
@@ -90,9 +91,10 @@ class WindowTiming:
 class LaneTiming:
     """Earliest and latest issue of every branch, in queue order."""
 
-    def __init__(self, timeline, survivors):
+    def __init__(self, timeline, survivors, clk_ns=CLK_NS):
         self.timeline = timeline
         self.survivors = survivors
+        self.clk_ns = clk_ns
         self.sets = 4 if survivors == 4 else 3
         self.reset()
 
@@ -107,7 +109,7 @@ class LaneTiming:
 
     def push(self, channel, bank, branches, close, walk):
         tl = self.timeline
-        clk = CLK_NS
+        clk = self.clk_ns
 
         ready_lo = close.lo
         ready_hi = close.hi + READY_SLACK * clk

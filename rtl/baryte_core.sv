@@ -90,6 +90,7 @@ module baryte_core #(
   wire         ev_epoch_gap;
   wire         ev_frame_good;
   wire         ev_command_dropped;
+  wire         commands_held;
   wire         engine_idle;
   wire         spi_write_toggle;
   wire [6:0]   spi_write_addr;
@@ -753,6 +754,7 @@ module baryte_core #(
     .cmd_ready          (cmd_ready),
     .cmd_word           (cmd_word),
     .ev_command_dropped (ev_command_dropped),
+    .commands_held      (commands_held),
     .link_clk           (link_clk),
     .rst_link_n         (rst_link_n),
     .tx_valid           (tx_valid),
@@ -812,6 +814,7 @@ module baryte_core #(
     .ev_epoch_gap       (ev_epoch_gap),
     .ev_frame_good      (ev_frame_good),
     .ev_command_dropped (ev_command_dropped),
+    .commands_held      (commands_held),
     .engine_idle        (engine_idle),
     .queue_empty        (queue_empty),
     .mbist_start        (mbist_start),

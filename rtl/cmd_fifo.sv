@@ -10,6 +10,7 @@ module cmd_fifo (
   output wire        cmd_ready,
   input  wire [79:0] cmd_word,
   output wire        ev_command_dropped,
+  output wire        commands_held,
 
   // Read side, link clock
   input  wire        link_clk,
@@ -20,25 +21,30 @@ module cmd_fifo (
 );
 
   wire fifo_full;
+  wire fifo_pending;
 
   // While the link is in reset every word is taken and dropped
   assign cmd_ready          = link_reset || !fifo_full;
   assign ev_command_dropped = cmd_valid && link_reset;
 
+  // A command offered now, or words not yet seen taken by the link side
+  assign commands_held      = cmd_valid || fifo_pending;
+
   gray_fifo #(
     .WIDTH     (80),
     .ADDR_BITS (2)
   ) u_fifo (
-    .write_clk   (clk),
-    .write_rst_n (rst_link_core_n),
-    .write_valid (cmd_valid && !link_reset),
-    .write_full  (fifo_full),
-    .write_data  (cmd_word),
-    .read_clk    (link_clk),
-    .read_rst_n  (rst_link_n),
-    .read_valid  (tx_valid),
-    .read_ready  (tx_ready),
-    .read_data   (tx_word)
+    .write_clk     (clk),
+    .write_rst_n   (rst_link_core_n),
+    .write_valid   (cmd_valid && !link_reset),
+    .write_full    (fifo_full),
+    .write_pending (fifo_pending),
+    .write_data    (cmd_word),
+    .read_clk      (link_clk),
+    .read_rst_n    (rst_link_n),
+    .read_valid    (tx_valid),
+    .read_ready    (tx_ready),
+    .read_data     (tx_word)
   );
 
 endmodule

@@ -10,6 +10,7 @@ module gray_fifo #(
   input  wire             write_rst_n,
   input  wire             write_valid,
   output wire             write_full,
+  output wire             write_pending,
   input  wire [WIDTH-1:0] write_data,
 
   // Read side
@@ -42,6 +43,9 @@ module gray_fifo #(
   wire [PTR_BITS-1:0] write_next = write_bin + 1'b1;
 
   assign write_full = write_gray == {~read_gray_synced[PTR_BITS-1 -: 2], read_gray_synced[PTR_BITS-3:0]};
+
+  // Words that the read side has not yet been seen to take
+  assign write_pending = write_gray != read_gray_synced;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin

@@ -34,6 +34,7 @@ module reg_file #(
   input  wire         ev_epoch_gap,
   input  wire         ev_frame_good,
   input  wire         ev_command_dropped,
+  input  wire         commands_held,
   input  wire         engine_idle,
   input  wire         queue_empty,
 
@@ -54,7 +55,10 @@ module reg_file #(
   localparam logic [6:0] ADDR_CLASS_LO     = 7'h08;
   localparam logic [6:0] ADDR_CLASS_HI     = 7'h09;
 
-  localparam logic [31:0] ID_VALUE = 32'h4254_0100 | 32'(SURVIVORS);
+  // Chip and base layer revision in ID bits 31:8, metal revision in bits 7:4
+  localparam logic [23:0] BASE_ID        = 24'h425402;
+  localparam logic [3:0]  METAL_REVISION = 4'd0;
+  localparam logic [31:0] ID_VALUE       = {BASE_ID, METAL_REVISION, 4'(SURVIVORS)};
 
   // Gain reset values, K1 K2 K3 for classes 0 to 3
   localparam logic [15:0] GAIN_RESET [12] = '{
@@ -233,7 +237,11 @@ module reg_file #(
   reg  [15:0] good_frames;
   reg  [15:0] bad_frames;
 
-  wire [6:0] status_event = {ev_command_dropped, gain_drop, mbist_done, mbist_refuse,
+  // Commands still held on the core side are lost when LINK_RESET rises
+  wire link_reset_rise = write_control && spi_write_data[0] && !link_reset;
+  wire reset_drop      = link_reset_rise && commands_held;
+
+  wire [6:0] status_event = {ev_command_dropped || reset_drop, gain_drop, mbist_done, mbist_refuse,
                              ev_epoch_gap, ev_overrun, ev_crc_error};
   wire [6:0] status_clear = write_status ? spi_write_data[6:0] : 7'd0;
 

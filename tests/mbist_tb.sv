@@ -5,7 +5,7 @@
 
 module mbist_tb;
 
-  localparam real CLK_HALF_PERIOD  = 4.25;
+  localparam real CLK_HALF_PERIOD  = 4.0;
   localparam real LINK_HALF_PERIOD = 10.0;
   localparam real LINK_OFFSET      = 3.7;
   localparam real SPI_HALF_PERIOD  = 50.0;
@@ -165,7 +165,7 @@ module mbist_tb;
 
     spi_read(ADDR_ID, value);
     $display("mbist: ID %h", value);
-    if ($isunknown(value) || value[31:8] != 24'h425401) begin
+    if ($isunknown(value) || value[31:8] != 24'h425402) begin
       $display("mbist: ID read back wrong, SPI access does not work");
       failed = 1'b1;
     end

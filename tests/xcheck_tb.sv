@@ -5,7 +5,7 @@
 
 module xcheck_tb;
 
-  localparam real CLK_HALF_PERIOD  = 4.25;
+  localparam real CLK_HALF_PERIOD  = 4.0;
   localparam real LINK_HALF_PERIOD = 10.0;
   localparam real LINK_OFFSET      = 3.7;
   localparam real RESET_LENGTH     = 16.0 * 2.0 * LINK_HALF_PERIOD;

@@ -1,76 +1,15 @@
 # =============================================================================
-# baryte_eco1.toml : sign-off configuration of revision 1.1, the metal ECO
+# baryte_common.toml : sign-off settings common to both speed grades
 # =============================================================================
 
-include = "signoff/baryte.limits.toml"
-design  = "$eco/design.json"
-
-# The patched copy of the RTL, model and bench, its synthesis, and the ECO's
-# final layout. The mutation run of the new logic judges copies of the RTL
-# with -D eco=FOLDER. Everything below the frozen table follows
-# signoff/baryte.toml.
+# CI judges the placed layout with -D layout=build/baryte/place/placed
 [vars]
-eco = "build/eco1"
+layout = "build/baryte/final/baryte"
 
 [files]
-synth = "$eco/synth/baryte.v"
-def   = "$eco/final/baryte.def"
-gds   = "$eco/final/baryte.gds"
-
-# =============================================================================
-# Frozen layout
-# =============================================================================
-
-# A metal-only change on the release 1.0 final layout: the base layers, the
-# placement, the clock tree and the grid on the top metals stay as they are
-[frozen]
-start  = "build/baryte/final/baryte.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "revision 1.1 rewires spare gates of release 1.0 in metal alone"
-
-# =============================================================================
-# ECO targets
-# =============================================================================
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-
-# =============================================================================
-# Modes
-# =============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/mbist.sdc"]
+synth = "build/baryte/synth/baryte.v"
+def   = "$layout.def"
+gds   = "build/baryte/final/baryte.gds"
 
 # =============================================================================
 # Pad libraries

@@ -6,31 +6,25 @@ link, tracks each channel's carrier phase with a Kalman filter whose branches
 carry both hypotheses of every data bit, keeps the best survivors at each bit
 boundary, decides the bits by a 32-deep traceback, and returns phase, frequency
 and decided bits on a second 8-bit link. It is built in IHP SG13G2 with a pad
-ring, runs at 117.6 MHz, and holds nine SRAMs.
+ring, runs at 117.6 MHz or, in its 125 MHz speed grade, at 125 MHz, and holds nine
+SRAMs.
 
 ![Final layout](doc/layout.png)
 
 ## Status
 
-Release 1.1 is a metal-only ECO of release 1.0: `COMMAND_DROPPED` is now set
-when `LINK_RESET` meets commands still held on the core side, and ID bits 7:4
-give the metal revision (ID 0x42540114). Its RTL, model and case changes are
-patches in `eco/1.1` that the build applies to a copy of the 1.0 sources, and
-`eco/1.1/metal.tcl` builds the logic from seven spare gates on the release 1.0
-final database. Release 1.1 is the design of commit acafd30, and release 1.0
-stays the design of commit 4fd9aef, whose layout `make final` rebuilds unchanged.
+Revision 2.0 is a new base-layer revision. It holds the change of release 1.1 in
+its sources: `COMMAND_DROPPED` is set when `LINK_RESET` meets commands still held
+on the core side. ID reads 0x42540204 (bits 31:8 0x425402, metal revision 0). Its
+one layout is sold in two speed grades, each judged by its own configuration,
+`signoff/baryte.toml` with `clk` at 8.5 ns and `signoff/baryte_125.toml` at 8.0 ns.
+Both include `signoff/baryte_common.toml`, which holds the settings they share. The
+cases whose outcome depends on the clock period have a folder of their own for
+8.0 ns (`tests/cases/NAME_125`), and the others serve both grades.
 
-`make signoff` on commit acafd30, in a fresh clone with an empty build folder,
-rebuilt both layouts and ended in **SIGNOFF PASS** for both configurations,
-`signoff/baryte.toml` (1.0 as released) and `signoff/baryte_eco1.toml` (the ECO),
-with the project's own checks passing on both layouts (run 014). The release run
-of the ECO configuration, `signoff run signoff/baryte_eco1.toml --release`, also
-ended in SIGNOFF PASS with nothing open (run 014). `signoff/pending` is empty.
-Later commits change documents and run records, add the proof of the
-equivalent mutant (`make eco-equivalent-mutant`) and mend `make eco-equiv`, whose
-ECO rules now name the 1.0 database apart from `LEVEL_DIR`. `make signoff` reads
-the same files through them.
-The figures below come from the ECO configuration's sign-off in run 014
+Release 1.0 is the design of commit 4fd9aef, and release 1.1, a metal-only ECO of
+its layout, that of commit acafd30. Both were signed off (runs 011 and 014). The
+figures below come from the sign-off of release 1.1 in run 014
 (runs/014-release-1.1.rst) unless the row names another run. The layout picture
 is the ECO's final DEF drawn by `flow/picture.tcl`, reduced to 640 pixels.
 
@@ -38,7 +32,7 @@ is the ECO's final DEF drawn by `flow/picture.tcl`, reduced to 640 pixels.
 |---|---|---|---|---|
 | Core clock, setup in func, shift, capture and mbist, slow and fast corners, 5% OCV | no violation at 8.5 ns, nothing given away against 1.0 | +0.328 ns worst slack (func, slow), as 1.0 | sign-off 014 | met |
 | Hold, every mode, slow and fast | no violation, nothing given away against 1.0 | +0.139 ns worst slack, as 1.0 | sign-off 014 | met |
-| Paths through the new logic, every mode, slow and fast | no violation | setup +3.88 ns (func and mbist, slow), hold +0.35 ns (fast) | `make eco-touched-paths`, run 013 | met |
+| Paths through the new logic, every mode, slow and fast | no violation | setup +3.88 ns (func and mbist, slow), hold +0.35 ns (fast) | run 013 | met |
 | Burst of 32 windows | at most 11,760 cycles | 5,274 cycles | bench `+test=workload` | met |
 | Static IR drop per rail at 1.25 x burst power | at most 2% (1.6% at burst power) | VDD 0.571%, VSS 0.485% (0.456% and 0.388% at 75.9 mW) | sign-off 014, `make ir-figures` | met |
 | Antenna violations | 0 | 0 | sign-off 014 | met |
@@ -47,7 +41,7 @@ is the ECO's final DEF drawn by `flow/picture.tcl`, reduced to 640 pixels.
 | ECO: cells added, removed, moved, resized | 0 each | 0 each | sign-off 014, frozen | met |
 | ECO: frozen ports, pins, pin order, outline, placement, base layers, clock tree, TopMetal1, TopMetal2 | unchanged | 9 of 9 unchanged | sign-off 014, frozen | met |
 | ECO: nets rerouted | recorded | 23 | sign-off 014 | recorded |
-| ECO: masks changed | recorded | Via1 to Via4, Metal2 to Metal5 and their fill | `make eco-masks`, run 013 | recorded |
+| ECO: masks changed | recorded | Via1 to Via4, Metal2 to Metal5 and their fill | run 013 | recorded |
 | Planned size | at most 1.5 x 43,500 cells | 41,028 logic cells in the patched synthesis (43,562 with buffers and ties) | sign-off 014 | met |
 | Die area | at most 7,746,000 um2 | 7,745,089 um2 (2,783 um square) | sign-off 014 | met |
 | Spare cells | about 2% of cell area, 250 um | 7 gates used in group 22; 1.83% left, all 48 groups with free gates, worst register 209 um | run 013 | met |
@@ -55,9 +49,9 @@ is the ECO's final DEF drawn by `flow/picture.tcl`, reduced to 640 pixels.
 | Keep-out, pad order, macro orientation, scan chains | as planned | all checks pass on the ECO's final layout, 8 chains of 937 or 938 flops | floorplan check, run 014 | met |
 | Testbench, gate-level runs | pass | 12 of 12 runs on the patched RTL, 24 of 24 netlist runs | sign-off 014 | met |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | sign-off 014 | met |
-| Mutants of the new logic | every one killed | 17 of 17 killed, 1 proved equivalent in operation | `make eco-mutants`, run 013 | see weaknesses |
+| Mutants of the new logic | every one killed | 17 of 17 killed, 1 proved equivalent in operation | run 013 | see weaknesses |
 | Line and branch coverage | 90% | 6 of 6 items, as 1.0 | sign-off 014 | met |
-| Equivalence, RTL match, crossings | proved, clean | ECO netlist proved equal to the patched synthesis and, by `make eco-equiv`, to the patched RTL; crossings clean | sign-off 014, run 013 | met |
+| Equivalence, RTL match, crossings | proved, clean | ECO netlist proved equal to the patched synthesis and to the patched RTL; crossings clean | sign-off 014, run 013 | met |
 | Scan shift, MBIST, reset X check | pass | pass on the ECO's final netlist | own checks, run 014 | met |
 
 Known weaknesses, none of which fails a check:
@@ -67,8 +61,8 @@ Known weaknesses, none of which fails a check:
   specification, section 4.1; design review E1). The change is defined on the
   core clock domain's view.
 - One mutant of the new logic, which drops `!link_reset` from the rising edge,
-  changes no output. `make eco-equivalent-mutant` proves it equal to the patched
-  RTL with `test_mode` at 0; test mode rests on an argument (run 013).
+  changes no output. It was proved equal to the release 1.1 RTL with `test_mode`
+  at 0; test mode rests on an argument (run 013).
 - The bench masks `COMMAND_DROPPED` at the two offsets of each command where the
   set edge may meet the read pointer's synchronizer, so the two-flop window itself
   is not checked. The sweep across a command's formation rests on the lane's
@@ -91,21 +85,20 @@ Known weaknesses, none of which fails a check:
 
 ## Hand-off views
 
-`make handoff` builds the views of release 1.1 from the ECO's final database
-under `build/eco1/handoff`, and fails when one is missing or empty. The views of
-release 1.1 were built in the clean clone of run 014, after its sign-off. Those of
-release 1.0 are recorded in run 011 and are rebuilt by `make handoff
-HANDOFF_FINAL=build/baryte/final/baryte HANDOFF_DIR=build/baryte/handoff`.
+`make handoff` builds the views from the final database under
+`build/baryte/handoff`, and fails when one is missing or empty. The views of
+release 1.1 were built in the clean clone of run 014, after its sign-off, and those
+of release 1.0 are recorded in run 011.
 
 | View | File | Make target | Run |
 |---|---|---|---|
-| GDS with seal ring and fill | `baryte.gds` | `make handoff` (from `make eco-final`) | 014 |
+| GDS with seal ring and fill | `baryte.gds` | `make handoff` (from `make final`) | 014 |
 | LEF abstract | `baryte.lef` | `make handoff` | 014 |
 | Netlist, without and with supply pins | `baryte.v`, `baryte_pg.v` | `make handoff` | 014 |
 | Liberty, slow, typical and fast | `baryte_CORNER.lib` | `make handoff` | 014 |
 | SPEF, slow, typical and fast | `baryte_CORNER.spef` | `make handoff` | 014 |
 | SDC of func, shift, capture and mbist | `sdc/MODE.sdc` | `make handoff` | 014 |
-| Netlist simulations | `build/checks/eco1/handoff_sims.txt` | `make handoff-sims` | 014 |
+| Netlist simulations | `build/checks/handoff_sims.txt` | `make handoff-sims` | 014 |
 
 ## Documents
 
@@ -118,7 +111,6 @@ HANDOFF_FINAL=build/baryte/final/baryte HANDOFF_DIR=build/baryte/handoff`.
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan and in the revision 1.1 change, their fixes and covering tests |
 | [runs/README.rst](runs/README.rst) | Table of the runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | Tools, their versions and which runs each step |
-| [eco/1.1](eco/1.1) | Revision 1.1: RTL, model and case patches, and the metal ECO script |
 
 ## Build and test
 
@@ -129,20 +121,17 @@ kit in `$PDK_ROOT`, OpenROAD, KLayout, ImageMagick and Python 3, and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage, mutants, the ECO's bench and cases, synthesis, flow through placement, equivalence, early sign-off, floorplan and pad order checks, netlist simulations |
+| `make ci` | The test command: bench, coverage and mutants, the 125 MHz grade's bench, the cases of both grades, synthesis, flow through placement, equivalence, early sign-off, floorplan and pad order checks, netlist simulations |
 | `make synth` | Synthesis into `build/baryte/synth/baryte.v` |
 | `make place` | Floorplan, pads, power grid, scan, placement into `build/baryte/place/` |
-| `make final` | Release 1.0: clock trees, routing, the post-route repair stage, fill, seal ring and GDS into `build/baryte/final/` |
-| `make eco-synth` | Release 1.1: the patched copy of the sources in `build/eco1/src`, synthesized into `build/eco1/synth/` |
-| `make eco-final` | Release 1.1: the metal ECO on the 1.0 final database, fill, seal ring and GDS into `build/eco1/final/` |
-| `make bench` | The testbench's twelve runs through `signoff` (`make eco-bench` for release 1.1) |
-| `make signoff` | Both layouts from a clean checkout to GDS, both sign-offs and the own checks on both layouts |
-| `make eco-equiv` | Proves the ECO's final netlist equal to the patched RTL |
-| `make eco-mutants` | Mutants of the new logic against the bench |
-| `make handoff` | The hand-off views of release 1.1 |
+| `make final` | Clock trees, routing, the post-route repair stage, fill, seal ring and GDS into `build/baryte/final/` |
+| `make bench` | The testbench's twelve runs through `signoff` at 8.5 ns (`make bench-125` at 8.0 ns) |
+| `make cases` | Regenerates the cases of both grades into `build/cases` and compares them with `tests/cases` |
+| `make signoff` | The layout from a clean checkout to GDS, then the sign-off of each grade followed by its own checks |
+| `make handoff` | The hand-off views of the final layout |
 | `make handoff-sims` | Scan, MBIST and reset simulations of the hand-off netlist |
 | `make pad-order` | Regenerates `doc/pad_order.rst` from the final DEF |
-| `python3 model/gen_cases.py` | Regenerates the 1.0 bench cases from the reference model (`make eco-cases` checks the 1.1 ones) |
+| `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model (`--period 8.0` for those of the 125 MHz grade) |
 
 `build/` is not committed. Make it a link to a folder under `/var/cache` on a
 work machine, so that a fresh clone starts empty.
