@@ -7,7 +7,8 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # Core clock
-source [file join [file dirname [info script]] period.sdc]
+set constraints [file dirname [info script]]
+source $constraints/period.sdc
 create_clock -name clk -period $::clk_period [get_ports clk]
 
 # Correlator link and forwarded command clock

@@ -7,7 +7,8 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # Core clock period, for the bounds on the asynchronous pads
-source [file join [file dirname [info script]] period.sdc]
+set constraints [file dirname [info script]]
+source $constraints/period.sdc
 
 # Shift clock, 25 MHz
 create_clock -name scan_clk -period 40.000 -add [get_ports clk]

@@ -38,6 +38,12 @@ proc flatten_sdc {path} {
       if {[file dirname $target] ne $folder || ![file exists $target]} {
         error "$path sources $target, which is not a constraints file"
       }
+      # The view is written for one speed grade, so its period stands as a number
+      if {[file tail $target] eq "period.sdc"} {
+        lappend lines "# Core clock period of the speed grade" \
+          [format "set ::clk_period %.3f" $::env(CLK_PERIOD_NS)]
+        continue
+      }
       lappend lines [flatten_sdc $target]
       continue
     }
