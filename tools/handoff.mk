@@ -17,13 +17,19 @@ handoff_sdc_files = $(subst $(comma), ,$(patsubst $(1):%,%,$(filter $(1):%,$(HAN
 # The timing models are written in this mode
 HANDOFF_MODEL_MODE := func
 
+# Every mode at the 125 MHz grade's period, and the modes on the core clock
+# again at the 117.6 MHz grade's, as sdc/MODE_8p5.sdc
+HANDOFF_PERIOD      := $(call design_period,$(DESIGN_baryte_125))
+HANDOFF_SLOW_PERIOD := $(call design_period,$(DESIGN_baryte))
+HANDOFF_SLOW_MODES  := func mbist
+
 # =============================================================================
 # Views
 # =============================================================================
 
 HANDOFF_LAYOUT   := $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL)_pg.v
 HANDOFF_TIMING   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib $(HANDOFF_DIR)/$(LEVEL)_$(corner).spef)
-HANDOFF_SDC      := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/%.sdc)
+HANDOFF_SDC      := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/%.sdc) $(HANDOFF_SLOW_MODES:%=$(HANDOFF_DIR)/sdc/%_8p5.sdc)
 HANDOFF_VIEWS    := $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_LAYOUT) $(HANDOFF_TIMING) $(HANDOFF_SDC)
 
 .PHONY: handoff pad-order
@@ -76,7 +82,10 @@ $(HANDOFF_DIR)/$(LEVEL)_%.lib $(HANDOFF_DIR)/$(LEVEL)_%.spef: $(HANDOFF_FINAL).o
 	$(call handoff_session,$*,HANDOFF_VIEW=corner HANDOFF_CORNER=$* HANDOFF_MODEL_SDC=$(word 3,$^),$(HANDOFF_DIR)/$(LEVEL)_$*.lib $(HANDOFF_DIR)/$(LEVEL)_$*.spef)
 
 $(HANDOFF_DIR)/sdc/%.sdc: $(wildcard constraints/*.sdc) $(SIGNOFF_TOML) $(HANDOFF_SOURCES)
-	$(call handoff_session,sdc_$*,HANDOFF_VIEW=sdc HANDOFF_MODE=$* HANDOFF_SDC_FILES="$(call handoff_sdc_files,$*)",$@)
+	$(call handoff_session,sdc_$*,HANDOFF_VIEW=sdc HANDOFF_MODE=$* CLK_PERIOD_NS=$(HANDOFF_PERIOD) HANDOFF_SDC_FILES="$(call handoff_sdc_files,$*)",$@)
+
+$(HANDOFF_DIR)/sdc/%_8p5.sdc: $(wildcard constraints/*.sdc) $(SIGNOFF_TOML) $(HANDOFF_SOURCES)
+	$(call handoff_session,sdc_$*_8p5,HANDOFF_VIEW=sdc HANDOFF_MODE=$*_8p5 CLK_PERIOD_NS=$(HANDOFF_SLOW_PERIOD) HANDOFF_SDC_FILES="$(call handoff_sdc_files,$*)",$@)
 
 # =============================================================================
 # Pad order document
