@@ -99,6 +99,34 @@ signoff: final
 	exit $$status
 
 # =============================================================================
+# Lane arithmetic against release 1.0
+# =============================================================================
+
+# Revision 2.0 moved the discriminator's pre-rotation into L3 and narrowed its
+# iterations. With the stage registers made wires, its L2 to L6 arithmetic
+# must equal that of release 1.0 for every sample, table value and hypothesis.
+# LANE_EQUIV_DESIGN may name a folder holding changed copies of the two
+# modules, which must fail.
+LANE_EQUIV_REFERENCE ?= 4fd9aef
+LANE_EQUIV_DIR       ?= $(BUILD_DIR)/checks/lane_equiv
+LANE_EQUIV_DESIGN    ?=
+
+.PHONY: lane-equiv
+lane-equiv:
+	rm -rf $(LANE_EQUIV_DIR)
+	mkdir -p $(LANE_EQUIV_DIR)
+	python3 scripts/lane_equiv.py --reference $(LANE_EQUIV_REFERENCE) --out $(LANE_EQUIV_DIR)
+	$(if $(LANE_EQUIV_DESIGN),cp $(LANE_EQUIV_DESIGN)/design_lane_*.sv $(LANE_EQUIV_DIR)/)
+	cp tests/lane_equiv/lane_equiv_top.sv tests/lane_equiv/lane_equiv.ys $(LANE_EQUIV_DIR)/
+	cd $(LANE_EQUIV_DIR) && yosys -q lane_equiv.ys > yosys.log 2>&1 || { tail -20 yosys.log; exit 1; }
+	cd $(LANE_EQUIV_DIR) && timeout 600 yosys-abc -c "read_aiger lane_miter.aig; dprove" > abc.log 2>&1 \
+	  || { tail -20 abc.log; echo "lane-equiv: the prover did not finish"; exit 1; }
+	@verdict=$$(grep -o 'UNSATISFIABLE\|SATISFIABLE\|UNDECIDED' $(LANE_EQUIV_DIR)/abc.log | tail -1); \
+	if [ "$$verdict" != UNSATISFIABLE ]; then \
+	  echo "lane-equiv: FAIL, the miter is $${verdict:-not decided}"; exit 1; fi; \
+	echo "lane-equiv: PASS, L2 to L6 equal release $(LANE_EQUIV_REFERENCE) for every input"
+
+# =============================================================================
 # Failing endpoints at a period
 # =============================================================================
 

@@ -70,7 +70,9 @@ module lane #(
   wire signed [13:0] sin_value;
   wire signed [13:0] cos_value;
   wire signed [15:0] signed_i;
-  wire signed [15:0] signed_q;
+  wire        [15:0] vector_x;
+  wire signed [16:0] vector_y;
+  wire               vector_half;
   wire signed [15:0] error;
   reg         [15:0] gain_k1;
   reg         [15:0] gain_k2;
@@ -157,22 +159,25 @@ module lane #(
   assign hypothesis = branch[2][0] && !coast_by_tag[tag[2]];
 
   lane_rotate u_rotate (
-    .lane_clk   (lane_clk),
-    .sample_i   (sample_i),
-    .sample_q   (sample_q),
-    .sin_value  (sin_value),
-    .cos_value  (cos_value),
-    .hypothesis (hypothesis),
-    .signed_i   (signed_i),
-    .signed_q   (signed_q)
+    .lane_clk    (lane_clk),
+    .sample_i    (sample_i),
+    .sample_q    (sample_q),
+    .sin_value   (sin_value),
+    .cos_value   (cos_value),
+    .hypothesis  (hypothesis),
+    .signed_i    (signed_i),
+    .vector_x    (vector_x),
+    .vector_y    (vector_y),
+    .vector_half (vector_half)
   );
 
   // L4 to L6 discriminator
   lane_discrim u_discrim (
-    .lane_clk (lane_clk),
-    .signed_i (signed_i),
-    .signed_q (signed_q),
-    .error    (error)
+    .lane_clk    (lane_clk),
+    .vector_x    (vector_x),
+    .vector_y    (vector_y),
+    .vector_half (vector_half),
+    .error       (error)
   );
 
   // L6 gain set of the window, zero when coasting

@@ -4,9 +4,10 @@
 module lane_discrim (
   input  wire               lane_clk,
 
-  // L4 input
-  input  wire signed [15:0] signed_i,
-  input  wire signed [15:0] signed_q,
+  // L4 input, start vector in the right half plane
+  input  wire        [15:0] vector_x,
+  input  wire signed [16:0] vector_y,
+  input  wire               vector_half,
 
   // L6 output, phase error with 2^16 = one cycle
   output reg  signed [15:0] error
@@ -18,65 +19,120 @@ module lane_discrim (
     16'd163,  16'd81,   16'd41,   16'd20,   16'd10,  16'd5
   };
 
-  // One iteration, right-hand sides from before the step
-  function automatic [51:0] iterate (input [51:0] state, input int i);
+  // Bits of y before each step and after the last
+  // Over all start vectors (x0 from 0 to 32768, y0 from -32768 to 32768) y
+  // shrinks from -32768..32768 to -77..76 before step 11, and x stays within
+  // 0..76312. Each step sums y only to the width of its range, which keeps the
+  // carry chains that set the next direction short.
+  localparam int Y_BITS [13] = '{17, 17, 16, 15, 14, 14, 13, 12, 11, 10, 9, 8, 7};
+  localparam int X_BITS      = 17;
+
+  // One step on {x, y}, right-hand sides from before the step
+  function automatic [35:0] iterate (input [35:0] vector, input int i);
     logic signed [17:0] x;
     logic signed [17:0] y;
-    logic        [15:0] z;
-    x = state[51:34];
-    y = state[33:16];
-    z = state[15:0];
+    logic signed [17:0] x_next;
+    logic signed [17:0] y_next;
+    x = vector[35:18];
+    y = vector[17:0];
     if (y >= 0) begin
-      iterate = {x + (y >>> i), y - (x >>> i), z + ANGLE[i]};
+      x_next = x + (y >>> i);
+      y_next = y - (x >>> i);
     end else begin
-      iterate = {x - (y >>> i), y + (x >>> i), z - ANGLE[i]};
+      x_next = x - (y >>> i);
+      y_next = y + (x >>> i);
+    end
+    x_next = x_next & ((18'sd1 <<< X_BITS) - 18'sd1);
+    y_next = (y_next <<< (18 - Y_BITS[i+1])) >>> (18 - Y_BITS[i+1]);
+    iterate = {x_next, y_next};
+  endfunction
+
+  // Angle sum of four steps, by the steps that turned up
+  function automatic [15:0] turned (input [3:0] up, input int first);
+    turned = 16'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (up[k]) begin
+        turned = turned + ANGLE[first + k];
+      end
     end
   endfunction
 
-  reg  [51:0] state_l4;
-  reg  [51:0] state_l5;
-  logic [51:0] walk_l4;
-  logic [51:0] walk_l5;
-  logic [51:0] walk_l6;
+  // Stage registers
+  // Each step records whether it turned up (y < 0), and L6 forms the angle
+  // from these bits, so no angle is summed in L4 and L5.
+  reg         [X_BITS-1:0]    x_l4;
+  reg  signed [Y_BITS[4]-1:0] y_l4;
+  reg         [3:0]           up_l4;
+  reg                         half_l4;
+  reg         [X_BITS-1:0]    x_l5;
+  reg  signed [Y_BITS[8]-1:0] y_l5;
+  reg         [7:0]           up_l5;
+  reg                         half_l5;
+  logic       [35:0]          walk_l4;
+  logic       [3:0]           up_walk_l4;
+  logic       [35:0]          walk_l5;
+  logic       [3:0]           up_walk_l5;
+  logic       [35:0]          walk_l6;
+  logic       [3:0]           up_walk_l6;
+  logic       [15:0]          angle;
 
-  // L4 pre-rotation and iterations 0 to 3
+  // L4 iterations 0 to 3
   always_comb begin
-    if (signed_i < 0) begin
-      walk_l4 = {-18'(signed_i), -18'(signed_q), 16'd32768};
-    end else begin
-      walk_l4 = {18'(signed_i), 18'(signed_q), 16'd0};
-    end
+    walk_l4 = {18'(vector_x), 18'(vector_y)};
     for (int i = 0; i < 4; i++) begin
-      walk_l4 = iterate(walk_l4, i);
+      up_walk_l4[i] = walk_l4[17];
+      walk_l4       = iterate(walk_l4, i);
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    state_l4 <= walk_l4;
+    x_l4    <= walk_l4[18 +: X_BITS];
+    y_l4    <= walk_l4[0 +: Y_BITS[4]];
+    up_l4   <= up_walk_l4;
+    half_l4 <= vector_half;
   end
 
   // L5 iterations 4 to 7
   always_comb begin
-    walk_l5 = state_l4;
+    walk_l5 = {18'(x_l4), 18'(y_l4)};
     for (int i = 4; i < 8; i++) begin
-      walk_l5 = iterate(walk_l5, i);
+      up_walk_l5[i-4] = walk_l5[17];
+      walk_l5         = iterate(walk_l5, i);
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    state_l5 <= walk_l5;
+    x_l5    <= walk_l5[18 +: X_BITS];
+    y_l5    <= walk_l5[0 +: Y_BITS[8]];
+    up_l5   <= {up_walk_l5, up_l4};
+    half_l5 <= half_l4;
   end
 
-  // L6 iterations 8 to 11
+  // L6 iterations 8 to 11, of which only the signs of y count
   always_comb begin
-    walk_l6 = state_l5;
+    walk_l6 = {18'(x_l5), 18'(y_l5)};
     for (int i = 8; i < 12; i++) begin
-      walk_l6 = iterate(walk_l6, i);
+      up_walk_l6[i-8] = walk_l6[17];
+      walk_l6         = iterate(walk_l6, i);
     end
   end
 
+  // L6 phase error
+  // Every step adds its angle when it turns down and takes it away when it
+  // turns up, so the error is the sum of all angles, less twice those of the
+  // steps that turned up, plus half a cycle for a start in the left half.
+  always_comb begin
+    angle = {half_l5, 15'd0};
+    for (int i = 0; i < 12; i++) begin
+      angle = angle + ANGLE[i];
+    end
+    angle = angle - 16'(turned(up_l5[3:0], 0) << 1);
+    angle = angle - 16'(turned(up_l5[7:4], 4) << 1);
+    angle = angle - 16'(turned(up_walk_l6, 8) << 1);
+  end
+
   always_ff @(posedge lane_clk) begin
-    error <= walk_l6[15:0];
+    error <= angle;
   end
 
 endmodule

@@ -13,9 +13,12 @@ module lane_rotate (
   // L3 input, data bit 1 of the branch
   input  wire               hypothesis,
 
-  // L3 output
+  // L3 output, the in-phase value for the metric and the discriminator's
+  // start vector in the right half plane
   output reg  signed [15:0] signed_i,
-  output reg  signed [15:0] signed_q
+  output reg         [15:0] vector_x,
+  output reg  signed [16:0] vector_y,
+  output reg                vector_half
 );
 
   reg  signed [29:0] i_cos;
@@ -26,25 +29,21 @@ module lane_rotate (
   wire signed [30:0] sum_q;
   wire signed [17:0] scaled_i;
   wire signed [17:0] scaled_q;
-  wire signed [15:0] rotated_i;
-  wire signed [15:0] rotated_q;
+  wire signed [15:0] limited_i;
+  wire signed [15:0] limited_q;
+  wire               left_half;
+  wire               flip;
 
-  function automatic signed [15:0] saturate (input signed [17:0] value);
+  // Saturation, down to -32767 only where the value is negated next
+  function automatic signed [15:0] saturate (input signed [17:0] value, input logic negated);
     if (value > 18'sd32767) begin
       saturate = 16'sd32767;
+    end else if (negated && value < -18'sd32767) begin
+      saturate = -16'sd32767;
     end else if (value < -18'sd32768) begin
       saturate = -16'sd32768;
     end else begin
       saturate = value[15:0];
-    end
-  endfunction
-
-  // Only -32768 needs the clamp when negated
-  function automatic signed [15:0] negate (input signed [15:0] value);
-    if (value == -16'sd32768) begin
-      negate = 16'sd32767;
-    end else begin
-      negate = -value;
     end
   endfunction
 
@@ -61,13 +60,22 @@ module lane_rotate (
   assign sum_q     = 31'(q_cos) - 31'(i_sin) + 31'sd4096;
   assign scaled_i  = 18'(sum_i >>> 13);
   assign scaled_q  = 18'(sum_q >>> 13);
-  assign rotated_i = saturate(scaled_i);
-  assign rotated_q = saturate(scaled_q);
+  assign limited_i = saturate(scaled_i, hypothesis);
+  assign limited_q = saturate(scaled_q, hypothesis);
 
-  // L3 hypothesis sign
+  // L3 hypothesis sign and the discriminator's turn into the right half plane
+  // The hypothesis negates both values. A negative signed_i turns the vector
+  // by half a cycle, which negates them again, so one conditional negation of
+  // the limited values gives the start vector. Limiting to -32767 before the
+  // negation equals the clamp of 32768 to 32767 after it.
+  assign left_half = hypothesis ? limited_i > 16'sd0 : limited_i < 16'sd0;
+  assign flip      = hypothesis ^ left_half;
+
   always_ff @(posedge lane_clk) begin
-    signed_i <= hypothesis ? negate(rotated_i) : rotated_i;
-    signed_q <= hypothesis ? negate(rotated_q) : rotated_q;
+    signed_i   <= hypothesis ? -limited_i : limited_i;
+    vector_x    <= flip ? 16'(-limited_i) : 16'(limited_i);
+    vector_y    <= flip ? -17'(limited_q) : 17'(limited_q);
+    vector_half <= left_half;
   end
 
 endmodule
