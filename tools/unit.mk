@@ -26,8 +26,12 @@ unit-synth: $(UNIT_NETLIST)
 
 unit-place: $(UNIT_DIR)/place/placed.odb
 
+# Fails when any stage misses the clock after repair
 unit-timing: $(UNIT_DIR)/place/placed.odb
 	@cat $(UNIT_DIR)/place/reports/stages.txt
+	@awk '$$1 ~ /^L[0-9]$$/ && ($$3 == "none" || $$3 < 0) { bad = bad " " $$1 } \
+	  END { if (bad != "") { print "unit-timing: FAIL," bad " below zero slack"; exit 1 } \
+	        print "unit-timing: PASS" }' $(UNIT_DIR)/place/reports/stages.txt
 
 $(UNIT_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(UNIT_DIR)
