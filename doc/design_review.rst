@@ -12,9 +12,11 @@ Baryte-TRK design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was found later by reading
 the same documents. Each finding below was worked through as a concrete case. The
-fixes are in the Baryte-TRK specification and the interface specification. The
+fixes are in the Baryte-TRK specification, the interface specification and the
+integration notes. The
 covering test is a run of the top-level testbench (``+test=NAME``), an assertion
-in the RTL, or a timing run.
+in the RTL, a timing run or a proof. Revision 2.0 was reviewed twice, once on its
+plan and once on its proposed stage map (section 5).
 
 2. Findings of the first review
 ===============================
@@ -124,3 +126,68 @@ E6     low       A host that checks ID against 0x42540104,  ID bits 31:8 name th
                  or takes bits 7:0 as ``SURVIVORS``,        7:4 give the metal revision, 3:0 ``SURVIVORS``
                  rejects revision 1.1                       (section 5.2, integration notes section 10)
 =====  ========  =========================================  ==================================================  ==================================
+
+5. Review of revision 2.0
+=========================
+
+5.1 Plan
+--------
+
+The plan of revision 2.0 was reviewed before the work began. The findings are
+listed in the following table.
+
+=====  ========  =========================================  ==================================================  ==================================
+No.    Severity  Failing case                               Fix                                                 Covered by
+=====  ========  =========================================  ==================================================  ==================================
+V1     high      The discriminator cannot be rebalanced     Each iteration made faster, and the pre-rotation    Run 015 (1.0 layout at 8.0 ns, L5
+                 inside L4 to L6. Twelve equal iterations   joined with the hypothesis sign in L3               -0.172 ns, L4 -0.152 ns), run 017
+                 over three stages leave four in one        (specification 5.1, 5.3). The unit was synthesized  (unit timing at 8.0 ns), sign-off
+                 stage. Release 1.0's worst path, +0.328    and placed alone at 8.0 ns before the chip          of the 125 MHz grade
+                 ns at 8.5 ns, is about -0.17 ns at 8.0 ns
+V2     medium    Metal revision 0 in ID marks revision 2.0  The erratum is keyed to ID bits 31:4 = 0x4254010    ``spi`` run, ID read 0x42540204
+                 as a part with the 1.0 erratum             (interface specification 4.2, 5.2, integration
+                                                            notes section 10)
+V3     medium    The fixed outline leaves 2.4% of the cell  Budget checked at the first synthesis at 8.0 ns.    Floorplan check, 53.0 +/- 0.5%.
+                 area for new logic, 19,700 um2 over        Logic is moved in preference to registers added,    First 2.0 layout trial, 52.58%
+                 805,220 um2                                and a miss is listed rather than the tolerance      (787,510 um2)
+                                                            widened (specification 10.5)
+=====  ========  =========================================  ==================================================  ==================================
+
+5.2 Proposed stage map
+----------------------
+
+The proposed stage map was reviewed by one reviewer who had no part in the
+revision and had only the specification, the interface specification and the
+stage map. The reviewer also checked the 8.0 ns stage budget, the ranges of ``x``
+and ``y``, the metric, the loop closure, the SRAM reads, the crossings, the burst,
+MBIST and scan, and found no fault in them. The findings are listed in the
+following table.
+
+=====  ========  =========================================  ==================================================  ==================================
+No.    Severity  Failing case                               Fix                                                 Covered by
+=====  ========  =========================================  ==================================================  ==================================
+W1     high      The joined negation is not bit-exact for   With ``h = 1`` L3 limits the rotate results to      ``make lane-equiv`` (run 017), a
+                 ``h = 1`` with saturated values. I = Q =   -32767 before the one negation, and forms the       proof of L2 to L6 against release
+                 -32768 at ``phase[31:22]`` = 40 gives      half-plane flag from its own condition              1.0 for every input, which fails
+                 ``x`` = 32768 where section 5.3 gives      (specification 5.3)                                 on a copy with the join's sign
+                 32767. The negation condition differs                                                          dropped. Bench runs against the
+                 from that of ``z``, so a zero sample at                                                        model
+                 ``h = 1`` gives -14591 instead of 18177
+W2     high      Carry-select alone does not shorten the    The steps of L4 and L5 were narrowed to the proved  Run 017, unit timing placed before
+                 chain. Each iteration still holds one      range of ``y``, and the angle sums moved out of L4  repair, L5 -0.150 ns in 1.0 and
+                 full 18-bit carry-propagate add and a      and L5 into L6 (specification 5.1, 5.3)             +0.071 ns in 2.0. Sign-off of the
+                 multiplexer in series, and the moved                                                           125 MHz grade
+                 pre-rotation saves only about 0.02 ns
+W3     medium    The area headroom was measured from        The ceiling is the absolute 824,930 um2 of          Floorplan check. Run 017, unit
+                 53.04%, and the duplicated adders were     standard cells after scan swap, and the change is   area of the discriminator, 41,483
+                 not costed (about 23,000 um2 against       costed from synthesis. It saves area instead,       to 25,549 um2
+                 about 18,700 um2 of room)                  about 14,500 um2 net of the rotate's growth
+                                                            (specification 10.5)
+W4     low       ID 0x42540204 has bits 7:4 = 0, so a host  As V2                                               ``spi`` run, ID read 0x42540204.
+                 that reads the revision from bits 7:4                                                          Interface specification 4.2,
+                 alone takes revision 2.0 for 1.0                                                               integration notes section 10
+=====  ========  =========================================  ==================================================  ==================================
+
+Run 016 laid out the unchanged release 1.0 RTL at 8.0 ns and reached +0.455 ns at
+sign-off, since the repairs upsize the iterations once they aim at 8.0 ns. It
+stands as the fallback should the change of V1 not pay for its area.

@@ -45,17 +45,21 @@ times that power, against 2% per rail. The pads' own current is not included.
 
 The clocks and their sources are listed in the following table.
 
-==================  =====================  ==========  ==========================================
-Pad                 Source                 Frequency   Use
-==================  =====================  ==========  ==========================================
-``clk``             Oscillator             117.6 MHz   Core, lane, SRAMs, MBIST
-``link_in_clk``     Correlator             50 MHz      Link receiver, command serializer;
-                                                       forwarded on ``cmd_out_clk``
-``spi_sclk``        Host                   10 MHz max  SPI shift logic, low when idle
-``clk``             Tester (test mode)     25 MHz max  Every register, in scan shift and capture
-==================  =====================  ==========  ==========================================
+==================  =====================  ============  ==========================================
+Pad                 Source                 Frequency     Use
+==================  =====================  ============  ==========================================
+``clk``             Oscillator             117.6 MHz     Core, lane, SRAMs, MBIST (117.6 MHz grade)
+``clk``             Oscillator             125 MHz max   Core, lane, SRAMs, MBIST (125 MHz grade)
+``link_in_clk``     Correlator             50 MHz        Link receiver, command serializer;
+                                                         forwarded on ``cmd_out_clk``
+``spi_sclk``        Host                   10 MHz max    SPI shift logic, low when idle
+``clk``             Tester (test mode)     25 MHz max    Every register, in scan shift and capture
+==================  =====================  ============  ==========================================
 
-``clk`` and ``link_in_clk`` must run while ``rst_n`` is low and during operation.
+Both speed grades are one layout, built for ``clk`` at 8.0 ns, and each part is
+judged by the sign-off of its grade. A part of the 117.6 MHz grade takes ``clk`` at
+117.6 MHz, and a part of the 125 MHz grade at up to 125 MHz. ``clk`` and
+``link_in_clk`` must run while ``rst_n`` is low and during operation.
 ``cmd_out_clk`` follows ``link_in_clk`` in every state, reset included.
 
 4. Reset and start-up
@@ -82,12 +86,13 @@ after a channel has processed 32 windows.
 
 A host that sets ``LINK_RESET`` in traffic and must know whether corrections were
 lost clears ``COMMAND_DROPPED`` first, writes CONTROL, waits until ``LANE_IDLE``
-reads 1 and then reads STATUS. In revision 1.1 the bit then reports every command
-lost on the core side, including those that waited in the command FIFO. At most
-the command in the link side's output register and the one on the pins can be
-lost without it, and the correlator sees the second cut short. Revision 1.0 sets
-the bit only for commands formed while ``LINK_RESET`` is set (interface
-specification, sections 4.1 and 4.2).
+reads 1 and then reads STATUS. In revisions 1.1 and 2.0 the bit then reports
+every command lost on the core side, including those that waited in the command
+FIFO. At most the command in the link side's output register and the one on the
+pins can be lost without it, and the correlator sees the second cut short.
+Revision 1.0 sets the bit only for commands formed while ``LINK_RESET`` is set
+(interface specification, sections 4.1 and 4.2). A host tells the revisions apart
+by the whole ID (section 10).
 
 5. Timing at the pins
 =====================
@@ -107,7 +112,7 @@ within 45 ns of the rising ``spi_sclk`` edge and ``spi_miso`` is valid within
 6.1 Scan
 --------
 
-The chip has eight scan chains of 937 or 938 registers between ``scan_in[7:0]``
+The chip has eight scan chains of 936 registers between ``scan_in[7:0]``
 and ``scan_out[7:0]``. Every register but the first stage of each synchronizer is
 on a chain. A tester enters scan as follows.
 
@@ -115,7 +120,7 @@ on a chain. A tester enters scan as follows.
    the test clock multiplexers, and the reset synchronizers are bypassed, so
    ``rst_n`` reaches every register directly.
 2. Hold ``rst_n`` high and the functional inputs still.
-3. Shift with ``scan_en`` high and ``clk`` at 25 MHz at most, 938 cycles a pattern.
+3. Shift with ``scan_en`` high and ``clk`` at 25 MHz at most, 936 cycles a pattern.
 4. Capture with ``scan_en`` low for one ``clk`` pulse, then shift again.
 
 ``scan_out`` is gated by ``test_mode`` and stays low in operation.
@@ -125,7 +130,8 @@ on a chain. A tester enters scan as follows.
 
 MBIST runs in operation (``test_mode`` low), at speed on ``clk``, and only with the
 link held. The host sets ``LINK_RESET``, waits until ``LANE_IDLE`` reads 1, writes
-``MBIST_START``, and waits for ``MBIST_DONE`` (5,134 ``clk`` cycles, about 44 us).
+``MBIST_START``, and waits for ``MBIST_DONE`` (5,134 ``clk`` cycles, about 44 us at
+117.6 MHz and 41 us at 125 MHz).
 ``MBIST_RESULT`` then reads 0x00010000 when all nine SRAMs pass. A failing SRAM
 clears the pass bit and sets its own bit (0x00000001 for ``u_win0``, 0x00000010 for
 ``u_ctx2``). Every channel restarts afterwards, so tracking resumes from
@@ -144,9 +150,10 @@ cleared from its outline. Its supply can be taken from the TopMetal1 straps.
 8. Hand-off views
 =================
 
-``make handoff`` builds the views of release 1.1 from the ECO's final layout
-under ``build/eco1/handoff`` (after ``make signoff``, which builds both layouts).
-The views are listed in the following table.
+``make handoff`` builds the views of revision 2.0 from its final layout under
+``build/baryte/handoff`` (after ``make signoff``, which builds the layout and signs
+off both speed grades). One set of views serves both grades, and only the SDC
+comes at each grade's period. The views are listed in the following table.
 
 ==================================  ==========================================================
 View                                Content
@@ -159,14 +166,17 @@ View                                Content
 ``baryte_CORNER.lib``               Timing model at the slow (1.08 V, 125 C), typical
                                     (1.2 V, 25 C) and fast (1.32 V, -40 C) corner
 ``baryte_CORNER.spef``              Parasitics of the final layout at each corner
-``sdc/MODE.sdc``                    Constraints of func, shift, capture and mbist, each
-                                    standing alone
+``sdc/MODE.sdc``                    Constraints of func, shift, capture and mbist with
+                                    ``clk`` at 8.0 ns (125 MHz grade), each standing alone
+``sdc/MODE_8p5.sdc``                Constraints of func and mbist with ``clk`` at 8.5 ns
+                                    (117.6 MHz grade), each standing alone
 ==================================  ==========================================================
 
 The timing models and the SPEF files come from the layout flow's own extraction.
-The sign-off extracts the layout with the kit's rules and reads setup at the slow
-corner about 0.14 ns better than the models do, so the models are the more
-pessimistic.
+The sign-off extracts the layout with the kit's rules. In release 1.1 it read setup
+at the slow corner about 0.14 ns better than the models did, so the models are the
+more pessimistic. Shift and capture run on the 40 ns scan clock, and their views,
+with the asynchronous pads bounded at 8.0 ns, serve both grades.
 
 9. Known weaknesses
 ===================
@@ -179,19 +189,22 @@ pessimistic.
   enable during MBIST).
 * Reads over SPI in test mode are not defined and not tested.
 * A command that the link side has already taken, in its output register or on
-  the pins, is lost at ``LINK_RESET`` without ``COMMAND_DROPPED`` in both
-  revisions (interface specification, section 4.1).
-* The bench checks the revision 1.1 cause of ``COMMAND_DROPPED`` only where its
-  outcome is certain, so the two ``clk`` edges of the read pointer's synchronizer
-  are not checked exactly.
+  the pins, is lost at ``LINK_RESET`` without ``COMMAND_DROPPED`` in every
+  revision (interface specification, section 4.1).
+* The bench checks the cause of ``COMMAND_DROPPED`` added in revision 1.1 only
+  where its outcome is certain, so the two ``clk`` edges of the read pointer's
+  synchronizer are not checked exactly.
 
 10. Revisions
 =============
 
 The revisions are told apart by ID (address 0x00), as given in the following
 table. Bits 31:8 name the chip and its base layers, bits 7:4 the metal revision,
-and bits 3:0 ``SURVIVORS``. A host should check bits 31:8 alone to recognize the
-chip and read the revision from bits 7:4.
+and bits 3:0 ``SURVIVORS``. The metal revision restarts at 0 with new base layers,
+so a host reads the whole ID. The erratum of release 1.0 belongs to ID bits 31:4 =
+0x4254010 alone, and every part with base layers 2 or later behaves as release
+1.1. A host that read bits 7:4 alone would take revision 2.0 for release 1.0
+(interface specification, section 4.2).
 
 ========  ==============  ===============  ================================================
 Release   Metal revision  ID at 4 surv.    Behaviour
@@ -207,3 +220,7 @@ Release   Metal revision  ID at 4 surv.    Behaviour
 Release 1.1 is a metal-only change of release 1.0. The base layers, the placement,
 the pad ring, the clock tree and the power grid are those of release 1.0, so the
 die, the pin positions, the supplies and the timing at the pins are unchanged.
+Release 2.0 is the newest. It has new base layers, placement, clock trees and
+routing, but keeps the pad ring, the pad order, the die and the core outline of
+release 1.0. It is therefore pin compatible with both earlier releases, with the
+same supplies and the same timing at the pins.

@@ -25,7 +25,7 @@ The signal ports of ``baryte_chip`` are listed in the following table. All are
 ==================  ====  =====  ============================================================
 Port                Dir   Bits   Function
 ==================  ====  =====  ============================================================
-``clk``             in    1      Core clock, 117.6 MHz
+``clk``             in    1      Core clock, 117.6 MHz or 125 MHz by speed grade
 ``rst_n``           in    1      Reset, active low, asynchronous
 ``link_in_clk``     in    1      Link clock from the correlator, 50 MHz
 ``link_in_frame``   in    1      High during the 140 bytes of a frame
@@ -181,7 +181,7 @@ being sent is cut off, and the commands in the FIFO and the output register are
 lost. A command that ``cmd_builder`` still holds after the set edge is discarded
 in the next cycle, like every command formed while ``LINK_RESET`` is set.
 
-In revision 1.1 the set edge also sets ``COMMAND_DROPPED`` when the core clock
+From revision 1.1 on the set edge also sets ``COMMAND_DROPPED`` when the core clock
 domain still counts a command as its own in the cycle that ends with that edge.
 This is the case when either of the following holds.
 
@@ -232,14 +232,28 @@ before the CONTROL write and reads STATUS once ``LANE_IDLE`` is 1.
 4.2 Revision 1.0 erratum
 ------------------------
 
-In revision 1.0 (metal revision 0 in ID), setting ``LINK_RESET`` does not set
+In revision 1.0 (ID bits 31:4 = 0x4254010), setting ``LINK_RESET`` does not set
 ``COMMAND_DROPPED``. The commands in the command FIFO and on the link side, and a
 command that the FIFO takes at the set edge, are lost without it, and a host
 cannot tell from STATUS whether corrections were lost. The bit is set in revision
 1.0 only by commands that ``cmd_builder`` offers while ``LINK_RESET`` is set,
 which includes a command that it still holds at the set edge because the FIFO
-is full. A host that must work with both revisions
-reads ID bits 7:4 (section 5.2).
+is full.
+
+The erratum belongs to ID bits 31:4 = 0x4254010 alone. Every part with base
+layers 2 or later behaves as revision 1.1. The metal revision in bits 7:4
+restarts at 0 with each new set of base layers, so a host reads the whole ID
+(section 5.2). A host that read bits 7:4 alone would take revision 2.0 for 1.0.
+The revisions are told apart as given in the following table, with ``SURVIVORS``
+at 4.
+
+========  =============  ==========  ================================================
+Revision  ID bits 31:4   ID          ``LINK_RESET`` with commands held on the core side
+========  =============  ==========  ================================================
+1.0       0x4254010      0x42540104  ``COMMAND_DROPPED`` not set (erratum)
+1.1       0x4254011      0x42540114  ``COMMAND_DROPPED`` set (section 4.1)
+2.0       0x4254020      0x42540204  ``COMMAND_DROPPED`` set (section 4.1)
+========  =============  ==========  ================================================
 
 5. SPI register port
 ====================
@@ -277,9 +291,10 @@ come at least 50 ns after ``spi_cs_n`` falls. SPI transfers are ignored while
 
 The registers are listed in the following table. Unlisted addresses read 0 and
 ignore writes. Unused bits read 0. ID bits 31:8 name the chip and its base
-layers (0x425402 from revision 2.0), bits 7:4 give the metal revision (0 in
-revision 2.0) and bits 3:0 give ``SURVIVORS``, so ID reads 0x42540204 in revision
-2.0 at ``SURVIVORS`` = 4.
+layers (0x425401 in revisions 1.0 and 1.1, 0x425402 from revision 2.0), bits 7:4
+give the metal revision, which restarts at 0 with new base layers (0 in revision
+2.0), and bits 3:0 give ``SURVIVORS``, so ID reads 0x42540204 in revision 2.0 at
+``SURVIVORS`` = 4. A revision is known only from the whole ID (section 4.2).
 
 =======  ===============  ======  ============  ==================================================
 Addr     Name             Access  Reset         Content
@@ -434,7 +449,9 @@ next transfer
 ==============
 
 Port timing is given in the following table. Every budget is taken at the pin of
-the clock named.
+the clock named. The budgets are those of release 1.0 and hold in both speed
+grades, since each is taken against the link, SPI or scan clock, whose periods do
+not change.
 
 ======================================  ==========  =================================  ============
 Ports                                   Clock       Budget                             Modes
@@ -456,4 +473,4 @@ one frame, repeatedly, and prints three figures. ``FIGURE burst_cycles N`` count
 ``clk`` cycles from the last byte of the frame that closes all 32 windows at the
 pins to the last command byte at the pins. ``FIGURE burst_start_ns`` and
 ``FIGURE burst_end_ns`` bound one such burst in simulation time and give the
-window for power. The limit for ``burst_cycles`` is 11,760.
+window for power. The limit for ``burst_cycles`` is 11,760 in both speed grades.

@@ -14,6 +14,9 @@ correlations, decides the navigation data bits by a survivor search, and returns
 the phase and frequency estimates and the decided bits to the correlator. It is a
 single flat level named ``baryte`` in IHP SG13G2. The top module ``baryte_chip``
 holds the pad ring and the core instance ``u_core`` of module ``baryte_core``.
+One layout is sold in two speed grades, each judged by its own sign-off, with
+``clk`` at 8.5 ns (117.6 MHz) and at 8.0 ns (125 MHz). The layout is built against
+the 8.0 ns constraints.
 
 Each channel keeps ``SURVIVORS`` bit-sequence hypotheses (4 to 8, see section 1.1).
 At each bit boundary every survivor spawns two branches, one for each value of the
@@ -25,14 +28,14 @@ The main figures are given in the following table.
 ==========================================  =======================================
 Item                                        Value
 ==========================================  =======================================
-Core clock ``clk``                          117.6 MHz (8.5 ns)
+Core clock ``clk``                          117.6 MHz (8.5 ns) or 125 MHz (8.0 ns)
 Link clock ``link_in_clk``                  50 MHz, asynchronous to ``clk``
 SPI clock ``spi_sclk``                      10 MHz at most, asynchronous
 Channels                                    32
 Epochs per window                           20
 Branches per window                         2 x ``SURVIVORS`` (``SURVIVORS`` if coasted)
 Lane slots                                  10
-Burst deadline                              11,760 ``clk`` cycles (100 us)
+Burst deadline                              11,760 ``clk`` cycles (100 us at 8.5 ns)
 SRAMs                                       9
 ==========================================  =======================================
 
@@ -48,16 +51,23 @@ both documents.
 that value came nearest the first estimate of 31,000 cells. The planned size is the
 first synthesis at 4, corrected to 43,500 cells with buffers and ties. Every rule
 below holds for 4 to 8.
-The RTL is frozen. Later changes are made as ECOs on the frozen layout.
+
+The RTL of release 1.0 was frozen at its release, and release 1.1 was made as an
+ECO on its layout. Revision 2.0 changes the RTL in two places only, the change of
+release 1.1 and the discriminator's stages L3 to L6 (section 5.1). The arithmetic
+of every stage is unchanged bit for bit. ``SURVIVORS``, the SRAMs, every port,
+register, frame and command format, the pad ring and the outline of release 1.0
+are kept. Scan runs at 25 MHz on eight chains as before.
 
 1.2 Revisions
 -------------
 
-Release 1.0 is the first design. Release 1.1 is a metal-only ECO of its final
-layout, whose logic was built from spare gates (section 11.2). Revision 2.0 holds
-the change of release 1.1 in its sources and has new base layers. Its one layout is
-sold in two speed grades, with ``clk`` at 8.5 ns and at 8.0 ns (125 MHz). The
-releases are listed in the following table.
+Release 1.0 is the first design, commit 4fd9aef. Release 1.1, commit acafd30, is a
+metal-only ECO of its final layout, whose logic was built from spare gates
+(section 11.2). Revision 2.0 holds the change of release 1.1 in its sources and has
+new base layers. It keeps the pad ring, pad order, die and core outline of release
+1.0, so it is pin compatible. Its one layout is sold in two speed grades, with
+``clk`` at 8.5 ns and at 8.0 ns. The releases are listed in the following table.
 
 =======  ==============  ================================================================
 Release  Metal revision  Change
@@ -67,10 +77,11 @@ Release  Metal revision  Change
                          core clock domain holds a command (interface specification,
                          section 4.1). ID bits 7:4 give the metal revision
 2.0      0               New base layers with the change of 1.1, ID bits 31:8 0x425402,
-                         speed grades of 117.6 MHz and 125 MHz
+                         speed grades of 117.6 MHz and 125 MHz, discriminator stages
+                         rebuilt (section 5.1)
 =======  ==============  ================================================================
 
-In release 1.1 ``gray_fifo`` gives its write side a flag, set while the write
+From release 1.1 on ``gray_fifo`` gives its write side a flag, set while the write
 pointer differs from the read pointer synchronized into the write clock.
 ``cmd_fifo`` ORs it with ``cmd_valid`` into ``commands_held``, and ``reg_file``
 raises STATUS bit 6 in the cycle in which a CONTROL write takes ``LINK_RESET``
@@ -248,8 +259,9 @@ can't overflow.
 The lane interleaves ten slots. Slot ``s`` issues one update in every cycle ``t``
 with ``t mod 10 = s``, so each update of a branch sees the result of the previous
 one after exactly ten cycles. A slot runs one branch for its 20 updates. The state
-of a slot rides in the pipeline registers. The stage map is shown in the following
-table.
+of a slot rides in the pipeline registers. Each stage has about 6.4 ns of logic at
+8.0 ns and 6.9 ns at 8.5 ns (section 10.1). The stage map of revision 2.0 is shown
+in the following table.
 
 =======  ==========================================================================
 Stage    Work
@@ -257,10 +269,11 @@ Stage    Work
 L0       Predicted phase to table address and quadrant
 L1       Sine and cosine table read and quadrant fold
 L2       Rotate multiplies, four of 16 x 14 bits
-L3       Rotate sums, rounding, saturation, hypothesis sign
-L4       Discriminator pre-rotation and iterations 0 to 3
-L5       Discriminator iterations 4 to 7
-L6       Discriminator iterations 8 to 11, phase error
+L3       Rotate sums, rounding, saturation, hypothesis sign joined with the
+         discriminator's pre-rotation into its start vector
+L4       Discriminator iterations 0 to 3 on ``x`` and ``y``, step signs
+L5       Discriminator iterations 4 to 7 on ``x`` and ``y``, step signs
+L6       Discriminator iterations 8 to 11, angle from the step signs, phase error
 L7       Gain multiplies, three of 16 x 16 bits
 L8       State update of phase, frequency and rate, metric
 L9       Prediction to the next epoch
@@ -270,6 +283,13 @@ The metric accumulation runs beside the loop and is not part of it. Samples are
 fetched one pair ahead into a 64-bit register per slot, and parent contexts one
 turn ahead, so a link write that takes the window SRAM port, or the two-cycle SRAM
 read, never delays an update.
+
+Release 1.0 did the pre-rotation in L4 and carried the angle through L4 to L6.
+Timed at 8.0 ns, its layout fails only in L4 and L5, by up to 0.17 ns (run 015).
+The twelve iterations take equal time, so any split over L4 to L6 leaves four in
+one stage. Revision 2.0 therefore makes each iteration faster. The pre-rotation
+moves into L3, where it shares the hypothesis sign's negation, and L4 and L5
+carry neither the angle nor bits of ``y`` beyond its range (section 5.3).
 
 5.2 Number formats
 ------------------
@@ -333,6 +353,23 @@ with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5``
 (``round(65536 x atan(2^-i) / (2 x pi))``). The right-hand sides of one step use the
 values from before that step. ``x`` and ``y`` stay within 18 bits for every input.
 A zero sample gives ``error = 18177``.
+
+L3 to L6 reach the same ``error`` by another route. Besides ``signed_i`` for the
+metric, L3 forms the start vector, ``x`` and ``y`` after the pre-rotation above,
+with one conditional negation of the saturated rotate results, which joins the
+hypothesis sign with the turn into the right half plane. With ``h = 1`` the
+results are first limited to -32767, which equals the clamp of ``sat16(-(-32768))``
+to 32767. A flag marks a start in the left half plane, ``z = 32768`` above, by its
+own condition, ``rotated_i < 0`` with ``h = 0`` and ``rotated_i > 0`` with
+``h = 1``. L4 and L5 run iterations 0 to 3 and 4 to 7 on ``x`` and ``y`` only,
+each sum of ``y`` only as wide as its proved range, and record whether each step
+turned up (``y < 0``). Over every start vector ``y`` shrinks from -32768..32768 to
+-77..76 before step 11, and ``x`` stays within 0..76312. L6 runs iterations 8 to
+11 and forms the angle as the sum of all ``A[i]``, less twice the ``A[i]`` of the
+steps that turned up, plus 32768 for a start in the left half plane. The result
+equals the arithmetic above bit for bit. ``make lane-equiv`` proves L2 to L6 equal
+to release 1.0 for every input, as a combinational miter with the stage registers
+made wires, and fails on a copy with the join's sign dropped.
 
 Gains (L7). With ``coast`` set all three steps are zero::
 
@@ -515,12 +552,16 @@ The SDC clock names are listed in the following table.
 ===============  ===========================================  ========  ==============
 SDC clock        Source                                       Period    Modes
 ===============  ===========================================  ========  ==============
-``clk``          port ``clk``                                 8.5 ns    func, mbist
+``clk``          port ``clk``                                 8.0 ns    func, mbist
 ``link_clk``     port ``link_in_clk``                         20 ns     func, mbist
 ``cmd_clk``      generated on port ``cmd_out_clk``            20 ns     func, mbist
 ``spi_clk``      port ``spi_sclk``                            100 ns    func, mbist
 ``scan_clk``     port ``clk``                                 40 ns     shift, capture
 ===============  ===========================================  ========  ==============
+
+Every SDC takes the period of ``clk`` from one setting, ``CLK_PERIOD_NS``, which is
+8.0 ns unless set otherwise. The sign-off of the 117.6 MHz grade sets it to 8.5 ns,
+and the bounds that count in core clock periods follow it.
 
 ``cmd_out_clk`` is the link clock taken from the root of its tree. In test mode
 (``test_mode = 1``) the wrapped multiplexers of ``clock_ctrl`` put the link and SPI
@@ -576,10 +617,25 @@ on ``clk``, timed like ``func``.
 10.1 Stage budget
 -----------------
 
-At the slow corner a stage has 8.5 ns less 0.26 ns of uncertainty, the scan flop's
-0.34 ns setup and 0.38 ns clock-to-output, 5% derate (0.43 ns) and clock skew
-(0.2 ns), so about 6.9 ns of logic. A stage that starts at an SRAM output has about
-1 ns, so no logic follows a macro output in that cycle.
+At the slow corner a stage has the period less 0.26 ns of uncertainty, the scan
+flop's 0.34 ns setup and 0.38 ns clock-to-output, 5% derate and clock skew
+(0.2 ns). The budget of each speed grade is given in the following table.
+
+==========================  ==============  ==============
+Item                        117.6 MHz       125 MHz
+==========================  ==============  ==============
+Period                      8.50 ns         8.00 ns
+Uncertainty                 0.26 ns         0.26 ns
+Scan flop setup             0.34 ns         0.34 ns
+Scan flop clock-to-output   0.38 ns         0.38 ns
+Derate, 5%                  0.43 ns         0.40 ns
+Clock skew                  0.20 ns         0.20 ns
+Logic                       about 6.9 ns    about 6.4 ns
+==========================  ==============  ==============
+
+The layout is built against the 8.0 ns budget. A stage that starts at an SRAM
+output has about 1 ns at 8.5 ns and 0.5 ns at 8.0 ns, so no logic follows a macro
+output in that cycle.
 
 10.2 Burst
 ----------
@@ -590,7 +646,9 @@ windows close take ``ceil(64 x SURVIVORS / 10) x 200`` cycles: 7,800 at 6 and
 selection and write-out, a 32-word walk of one word a cycle, the command crossing
 and 12 bytes on the link). The burst so takes about 7,960 cycles at 6 (68% of
 11,760) and 10,560 at 8 (90%). Coasted windows have half the branches and take less.
-The testbench measures the figure (interface specification, section 7).
+The testbench measures the figure (interface specification, section 9). The limit
+of 11,760 cycles holds in both speed grades, 100 us at 8.5 ns and 94.08 us at
+8.0 ns.
 
 10.3 Frame rate
 ---------------
@@ -609,29 +667,36 @@ limit belongs to it.
 10.5 Core and die
 -----------------
 
-The core is square and sized by the floorplan script from the synthesized netlist,
-so that standard cells (with the area that the scan flops add) and macros fill 53%
-of it. The figures of the current netlist are given in the following table.
+The core outline is that of release 1.0, 534 rows of 4,205 sites, and is fixed,
+so that every revision stays pin compatible. Release 1.0 sized it so that standard
+cells (with the area that the scan flops add) and macros filled 53% of it. The
+floorplan check holds the utilization to 53.0 +/- 0.5%, so the standard cells
+after scan swap may total 784,189 um2 at least and 824,930 um2 at most. The figures
+are given in the following table.
 
-==========================================  ====================
+==========================================  ========================
 Item                                        Value
-==========================================  ====================
-Standard cells after scan swap              805,220 um2
+==========================================  ========================
+Core                                        2,018.40 x 2,018.52 um
 Macros                                      1,354,756 um2
-Core side at 53%                            2,018 um
+Standard cells after scan swap, at most     824,930 um2 (53.5%)
+Standard cells, release 1.0                 806,178 um2 (53.04%)
+Standard cells, first 2.0 layout trial      787,510 um2 (52.58%)
 Core ring space, each side                  60 um
 Pad cell, each side                         180 um
 Bond pad beyond the pad cell, each side     70 um
 Seal ring offset, each side                 70 um
 Die side                                    2,783 um
-==========================================  ====================
+==========================================  ========================
 
 The die is core + 2 x 380 um. The plan's estimate of 2,520 um for a 1,900 um core
 left out the 70 um bond pads that sit outside the pad cells. The west side carries
 24 pads, 1,920 um, inside the 2,018 um core edge, so the ring is not pad-limited.
-The outline is frozen with the RTL: a die area of 7,745,089 um2 against the
-specification's limit of 7,746,000 um2. Closure keeps the outline, the 53% starting
-utilization and the keep-out.
+The outline has been fixed since release 1.0, a die area of 7,745,089 um2 against
+the limit of 7,746,000 um2. Closure keeps the outline, the utilization within its
+tolerance and the keep-out. Revision 2.0 stays within the ceiling by moving logic
+rather than adding registers. A standard-cell area above the ceiling is listed as
+a miss, and the tolerance is not widened.
 
 11. Floorplan
 =============
@@ -675,8 +740,8 @@ each SRAM clock is hung on a trunk net of the ``clk`` tree whose arrival lies
 ahead of the read registers, with a repeater every 400 um, the clock
 multiplexers' test inputs on a net early enough for shift mode, and
 ``cmd_out_clk`` on the root of the link tree. Clocking an SRAM ahead gives its read
-path time and covers the macro's input hold. The figures of the final layout at
-the slow corner (extracted) are given in the following table.
+path time and covers the macro's input hold. The figures of the release 1.0 final
+layout at the slow corner (extracted) are given in the following table.
 
 ==================  =========  ================  ==========
 Sinks               Count      Arrival (ns)      Skew (ns)
@@ -697,8 +762,8 @@ the pad pin of each clock port, which the sign-off's extraction does not.
 Spare-cell groups are placed after global placement on a grid, with their inputs
 tied and kept from optimization. Decap cells fill the row space that placement
 left empty and are placed before detailed routing, so that the router sees them.
-The figures of the final layout (sign-off run 010) are given in the following
-table.
+The figures of the release 1.0 final layout (sign-off run 010) are given in the
+following table.
 
 ==============================  ==================  =======================
 Figure                          Value               Target
@@ -710,7 +775,7 @@ Decap area                      799,639 um2
 Decap share of empty rows       65.8%               60% at least
 ==============================  ==================  =======================
 
-The revision 1.1 ECO used 7 gates of group 22 (76.2 um2). 16,819 um2 of spare
+The release 1.1 ECO used 7 gates of group 22 (76.2 um2). 16,819 um2 of spare
 cells remain, 1.83% of the cell area, and every group still holds free gates, so
 no register lies farther than 209 um from one (run 013).
 
