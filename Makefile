@@ -75,8 +75,13 @@ bench-125:
 # The placement run writes its DEF and netlist beside its database
 $(PLACED_DEF) $(PLACED_V): $(LEVEL_DIR)/place/placed.odb ;
 
+# Constraints of both speed grades on the placed layout
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_TOML) --early $(PLACED_DEF)
+	@status=0; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml --early $(PLACED_DEF) || status=1; \
+	done; \
+	exit $$status
 
 # Legal placement, macros and supply connections of the placed layout
 placed-checks: $(PLACED_DEF)
@@ -182,7 +187,7 @@ cases:
 # =============================================================================
 
 # Each step runs even if an earlier one failed, and the summary counts them.
-CI_STEPS := bench-ci bench-125 cases synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim
+CI_STEPS := bench-ci bench-125 cases lane-equiv synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim
 
 ci:
 	@passed=0; failed=0; \
