@@ -147,7 +147,7 @@ figures:
 # Static IR drop from the sign-off report
 # =============================================================================
 
-IR_REPORT ?= $(BUILD_DIR)/signoff/$(LEVEL)/report.json
+IR_REPORT ?= $(BUILD_DIR)/signoff/$(LEVEL)_125/report.json
 IR_SCALE  ?= 1.25
 
 ir-figures:
