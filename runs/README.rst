@@ -8,7 +8,9 @@ Runs
 Each run that decided something has a record beside this file. The table gives
 the stage that each run reached and its main figures. Slack is setup slack of
 ``clk`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns uncertainty,
-unless the record says otherwise.
+at 8.5 ns up to run 014 and at 8.0 ns from run 015 on, unless the record says
+otherwise. A cell area marked (plan) is that of the standard cells after scan swap
+at the floorplan, the others that of every placed standard cell.
 
 ===  =============================  ================  ========  ========  ======  ========  ===  ===============
 Run  Record                         Stage             WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Cell area (um2)
@@ -27,4 +29,8 @@ Run  Record                         Stage             WNS (ns)  TNS (ns)  Hold  
 012  012-rtl-check-x-inputs.rst     sign-off, rtl     n/a       n/a       n/a     n/a       n/a  n/a
 013  013-metal-eco.rst              ECO, sign-off     +0.328    0.000     +0.139  0         0    936,762 (cells)
 014  014-release-1.1.rst            release, views    +0.328    0.000     +0.139  0         0    936,762 (cells)
+015  015-release-1.0-at-8ns.rst     timing at 8.0 ns  -0.172    -2.247    n/a     n/a       n/a  936,762 (cells)
+016  016-unchanged-rtl-at-8ns.rst   sign-off, slack   +0.455    0.000     +0.140  0         n/a  807,216 (plan)
+017  017-discriminator.rst          unit, sign-off    +0.530    0.000     +0.129  0         n/a  787,509 (plan)
+018  018-layout-2.0.rst             sign-off          +0.530    0.000     +0.129  0         0    911,952 (cells)
 ===  =============================  ================  ========  ========  ======  ========  ===  ===============
