@@ -33,4 +33,5 @@ Run  Record                         Stage             WNS (ns)  TNS (ns)  Hold  
 016  016-unchanged-rtl-at-8ns.rst   sign-off, slack   +0.455    0.000     +0.140  0         n/a  807,216 (plan)
 017  017-discriminator.rst          unit, sign-off    +0.530    0.000     +0.129  0         n/a  787,509 (plan)
 018  018-layout-2.0.rst             sign-off          +0.530    0.000     +0.129  0         0    911,952 (cells)
+019  019-release-2.0.rst            release, views    +0.530    0.000     +0.129  0         0    911,952 (cells)
 ===  =============================  ================  ========  ========  ======  ========  ===  ===============
