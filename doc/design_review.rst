@@ -191,3 +191,66 @@ W4     low       ID 0x42540204 has bits 7:4 = 0, so a host  As V2               
 Run 016 laid out the unchanged release 1.0 RTL at 8.0 ns and reached +0.455 ns at
 sign-off, since the repairs upsize the iterations once they aim at 8.0 ns. It
 stands as the fallback should the change of V1 not pay for its area.
+
+6. Review of revision 3.0
+=========================
+
+6.1 Plan
+--------
+
+The plan of revision 3.0 was reviewed before the work began. The findings are
+listed in the following table.
+
+=====  ========  =========================================  ==================================================  ========================================
+No.    Severity  Failing case                               Fix                                                 Covered by
+=====  ========  =========================================  ==================================================  ========================================
+P1     high      The MBIST engine's clock is gated off in   The control state (phase, guard counter, busy,      ``mbist_refuse`` and
+                 cycles where it must act. A start strobe   done, ``bist_en``, ``bist_clear``) stays on the     ``mbist_restart`` runs on the RTL
+                 arrives while the gate's enable is still   free-running clock, the refused-start flag in       and the netlist (``make
+                 0, a refused start must be recorded        ``reg_file`` too. Only the address and data         bench-extra``). The project's MBIST
+                 outside the run, and the guard cycles and  generator is gated, enabled by ``mbist_busy`` over  simulation checks ``MEN`` and
+                 the channel restart come after the         the whole run with its guard cycles                 ``BIST_MEN`` low over the guard
+                 active bit falls                           (specification 12.4)                                cycles at both edges of
+                                                                                                                ``BIST_EN`` and fails on a copy
+                                                                                                                with the guard removed
+P2     medium    Balancing gated banks with the macros      The SRAM read registers stay ungated and the macro  Hold report of ``func`` and
+                 removes the SRAM clock lead, and hold at   clock lead stays a latency target. Gated banks are  ``mbist`` at slow and fast with the
+                 the slow corner becomes about -0.67 ns on  balanced only against the registers that they       macro input paths, hold buffer
+                 1,344 macro inputs                         exchange data with (specification 12.5)             count against 2.0 (run record)
+P3     low       The clock-pin estimate counts every        Each bank is ranked at its own clock from the       Breakdown run record, ranked bank
+                 register at 125 MHz, overstating the link  workload's activity, and SPI banks are left off     table
+                 side and listing SPI banks for no saving   (specification 12.3)
+=====  ========  =========================================  ==================================================  ========================================
+
+6.2 Power section
+-----------------
+
+The power section was reviewed before the RTL was changed, by one reviewer who had
+no part in the revision and had only the specification, the interface
+specification and the power section. The reviewer also worked the ready queue,
+pair buffers, gain and class words, the read word, both FIFOs across their clocks
+and in test mode, scan shift and capture, X after reset, timing of the enables and
+the ten saving figures, and found no fault in them. The findings are listed in the
+following table.
+
+=====  ========  =========================================  ==================================================  ========================================
+No.    Severity  Failing case                               Fix                                                 Covered by
+=====  ========  =========================================  ==================================================  ========================================
+X1     medium    The MBIST generator as one bank that       The generator's gate is a coarse gate. Its          ``mbist`` run and the project's
+                 loads at every edge of its gated clock     registers keep their own step and hold terms, and   MBIST simulation on the netlist,
+                 would advance the address between the two  only banks that load as one word lose their hold    clean result 0x00010000 and seeded
+                 operations at one address, and a clean     multiplexer (specification 12.4)                    faults found in each macro type
+                 run would report all nine macros failing
+X2     medium    A start written during a run, or in its    A start is refused while ``MBIST_BUSY`` is set,     ``mbist_refuse`` run. The start is
+                 last guard cycle, would either restart     its last guard cycles included, and                 accepted only with ``mbist_busy``
+                 the control with the generator mid-march   ``MBIST_REFUSED`` is set (specification 8,          clear in the RTL, so a strobe
+                 or run with its gate shut and report a     interface specification 5.5 and 7)                  never meets the end of a run
+                 pass with no SRAM tested
+X3     low       A frame whose first records arrive during  Stated: such a frame is discarded up to its END     ``mbist_restart`` run
+                 a run and whose END arrives after it       record, as ``window_buffer`` does since release
+                 could be taken with stale records          1.0 (specification 8, interface specification
+                                                            5.5)
+X4     low       ID bits 31:8 left at 0x425402 would make   ID bits 31:8 0x425403, ID 0x42540304, a 3.0 row in  ``spi`` run, ID read 0x42540304
+                 a 3.0 part read as 2.0                     the revision tables (interface specification 4.2,
+                                                            5.2, specification 1.2)
+=====  ========  =========================================  ==================================================  ========================================

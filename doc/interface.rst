@@ -243,7 +243,8 @@ is full.
 The erratum belongs to ID bits 31:4 = 0x4254010 alone. Every part with base
 layers 2 or later behaves as revision 1.1. The metal revision in bits 7:4
 restarts at 0 with each new set of base layers, so a host reads the whole ID
-(section 5.2). A host that read bits 7:4 alone would take revision 2.0 for 1.0.
+(section 5.2). A host that read bits 7:4 alone would take revisions 2.0 and 3.0
+for 1.0.
 The revisions are told apart as given in the following table, with ``SURVIVORS``
 at 4.
 
@@ -253,6 +254,7 @@ Revision  ID bits 31:4   ID          ``LINK_RESET`` with commands held on the co
 1.0       0x4254010      0x42540104  ``COMMAND_DROPPED`` not set (erratum)
 1.1       0x4254011      0x42540114  ``COMMAND_DROPPED`` set (section 4.1)
 2.0       0x4254020      0x42540204  ``COMMAND_DROPPED`` set (section 4.1)
+3.0       0x4254030      0x42540304  ``COMMAND_DROPPED`` set (section 4.1)
 ========  =============  ==========  ================================================
 
 5. SPI register port
@@ -291,16 +293,16 @@ come at least 50 ns after ``spi_cs_n`` falls. SPI transfers are ignored while
 
 The registers are listed in the following table. Unlisted addresses read 0 and
 ignore writes. Unused bits read 0. ID bits 31:8 name the chip and its base
-layers (0x425401 in revisions 1.0 and 1.1, 0x425402 from revision 2.0), bits 7:4
-give the metal revision, which restarts at 0 with new base layers (0 in revision
-2.0), and bits 3:0 give ``SURVIVORS``, so ID reads 0x42540204 in revision 2.0 at
-``SURVIVORS`` = 4. A revision is known only from the whole ID (section 4.2).
+layers (0x425401 in revisions 1.0 and 1.1, 0x425402 in revision 2.0, 0x425403 in
+revision 3.0), bits 7:4 give the metal revision, which restarts at 0 with new base
+layers (0 in revision 3.0), and bits 3:0 give ``SURVIVORS``, so ID reads 0x42540304
+in revision 3.0 at ``SURVIVORS`` = 4. A revision is known only from the whole ID (section 4.2).
 
 =======  ===============  ======  ============  ==================================================
 Addr     Name             Access  Reset         Content
 =======  ===============  ======  ============  ==================================================
-0x00     ID               RO      0x42540200+S  Bits 3:0 ``SURVIVORS``, bits 7:4 metal
-                                                revision, bits 31:8 0x425402
+0x00     ID               RO      0x42540300+S  Bits 3:0 ``SURVIVORS``, bits 7:4 metal
+                                                revision, bits 31:8 0x425403
 0x01     CONTROL          RW      0             Bit 0 ``LINK_RESET``
 0x02     ACTION           WO      none          Bit 0 ``MBIST_START``, bit 1 ``GAIN_COMMIT``,
                                                 reads 0
@@ -373,10 +375,13 @@ Class    K1        K2        K3
 5.5 MBIST
 ---------
 
-Writing ``MBIST_START`` while ``LINK_RESET`` is set and ``LANE_IDLE`` is set starts a
-March C- run on all nine SRAMs (Baryte-TRK specification, section 8). Otherwise the
-write sets ``MBIST_REFUSED`` and nothing else happens. During the run
-``MBIST_BUSY`` is set, and frames are discarded. At the end ``MBIST_DONE`` is set,
+Writing ``MBIST_START`` while ``LINK_RESET`` is set, ``LANE_IDLE`` is set and
+``MBIST_BUSY`` is clear starts a March C- run on all nine SRAMs (Baryte-TRK
+specification, section 8). Otherwise the write sets ``MBIST_REFUSED`` and nothing
+else happens, so a start written during a run, its last guard cycles included, is
+refused. During the run ``MBIST_BUSY`` is set, and frames are discarded. A frame
+whose first record arrives during the run is discarded up to its END record, even
+where it ends after the run. At the end ``MBIST_DONE`` is set,
 MBIST_RESULT holds the outcome, and every channel restarts. MBIST_RESULT is cleared
 when a run starts.
 
@@ -441,6 +446,7 @@ CLASS or GAIN write and a window's close            A write that reaches the cor
 Two GAIN_COMMIT writes                              Each swaps the banks
 STATUS event and write-1-to-clear in one cycle      The event wins
 ``MBIST_START`` during traffic                      Refused, ``MBIST_REFUSED``
+``MBIST_START`` during a run                        Refused, ``MBIST_REFUSED``
 SPI write and a read of the same register in the    The read returns the written value
 next transfer
 ==================================================  ===============================================

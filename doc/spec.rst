@@ -59,6 +59,12 @@ of every stage is unchanged bit for bit. ``SURVIVORS``, the SRAMs, every port,
 register, frame and command format, the pad ring and the outline of release 1.0
 are kept. Scan runs at 25 MHz on eight chains as before.
 
+Revision 3.0 lowers the burst power of the 125 MHz grade by clock gating the
+register banks that hold their value in most burst cycles (section 12). The
+arithmetic, every port, register, frame and command format, ``SURVIVORS``, the
+SRAMs, both speed grades, the die, the pad ring and the pad order are those of
+revision 2.0.
+
 1.2 Revisions
 -------------
 
@@ -66,7 +72,8 @@ Release 1.0 is the first design, commit 4fd9aef. Release 1.1, commit acafd30, is
 metal-only ECO of its final layout, whose logic was built from spare gates
 (section 11.2). Revision 2.0 holds the change of release 1.1 in its sources and has
 new base layers. It keeps the pad ring, pad order, die and core outline of release
-1.0, so it is pin compatible. Its one layout is sold in two speed grades, with
+1.0, so it is pin compatible. Revision 3.0 keeps the die, pad ring and pad order
+and so stays pin compatible. Its one layout is sold in two speed grades, with
 ``clk`` at 8.5 ns and at 8.0 ns. The releases are listed in the following table.
 
 =======  ==============  ================================================================
@@ -79,6 +86,9 @@ Release  Metal revision  Change
 2.0      0               New base layers with the change of 1.1, ID bits 31:8 0x425402,
                          speed grades of 117.6 MHz and 125 MHz, discriminator stages
                          rebuilt (section 5.1)
+3.0      0               New base layers, ID bits 31:8 0x425403, register banks clock
+                         gated for a burst power of at most 70.5 mW at 125 MHz
+                         (section 12)
 =======  ==============  ================================================================
 
 From release 1.1 on ``gray_fifo`` gives its write side a flag, set while the write
@@ -537,9 +547,11 @@ backgrounds of all zeros and all ones::
 over addresses 0 to 511. The two-port macros are written on port B and read on
 port A. ``MEN`` and ``BIST_MEN`` are held low in the two cycles before and after
 each change of ``BIST_EN``. A run takes at most 6,000 cycles. A start is taken only
-while ``LINK_RESET`` is set and the lane is idle (``LANE_IDLE``). Otherwise it is
-refused and ``MBIST_REFUSED`` is set. Records that arrive during a run are
-discarded. At the end every channel restarts as in section 4.5.
+while ``LINK_RESET`` is set, the lane is idle (``LANE_IDLE``) and no run is busy.
+Otherwise it is refused and ``MBIST_REFUSED`` is set. Records that arrive during a
+run are discarded, and a frame whose first record arrives during the run is
+discarded up to its END record. At the end every channel restarts as in section
+4.5.
 
 9. Clocks, resets and modes
 ===========================
@@ -566,8 +578,8 @@ and the bounds that count in core clock periods follow it.
 ``cmd_out_clk`` is the link clock taken from the root of its tree. In test mode
 (``test_mode = 1``) the wrapped multiplexers of ``clock_ctrl`` put the link and SPI
 registers on ``clk``. The lane's registers are behind one clock gate, enabled while
-any slot holds a branch or a window waits in the ready queue. Its test enable is
-``scan_en``.
+any slot holds a branch or a window waits in the ready queue. The register banks of
+section 12.4 have a gate each. Every gate's test enable is ``scan_en``.
 
 9.2 Crossings
 -------------
@@ -782,12 +794,149 @@ no register lies farther than 209 um from one (run 013).
 12. Power
 =========
 
+12.1 Supply grid
+----------------
+
 The core ring and mesh are on TopMetal1 (vertical) and TopMetal2 (horizontal),
 6 um straps at a 90 um pitch. Standard-cell rails on Metal1 reach the TopMetal1
 straps through via stacks. Over each SRAM, 2 um Metal5 straps at a 60 um pitch
 cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and rise to TopMetal1,
 leaving most Metal5 tracks over the macros to signals. The ring is fed only from
 the six VDD and six VSS pads.
+
+12.2 Burst power limit
+----------------------
+
+Burst power is the power over the all-windows burst of the workload case
+(interface specification, section 9), at the typical corner in ``func``, with the
+activity of the whole chip in that window. It sets the peak current and the static
+drop, and the board supplies and heat path of the part were sized for release 1.0
+at 117.6 MHz: 75.9 mW. Release 2.0 draws 78.4 mW over the same burst at 125 MHz and
+74.5 mW at 117.6 MHz. Revision 3.0 lowers the 125 MHz grade by at least 10%:
+
+    78.4 mW x 0.9 = 70.56 mW, taken down to the limit of 70.5 mW
+
+which also puts it 5.4 mW under the figure the board was sized for. The limit
+stands in the sign-off configuration of the 125 MHz grade as a bound on
+``power_mw``. The 117.6 MHz grade's burst power is recorded in its configuration
+without a bound; it draws less than the 125 MHz grade at the same activity per
+cycle. The workload case and the testbench are those of release 2.0, so the figure
+is taken on the same stimulus.
+
+12.3 Where the power goes
+-------------------------
+
+Release 2.0's sign-off at 125 MHz splits its 78.4 mW as follows: registers 41.6 mW,
+clock network 14.4 mW, pads 10.9 mW (7.9 mW of it in the three clock pads, the
+forwarded ``cmd_out_clk`` with its 10 pF board load among them), combinational
+logic 8.7 mW and SRAMs 2.8 mW; 55.6 mW internal, 22.8 mW switching and 0.06 mW
+leakage. A scan register that holds its value still takes about 43 fJ of internal
+energy at each edge of its clock, plus about 4 fJ to charge its clock pin, so a
+register costs about 5.9 uW at 125 MHz whether its value changes or not. Of the
+7,506 registers, 5,026 run on the free-running ``clk``, 1,800 (the lane) behind the
+lane clock gate, 586 on the link clock at 50 MHz and 94 on the SPI clock, which has
+no edge in the burst. 5,521 registers hold their value through a hold multiplexer.
+
+A bank is one register (one element of a register array) of one clock. Each bank
+is ranked by the power that a gate would save at its own clock, from the share of
+its own clock edges at which it takes a new value in the burst of the workload run:
+
+    saving = bits x 47 fJ x f x (1 - share of loads) - 22 fJ x f
+
+with ``f`` the bank's own clock frequency (125 MHz for ``clk``, 50 MHz for the link
+clock) and 22 fJ the energy of an idle latch-based gate at each edge. SPI-side
+banks save nothing in the burst and are left off the list. The lane's pipeline
+registers load in about 95% of the burst cycles behind their own gate and are not
+on the list. The banks of the list, largest first, are given in the following
+table; the figures are estimates from release 2.0's per-instance report.
+
+============================================  ========  ======  =======  ======  ===========
+Banks                                         Clock     Gates   Bits     Loads   Saving (mW)
+============================================  ========  ======  =======  ======  ===========
+``window_buffer`` ready queue entries         clk       64      17 each  0.02%   6.22
+``lane_sched`` pair buffers                   clk       10      64 each  4.9%    3.55
+``reg_file`` gain words                       clk       24      16 each  0%      2.19
+``cmd_fifo`` entries                          clk       4       80 each  0.15%   1.87
+``link_fifo`` entries                         link      8       35 each  1.8%    0.64
+``reg_file`` class words and read word        clk       3       32 each  0%      0.55
+``cmd_builder`` command word                  clk       1       80       0.6%    0.47
+``link_fifo`` read word                       clk       1       35       5.5%    0.19
+``cmd_fifo`` read word                        link      1       80       1.5%    0.18
+MBIST address and data generator              clk       1       30       0%      0.15
+============================================  ========  ======  =======  ======  ===========
+
+The list totals about 15.9 mW against the 7.9 mW to be saved. The gates' own clock
+pins and the change of the clock tree are not in the estimate; the figure is taken
+from the sign-off of the gated layout. Further banks are held in reserve in the
+order of the ranking: the result, final and entry sets of ``survivor_select``
+(about 3.4 mW), ``next_trace`` and the per-channel counts of ``window_buffer``
+(about 1.7 mW). The SRAM read registers stay ungated, so that their clock keeps its
+place in the tree (section 12.5). Operand isolation in the lane would gain at most
+the 1.5% of idle issue cycles and is not done.
+
+12.4 Clock gating
+-----------------
+
+Every gated bank is clocked through one instance of ``clock_gate``: a latch that
+is open while the clock is low and ANDs its output with the clock. Its enable is
+the bank's load condition; its test enable is ``scan_en``, so that in shift every
+gated register is clocked and stays on its chain. The registers of a gated bank
+that load as one word take their new value at every edge of their gated clock and
+have no hold multiplexer. Each enable is formed from registers of the same clock with at most a
+pointer compare and a few gates, so that it settles well before the clock rises at
+the gate at 8.0 ns. Every enable is qualified by a register that ``rst_n`` clears, so it is 0
+from reset on. The gates are listed in the following table.
+
+=================================  ======  =====================================================
+Gate                               Clock   Enable
+=================================  ======  =====================================================
+``window_buffer`` entry e          clk     ``queue_push`` and ``queue_write`` = e
+``lane_sched`` pair buffer s       clk     ``grant_valid[1]`` and ``grant_slot[1]`` = s
+``reg_file`` gain word (b, i)      clk     gain store, shadow bank = b and index = i
+``reg_file`` CLASS_LO, CLASS_HI    clk     the SPI write of that register
+``reg_file`` read word             clk     the SPI read request (``read_strobe``)
+``gray_fifo`` entry e, write side  write   write taken and write pointer = e
+``gray_fifo`` read word            read    a word loaded into the read register
+``cmd_builder`` command word       clk     ``window_retire``
+``mbist`` generator                clk     ``mbist_busy``
+=================================  ======  =====================================================
+
+``gray_fifo`` serves both FIFOs, so ``cmd_fifo`` has four entry gates on ``clk`` and
+one read gate on the link clock, and ``link_fifo`` eight entry gates on the link
+clock and one read gate on ``clk``. A register that a gate's enable reads is never
+behind that gate.
+
+MBIST (section 8) keeps its control state on the free-running clock: the phase,
+the guard counter, ``mbist_busy``, ``mbist_done``, ``bist_en`` and ``bist_clear``.
+That state takes a start strobe in the cycle it arrives (a start is accepted only
+while ``mbist_busy`` is clear, so a strobe never meets the end of a run), holds the macro enables
+low over the two guard cycles on each side of a change of ``bist_en``, and
+signals the end that restarts the channels, all while the generator's gate may be
+shut. The refused-start flag stands in ``reg_file`` on the free-running clock. Only
+the address and data generator (element, address, operation step, the test port
+registers and the expected-data pipeline) is gated, enabled by ``mbist_busy``,
+which is set from the edge after the start and cleared after the last guard cycle,
+so the gate is open over the whole run with its guard cycles. This is a coarse
+gate: the generator's registers keep their own step and hold terms (the address
+holds between the two operations at one address, the element for a whole pass). The generator's
+registers are all 0 outside the march, so the test port holds ``MEN`` and
+``BIST_MEN`` low while the gate is shut. The compare flags of the SRAM wrappers
+(one bit each) stay on the free-running clock.
+
+The SRAMs' chip and write enables are asserted only on an access: a window SRAM on
+a sample write or a fetch, a context or traceback SRAM on a read or a write of its
+port, and on the test port only during the march.
+
+12.5 Clock tree of the gated banks
+----------------------------------
+
+Each gate is placed beside its bank, and the tree below it is built from the gate's
+output. The tree builder balances each gated bank against the registers that it
+exchanges data with, never against an SRAM. The SRAM clock pins keep their lead over
+the registers around them as a latency target, since that lead gives the macro
+inputs their hold margin and the read registers their setup. The buffer sizes and
+sink clustering of the tree are chosen from the clock power report of the layout
+and are given in section 11.1.
 
 13. Test
 ========
@@ -796,6 +945,8 @@ Every register except the synchronizer first stages is a scan flop in one of eig
 chains of equal length (within one flop), stitched by location after the first
 global placement between ``scan_in[n]`` and ``scan_out[n]``. No chain ends on a
 synchronizer's first stage. ``scan_en`` has its own buffer tree with a fanout of
-at most 8. The lane's clock gate takes ``scan_en`` as its test enable. In test mode
+at most 8. Every clock gate takes ``scan_en`` as its test enable, so the registers
+behind it are clocked in shift and stay on their chains. In capture each gate
+follows its functional enable. In test mode
 the link and SPI registers run on ``clk`` and the reset synchronizers are bypassed.
 MBIST is started and read over SPI (interface specification, section 5.5).
