@@ -28,7 +28,7 @@ CHECKS_SIM       = poppy sim -nospecify +define+FUNCTIONAL --threads $(CHECKS_TH
 elapsed = $$(awk -v from=$$start -v to=$$(date +%s%N) 'BEGIN { printf "%.1f", (to - from) / 1e9 }')
 require = for file in $(2); do test -f $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
 
-.PHONY: scan-sim scan-sim-cut mbist-sim xcheck-sim figures ir-figures handoff-sims check-floorplan-swap own-checks
+.PHONY: scan-sim scan-sim-cut mbist-sim xcheck-sim figures ir-figures handoff-sims check-floorplan-swap own-checks power-breakdown
 
 # =============================================================================
 # Scan shift through every chain
@@ -261,3 +261,27 @@ own-checks:
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# =============================================================================
+# Burst power by group, unit and register bank
+# =============================================================================
+
+# The RTL run of the workload case gives each bank's share of burst cycles with
+# a new value. POWER_RUNS names sign-off folders, the first one ranked.
+POWER_DIR       ?= $(CHECKS_DIR)/power
+POWER_RUNS      ?= baryte_125=$(BUILD_DIR)/signoff/baryte_125 baryte=$(BUILD_DIR)/signoff/baryte
+POWER_PERIOD    ?= $(call design_period,$(DESIGN_baryte_125))
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	@$(call require,power-breakdown,$(CHECKS_MODELS))
+	@start=$$(date +%s%N); status=0; \
+	$(CHECKS_SIM) $(RTL_FILES) tb/baryte_tb.sv --top baryte_tb +test=workload +period_ns=$(POWER_PERIOD) \
+	  -vcd $(POWER_DIR)/workload.vcd +vcd_arrays > $(POWER_DIR)/workload.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "power-breakdown: FAIL, the workload run ended with $$status"; exit 1; fi; \
+	python3 scripts/power_breakdown.py $(POWER_RUNS) --vcd $(POWER_DIR)/workload.vcd \
+	  --sim-log $(POWER_DIR)/workload.log --out $(POWER_DIR)/breakdown.rst --csv $(POWER_DIR)/banks.csv \
+	  || { echo "power-breakdown: FAIL"; exit 1; }; \
+	rm -f $(POWER_DIR)/workload.vcd; \
+	echo "power-breakdown: $(elapsed) s"; \
+	echo "power-breakdown: PASS, $(POWER_DIR)/breakdown.rst"
