@@ -884,8 +884,11 @@ gated register is clocked and stays on its chain. The registers of a gated bank
 that load as one word take their new value at every edge of their gated clock and
 have no hold multiplexer. Each enable is formed from registers of the same clock with at most a
 pointer compare and a few gates, so that it settles well before the clock rises at
-the gate at 8.0 ns. Every enable is qualified by a register that ``rst_n`` clears, so it is 0
-from reset on. The gates are listed in the following table.
+the gate at 8.0 ns. Every enable is qualified by a register that ``rst_n`` clears, so it is
+known from reset on. The gates of registers with a reset value (the gain, class
+and read words and the MBIST generator) are also open while ``rst_n`` is low, so
+that in simulation the asynchronous reset meets a clock edge as it did without
+the gate. The gates are listed in the following table.
 
 =================================  ======  =====================================================
 Gate                               Clock   Enable

@@ -332,7 +332,7 @@ def case_spi(period):
     case.write(ADDR_IRQ_MASK, 0x2A)
     case.read(ADDR_IRQ_MASK)
 
-    # ID with the metal revision in bits 7:4, 0x42540204 in revision 2.0 at SURVIVORS = 4
+    # ID with the metal revision in bits 7:4, 0x42540304 in revision 3.0 at SURVIVORS = 4
     case.read(ADDR_ID)
 
     case.comment('regs')

@@ -179,12 +179,12 @@ def test_close_into_held_side():
 
 
 def test_id():
-    # Bits 31:8 0x425402, bits 7:4 the metal revision (0 in revision 2.0), bits 3:0 SURVIVORS
-    assert id_value(4) == 0x42540204
-    assert id_value(4, revision=1) == 0x42540214
-    assert id_value(3) == 0x42540203
+    # Bits 31:8 0x425403, bits 7:4 the metal revision (0 in revision 3.0), bits 3:0 SURVIVORS
+    assert id_value(4) == 0x42540304
+    assert id_value(4, revision=1) == 0x42540314
+    assert id_value(3) == 0x42540303
     regs = Registers(4, Timeline())
-    assert regs.read(ADDR_ID, Span(0.0, 0.0), True, False) == (0x42540204, 0xFFFFFFFF)
+    assert regs.read(ADDR_ID, Span(0.0, 0.0), True, False) == (0x42540304, 0xFFFFFFFF)
 
 
 def test_set_edge_count():

@@ -262,6 +262,7 @@ module baryte_core #(
   );
 
   link_fifo u_link_fifo (
+    .scan_en         (scan_en),
     .link_clk        (link_clk),
     .rst_link_n      (rst_link_n),
     .rx_valid        (rx_valid),
@@ -276,6 +277,7 @@ module baryte_core #(
   window_buffer u_window_buffer (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .record_valid    (record_valid),
     .record_ready    (record_ready),
     .record_data     (record_data),
@@ -371,6 +373,7 @@ module baryte_core #(
   ) u_lane_sched (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .win_valid         (win_valid),
     .win_ready         (win_ready),
     .win_channel       (win_channel),
@@ -727,6 +730,7 @@ module baryte_core #(
   cmd_builder u_cmd_builder (
     .clk                (clk),
     .rst_n              (rst_core_n),
+    .scan_en            (scan_en),
     .decided_valid      (decided_valid),
     .decided_bit        (decided_bit),
     .decided_bit_valid  (decided_bit_valid),
@@ -747,6 +751,7 @@ module baryte_core #(
   // Command link out
   // =============================================================================
   cmd_fifo u_cmd_fifo (
+    .scan_en            (scan_en),
     .clk                (clk),
     .rst_link_core_n    (rst_link_core_n),
     .link_reset         (link_reset),
@@ -794,6 +799,7 @@ module baryte_core #(
   ) u_reg_file (
     .clk                (clk),
     .rst_n              (rst_core_n),
+    .scan_en            (scan_en),
     .spi_write_toggle   (spi_write_toggle),
     .spi_write_addr     (spi_write_addr),
     .spi_write_data     (spi_write_data),
@@ -829,6 +835,7 @@ module baryte_core #(
   mbist u_mbist (
     .clk         (clk),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .mbist_start (mbist_start),
     .mbist_busy  (mbist_busy),
     .mbist_done  (mbist_done),

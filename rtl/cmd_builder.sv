@@ -4,6 +4,7 @@
 module cmd_builder (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
 
   // Oldest window with its decided bit
   input  wire                decided_valid,
@@ -42,10 +43,17 @@ module cmd_builder (
   end
 
   // Byte 0 channel, byte 1 flags, bytes 2 to 5 phase, bytes 6 to 9 frequency
-  always_ff @(posedge clk) begin
-    if (window_retire) begin
-      cmd_word <= {3'b000, head_channel, flags, head_phase, head_freq};
-    end
+  wire word_clk;
+
+  clock_gate u_word_gate (
+    .clk_in  (clk),
+    .enable  (window_retire),
+    .scan_en (scan_en),
+    .clk_out (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    cmd_word <= {3'b000, head_channel, flags, head_phase, head_freq};
   end
 
 endmodule

@@ -2,6 +2,8 @@
 // cmd_fifo.sv : command words from clk to the link clock
 // =============================================================================
 module cmd_fifo (
+  input  wire        scan_en,
+
   // Write side, core clock
   input  wire        clk,
   input  wire        rst_link_core_n,
@@ -34,6 +36,7 @@ module cmd_fifo (
     .WIDTH     (80),
     .ADDR_BITS (2)
   ) u_fifo (
+    .scan_en       (scan_en),
     .write_clk     (clk),
     .write_rst_n   (rst_link_core_n),
     .write_valid   (cmd_valid && !link_reset),

@@ -5,6 +5,8 @@ module gray_fifo #(
   parameter int WIDTH      = 32,
   parameter int ADDR_BITS  = 3
 ) (
+  input  wire             scan_en,
+
   // Write side
   input  wire             write_clk,
   input  wire             write_rst_n,
@@ -27,7 +29,7 @@ module gray_fifo #(
     return value ^ (value >> 1);
   endfunction
 
-  reg  [WIDTH-1:0]    entries [2**ADDR_BITS];
+  wire [WIDTH-1:0]    entries [2**ADDR_BITS];
   reg  [PTR_BITS-1:0] write_bin;
   reg  [PTR_BITS-1:0] write_gray;
   reg  [PTR_BITS-1:0] read_bin;
@@ -57,10 +59,23 @@ module gray_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_take) begin
-      entries[write_bin[ADDR_BITS-1:0]] <= write_data;
+  // One clock gate per entry, open only for the write that fills it
+  for (genvar e = 0; e < 2**ADDR_BITS; e++) begin : g_entry
+    wire             entry_clk;
+    reg  [WIDTH-1:0] word;
+
+    clock_gate u_gate (
+      .clk_in  (write_clk),
+      .enable  (write_take && write_bin[ADDR_BITS-1:0] == ADDR_BITS'(e)),
+      .scan_en (scan_en),
+      .clk_out (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= write_data;
     end
+
+    assign entries[e] = word;
   end
 
   for (genvar i = 0; i < PTR_BITS; i++) begin : g_read_sync
@@ -108,10 +123,17 @@ module gray_fifo #(
   end
 
   // The word is still until its pointer has passed the synchronizer
-  always_ff @(posedge read_clk) begin
-    if (read_load) begin
-      read_data <= entries[read_bin[ADDR_BITS-1:0]];
-    end
+  wire read_data_clk;
+
+  clock_gate u_read_gate (
+    .clk_in  (read_clk),
+    .enable  (read_load),
+    .scan_en (scan_en),
+    .clk_out (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= entries[read_bin[ADDR_BITS-1:0]];
   end
 
 endmodule

@@ -7,6 +7,7 @@ module lane_sched #(
 ) (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
 
   // Ready queue
   input  wire                win_valid,
@@ -129,7 +130,7 @@ module lane_sched #(
   reg  [1:0]       fetch_tag   [SLOTS];
   reg  [3:0]       fetch_pair  [SLOTS];
   reg  [SLOTS-1:0] fetch_last;
-  reg  [63:0]      pair_data   [SLOTS];
+  wire [63:0]      pair_data   [SLOTS];
   wire [15:0]      armed_by_slot;
   wire [15:0]      need_by_slot;
 
@@ -362,9 +363,27 @@ module lane_sched #(
     grant_side[0] <= fetch_side;
     grant_slot[1] <= grant_slot[0];
     grant_side[1] <= grant_side[0];
-    if (grant_valid[1]) begin
-      pair_data[grant_slot[1]] <= grant_side[1] ? win1_rdata : win0_rdata;
+  end
+
+  // One clock gate per slot's pair buffer, open only for the word it takes
+  wire [63:0] grant_word = grant_side[1] ? win1_rdata : win0_rdata;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_pair
+    wire        pair_clk;
+    reg  [63:0] pair;
+
+    clock_gate u_gate (
+      .clk_in  (clk),
+      .enable  (grant_valid[1] && grant_slot[1] == 4'(s)),
+      .scan_en (scan_en),
+      .clk_out (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair <= grant_word;
     end
+
+    assign pair_data[s] = pair;
   end
 
   assign sample_pair = pair_data[wrap_slot(5'(turn) + 5'd9)];

@@ -2,6 +2,8 @@
 // link_fifo.sv : link records from the link clock to clk
 // =============================================================================
 module link_fifo (
+  input  wire        scan_en,
+
   // Write side, link clock
   input  wire        link_clk,
   input  wire        rst_link_n,
@@ -22,6 +24,7 @@ module link_fifo (
     .WIDTH     (35),
     .ADDR_BITS (3)
   ) u_fifo (
+    .scan_en     (scan_en),
     .write_clk   (link_clk),
     .write_rst_n (rst_link_n),
     .write_valid (rx_valid),

@@ -4,6 +4,7 @@
 module mbist (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   // Run control
   input  wire        mbist_start,
@@ -116,8 +117,24 @@ module mbist (
     end
   end
 
+  // ===========================================================================
+  // Address and data generator
+  // ===========================================================================
+
+  // Clocked only while a run is busy, guard cycles included, and in reset so
+  // that the reset meets a clock edge in simulation. Its registers keep their
+  // own step and hold terms and are all 0 outside the march.
+  wire generator_clk;
+
+  clock_gate u_generator_gate (
+    .clk_in  (clk),
+    .enable  (mbist_busy || !rst_n),
+    .scan_en (scan_en),
+    .clk_out (generator_clk)
+  );
+
   // March C-, up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge generator_clk or negedge rst_n) begin
     if (!rst_n) begin
       element   <= 3'd0;
       address   <= 9'd0;
@@ -150,7 +167,7 @@ module mbist (
   reg expect_next;
   reg expect_value;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge generator_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_enable  <= 1'b0;
       bist_read    <= 1'b0;

@@ -6,6 +6,7 @@ module reg_file #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // SPI side
   input  wire         spi_write_toggle,
@@ -56,7 +57,7 @@ module reg_file #(
   localparam logic [6:0] ADDR_CLASS_HI     = 7'h09;
 
   // Chip and base layer revision in ID bits 31:8, metal revision in bits 7:4
-  localparam logic [23:0] BASE_ID        = 24'h425402;
+  localparam logic [23:0] BASE_ID        = 24'h425403;
   localparam logic [3:0]  METAL_REVISION = 4'd0;
   localparam logic [31:0] ID_VALUE       = {BASE_ID, METAL_REVISION, 4'(SURVIVORS)};
 
@@ -118,16 +119,20 @@ module reg_file #(
   // Control, classes and masks
   // ===========================================================================
 
+  // Gates of registers with a reset value also open while rst_n is low, so
+  // that the reset meets a clock edge in simulation as it did before gating
+  wire reset_open = !rst_n;
+
   reg [6:0]  irq_mask;
   reg [31:0] class_lo;
   reg [31:0] class_hi;
+  wire       class_lo_clk;
+  wire       class_hi_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_reset <= 1'b0;
       irq_mask   <= 7'd0;
-      class_lo   <= 32'd0;
-      class_hi   <= 32'd0;
     end else begin
       if (write_control) begin
         link_reset <= spi_write_data[0];
@@ -135,12 +140,36 @@ module reg_file #(
       if (write_irq_mask) begin
         irq_mask <= spi_write_data[6:0];
       end
-      if (write_class_lo) begin
-        class_lo <= spi_write_data;
-      end
-      if (write_class_hi) begin
-        class_hi <= spi_write_data;
-      end
+    end
+  end
+
+  clock_gate u_class_lo_gate (
+    .clk_in  (clk),
+    .enable  (write_class_lo || reset_open),
+    .scan_en (scan_en),
+    .clk_out (class_lo_clk)
+  );
+
+  clock_gate u_class_hi_gate (
+    .clk_in  (clk),
+    .enable  (write_class_hi || reset_open),
+    .scan_en (scan_en),
+    .clk_out (class_hi_clk)
+  );
+
+  always_ff @(posedge class_lo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      class_lo <= 32'd0;
+    end else begin
+      class_lo <= spi_write_data;
+    end
+  end
+
+  always_ff @(posedge class_hi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      class_hi <= 32'd0;
+    end else begin
+      class_hi <= spi_write_data;
     end
   end
 
@@ -150,7 +179,7 @@ module reg_file #(
   // Gain banks
   // ===========================================================================
 
-  reg  [15:0] gain [2][12];
+  wire [15:0] gain [2][12];
   reg  [6:0]  bank_windows [2];
 
   wire shadow_bank = !active_bank;
@@ -170,24 +199,34 @@ module reg_file #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_bank <= 1'b0;
-      for (int b = 0; b < 2; b++) begin
-        for (int i = 0; i < 12; i++) begin
-          gain[b][i] <= GAIN_RESET[i];
-        end
-      end
-    end else begin
-      if (gain_commit) begin
-        active_bank <= !active_bank;
-      end
-      if (gain_store) begin
-        gain[shadow_bank][write_gain_index] <= spi_write_data[15:0];
-      end
+    end else if (gain_commit) begin
+      active_bank <= !active_bank;
     end
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_table_bank
-    for (genvar i = 0; i < 12; i++) begin : g_table_entry
-      assign gain_table[16 * (b * 12 + i) +: 16] = gain[b][i];
+  // One clock gate per gain word, open only for the SPI write that stores it
+  for (genvar b = 0; b < 2; b++) begin : g_gain_bank
+    for (genvar i = 0; i < 12; i++) begin : g_gain_word
+      wire        word_clk;
+      reg  [15:0] word;
+
+      clock_gate u_gate (
+        .clk_in  (clk),
+        .enable  ((gain_store && shadow_bank == 1'(b) && write_gain_index == 4'(i)) || reset_open),
+        .scan_en (scan_en),
+        .clk_out (word_clk)
+      );
+
+      always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word <= GAIN_RESET[i];
+        end else begin
+          word <= spi_write_data[15:0];
+        end
+      end
+
+      assign gain[b][i] = word;
+      assign gain_table[16 * (b * 12 + i) +: 16] = word;
     end
   end
 
@@ -297,10 +336,19 @@ module reg_file #(
   end
 
   // Held until the next read request, and shifted out by spi_slave
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire read_word_clk;
+
+  clock_gate u_read_gate (
+    .clk_in  (clk),
+    .enable  (read_strobe || reset_open),
+    .scan_en (scan_en),
+    .clk_out (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_word <= 32'd0;
-    end else if (read_strobe) begin
+    end else begin
       read_word <= read_value;
     end
   end

@@ -4,6 +4,7 @@
 module window_buffer (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   // Link records
   input  wire        record_valid,
@@ -125,7 +126,7 @@ module window_buffer (
   reg [31:0] write_data;
 
   // Ready queue
-  reg [ENTRY_BITS-1:0] queue_mem [QUEUE_DEPTH];
+  wire [ENTRY_BITS-1:0] queue_mem [QUEUE_DEPTH];
   reg [5:0]            queue_write;
   reg [5:0]            queue_read;
   reg [6:0]            queue_fill;
@@ -533,10 +534,23 @@ module window_buffer (
   // Ready queue
   // ===========================================================================
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_mem[queue_write] <= back_entry;
+  // One clock gate per entry, open only for the push that writes it
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    wire                 entry_clk;
+    reg [ENTRY_BITS-1:0] entry;
+
+    clock_gate u_gate (
+      .clk_in  (clk),
+      .enable  (queue_push && queue_write == 6'(e)),
+      .scan_en (scan_en),
+      .clk_out (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= back_entry;
     end
+
+    assign queue_mem[e] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
