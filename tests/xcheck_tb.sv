@@ -69,6 +69,12 @@ module xcheck_tb;
   int nonzero_samples;
   int reports;
 
+  // Clock gate enables, counted by the watchers bound into every gate
+  bit watching;
+  int gates;
+  int unknown_gates;
+  int unknown_gate_samples;
+
   function automatic logic [GROUPS-1:0] unknown_groups();
     return {$isunknown(scan_out), $isunknown(spi_miso), $isunknown(irq), $isunknown(cmd_out_data),
             $isunknown(cmd_out_frame), $isunknown(cmd_out_clk)};
@@ -111,13 +117,19 @@ module xcheck_tb;
     sample_outputs(1'b1);
     show_pads("at the end of reset");
     rst_n = 1'b1;
+    watching = 1'b1;
     repeat (int'(WATCH_TIME / SAMPLE_STEP)) begin
       #(SAMPLE_STEP);
       sample_outputs(1'b0);
     end
     show_pads($sformatf("%0.0f ns after reset", WATCH_TIME));
+    watching = 1'b0;
+    #(2.0 * SAMPLE_STEP);
 
     failed = nonzero_samples != 0;
+    $display("xcheck: %0d clock gates, %0d with an unknown enable after reset in %0d samples",
+             gates, unknown_gates, unknown_gate_samples);
+    failed |= gates == 0 || unknown_gates != 0;
     for (int index = 0; index < GROUPS; index++) begin
       $display("xcheck: %s unknown in %0d samples", GROUP_NAMES[index], unknown_samples[index]);
       failed |= unknown_samples[index] != 0;
@@ -134,3 +146,37 @@ module xcheck_tb;
   end
 
 endmodule
+
+// =============================================================================
+// Enable watcher of one clock gate
+// =============================================================================
+
+module gate_enable_watch (
+  input wire GATE,
+  input wire SCE
+);
+
+  int unknown_samples;
+
+  initial begin
+    xcheck_tb.gates++;
+    unknown_samples = 0;
+    wait (xcheck_tb.watching);
+    while (xcheck_tb.watching) begin
+      if ($isunknown(GATE) || $isunknown(SCE)) begin
+        unknown_samples++;
+        if (unknown_samples == 1) begin
+          $display("xcheck: at %0.1f ns clock gate %m enable %b test enable %b", $realtime, GATE, SCE);
+        end
+      end
+      #(xcheck_tb.SAMPLE_STEP);
+    end
+    if (unknown_samples != 0) begin
+      xcheck_tb.unknown_gates++;
+      xcheck_tb.unknown_gate_samples += unknown_samples;
+    end
+  end
+
+endmodule
+
+bind sg13g2_slgcp_1 gate_enable_watch u_enable_watch (.GATE(GATE), .SCE(SCE));
