@@ -108,7 +108,7 @@ xcheck-sim:
 	@echo "xcheck-sim: $(CHECKS_NETLIST)"
 	@start=$$(date +%s%N); status=0; judged=0; \
 	$(CHECKS_SIM) $(CHECKS_NETLIST) tests/xcheck_tb.sv --top xcheck_tb > $(XCHECK_DIR)/sim.log 2>&1 || status=$$?; \
-	grep '^xcheck: [a-z]' $(XCHECK_DIR)/sim.log | grep -v '^xcheck: at ' || true; \
+	grep '^xcheck: [a-z0-9]' $(XCHECK_DIR)/sim.log | grep -v '^xcheck: at ' || true; \
 	python3 scripts/sim_verdict.py $(XCHECK_DIR)/sim.log --prefix xcheck --status $$status --name "reset run" || judged=1; \
 	echo "xcheck-sim: $(elapsed) s"; \
 	if [ $$judged -ne 0 ]; then echo "xcheck-sim: FAIL"; exit 1; fi; \
