@@ -15,27 +15,45 @@ read_sdc $::env(LAYOUT_SDC)
 set_layer_values
 set_dont_use $dont_use_cells
 
-# Core outline of release 1.0, held so that every revision stays pin
-# compatible. The utilization that the netlist gives is reported below and
-# held to its target by the floorplan check.
+# Cell area, flops counted as their scan twins
 lassign [cell_areas] standard_area macro_area
 set scan_area [scan_swap_area]
 set cell_area [expr {$standard_area + $scan_area + $macro_area}]
 set site [find_site $place_site]
 set site_width [to_um [$site getWidth]]
 set row_height [to_um [$site getHeight]]
-set rows $core_rows
-set sites $core_sites
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set margin [expr {$core_ring_space + $pad_length + $bondpad_size + $seal_ring_offset}]
 
-# Core origin on the site grid, square die in whole microns
-set core_x [expr {ceil($margin / $site_width) * $site_width}]
-set core_y [expr {ceil($margin / $row_height) * $row_height}]
-set die_side [expr {ceil(max($core_x * 2.0 + $core_width, $core_y * 2.0 + $core_height))}]
-puts [format "floorplan: cells %.0f um2 (standard %.0f, scan swap %.0f, macros %.0f), utilization %.2f%%" \
-  $cell_area $standard_area $scan_area $macro_area [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+# Outline from the settings, and the one that release 1.0's sizing gives for
+# this netlist. The settings are changed by hand, so that the outline never
+# moves from one run to the next.
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set side [expr {sqrt($cell_area / $core_utilization)}]
+set sized_rows [expr {round($side / $row_height)}]
+set sized_sites [expr {round($sized_rows * $row_height / $site_width)}]
+puts [format "floorplan: cells %.0f um2 (standard %.0f, scan swap %.0f, macros %.0f)" \
+  $cell_area $standard_area $scan_area $macro_area]
+puts [format "floorplan: outline %d rows x %d sites (%.2f x %.2f um) at %.2f%%, %.0f%% needs %d rows x %d sites" \
+  $core_rows $core_sites $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] \
+  [expr {100.0 * $core_utilization}] $sized_rows $sized_sites]
+
+# Core origin on the site and row grid, centred on the point that core_offset
+# gives. The sums run in database units, since a core whose row or site count
+# differs in parity from 1.0's has its exact origin half way between two grid
+# points, and it goes to the lower one.
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+lassign $core_offset offset_x offset_y
+set core_x [expr {(([to_dbu $die_side] + 2 * [to_dbu $offset_x] - $core_sites * $site_dbu) / (2 * $site_dbu)) * $site_width}]
+set core_y [expr {(([to_dbu $die_side] + 2 * [to_dbu $offset_y] - $core_rows * $row_dbu) / (2 * $row_dbu)) * $row_height}]
+
+# The pad ring, bond pads and seal ring need this margin on every side
+set margin [expr {$core_ring_space + $pad_length + $bondpad_size + $seal_ring_offset}]
+set spaces [list $core_x $core_y [expr {$die_side - $core_x - $core_width}] [expr {$die_side - $core_y - $core_height}]]
+if {[tcl::mathfunc::min {*}$spaces] < $margin - 0.001} {
+  error [format "a core of %.2f x %.2f um leaves %s um to the die edges, %.0f needed" \
+    $core_width $core_height [join [lmap space $spaces {format %.2f $space}]] $margin]
+}
 
 initialize_floorplan -site $place_site \
   -die_area [list 0 0 $die_side $die_side] \

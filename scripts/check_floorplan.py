@@ -11,7 +11,11 @@ from pathlib import Path
 # Targets
 UTILIZATION              = 0.53
 UTILIZATION_TOLERANCE    = 0.005
-CORE_MARGIN_UM           = 60.0 + 180.0 + 70.0 + 70.0
+DIE_SIDE_UM              = 2783.0
+# Core centre relative to the die centre
+CORE_OFFSET_UM           = (0.0, 0.0)
+# Core ring space, pad cell, bond pad and seal ring offset
+CORE_MARGIN_MIN_UM       = 60.0 + 180.0 + 70.0 + 70.0
 KEEPOUT_UM               = 300.0
 KEEPOUT_LAYERS           = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SIGNAL_LAYERS            = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -297,6 +301,17 @@ def expand_order(order):
 def check_settings(settings, faults):
     faults.check(abs(float(settings.get("core_utilization", 0)) - UTILIZATION) < 1e-6,
                  "settings: core_utilization is %s, target %.2f" % (settings.get("core_utilization"), UTILIZATION))
+    faults.check(abs(float(settings.get("die_side", 0)) - DIE_SIDE_UM) < 1e-6,
+                 "settings: die_side is %s, release 1.0 has %.0f um" % (settings.get("die_side"), DIE_SIDE_UM))
+    try:
+        offset = [float(value) for value in settings.get("core_offset", "").split()]
+    except ValueError:
+        offset = []
+    faults.check(len(offset) == 2 and all(abs(a - b) < 1e-6 for a, b in zip(offset, CORE_OFFSET_UM)),
+                 "settings: core_offset is %s, planned %.2f %.2f" % (settings.get("core_offset"), *CORE_OFFSET_UM))
+    for name in ("core_rows", "core_sites"):
+        faults.check(re.fullmatch(r"\d+", settings.get(name, "")) is not None,
+                     "settings: %s is %s, not a fixed number" % (name, settings.get(name)))
     layers = settings.get("signal_layers", "").split("-")
     faults.check(len(layers) == 2 and all(layer in SIGNAL_LAYERS for layer in layers),
                  "settings: signal_layers %s leave Metal1 to Metal5" % settings.get("signal_layers"))
@@ -326,17 +341,42 @@ def check_utilization(design, masters, faults, report):
     for master in sorted(missing):
         faults.add("utilization: no LEF view of %s" % master)
     utilization = (standard + macro) / core_area
-    width, height = (core[2] - core[0]) / units, (core[3] - core[1]) / units
-    report.append("core %.2f x %.2f um, standard %.0f um2, macros %.0f um2, utilization %.2f%%"
-                  % (width, height, standard, macro, 100 * utilization))
+    report.append("standard %.0f um2, macros %.0f um2, utilization %.2f%%" % (standard, macro, 100 * utilization))
     faults.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  "utilization %.2f%% at the floorplan, target %.0f%%" % (100 * utilization, 100 * UTILIZATION))
-    faults.check(abs(width - height) < 1.0, "core is %.2f x %.2f um, not square" % (width, height))
-    die = design["die"]
+
+
+def check_outline(design, settings, faults, report):
+    """The die of release 1.0, and a square core of the settings' rows and
+    sites centred in the die."""
+    units = design["units"]
+    core, die = design["core"], design["die"]
+    site_width, row_height = design["site_width"] / units, design["row_height"] / units
+    die_width, die_height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    faults.check(abs(die_width - DIE_SIDE_UM) < 0.001 and abs(die_height - DIE_SIDE_UM) < 0.001,
+                 "die is %.2f x %.2f um, not %.0f um square" % (die_width, die_height, DIE_SIDE_UM))
+
+    width, height = (core[2] - core[0]) / units, (core[3] - core[1]) / units
+    rows, sites = round(height / row_height), round(width / site_width)
+    report.append("die %.2f x %.2f um, core %d rows x %d sites, %.2f x %.2f um"
+                  % (die_width, die_height, rows, sites, width, height))
+    faults.check(abs(width - height) <= site_width + 0.001,
+                 "core is %.2f x %.2f um, not square within a site" % (width, height))
+    planned = (settings.get("core_rows"), settings.get("core_sites"))
+    faults.check(planned == (str(rows), str(sites)),
+                 "core has %d rows x %d sites, the settings %s x %s" % (rows, sites, *planned))
+
+    centre = ((core[0] + core[2] - die[0] - die[2]) / 2 / units, (core[1] + core[3] - die[1] - die[3]) / 2 / units)
+    report.append("core centre %+.2f %+.2f um from the die centre, planned %+.2f %+.2f" % (*centre, *CORE_OFFSET_UM))
+    faults.check(abs(centre[0] - CORE_OFFSET_UM[0]) <= site_width + 0.001
+                 and abs(centre[1] - CORE_OFFSET_UM[1]) <= row_height + 0.001,
+                 "core centre lies %+.2f %+.2f um from the die centre, planned %+.2f %+.2f within a site and a row"
+                 % (*centre, *CORE_OFFSET_UM))
+
     margins = [(core[0] - die[0]) / units, (core[1] - die[1]) / units, (die[2] - core[2]) / units, (die[3] - core[3]) / units]
-    faults.check(all(CORE_MARGIN_UM <= margin <= CORE_MARGIN_UM + 5.0 for margin in margins),
-                 "core lies %s um inside the die, planned %.0f" % (" ".join("%.2f" % m for m in margins), CORE_MARGIN_UM))
-    report.append("die %.2f x %.2f um" % ((die[2] - die[0]) / units, (die[3] - die[1]) / units))
+    faults.check(min(margins) >= CORE_MARGIN_MIN_UM - 0.001,
+                 "core lies %s um inside the die, at least %.0f needed"
+                 % (" ".join("%.2f" % margin for margin in margins), CORE_MARGIN_MIN_UM))
 
 
 def check_keepout(design, masters, vias, faults, stage):
@@ -721,6 +761,7 @@ def main():
         return 1
     for design in (floorplan, placed):
         design["row_height"] = round(site["height"] * design["units"])
+        design["site_width"] = round(site["width"] * design["units"])
         if not design["rows"] or not design["die"]:
             print("check_floorplan: a DEF has no rows or no die area")
             return 1
@@ -728,6 +769,7 @@ def main():
 
     check_settings(settings, faults)
     check_utilization(floorplan, masters, faults, report)
+    check_outline(floorplan, settings, faults, report)
     check_keepout(floorplan, masters, vias, faults, "floorplan")
     check_keepout(placed, masters, vias, faults, "placed")
     check_pads(placed, faults)

@@ -8,12 +8,17 @@ set clock_name        clk
 set thread_limit      8
 
 # Floorplan
-# The outline of release 1.0 (2,018.40 x 2,018.52 um core, 2,783 um die),
-# sized there at 53% utilization and fixed since, so that every revision is
-# pin compatible
+# The die and pad ring of release 1.0 stay, so that every revision is pin
+# compatible. The core is sized by rows and sites for 53% utilization and
+# changes only here, from the figures that the floorplan stage prints.
+# Revision 3.0 resized it from the 2,018.40 x 2,018.52 um of releases 1.0 to
+# 2.0 once its standard cells fell below the utilization window, and centred it
+# in the die.
+set die_side          2783.0
 set core_utilization  0.53
-set core_rows         534
-set core_sites        4205
+set core_rows         525
+set core_sites        4134
+set core_offset       {0.0 0.0}
 set core_ring_space   60.0
 set pad_length        180.0
 set bondpad_size      70.0
