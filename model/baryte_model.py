@@ -13,6 +13,7 @@ from registers import CRC_ERROR, OVERRUN, EPOCH_GAP, MBIST_REFUSED, MBIST_DONE
 from registers import GAIN_WRITE_DROPPED, COMMAND_DROPPED, MBIST_PASS
 from timing import Timeline, LaneTiming, Span, CLK_NS, LINK_NS, SCLK_NS
 from timing import END_EARLY, END_LATE, RECORD_EARLY, RECORD_LATE, MBIST_SHORTEST, MBIST_LONGEST
+from timing import MBIST_RUN_EARLY, MBIST_RUN_LATE
 from tracker import WindowBuffer, ChannelTrack, CaseError, CHANNELS
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -170,6 +171,7 @@ class Model:
         self.pending = []
         self.commands = []
         self.link_resets = []
+        self.mbist_start = None
         self.mbist_end = None
         self.held = {}
         self.out = []
@@ -777,12 +779,10 @@ class Model:
                     if command.fate in ('killed', 'cut'):
                         command.gone = True
             if old and not new:
-                if self.mbist_end is not None and not self.mbist_end.hi < span.lo:
-                    raise CaseError('LINK_RESET cleared during an MBIST run')
                 self.link_resets[-1][1] = action.land
             self.regs.write_plain(addr, data)
         elif addr == ADDR_ACTION:
-            self.action(data, span)
+            self.action(data, span, action.land)
         elif addr == ADDR_STATUS:
             self.regs.clear(data & 0x7F, span)
         elif decode_gain(addr) is not None:
@@ -799,7 +799,7 @@ class Model:
     def mbist_busy_possible(self, span):
         return self.mbist_end is not None and not self.mbist_end.hi < span.lo
 
-    def action(self, data, span):
+    def action(self, data, span, land=None):
         start = data & 1
         commit = (data >> 1) & 1
         if start and commit:
@@ -818,12 +818,17 @@ class Model:
         if idle is None:
             raise CaseError('MBIST_START races LANE_IDLE')
 
-        end = self.timeline.span(span.lo + MBIST_SHORTEST * self.clk_ns, span.hi + MBIST_LONGEST * self.clk_ns)
+        # An exact write starts the run at its land, with the length of release 2.0
+        if getattr(land, 'exact', False):
+            end = self.timeline.span(land.lo + MBIST_RUN_EARLY * self.clk_ns, land.hi + MBIST_RUN_LATE * self.clk_ns)
+        else:
+            end = self.timeline.span(span.lo + MBIST_SHORTEST * self.clk_ns, span.hi + MBIST_LONGEST * self.clk_ns)
         self.regs.mbist_result.act(span, 0)
         self.regs.mbist_result.act(end, MBIST_PASS)
         self.regs.mbist_busy.act(span, 1)
         self.regs.mbist_busy.act(end, 0)
         self.regs.event(MBIST_DONE, end)
+        self.mbist_start = span
         self.mbist_end = end
         self.buffer.restart()
         self.held = {}
@@ -898,7 +903,11 @@ class Model:
             self.pending.remove(action)
             self.apply(action)
             return
-        if self.mbist_busy_possible(Span(start, last)):
+        # A frame whose records all arrive during an MBIST run is discarded. A frame
+        # whose first record, the epoch number, comes after the run is received.
+        if self.mbist_end is not None and not self.mbist_end.hi < start + LINK_NS + RECORD_EARLY:
+            if self.mbist_start.hi < start and last + END_LATE < self.mbist_end.lo:
+                return
             raise CaseError('frame during an MBIST run')
 
         for channel, value in samples.items():

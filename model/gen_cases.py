@@ -16,7 +16,7 @@ from baryte_model import Model, survivors_from_package, ROOT
 from baryte_model import LINK_HOLD_EARLY, LINK_HOLD_LATE, SPI_START_LATE, end_take
 from baryte_model import SPI_OFFSET, FIRST_BYTE_SAMPLE, LINK_RELEASE_LATE, SWEEP_STOP_LEAD
 from baryte_model import CS_RISE_SLOW, CS_HIGH_LONGEST, forming_bounds
-from timing import CLK_NS, LINK_NS, SCLK_NS
+from timing import CLK_NS, LINK_NS, SCLK_NS, RECORD_EARLY, MBIST_LONGEST, MBIST_RUN_LATE
 from frames import build_frame, parse_frame, CHANNELS, FRAME_BYTES
 from registers import ADDR_ID, ADDR_CONTROL, ADDR_ACTION, ADDR_STATUS, ADDR_IRQ_MASK
 from registers import ADDR_MBIST, ADDR_FRAMES, ADDR_CLASS_LO, ADDR_CLASS_HI, gain_address
@@ -582,6 +582,21 @@ def case_gains(period):
             case.read(ADDR_STATUS)
     for _ in range(20):
         case.tick()
+
+    # Every word of both banks written and read back once the lane is idle, so
+    # that the load of each word reaches a read
+    case.wait_all()
+    case.spi_wait()
+    case.comment('sweep')
+    for sweep in range(2):
+        for cls in range(4):
+            for gain in range(3):
+                case.write(gain_address(cls, gain), 0x0100 * (12 * sweep + 3 * cls + gain + 1) + 0x11 * gain)
+        for cls in range(4):
+            for gain in range(3):
+                case.read(gain_address(cls, gain))
+        case.write(ADDR_ACTION, GAIN_COMMIT)
+        case.spi_wait()
     case.finish()
     return case
 
@@ -634,6 +649,139 @@ def case_mbist(period):
         s.grid = 0
     for _ in range(40):
         case.tick()
+    case.finish()
+    return case
+
+
+
+def case_mbist_refuse(period):
+    """Two refused starts and nothing else changed: one with LINK_RESET clear in
+    mid-window while the lane is idle, one with LINK_RESET set while the lane works
+    on a burst. An accepted run before them leaves a pass in MBIST_RESULT, which a
+    refused start must keep."""
+    case = Case('mbist_refuse', 113, period)
+    case.start()
+    lo, hi = case.classes()
+    case.write(ADDR_CLASS_LO, lo)
+    case.write(ADDR_CLASS_HI, hi)
+    case.write(ADDR_IRQ_MASK, 1 << 3)
+
+    case.comment('pass')
+    case.write(ADDR_CONTROL, 1)
+    case.write(ADDR_ACTION, MBIST_START)
+    case.spi_wait()
+    case.idle(math.ceil(MBIST_LONGEST * CLK_NS / LINK_NS) + 50)
+    case.read(ADDR_MBIST)
+    case.write(ADDR_STATUS, 0x7F)
+    case.write(ADDR_CONTROL, 0)
+    case.spi_wait()
+    case.idle(12)
+
+    # LINK_RESET clear, lane idle, open windows at count 10
+    case.active = ALL
+    for _ in range(30):
+        case.tick()
+    case.comment('clear')
+    case.wait_all()
+    case.spi_wait()
+    case.write(ADDR_ACTION, MBIST_START)
+    case.read(ADDR_STATUS)
+    case.read(ADDR_MBIST)
+    case.read(ADDR_CONTROL)
+    case.spi_wait()
+    case.irq()
+    case.write(ADDR_STATUS, 1 << 3)
+    case.read(ADDR_STATUS)
+    case.spi_wait()
+    case.irq()
+    for _ in range(9):
+        case.tick()
+
+    # LINK_RESET lands about 300 ns after the last byte of the frame that closes all
+    # 32 windows, after its END record and before the lane forms a command, so every
+    # command of the burst is dropped. The start follows while the lane still works
+    # on the burst.
+    case.comment('busy')
+    case.lead(44)
+    case.spi_wait()
+    case.write(ADDR_CONTROL, 1)
+    case.write(ADDR_ACTION, MBIST_START)
+    case.read(ADDR_STATUS)
+    case.end_lead()
+    case.tick()
+    case.idle(7500)
+    case.read(ADDR_STATUS)
+    case.read(ADDR_MBIST)
+    case.spi_wait()
+    case.irq()
+
+    # Normal frames after the release, epoch numbers running on
+    case.comment('resume')
+    case.write(ADDR_STATUS, 0x7F)
+    case.write(ADDR_CONTROL, 0)
+    case.spi_wait()
+    case.idle(12)
+    for _ in range(40):
+        case.tick()
+    case.finish()
+    return case
+
+
+# Link cycles from the start write to the earliest frame of the run, once the
+# write that clears LINK_RESET has been released
+MBIST_FIRST_FRAME = 500
+
+
+def case_mbist_restart(period):
+    """An accepted start with LINK_RESET cleared during the run and frames every 5 us,
+    which the run discards. The frame after the run starts as early as the model
+    knows the run to be over, so that its samples are written into u_win0 within a
+    few dozen cycles of MBIST_BUSY falling. Every channel restarts with that sample
+    as the first of a fresh window, and the commands of two windows each follow."""
+    case = Case('mbist_restart', 114, period)
+    case.start()
+    lo, hi = case.classes()
+    case.write(ADDR_CLASS_LO, lo)
+    case.write(ADDR_CLASS_HI, hi)
+    case.write(ADDR_IRQ_MASK, 1 << 4)
+
+    # One closed window per channel, so that every side is 1, and a second one at
+    # count 10
+    case.active = ALL
+    for _ in range(30):
+        case.tick()
+    case.comment('start')
+    case.wait_all()
+    case.spi_wait()
+    case.write(ADDR_CONTROL, 1)
+    case.read(ADDR_STATUS)
+    case.spi_wait()
+
+    # The start write is exact, so the run ends at most MBIST_RUN_LATE cycles after
+    # its land. The first frame after it comes one link cycle after the earliest
+    # that the model accepts, the frames before it 5 us apart.
+    case.write(ADDR_ACTION, MBIST_START, exact=True)
+    case.write(ADDR_CONTROL, 0)
+    case.read(ADDR_STATUS)
+    land = SPI_OFFSET + SPI_CS_LEAD + 39 * SCLK_NS + LINK_HOLD_LATE * period
+    after = math.floor((land + MBIST_RUN_LATE * period - LINK_NS - RECORD_EARLY) / LINK_NS) + 1
+    frames = (after - MBIST_FIRST_FRAME) // FRAME_STEP
+    case.idle(after - frames * FRAME_STEP)
+    case.comment('run')
+    for _ in range(frames):
+        case.tick()
+
+    case.comment('after')
+    for signal in case.signals:
+        signal.grid = case.n
+    for k in range(40):
+        case.tick()
+        if k == 1:
+            case.read(ADDR_MBIST)
+            case.read(ADDR_STATUS)
+            case.read(ADDR_CONTROL)
+    case.spi_wait()
+    case.irq()
     case.finish()
     return case
 
@@ -1274,7 +1422,8 @@ def case_random(period):
 
 
 CASES = [case_workload, case_spi, case_errors, case_overrun, case_gains, case_mbist,
-         case_reset_core, case_reset_link, case_reset_spi, case_coast, case_active, case_random]
+         case_reset_core, case_reset_link, case_reset_spi, case_coast, case_active, case_random,
+         case_mbist_refuse, case_mbist_restart]
 
 
 # =============================================================================

@@ -39,6 +39,12 @@ RECORD_LATE    = 20.0 + 400.0
 MBIST_SHORTEST = 5120
 MBIST_LONGEST  = 6000 + 20
 
+# Core cycles from the start register to the fall of MBIST_BUSY when the start
+# write's edge 40 is known: 5,130 in release 2.0, with four cycles of margin on
+# each side for a change of the guard or drain cycles
+MBIST_RUN_EARLY = 5126
+MBIST_RUN_LATE  = 5134
+
 
 @dataclass(eq=False)
 class Span:

@@ -1,7 +1,119 @@
 // =============================================================================
-// mbist_tb.sv : MBIST run over SPI on the chip netlist
+// mbist_tb.sv : MBIST run over SPI on the chip netlist or RTL
 // =============================================================================
 `timescale 1ns/1ps
+
+// =============================================================================
+// Macro enables around BIST_EN changes
+// =============================================================================
+
+package mbist_guard_pkg;
+  int ports [string];
+  int edges [string];
+  int faults [string];
+  int unknown [string];
+endpackage
+
+// Bound into every SRAM macro. Each clk edge takes the pins' values from just
+// before it, so a guard window of two cycles holds four samples on either side.
+module mbist_guard #(
+  parameter int PORTS = 1
+) (
+  input wire                 clk,
+  input wire [PORTS-1:0]     bist_en,
+  input wire [2*PORTS-1:0]   enables
+);
+  import mbist_guard_pkg::*;
+
+  localparam int GUARD_SAMPLES = 4;
+  localparam int REPORT_LIMIT  = 3;
+
+  string              name;
+  logic [PORTS-1:0]   bist_en_last;
+  logic [2*PORTS-1:0] history [GUARD_SAMPLES];
+  int                 after_left = 0;
+
+  clocking guard_clock @(posedge clk or negedge clk);
+    default input #1step;
+    input bist_en, enables;
+  endclocking
+
+  function automatic bit quiet(input logic [2*PORTS-1:0] value);
+    return value === '0;
+  endfunction
+
+  initial begin
+    name = $sformatf("%m");
+    ports[name]   = PORTS;
+    edges[name]   = 0;
+    faults[name]  = 0;
+    unknown[name] = 0;
+    bist_en_last  = 'x;
+    for (int index = 0; index < GUARD_SAMPLES; index++) begin
+      history[index] = 'x;
+    end
+  end
+
+  always @(guard_clock) begin
+    logic [PORTS-1:0]   now_en;
+    logic [2*PORTS-1:0] now_enables;
+    now_en      = guard_clock.bist_en;
+    now_enables = guard_clock.enables;
+
+    // Known from reset on
+    if (mbist_tb.rst_n === 1'b1) begin
+      if ($isunknown(now_en)) begin
+        unknown[name]++;
+      end else if (!$isunknown(bist_en_last)) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if (now_en[port] !== bist_en_last[port]) begin
+            edges[name]++;
+          end
+        end
+        if (now_en !== bist_en_last) begin
+          for (int index = 0; index < GUARD_SAMPLES; index++) begin
+            if (!quiet(history[index])) begin
+              faults[name]++;
+              if (faults[name] <= REPORT_LIMIT) $display("mbist: guard %s enables %b %0d half cycles before BIST_EN %b at %0.1f ns", name,
+                       history[index], index + 1, now_en, $realtime);
+            end
+          end
+          after_left = GUARD_SAMPLES;
+        end
+      end
+      if (after_left > 0) begin
+        if (!quiet(now_enables)) begin
+          faults[name]++;
+          if (faults[name] <= REPORT_LIMIT) $display("mbist: guard %s enables %b %0d half cycles after BIST_EN changed, at %0.1f ns", name,
+                   now_enables, GUARD_SAMPLES - after_left, $realtime);
+        end
+        after_left--;
+      end
+    end
+
+    for (int index = GUARD_SAMPLES - 1; index > 0; index--) begin
+      history[index] = history[index - 1];
+    end
+    history[0]   = now_enables;
+    bist_en_last = now_en;
+  end
+endmodule
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist mbist_guard #(.PORTS(1)) u_guard (
+  .clk     (A_CLK),
+  .bist_en (A_BIST_EN),
+  .enables ({A_BIST_MEN, A_MEN})
+);
+
+bind RM_IHPSG13_2P_512x32_c2_bm_bist mbist_guard #(.PORTS(2)) u_guard (
+  .clk     (A_CLK),
+  .bist_en ({B_BIST_EN, A_BIST_EN}),
+  .enables ({B_BIST_MEN, A_BIST_MEN, B_MEN, A_MEN})
+);
+
+// =============================================================================
+// Run over SPI
+// =============================================================================
 
 module mbist_tb;
 
@@ -12,6 +124,7 @@ module mbist_tb;
   localparam real SPI_MOSI_DELAY   = 40.0;
   localparam real SPI_CS_SETUP     = 50.0;
   localparam real SPI_CS_HIGH      = 200.0;
+  localparam real RESET_FALL       = 0.5;
   localparam real RESET_LENGTH     = 16.0 * 2.0 * LINK_HALF_PERIOD;
   localparam real RUN_LIMIT        = 2.0e5;
   localparam int  RUN_CYCLES_MAX   = 6000;
@@ -23,17 +136,21 @@ module mbist_tb;
   localparam logic [6:0] ADDR_IRQ_MASK     = 7'h04;
   localparam logic [6:0] ADDR_MBIST_RESULT = 7'h05;
 
+  // Bound guard monitors, one a macro. Each BIST_EN pin rises and falls once in a run.
+  localparam int GUARD_MACROS        = 9;
+  localparam int GUARD_EDGES_PER_PIN = 2;
+
   localparam int STATUS_MBIST_REFUSED = 3;
   localparam int STATUS_MBIST_DONE    = 4;
   localparam int STATUS_LANE_IDLE     = 17;
 
   logic       clk           = 1'b0;
-  logic       rst_n         = 1'b0;
+  logic       rst_n         = 1'b1;
   logic       link_in_clk   = 1'b0;
   logic       link_in_frame = 1'b0;
   logic [7:0] link_in_data  = '0;
   logic       spi_sclk      = 1'b0;
-  logic       spi_cs_n      = 1'b1;
+  logic       spi_cs_n      = 1'b0;
   logic       spi_mosi      = 1'b0;
   logic       test_mode     = 1'b0;
   logic       scan_en       = 1'b0;
@@ -72,15 +189,24 @@ module mbist_tb;
     forever #(LINK_HALF_PERIOD) link_in_clk = !link_in_clk;
   end
 
-  // Seeded faults: one read data bit of a two-port and of a single-port macro
+  // Seeded faults: one read data bit of a two-port and of a single-port macro.
+  // The netlist keeps the hierarchy in escaped names.
 `ifdef MBIST_FAULT_CTX2
   initial begin
+`ifdef MBIST_RTL
+    force dut.u_core.u_ctx2.u_macro.A_DOUT[5] = 1'b0;
+`else
     force dut.\u_core.u_ctx2.u_macro .A_DOUT[5] = 1'b0;
+`endif
   end
 `endif
 `ifdef MBIST_FAULT_WIN0
   initial begin
+`ifdef MBIST_RTL
+    force dut.u_core.u_win0.u_macro.A_DOUT[40] = 1'b1;
+`else
     force dut.\u_core.u_win0.u_macro .A_DOUT[40] = 1'b1;
+`endif
   end
 `endif
 
@@ -143,6 +269,43 @@ module mbist_tb;
   endtask
 
   // ===========================================================================
+  // Guard verdict
+  // ===========================================================================
+
+  task automatic check_guard(inout bit failed);
+    int    macros;
+    int    edges_total;
+    int    faults_total;
+    int    unknown_total;
+    int    want;
+    string name;
+
+    macros        = 0;
+    edges_total   = 0;
+    faults_total  = 0;
+    unknown_total = 0;
+    if (mbist_guard_pkg::edges.first(name)) begin
+      do begin
+        macros++;
+        edges_total   += mbist_guard_pkg::edges[name];
+        faults_total  += mbist_guard_pkg::faults[name];
+        unknown_total += mbist_guard_pkg::unknown[name];
+        want = GUARD_EDGES_PER_PIN * mbist_guard_pkg::ports[name];
+        $display("mbist: guard %s, %0d BIST_EN edges of %0d, %0d enables high, %0d BIST_EN unknown", name,
+                 mbist_guard_pkg::edges[name], want, mbist_guard_pkg::faults[name], mbist_guard_pkg::unknown[name]);
+        if (mbist_guard_pkg::edges[name] != want) begin
+          failed = 1'b1;
+        end
+      end while (mbist_guard_pkg::edges.next(name));
+    end
+    $display("mbist: guard %0d macros, %0d BIST_EN edges, %0d enables high or unknown in guard cycles, %0d BIST_EN unknown",
+             macros, edges_total, faults_total, unknown_total);
+    if (macros != GUARD_MACROS || faults_total != 0 || unknown_total != 0) begin
+      failed = 1'b1;
+    end
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -158,14 +321,19 @@ module mbist_tb;
     void'($value$plusargs("expect=%h", expected));
     failed = 1'b0;
 
-    // Reset at its minimum length with both clocks running
+    // Reset at its minimum length with both clocks running. rst_n starts high and
+    // spi_cs_n low, and both change together, so that the asynchronous resets of
+    // the RTL see an edge and do not rest on the simulator's start values.
+    #(RESET_FALL);
+    rst_n    = 1'b0;
+    spi_cs_n = 1'b1;
     #(RESET_LENGTH);
     rst_n = 1'b1;
     #(100.0);
 
     spi_read(ADDR_ID, value);
     $display("mbist: ID %h", value);
-    if ($isunknown(value) || value[31:8] != 24'h425402) begin
+    if ($isunknown(value) || value[31:8] != 24'h425403) begin
       $display("mbist: ID read back wrong, SPI access does not work");
       failed = 1'b1;
     end
@@ -218,6 +386,10 @@ module mbist_tb;
     if (value !== expected) begin
       failed = 1'b1;
     end
+    // Guard cycles around BIST_EN, after the run and two more cycles
+    repeat (2) @(posedge clk);
+    check_guard(failed);
+
     $display("mbist: %0.0f ns simulated", $realtime);
     if (failed) begin
       $display("mbist: FAIL");
