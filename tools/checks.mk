@@ -28,7 +28,8 @@ CHECKS_SIM       = poppy sim -nospecify +define+FUNCTIONAL --threads $(CHECKS_TH
 elapsed = $$(awk -v from=$$start -v to=$$(date +%s%N) 'BEGIN { printf "%.1f", (to - from) / 1e9 }')
 require = for file in $(2); do test -f $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
 
-.PHONY: scan-sim scan-sim-cut mbist-sim xcheck-sim figures ir-figures handoff-sims check-floorplan-swap own-checks power-breakdown
+.PHONY: scan-sim scan-sim-cut mbist-sim mbist-sim-unguarded xcheck-sim figures ir-figures handoff-sims \
+        check-floorplan-swap own-checks bench-extra power-breakdown
 
 # =============================================================================
 # Scan shift through every chain
@@ -70,7 +71,12 @@ scan-sim-cut:
 # =============================================================================
 
 MBIST_DIR       ?= $(CHECKS_DIR)/mbist
-MBIST_RUNS      := clean ctx2 win0
+MBIST_RUNS      ?= clean ctx2 win0
+
+# RTL files to simulate in place of the netlist, such as the design's list with
+# a changed copy of one module
+MBIST_SOURCES   ?=
+MBIST_DESIGN     = $(if $(MBIST_SOURCES),+define+MBIST_RTL $(MBIST_SOURCES),$(CHECKS_NETLIST))
 
 # Expected MBIST_RESULT of each run
 MBIST_PASS      ?= 00010000
@@ -83,11 +89,11 @@ mbist_args_win0  := +define+MBIST_FAULT_WIN0 +expect=$(MBIST_WIN0_FAIL)
 
 mbist-sim:
 	@mkdir -p $(MBIST_DIR)
-	@$(call require,mbist-sim,$(CHECKS_MODELS) $(CHECKS_NETLIST))
-	@echo "mbist-sim: $(CHECKS_NETLIST)"
+	@$(call require,mbist-sim,$(CHECKS_MODELS) $(or $(MBIST_SOURCES),$(CHECKS_NETLIST)))
+	@echo "mbist-sim: $(if $(MBIST_SOURCES),RTL,$(CHECKS_NETLIST))"
 	@start=$$(date +%s%N); failed=0; \
 	$(foreach run,$(MBIST_RUNS),status=0; \
-	  $(CHECKS_SIM) $(CHECKS_NETLIST) tests/mbist_tb.sv --top mbist_tb $(mbist_args_$(run)) \
+	  $(CHECKS_SIM) $(MBIST_DESIGN) tests/mbist_tb.sv --top mbist_tb $(mbist_args_$(run)) \
 	    > $(MBIST_DIR)/$(run).log 2>&1 || status=$$?; \
 	  grep '^mbist: ' $(MBIST_DIR)/$(run).log | grep -v 'PASS$$\|FAIL$$\|simulated$$' | sed 's/^mbist:/mbist $(run):/' || true; \
 	  python3 scripts/sim_verdict.py $(MBIST_DIR)/$(run).log --prefix mbist --status $$status \
@@ -95,6 +101,62 @@ mbist-sim:
 	echo "mbist-sim: $(elapsed) s"; \
 	if [ $$failed -ne 0 ]; then echo "mbist-sim: FAIL"; exit 1; fi; \
 	echo "mbist-sim: PASS"
+
+# The clean run on the RTL with a copy of the controller that skips the guard
+# cycles around BIST_EN must fail, and for the guard
+MBIST_UNGUARDED_DIR ?= $(CHECKS_DIR)/mbist_unguarded
+
+mbist-sim-unguarded:
+	@mkdir -p $(MBIST_UNGUARDED_DIR)
+	@sed 's/if (wait_over) begin/if (1'"'"'b1) begin/' rtl/mbist.sv > $(MBIST_UNGUARDED_DIR)/mbist.sv
+	@test $$(grep -c "if (1'b1) begin" $(MBIST_UNGUARDED_DIR)/mbist.sv) -eq 4 \
+	  || { echo "mbist-sim-unguarded: FAIL, the four guard waits were not found"; exit 1; }
+	@if $(MAKE) --no-print-directory mbist-sim MBIST_RUNS=clean MBIST_DIR=$(MBIST_UNGUARDED_DIR) \
+	     MBIST_SOURCES="$(patsubst rtl/mbist.sv,$(MBIST_UNGUARDED_DIR)/mbist.sv,$(RTL_FILES))"; then \
+	  echo "mbist-sim-unguarded: FAIL, the missing guard cycles were not found"; exit 1; \
+	fi
+	@grep '^mbist: guard [0-9]* macros, [0-9]* BIST_EN edges, [1-9]' $(MBIST_UNGUARDED_DIR)/clean.log \
+	  || { echo "mbist-sim-unguarded: FAIL, the run failed for another reason"; exit 1; }
+	@echo "mbist-sim-unguarded: PASS, the missing guard cycles were found"
+
+# =============================================================================
+# Extra bench cases on the RTL and a netlist
+# =============================================================================
+
+# The locked testbench with the MBIST refusal and restart cases, which the
+# sign-off bench list leaves out, at the core clock period of each speed grade.
+# A grade takes a case's NAME_125 folder where the period changes the case.
+BENCH_EXTRA_DIR     ?= $(CHECKS_DIR)/bench_extra
+BENCH_EXTRA_NETLIST ?= $(CHECKS_NETLIST)
+BENCH_EXTRA_CASES   ?= mbist_refuse mbist_restart
+
+bench-extra:
+	@mkdir -p $(BENCH_EXTRA_DIR)
+	@$(call require,bench-extra,$(CHECKS_MODELS) $(RTL_FILES) $(BENCH_EXTRA_NETLIST) tb/baryte_tb.sv)
+	@echo "bench-extra: RTL and $(BENCH_EXTRA_NETLIST)"
+	@start=$$(date +%s%N); passed=0; failed=0; \
+	for design in rtl netlist; do \
+	  for period in $(call design_period,$(DESIGN_baryte)) $(call design_period,$(DESIGN_baryte_125)); do \
+	    for name in $(BENCH_EXTRA_CASES); do \
+	      test=$$name; \
+	      if [ $$period != $(call design_period,$(DESIGN_baryte)) ] && [ -d tests/cases/$${name}_125 ]; then test=$${name}_125; fi; \
+	      log=$(BENCH_EXTRA_DIR)/$$design.$$test.$$period.log; status=0; \
+	      if [ $$design = rtl ]; then files="$(RTL_FILES)"; else files="$(BENCH_EXTRA_NETLIST)"; fi; \
+	      $(CHECKS_SIM) $$files tb/baryte_tb.sv --top baryte_tb +test=$$test +period_ns=$$period \
+	        > $$log 2>&1 || status=$$?; \
+	      if [ $$status -eq 0 ] && [ $$(grep -c '^BENCH PASS$$' $$log) -eq 1 ] && ! grep -q '^BENCH FAIL\|^ERROR' $$log; then \
+	        verdict=PASS; passed=$$((passed + 1)); \
+	      else \
+	        verdict=FAIL; failed=$$((failed + 1)); \
+	      fi; \
+	      summary=$$(grep -h '^SUMMARY' $$log | sed 's/^SUMMARY test=[a-z0-9_]*: //'); \
+	      printf 'bench-extra: %-8s %-18s %-4s ns  %s  %s\n' $$design $$test $$period $$verdict "$${summary:-no summary, exit status $$status}"; \
+	    done; \
+	  done; \
+	done; \
+	echo "bench-extra: $(elapsed) s"; \
+	echo "bench-extra: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # =============================================================================
 # Known outputs after reset
