@@ -679,36 +679,44 @@ limit belongs to it.
 10.5 Core and die
 -----------------
 
-The core outline is that of release 1.0, 534 rows of 4,205 sites, and is fixed,
-so that every revision stays pin compatible. Release 1.0 sized it so that standard
-cells (with the area that the scan flops add) and macros filled 53% of it. The
-floorplan check holds the utilization to 53.0 +/- 0.5%, so the standard cells
-after scan swap may total 784,189 um2 at least and 824,930 um2 at most. The figures
-are given in the following table.
+The die, 2,783 um square, and the pad ring of release 1.0 are fixed, so every
+revision stays pin compatible. The core is square, centred in the die, and sized
+so that standard cells (with the area that the scan flops add) and macros fill 53%
+of it:
 
-==========================================  ========================
-Item                                        Value
-==========================================  ========================
-Core                                        2,018.40 x 2,018.52 um
-Macros                                      1,354,756 um2
-Standard cells after scan swap, at most     824,930 um2 (53.5%)
-Standard cells, release 1.0                 806,178 um2 (53.04%)
-Standard cells, first 2.0 layout trial      787,510 um2 (52.58%)
-Core ring space, each side                  60 um
-Pad cell, each side                         180 um
-Bond pad beyond the pad cell, each side     70 um
-Seal ring offset, each side                 70 um
-Die side                                    2,783 um
-==========================================  ========================
+    side  = sqrt(cell area / 0.53)
+    rows  = round(side / 3.78 um)
+    sites = round(rows x 3.78 um / 0.48 um)
 
-The die is core + 2 x 380 um. The plan's estimate of 2,520 um for a 1,900 um core
-left out the 70 um bond pads that sit outside the pad cells. The west side carries
-24 pads, 1,920 um, inside the 2,018 um core edge, so the ring is not pad-limited.
-The outline has been fixed since release 1.0, a die area of 7,745,089 um2 against
-the limit of 7,746,000 um2. Closure keeps the outline, the utilization within its
-tolerance and the keep-out. Revision 2.0 stays within the ceiling by moving logic
-rather than adding registers. A standard-cell area above the ceiling is listed as
-a miss, and the tolerance is not widened.
+The floorplan check holds the utilization to 53.0 +/- 0.5%. Releases 1.0 to 2.0
+used release 1.0's core of 534 rows of 4,205 sites. Revision 3.0 removes the hold
+multiplexers of the gated banks, and its standard cells after scan swap came to
+732,921 um2, 51.24% of that core, below the window's lower edge of 784,189 um2. Its
+core is therefore sized again by the same rule from its first synthesis, cell area
+2,087,677 um2, which gives 525 rows of 4,134 sites. The figures are given in the
+following table.
+
+==========================================  ========================  ========================
+Item                                        Releases 1.0 to 2.0       Revision 3.0
+==========================================  ========================  ========================
+Core                                        2,018.40 x 2,018.52 um    1,984.32 x 1,984.50 um
+Rows x sites                                534 x 4,205               525 x 4,134
+Core origin                                 380.16, 381.78 um         398.88, 396.90 um
+Macros                                      1,354,756 um2             1,354,756 um2
+Standard cells after scan swap              806,178 um2 (1.0)         732,921 um2
+Utilization at the floorplan                53.04% (1.0)              53.02%
+Standard cells for 53.0 +/- 0.5%            784,189 to 824,930 um2    712,633 to 752,011 um2
+Die side                                    2,783 um                  2,783 um
+==========================================  ========================  ========================
+
+The origin is taken on the site and row grid nearest the die centre, so the 3.0
+core centre lies 0.46 um west and 2.35 um south of it. The core ring space grows
+from 60 um to 77 to 82 um, which the ring, the straps to the supply pads and the
+pad connections cover, since they are placed from the core and die edges. The
+west side carries 24 pads, 1,920 um, inside the core edge, so the ring is not
+pad-limited. The die area, 7,745,089 um2, stays under the limit of 7,746,000 um2.
+A standard-cell area outside the window is listed as a miss, and the tolerance is
+not widened.
 
 11. Floorplan
 =============
@@ -718,18 +726,19 @@ south and MX north. The macros are placed as in the following table, flush with
 the core edge, with a 40 um halo, and with 140 um shared pin channels where two pin
 edges face each other. A 100 um channel would leave only 20 um of rows between the
 two halos, too little for the read registers and their buffers. Positions are the
-lower left corners in core coordinates.
+lower left corners in core coordinates of revision 3.0, worked out from the core
+size by the same rule as in release 1.0.
 
 ========  ======  =================  ====================================================
 SRAM      Orient  Position (um)      Place
 ========  ======  =================  ====================================================
-u_ctx0    R0      0, 1799            North edge, pins south
-u_ctx1    R0      725, 1799          North edge, pins south
-u_ctx2    R0      1333, 1439         East column below the keep-out, over u_ctx3
-u_ctx3    MX      1333, 1079         Shares the pin channel with u_ctx2
-u_ctx4    R0      1333, 819          East column, pins south
+u_ctx0    R0      0, 1765            North edge, pins south
+u_ctx1    R0      725, 1765          North edge, pins south
+u_ctx2    R0      1299, 1405         East column below the keep-out, over u_ctx3
+u_ctx3    MX      1299, 1045         Shares the pin channel with u_ctx2
+u_ctx4    R0      1299, 785          East column, pins south
 u_win0    MX      0, 0               South edge, pins north
-u_win1    MX      1234, 0            South edge, pins north
+u_win1    MX      1200, 0            South edge, pins north
 u_tb1     MX      0, 331             West column, 140 um above the pin edge of u_win0
 u_tb0     R0      0, 691             Shares the pin channel with u_tb1
 ========  ======  =================  ====================================================
@@ -752,19 +761,30 @@ each SRAM clock is hung on a trunk net of the ``clk`` tree whose arrival lies
 ahead of the read registers, with a repeater every 400 um, the clock
 multiplexers' test inputs on a net early enough for shift mode, and
 ``cmd_out_clk`` on the root of the link tree. Clocking an SRAM ahead gives its read
-path time and covers the macro's input hold. The figures of the release 1.0 final
-layout at the slow corner (extracted) are given in the following table.
+path time and covers the macro's input hold. The clock gates of section 12.4 are
+sinks of the ``clk`` and link trees, and the tree below each gate is built from
+its output and balanced with the rest of the registers, never with the SRAM pins,
+which keep their lead as a latency target of 0.8 ns.
+
+Every sink cluster holds at most 8 registers, the Liberty fanout limit, and is
+driven by a ``sg13g2_buf_4``; the levels above use ``sg13g2_buf_4`` to
+``sg13g2_buf_16``. Left to pick its own cells, the tree builder drove clusters of
+six or seven registers with 494 ``sg13g2_buf_8`` and 31 ``sg13g2_buf_16``. The
+choice of ``sg13g2_buf_4`` lowered the clock network's burst power from 11.18 mW
+to 10.06 mW and the register skew from 0.27 ns to 0.14 ns at placement. The
+figures of the revision 3.0 final layout at the slow corner (the flow's
+extraction) are given in the following table.
 
 ==================  =========  ================  ==========
 Sinks               Count      Arrival (ns)      Skew (ns)
 ==================  =========  ================  ==========
-``clk`` registers   6,839      3.88 to 4.03      0.15
-``clk`` SRAM pins   32         3.08 to 3.50      0.42
-``link_clk``        586        4.36 to 4.44      0.08
-``spi_clk``         94         3.44              0.00
+``clk`` registers   6,826      4.05 to 4.23      0.18
+``clk`` SRAM pins   32         3.22 to 3.66      0.44
+``link_clk``        586        4.59 to 4.72      0.13
+``spi_clk``         94         3.43 to 3.46      0.03
 ==================  =========  ================  ==========
 
-Each SRAM is clocked 0.48 ns (``u_ctx0``) to 0.86 ns (``u_win1``) ahead of its read
+Each SRAM is clocked 0.46 ns (``u_ctx0``) to 0.91 ns (``u_win1``) ahead of its read
 registers. The arrivals include about 1.9 ns that the flow's extraction puts on
 the pad pin of each clock port, which the sign-off's extraction does not.
 
@@ -774,17 +794,16 @@ the pad pin of each clock port, which the sign-off's extraction does not.
 Spare-cell groups are placed after global placement on a grid, with their inputs
 tied and kept from optimization. Decap cells fill the row space that placement
 left empty and are placed before detailed routing, so that the router sees them.
-The figures of the release 1.0 final layout (sign-off run 010) are given in the
-following table.
+The figures of the revision 3.0 final layout are given in the following table.
 
 ==============================  ==================  =======================
 Figure                          Value               Target
 ==============================  ==================  =======================
-Spare groups                    48
-Spare area                      16,896 um2, 1.84%   about 2% of cell area
-Worst register to a group       209 um              250 um at most
-Decap area                      799,639 um2
-Decap share of empty rows       65.8%               60% at least
+Spare groups                    46
+Spare area                      1.87% of cells      about 2% of cell area
+Worst register to a group       213 um              250 um at most
+Decap area                      760,353 um2
+Decap share of empty rows       67.0%               60% at least
 ==============================  ==================  =======================
 
 The release 1.1 ECO used 7 gates of group 22 (76.2 um2). 16,819 um2 of spare

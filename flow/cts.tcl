@@ -35,7 +35,8 @@ global_connect
 # Clock trees
 set plan [detach_clock_plan]
 detailed_placement
-clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -max_skew $clock_max_skew
+clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -max_skew $clock_max_skew \
+  -sink_clustering_buffer $clock_leaf_buffer -buf_list $clock_buffers
 attach_clock_plan $plan
 detailed_placement
 

@@ -28,3 +28,11 @@ vars = { CLK_PERIOD_NS = "8.5" }
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
 vars = { CLK_PERIOD_NS = "8.5" }
+
+# =============================================================================
+# Goals
+# =============================================================================
+
+# Burst power of this grade, recorded without a bound
+[[goal]]
+figure = "power_mw"

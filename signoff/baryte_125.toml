@@ -28,3 +28,12 @@ vars = { CLK_PERIOD_NS = "8.0" }
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
 vars = { CLK_PERIOD_NS = "8.0" }
+
+# =============================================================================
+# Goals
+# =============================================================================
+
+# Burst power limit of revision 3.0, 10% below release 2.0's 78.4 mW
+[[goal]]
+figure = "power_mw"
+max = 70.5

@@ -118,7 +118,7 @@ reason = "SPI write and read request toggles, each through a two-stage synchroni
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core.u_link_fifo.u_fifo.entries*", "u_core.u_cmd_fifo.u_fifo.entries*"]
+from   = ["u_core.u_link_fifo.u_fifo.g_entry*", "u_core.u_cmd_fifo.u_fifo.g_entry*"]
 reason = "FIFO entries, read only once their write pointer has been synchronized"
 
 [[crossing]]

@@ -95,7 +95,14 @@ set spare_tie_cell    sg13g2_tielo
 set spare_tie_fanout  8
 
 # Clock tree and repair
+# Sink clusters of 8, the Liberty fanout limit, each driven by a buf_4. Left
+# to pick their own drivers, the leaves took 494 buf_8 and 31 buf_16 for six
+# or seven sinks each. With buf_4 leaves and buf_4 to buf_16 above them the
+# tree drew 10.06 mW instead of 11.18 mW over the burst, at 0.14 ns of skew
+# instead of 0.27 ns (run 022).
 set clock_leaf_fanout 8
+set clock_leaf_buffer sg13g2_buf_4
+set clock_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_skew    0.150
 set hold_margin       0.100
 
