@@ -159,6 +159,34 @@ worklist:
 	done
 
 # =============================================================================
+# Clock gate enables and SRAM input hold
+# =============================================================================
+
+# Enable setup and hold at every clock gate and hold at the SRAM inputs, in func
+# and mbist at the slow and fast corners, on the flow's extraction of the final
+# layout unless GATING_SPEF_DIR names sign-off's parasitics
+GATING_DIR      ?= $(BUILD_DIR)/checks/gating
+GATING_PERIOD   ?= $(or $(CLK_PERIOD_NS),8.0)
+GATING_SPEF_DIR ?=
+
+.PHONY: gating-timing
+gating-timing:
+	@mkdir -p $(GATING_DIR)
+	@test -s $(FINAL_DEF) || { echo "gating-timing: no layout $(FINAL_DEF)"; exit 1; }
+	@for mode in func mbist; do for corner in slow fast; do \
+	  spef=$$(if [ -n "$(GATING_SPEF_DIR)" ]; then \
+	    if [ $$corner = slow ]; then echo $(GATING_SPEF_DIR)/slow_1p08V_125C.spef; else echo $(GATING_SPEF_DIR)/fast_1p32V_m40C.spef; fi; \
+	    else echo $(LEVEL_DIR)/final/$(LEVEL).spef; fi); \
+	  test -s $$spef || { echo "gating-timing: no parasitics $$spef"; exit 1; }; \
+	  GATING_DEF=$(FINAL_DEF) GATING_SPEF=$$spef GATING_SDC=constraints/$$mode.sdc GATING_CORNER=$$corner \
+	  GATING_REPORT=$(GATING_DIR)/$${mode}_$$corner.txt CLK_PERIOD_NS=$(GATING_PERIOD) \
+	    openroad -no_splash -threads 4 -exit scripts/gating_timing.tcl > $(GATING_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(GATING_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  grep -q '^macro_hold' $(GATING_DIR)/$${mode}_$$corner.txt || { echo "gating-timing: $$mode $$corner report incomplete"; exit 1; }; \
+	  sed "s/^/$$mode $$corner: /" $(GATING_DIR)/$${mode}_$$corner.txt; \
+	done; done
+
+# =============================================================================
 # Reference model vectors
 # =============================================================================
 
@@ -187,7 +215,7 @@ cases:
 # =============================================================================
 
 # Each step runs even if an earlier one failed, and the summary counts them.
-CI_STEPS := bench-ci bench-125 cases lane-equiv synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim
+CI_STEPS := bench-ci bench-125 cases lane-equiv synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim mbist-sim-unguarded bench-extra
 
 ci:
 	@passed=0; failed=0; \

@@ -86,7 +86,7 @@ after a channel has processed 32 windows.
 
 A host that sets ``LINK_RESET`` in traffic and must know whether corrections were
 lost clears ``COMMAND_DROPPED`` first, writes CONTROL, waits until ``LANE_IDLE``
-reads 1 and then reads STATUS. In revisions 1.1 and 2.0 the bit then reports
+reads 1 and then reads STATUS. In revisions 1.1, 2.0 and 3.0 the bit then reports
 every command lost on the core side, including those that waited in the command
 FIFO. At most the command in the link side's output register and the one on the
 pins can be lost without it, and the correlator sees the second cut short.
@@ -150,7 +150,7 @@ cleared from its outline. Its supply can be taken from the TopMetal1 straps.
 8. Hand-off views
 =================
 
-``make handoff`` builds the views of revision 2.0 from its final layout under
+``make handoff`` builds the views of revision 3.0 from its final layout under
 ``build/baryte/handoff`` (after ``make signoff``, which builds the layout and signs
 off both speed grades). One set of views serves both grades, and only the SDC
 comes at each grade's period. The views are listed in the following table.
@@ -203,8 +203,8 @@ table. Bits 31:8 name the chip and its base layers, bits 7:4 the metal revision,
 and bits 3:0 ``SURVIVORS``. The metal revision restarts at 0 with new base layers,
 so a host reads the whole ID. The erratum of release 1.0 belongs to ID bits 31:4 =
 0x4254010 alone, and every part with base layers 2 or later behaves as release
-1.1. A host that read bits 7:4 alone would take revision 2.0 for release 1.0
-(interface specification, section 4.2).
+1.1. A host that read bits 7:4 alone would take revisions 2.0 and 3.0 for release
+1.0 (interface specification, section 4.2).
 
 ========  ==============  ===============  ================================================
 Release   Metal revision  ID at 4 surv.    Behaviour
@@ -215,12 +215,16 @@ Release   Metal revision  ID at 4 surv.    Behaviour
                                            meets commands held on the core side
 2.0       0               0x42540204       As 1.1, on new base layers, in speed grades of
                                            117.6 MHz and 125 MHz
+3.0       0               0x42540304       As 2.0, on new base layers with clock-gated
+                                           register banks and lower burst power
 ========  ==============  ===============  ================================================
 
 Release 1.1 is a metal-only change of release 1.0. The base layers, the placement,
 the pad ring, the clock tree and the power grid are those of release 1.0, so the
 die, the pin positions, the supplies and the timing at the pins are unchanged.
-Release 2.0 is the newest. It has new base layers, placement, clock trees and
-routing, but keeps the pad ring, the pad order, the die and the core outline of
-release 1.0. It is therefore pin compatible with both earlier releases, with the
-same supplies and the same timing at the pins.
+Release 2.0 has new base layers, placement, clock trees and routing, but keeps
+the pad ring, the pad order, the die and the core outline of release 1.0.
+Revision 3.0 is the newest. It has new base layers and a smaller core centred in
+the same die, and keeps the pad ring and pad order of release 1.0. Both are
+therefore pin compatible with the earlier releases, with the same supplies and
+the same pin timing requirements (section 5).
