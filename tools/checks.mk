@@ -314,7 +314,7 @@ check-floorplan-swap:
 # All own checks
 # =============================================================================
 
-OWN_CHECKS := scan-sim mbist-sim xcheck-sim figures ir-figures check-floorplan-swap
+OWN_CHECKS := scan-sim mbist-sim mbist-sim-unguarded xcheck-sim bench-extra gating-timing figures ir-figures check-floorplan-swap
 
 own-checks:
 	@passed=0; failed=0; \
