@@ -35,10 +35,25 @@ IOVDD      3.3 V     4      Pad ring, one on each side
 IOVSS      0 V       4      Pad ring ground, beside each IOVDD pad
 =========  ========  =====  ===========================================================
 
-The core draws 75.9 mW at the typical corner over the burst in which all 32
-windows close in one frame, the highest load of the workload. The static drop on
-the core grid is then 0.46% on VDD and 0.39% on VSS, and 0.57% and 0.49% at 1.25
-times that power, against 2% per rail. The pads' own current is not included.
+The core's highest load is the burst in which all 32 windows close in one frame.
+Its power at the typical corner over that burst, and the static drop on the core
+grid at that power and at 1.25 times it, are given in the following table for
+each speed grade of revision 3.0 (sign-off run 023) and for the parts already
+shipped. The limit is 2% per rail at 1.25 times the burst power. The pads' own
+current is not included.
+
+========  ==========  ===========  =================  ======================
+Release   Grade       Burst power  Drop VDD / VSS     Drop at 1.25 x
+========  ==========  ===========  =================  ======================
+3.0       125 MHz     60.6 mW      0.484% / 0.328%    0.605% / 0.409%
+3.0       117.6 MHz   57.7 mW      0.456% / 0.309%    0.570% / 0.386%
+2.0       125 MHz     78.4 mW      0.515% / 0.402%    0.643% / 0.503%
+2.0       117.6 MHz   74.5 mW      0.485% / 0.379%    0.606% / 0.474%
+1.0, 1.1  117.6 MHz   75.9 mW      0.456% / 0.388%    0.571% / 0.485%
+========  ==========  ===========  =================  ======================
+
+A board supply sized for release 1.0 serves every later part, since revision 3.0
+draws less in both grades. Release 2.0 at 125 MHz draws 2.5 mW more than that.
 
 3. Clocks
 =========
@@ -123,14 +138,16 @@ on a chain. A tester enters scan as follows.
 3. Shift with ``scan_en`` high and ``clk`` at 25 MHz at most, 936 cycles a pattern.
 4. Capture with ``scan_en`` low for one ``clk`` pulse, then shift again.
 
-``scan_out`` is gated by ``test_mode`` and stays low in operation.
+``scan_out`` is gated by ``test_mode`` and stays low in operation. From revision
+3.0 on, the registers behind clock gates are clocked in shift through each gate's
+test enable, which is ``scan_en``, and follow their functional enables in capture.
 
 6.2 Memory test
 ---------------
 
 MBIST runs in operation (``test_mode`` low), at speed on ``clk``, and only with the
 link held. The host sets ``LINK_RESET``, waits until ``LANE_IDLE`` reads 1, writes
-``MBIST_START``, and waits for ``MBIST_DONE`` (5,134 ``clk`` cycles, about 44 us at
+``MBIST_START`` (refused while a run is busy), and waits for ``MBIST_DONE`` (5,134 ``clk`` cycles, about 44 us at
 117.6 MHz and 41 us at 125 MHz).
 ``MBIST_RESULT`` then reads 0x00010000 when all nine SRAMs pass. A failing SRAM
 clears the pass bit and sets its own bit (0x00000001 for ``u_win0``, 0x00000010 for

@@ -886,7 +886,9 @@ MBIST address and data generator              clk       1       30       0%     
 
 The list totals about 15.9 mW against the 7.9 mW to be saved. The gates' own clock
 pins and the change of the clock tree are not in the estimate; the figure is taken
-from the sign-off of the gated layout. Further banks are held in reserve in the
+from the sign-off of the gated layout. That sign-off gives 60.6 mW at 125 MHz and
+57.7 mW at 117.6 MHz, with the 117 new gates holding 3,033 registers, so no bank
+of the reserve was needed. Further banks are held in reserve in the
 order of the ranking: the result, final and entry sets of ``survivor_select``
 (about 3.4 mW), ``next_trace`` and the per-channel counts of ``window_buffer``
 (about 1.7 mW). The SRAM read registers stay ungated, so that their clock keeps its
