@@ -27,7 +27,7 @@ Floorplan check                 pass, 53.02%              (one layout)
 ==============================  ========================  ========================
 
 The record check is not applicable in a run with ``--record``, which wrote the
-figures to ``runs/signoff.csv``; the release run (section 5) compared them.
+figures to ``runs/signoff.csv``; the release run (section 6) compared them.
 
 2. Power
 --------
@@ -136,3 +136,27 @@ Wire length                                 2,758,021 um
 Router markers, antenna violations          0, 0
 DRC, LVS                                    clean (without the extra rules), 26/26
 ==========================================  ========================================
+
+6. Release run and hand-off
+---------------------------
+
+With the record committed (commit 55e7685, the same design), ``signoff run
+signoff/baryte_125.toml --release -j 14`` ran in the same clone on the same
+layout in 23 minutes. Its last lines were::
+
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=60.631 period_ns=8 setup_slack_ns=0.53663 hold_slack_ns=0.13882 ...
+    SIGNOFF PASS baryte_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The clean run's own verdicts were::
+
+    SIGNOFF PASS baryte: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-checks: 9 passed, 0 failed
+    SIGNOFF PASS baryte_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-checks: 9 passed, 0 failed
+
+``make handoff`` built 16 views (GDS, LEF, two netlists, Liberty and SPEF at three
+corners, the SDC of four modes at 8.0 ns and of ``func`` and ``mbist`` at 8.5 ns)
+and ``make handoff-sims`` passed its scan, MBIST and reset runs on the hand-off
+netlist. The release run was made for the 125 MHz grade, which carries the power
+goal; the 117.6 MHz grade's whole sign-off passed in the clean run.
