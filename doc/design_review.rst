@@ -254,3 +254,145 @@ X4     low       ID bits 31:8 left at 0x425402 would make   ID bits 31:8 0x42540
                  a 3.0 part read as 2.0                     the revision tables (interface specification 4.2,
                                                             5.2, specification 1.2)
 =====  ========  =========================================  ==================================================  ========================================
+
+7. Review of revision 3.1
+=========================
+
+7.1 Plan
+--------
+
+The plan of revision 3.1 was reviewed before the work began. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - medium
+     - The release pointer has no binary copy, so its increment is formed from the
+       Gray code. With the enable from the frame's fall, the empty compare on the
+       load pointer's Gray code and ID bit 4, the change needs more gates than the
+       plan's 10 to 15, and a reach check against one group would pass while the
+       ECO script fails
+     - The function was counted on the 3.0 netlist and the free gates of each type
+       near the ``cmd_fifo`` read side and ``cmd_tx`` listed before the patch.
+       Gates come from several groups, and the new wires are timed at the link
+       period (specification 14.2)
+     - Function count and spare inventory in the run record, the ECO's gate table
+       with each spare cell, its type and distance, and the netlist comparison
+       (no cell added, removed, moved or resized)
+   * - Q2
+     - low
+     - Command A is being sent and B is moved into the output register at A's
+       first byte. A set edge 10 ``clk`` edges later meets the old row "link side
+       took the last command 4 or more edges earlier, not set" and the new row
+       "command in the output register, set"
+     - For 3.1 the rows keyed to the load are replaced by rows keyed to the frame's
+       fall, the old rows stay marked as revisions 1.1 to 3.0, and each row is one
+       cause (interface specification 4.1)
+     - ``reset_link`` sweep of the patched bench, with a set edge while a command
+       waits in the output register behind one on the pins
+
+7.2 Interface section
+---------------------
+
+The changed interface section (4.1, 4.2, 5.2 and 5.5) was reviewed before the
+patch was written, by one reviewer who had no part in the revision and had only
+the specification, the interface specification and the integration notes. The
+reviewer found the ID and the MBIST arithmetic consistent. The findings are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Y1
+     - medium
+     - The rule that a "last command" row applies only when no other command is
+       present made the table give "not set" for a take at the first byte of a
+       command being sent, which 3.0 sets. The 1.0 row of 4.2 said "not set",
+       against its own text
+     - Each row is one cause, and the bit is set when any row that applies says
+       set. The row "FIFO empty as seen by the core", which a test cannot see, was
+       dropped. The 4.2 table says "not set by it", and 1.0's entry names the
+       command that ``cmd_builder`` holds
+     - Interface specification 4.1 and 4.2. The unpatched ``reset_link`` case on
+       the 3.0 RTL
+   * - Y2
+     - medium
+     - "N ``clk`` edges before the set edge" is a count at the flip-flops. Seen at
+       the pins, clock tree and pad delays move it, and the bounds given in ns
+       (25.5 and 24) did not hold
+     - The edges are defined at the flip-flops, and the outcome is also given at
+       the pins from edge 40 of the write: set when the frame falls 3 ``clk``
+       periods or more after edge 40, not set when it fell 2 periods or more
+       before, either in between
+     - ``reset_link`` sweep across the frame's fall, with bit 6 masked only where
+       either outcome is allowed, on the RTL and the ECO's netlist
+   * - Y3
+     - medium
+     - New pointer registers from spare flops would load the link clock tree and
+       stay off the scan chains. ``gray_fifo`` also serves ``link_fifo``, and the
+       reset of the synchronizers at ``LINK_RESET`` was not stated
+     - No register is added: the existing Gray register is the release pointer
+       and the binary one the load pointer. ``link_fifo`` keeps the old behaviour
+       through a parameter. 4.1 states that the link side, with its pointers and
+       the write pointer's synchronizers, is reset at once
+     - ``make equiv`` and the sign-off's equiv of the ECO netlist against the
+       patched RTL, crossings, the scan shift of the ECO netlist, the netlist
+       comparison (no cell added), the bench's link cases
+   * - Y4
+     - medium
+     - The integration notes (weaknesses, revisions, host procedure) and the
+       specification's revision table still described 3.0 alone
+     - Updated with 3.1: one host rule by ID in the integration notes (section 4),
+       a 3.1 row in both revision tables and the specification's section 14
+     - ``spi`` case, ID read 0x42540314 on the patched RTL and the ECO's netlist
+   * - Y5
+     - medium
+     - The load rule covered only two cases, and the integration notes said that
+       ``link_in_clk`` must run in operation while 4.1 relies on stops
+     - 4.1 gives one load rule (the first edge at which the output register is
+       empty or the serializer takes its command). The integration notes allow
+       stops between frames
+     - Set edges with the link clock stopped and a command in the output register
+       in ``reset_link``
+   * - Y6
+     - low
+     - "Cut off" is not certain when the set edge lies just before the frame's
+       fall, and a cut in the cycle of byte 1 sends nothing
+     - The row says set, and that the command is cut off, not sent, or whole when
+       the reset reaches the pins after the fall
+     - ``reset_link`` sweep over every byte, where the bench accepts a cut or
+       whole command only where the model allows both
+   * - Y7
+     - low
+     - The smaller capacity's effect on holding back the lane and on throughput
+       was not stated, and "no command lost" could be read as "no correction
+       lost" although ``OVERRUN`` discards windows
+     - 4.1 states that the lane is held back once 5 commands wait (7 in 3.0), that
+       the throughput is unchanged, and that discarded windows are reported by
+       ``OVERRUN``
+     - ``workload`` case with ``burst_cycles`` against 3.0's, and the link-stop
+       steps of ``reset_link`` and ``overrun``
+   * - Y8
+     - low
+     - The MBIST run length of 5,130 periods could not be checked against the
+       march, the boundary at the end edge was not given, and clearing
+       ``LINK_RESET`` during a run was not stated
+     - 5.5 gives the breakdown (1 + 2 + 2 + 5,120 + 3 + 2), refuses a start that
+       takes effect at the end edge or earlier, and allows ``LINK_RESET`` to be
+       cleared during a run
+     - ``mbist``, ``mbist_refuse`` and ``mbist_restart`` cases on the RTL and the
+       netlist

@@ -74,7 +74,9 @@ Pad                 Source                 Frequency     Use
 Both speed grades are one layout, built for ``clk`` at 8.0 ns, and each part is
 judged by the sign-off of its grade. A part of the 117.6 MHz grade takes ``clk`` at
 117.6 MHz, and a part of the 125 MHz grade at up to 125 MHz. ``clk`` and
-``link_in_clk`` must run while ``rst_n`` is low and during operation.
+``link_in_clk`` must run while ``rst_n`` is low. ``link_in_clk`` may stop between
+frames, and the command path then holds back the lane (interface
+specification, section 4).
 ``cmd_out_clk`` follows ``link_in_clk`` in every state, reset included.
 
 4. Reset and start-up
@@ -101,13 +103,24 @@ after a channel has processed 32 windows.
 
 A host that sets ``LINK_RESET`` in traffic and must know whether corrections were
 lost clears ``COMMAND_DROPPED`` first, writes CONTROL, waits until ``LANE_IDLE``
-reads 1 and then reads STATUS. In revisions 1.1, 2.0 and 3.0 the bit then reports
-every command lost on the core side, including those that waited in the command
-FIFO. At most the command in the link side's output register and the one on the
-pins can be lost without it, and the correlator sees the second cut short.
-Revision 1.0 sets the bit only for commands formed while ``LINK_RESET`` is set
-(interface specification, sections 4.1 and 4.2). A host tells the revisions apart
-by the whole ID (section 10).
+reads 1 and then reads STATUS. What a clear bit then means depends on the whole
+ID, read once after ``rst_n`` (interface specification, sections 4.1 and 4.2), as
+given in the following table.
+
+==========================  ===============================================================
+ID                          A clear ``COMMAND_DROPPED`` after ``LINK_RESET`` means
+==========================  ===============================================================
+0x4254010x                  Nothing. Waiting commands are lost without the bit, so the host
+                            takes every correction since the last command it saw as lost
+0x4254011x, 0x4254020x,     No command was lost on the core side. The command in the output
+0x4254030x                  register and the one on the pins can be lost without the bit,
+                            so the host takes the last two commands as possibly lost
+0x4254031x                  No command was lost. A set bit can also come from a command that
+                            left whole up to 3 ``clk`` periods before the set edge
+==========================  ===============================================================
+
+A set bit means in every revision that one or more commands may be lost. The
+correlator sees a command that was cut off as shorter than 12 bytes.
 
 5. Timing at the pins
 =====================
@@ -147,8 +160,9 @@ test enable, which is ``scan_en``, and follow their functional enables in captur
 
 MBIST runs in operation (``test_mode`` low), at speed on ``clk``, and only with the
 link held. The host sets ``LINK_RESET``, waits until ``LANE_IDLE`` reads 1, writes
-``MBIST_START`` (refused while a run is busy), and waits for ``MBIST_DONE`` (5,134 ``clk`` cycles, about 44 us at
-117.6 MHz and 41 us at 125 MHz).
+``MBIST_START`` (refused while a run is busy), and waits for ``MBIST_DONE``, which
+is set 5,132 to 5,134 ``clk`` periods after edge 40 of the write (interface
+specification, section 5.5), about 44 us at 117.6 MHz and 41 us at 125 MHz.
 ``MBIST_RESULT`` then reads 0x00010000 when all nine SRAMs pass. A failing SRAM
 clears the pass bit and sets its own bit (0x00000001 for ``u_win0``, 0x00000010 for
 ``u_ctx2``). Every channel restarts afterwards, so tracking resumes from
@@ -205,9 +219,12 @@ with the asynchronous pads bounded at 8.0 ns, serve both grades.
   scan enable, caught by the scan simulation of the netlist, and an SRAM read
   enable during MBIST).
 * Reads over SPI in test mode are not defined and not tested.
-* A command that the link side has already taken, in its output register or on
-  the pins, is lost at ``LINK_RESET`` without ``COMMAND_DROPPED`` in every
-  revision (interface specification, section 4.1).
+* In revisions 1.1, 2.0 and 3.0 a command that the link side has already taken,
+  in its output register or on the pins, is lost at ``LINK_RESET`` without
+  ``COMMAND_DROPPED`` (interface specification, section 4.2). Revision 3.1 reports
+  it.
+* In revision 3.1 ``COMMAND_DROPPED`` can also be set by a command that left
+  whole, when its frame fell up to 3 ``clk`` periods before the set edge.
 * The bench checks the cause of ``COMMAND_DROPPED`` added in revision 1.1 only
   where its outcome is certain, so the two ``clk`` edges of the read pointer's
   synchronizer are not checked exactly.
@@ -218,10 +235,9 @@ with the asynchronous pads bounded at 8.0 ns, serve both grades.
 The revisions are told apart by ID (address 0x00), as given in the following
 table. Bits 31:8 name the chip and its base layers, bits 7:4 the metal revision,
 and bits 3:0 ``SURVIVORS``. The metal revision restarts at 0 with new base layers,
-so a host reads the whole ID. The erratum of release 1.0 belongs to ID bits 31:4 =
-0x4254010 alone, and every part with base layers 2 or later behaves as release
-1.1. A host that read bits 7:4 alone would take revisions 2.0 and 3.0 for release
-1.0 (interface specification, section 4.2).
+so a host reads the whole ID. A host that read bits 7:4 alone would take revisions
+2.0 and 3.0 for release 1.0, and 3.1 for 1.1 (interface specification, section
+4.2).
 
 ========  ==============  ===============  ================================================
 Release   Metal revision  ID at 4 surv.    Behaviour
@@ -234,6 +250,8 @@ Release   Metal revision  ID at 4 surv.    Behaviour
                                            117.6 MHz and 125 MHz
 3.0       0               0x42540304       As 2.0, on new base layers with clock-gated
                                            register banks and lower burst power
+3.1       1               0x42540314       As 3.0, and ``COMMAND_DROPPED`` also set for a
+                                           command in the output register or on the pins
 ========  ==============  ===============  ================================================
 
 Release 1.1 is a metal-only change of release 1.0. The base layers, the placement,
@@ -241,7 +259,9 @@ the pad ring, the clock tree and the power grid are those of release 1.0, so the
 die, the pin positions, the supplies and the timing at the pins are unchanged.
 Release 2.0 has new base layers, placement, clock trees and routing, but keeps
 the pad ring, the pad order, the die and the core outline of release 1.0.
-Revision 3.0 is the newest. It has new base layers and a smaller core centred in
-the same die, and keeps the pad ring and pad order of release 1.0. Both are
+Revision 3.0 has new base layers and a smaller core centred in the same die, and
+keeps the pad ring and pad order of release 1.0. Revision 3.1, the newest, is a
+metal-only change of revision 3.0 in both speed grades, with its base layers,
+placement, clock trees and timing at the pins. All are
 therefore pin compatible with the earlier releases, with the same supplies and
 the same pin timing requirements (section 5).

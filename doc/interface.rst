@@ -164,22 +164,43 @@ commands that are lost when ``LINK_RESET`` is set.
 -------------------------------
 
 A command passes four places on its way to the pins. ``cmd_builder`` holds it
-until the command FIFO takes it. The FIFO holds up to 4 commands on its core
-side. The link side then moves it into the FIFO's output register, and the
-serializer sends it. The link side moves a command into the output register one
-link clock period before the serializer launches its first byte, or at the
-launch of the first byte of the command before it when the serializer is busy.
-When the link clock restarts after a stop with commands waiting in the FIFO,
-the link side moves the first one into the output register at the third rising
-edge of ``link_in_clk``, and its first byte is launched at the fourth.
+until the command FIFO takes it. The FIFO holds it on its core side. The link
+side then moves it into the FIFO's output register, and the serializer sends it.
+The link side moves a command into the output register at the first rising edge
+of ``link_in_clk`` at which the register is empty or the serializer takes the
+command that it holds. A command that finds the serializer idle is so moved one
+link clock period before its first byte is launched, and one that waits behind a
+command being sent is moved at the launch of that command's first byte, or at the
+first edge after it arrives. When the link clock
+restarts after a stop with commands waiting in the FIFO, the link side moves the
+first one into the output register at the third rising edge of ``link_in_clk``,
+and its first byte is launched at the fourth. The frame of a command falls at the
+rising edge of ``link_in_clk`` that follows the launch of its 12th byte, the
+frame's fall; ``cmd_out_frame`` is low from that edge.
 
-Setting ``LINK_RESET`` empties all four places. The write that sets it takes
-effect at one rising edge of ``clk``, the set edge, 2 to 4 ``clk`` periods after
-edge 40 of the write. The core side of the FIFO is reset at the set edge, and the
-link side at once, since the reset is asserted asynchronously. A command that is
-being sent is cut off, and the commands in the FIFO and the output register are
-lost. A command that ``cmd_builder`` still holds after the set edge is discarded
-in the next cycle, like every command formed while ``LINK_RESET`` is set.
+The FIFO has four entries. In revisions 1.1 to 3.0 (ID bits 31:4 = 0x4254011,
+0x4254020 and 0x4254030) an entry is freed when the link side moves its command
+into the output register, so up to 4 commands wait on the core side, and one more
+in the output register and one on the pins. From revision 3.1 on (ID bits 31:4 =
+0x4254031) an entry is freed at the frame's fall of its command, so the four
+entries hold the commands waiting on the core side, the one in the output
+register and the one on the pins together: the command path holds 4 commands
+after ``cmd_builder`` in all. With the link clock stopped, the lane is therefore
+held back once 5 commands wait (4 and the one that ``cmd_builder`` holds), against
+up to 7 in revisions 1.1 to 3.0. Moving commands into the output register and
+sending them are timed as before, and so is the throughput: a command takes 13
+link clock periods (260 ns) on the link, far less than the lane spends on a
+window, so the burst is not slowed.
+
+Setting ``LINK_RESET`` empties every place. The write that sets it takes effect
+at one rising edge of ``clk``, the set edge, 2 to 4 ``clk`` periods after edge 40 of
+the write. The core side of the FIFO, with the synchronizers of the read pointer,
+is reset at the set edge, and the link side, with the read pointers and the
+synchronizers of the write pointer, at once, since the reset is asserted
+asynchronously. A command that is being sent
+is cut off, and the commands in the FIFO and the output register are lost. A
+command that ``cmd_builder`` still holds after the set edge is discarded in the
+next cycle, like every command formed while ``LINK_RESET`` is set.
 
 From revision 1.1 on the set edge also sets ``COMMAND_DROPPED`` when the core clock
 domain still counts a command as its own in the cycle that ends with that edge.
@@ -189,48 +210,91 @@ This is the case when either of the following holds.
   the FIFO takes at the set edge itself.
 * The FIFO's write pointer differs from its read pointer as seen in the core
   clock domain. The read pointer reaches that domain through two ``clk``
-  flip-flops. A command that the link side moves into its output register at a
-  rising edge of ``link_in_clk`` is therefore still counted at the first and
-  second rising edges of ``clk`` after that link edge, and no longer from the
-  third on. A metastable first stage can add one ``clk`` edge.
+  flip-flops. It steps at the rising edge of ``link_in_clk`` at which an entry is
+  freed: in revisions 1.1 to 3.0 when the link side moves the command into its
+  output register, from revision 3.1 on at the command's frame's fall. The
+  command is therefore still counted at the first and second rising edges of
+  ``clk`` after that link edge, and no longer from the third on. A metastable
+  first stage can add one ``clk`` edge.
 
-The outcome of each case is given in the following table.
+Below, an event N ``clk`` edges before the set edge means that the set edge is the
+Nth rising edge of ``clk`` after the rising edge of ``link_in_clk`` at which the
+event took place, both taken at the flip-flops. The outcome of each case is given
+in the following table. Each row is one cause. The bit is set when any row that
+applies says set, and stays clear only when every row that applies says not set.
+Rows that name revisions 1.1 to 3.0 hold only for those revisions, and rows that
+name revision 3.1 only for revision 3.1 and later. Rows that name no revision hold
+for revision 1.1 and later.
 
-==================================================================  ==============================
-Case at the set edge                                                ``COMMAND_DROPPED``
-==================================================================  ==============================
-FIFO empty as seen by the core, no command held                     Not set
-One or more commands in the FIFO, as seen by the core               Set
-Command held by ``cmd_builder``, FIFO empty                         Set
-Link side took the last command 1 or 2 ``clk`` edges earlier        Set
-Link side took the last command 3 ``clk`` edges earlier             Not set, or set after a
-                                                                    metastable first stage
-Link side took the last command 4 or more ``clk`` edges earlier     Not set
-Command in the link side's output register or being sent            Not set by it alone, lost
-CONTROL write of 1 while ``LINK_RESET`` is already set              Not set by the write. The FIFO
-                                                                    is already empty, and commands
-                                                                    formed meanwhile set the bit
-                                                                    as they are discarded
-CONTROL write of 0                                                  Not set by the write
-``rst_n`` falls before edge 40 of the write                         Not set, the write is lost
-``spi_cs_n`` rises before edge 40                                   Not set, the write has no
-                                                                    effect
-==================================================================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 66 34
+
+   * - Case at the set edge
+     - ``COMMAND_DROPPED``
+   * - No command held by ``cmd_builder``, in the FIFO, in the output register or on the pins, and no frame fell in the last 3 ``clk`` edges before the set edge (idle link)
+     - Not set
+   * - One or more commands waiting in the FIFO on its core side
+     - Set
+   * - Command held by ``cmd_builder``, FIFO empty
+     - Set
+   * - Revisions 1.1 to 3.0: link side took a command into its output register 1 or 2 ``clk`` edges earlier
+     - Set
+   * - Revisions 1.1 to 3.0: link side took a command 3 ``clk`` edges earlier
+     - Not set, or set after a metastable first stage
+   * - Revisions 1.1 to 3.0: link side took a command 4 or more ``clk`` edges earlier
+     - Not set
+   * - Revisions 1.1 to 3.0: command in the link side's output register or being sent
+     - Not set by it alone, lost
+   * - Revision 3.1: command in the output register, with ``link_in_clk`` running or stopped
+     - Set, the command is lost
+   * - Revision 3.1: command on the pins, the set edge in the link cycle of any of its 12 bytes (from the launch of byte 1 to the frame's fall), with ``link_in_clk`` running or stopped
+     - Set. The command is cut off, not sent at all when the set edge comes in the cycle of byte 1, or may reach the correlator whole when the link side's reset reaches ``cmd_out_frame`` only after the frame's fall
+   * - Revision 3.1: a command's frame fell 1 or 2 ``clk`` edges before the set edge
+     - Set, although the command left whole
+   * - Revision 3.1: a command's frame fell 3 ``clk`` edges before the set edge
+     - Not set, or set after a metastable first stage
+   * - Revision 3.1: a command's frame fell 4 or more ``clk`` edges before the set edge
+     - Not set
+   * - CONTROL write of 1 while ``LINK_RESET`` is already set
+     - Not set by the write. The FIFO is already empty, and commands formed meanwhile set the bit as they are discarded
+   * - CONTROL write of 0
+     - Not set by the write
+   * - ``rst_n`` falls before edge 40 of the write
+     - Not set, the write is lost
+   * - ``spi_cs_n`` rises before edge 40
+     - Not set, the write has no effect
 
 A write of 1 to STATUS bit 6 cannot take effect at the set edge, because it is
 a separate SPI write and two SPI writes are at least one transfer apart. The rule
 that an event wins over its clear in the same cycle applies to the other cause of
-bit 6. ``rst_n`` clears the bit with every other register. A host that reads
-``COMMAND_DROPPED`` as 0 after setting ``LINK_RESET`` knows that no command was
-lost on the core side. At most the command in the link side's output register and
-the one being sent can have been lost without the bit, and the one being sent
-reaches the correlator as a command shorter than 12 bytes. Windows that are still
+bit 6. ``rst_n`` clears the bit with every other register. Windows that are still
 in the lane at the set edge form their commands later, and each of those sets the
 bit as it is discarded. To see the outcome of one reset alone, a host clears bit 6
 before the CONTROL write and reads STATUS once ``LANE_IDLE`` is 1.
 
-4.2 Revision 1.0 erratum
-------------------------
+In revisions 1.1 to 3.0 a host that reads ``COMMAND_DROPPED`` as 0 after setting
+``LINK_RESET`` knows that no command was lost on the core side. At most the
+command in the link side's output register and the one being sent can have been
+lost without the bit, and the one being sent reaches the correlator as a command
+shorter than 12 bytes.
+
+From revision 3.1 on a host that reads ``COMMAND_DROPPED`` as 0 knows that no
+command was lost: every command that ``LINK_RESET`` discards, empties from the
+FIFO or the output register, or cuts off before its frame's fall sets the bit. The
+bit can also be set for a command that left whole, when its frame fell up to 3
+``clk`` edges before the set edge (2 edges, and 3 after a metastable first
+stage). A host that reads the bit as 1 can therefore not tell such a command from
+a lost one. Seen at the pins, where the set edge lies 2 to 4 ``clk`` periods after
+edge 40 of the write and the clock tree and pads add their delays, a command sets
+the bit certainly when its frame falls 3 ``clk`` periods or more after edge 40,
+and certainly not when its frame fell 2 ``clk`` periods or more before edge 40.
+In between, either outcome is correct. ``COMMAND_DROPPED`` counts commands only. Windows that are discarded
+at a held side are reported by ``OVERRUN`` in the next command of their channel
+(section 4).
+
+4.2 Errata of revisions 1.0 to 3.0
+----------------------------------
 
 In revision 1.0 (ID bits 31:4 = 0x4254010), setting ``LINK_RESET`` does not set
 ``COMMAND_DROPPED``. The commands in the command FIFO and on the link side, and a
@@ -240,22 +304,31 @@ cannot tell from STATUS whether corrections were lost. The bit is set in revisio
 which includes a command that it still holds at the set edge because the FIFO
 is full.
 
-The erratum belongs to ID bits 31:4 = 0x4254010 alone. Every part with base
-layers 2 or later behaves as revision 1.1. The metal revision in bits 7:4
-restarts at 0 with each new set of base layers, so a host reads the whole ID
-(section 5.2). A host that read bits 7:4 alone would take revisions 2.0 and 3.0
-for 1.0.
-The revisions are told apart as given in the following table, with ``SURVIVORS``
-at 4.
+In revisions 1.1, 2.0 and 3.0 (ID bits 31:4 = 0x4254011, 0x4254020 and
+0x4254030), a command that the link side has already moved into its output
+register, and one on the pins, are lost at ``LINK_RESET`` without
+``COMMAND_DROPPED`` (section 4.1). Revision 3.1 (ID bits 31:4 = 0x4254031), a
+metal-only change of revision 3.0, reports them as well.
 
-========  =============  ==========  ================================================
-Revision  ID bits 31:4   ID          ``LINK_RESET`` with commands held on the core side
-========  =============  ==========  ================================================
-1.0       0x4254010      0x42540104  ``COMMAND_DROPPED`` not set (erratum)
-1.1       0x4254011      0x42540114  ``COMMAND_DROPPED`` set (section 4.1)
-2.0       0x4254020      0x42540204  ``COMMAND_DROPPED`` set (section 4.1)
-3.0       0x4254030      0x42540304  ``COMMAND_DROPPED`` set (section 4.1)
-========  =============  ==========  ================================================
+The metal revision in bits 7:4 restarts at 0 with each new set of base layers,
+so a host reads the whole ID (section 5.2). A host that read bits 7:4 alone would
+take revisions 2.0 and 3.0 for 1.0, and 3.1 for 1.1. The revisions are told apart
+as given in the following table, with ``SURVIVORS`` at 4.
+
+========  =============  ==========  ========================  ==========================
+Revision  ID bits 31:4   ID          ``LINK_RESET`` with       ``LINK_RESET`` with a
+                                     commands held on the      command in the output
+                                     core side                 register or on the pins
+========  =============  ==========  ========================  ==========================
+1.0       0x4254010      0x42540104  ``COMMAND_DROPPED`` set   ``COMMAND_DROPPED`` not
+                                     only for a command that   set by it (erratum)
+                                     ``cmd_builder`` still
+                                     holds (erratum)
+1.1       0x4254011      0x42540114  Set (section 4.1)         Not set by it (erratum)
+2.0       0x4254020      0x42540204  Set (section 4.1)         Not set by it (erratum)
+3.0       0x4254030      0x42540304  Set (section 4.1)         Not set by it (erratum)
+3.1       0x4254031      0x42540314  Set (section 4.1)         Set (section 4.1)
+========  =============  ==========  ========================  ==========================
 
 5. SPI register port
 ====================
@@ -294,15 +367,17 @@ come at least 50 ns after ``spi_cs_n`` falls. SPI transfers are ignored while
 The registers are listed in the following table. Unlisted addresses read 0 and
 ignore writes. Unused bits read 0. ID bits 31:8 name the chip and its base
 layers (0x425401 in revisions 1.0 and 1.1, 0x425402 in revision 2.0, 0x425403 in
-revision 3.0), bits 7:4 give the metal revision, which restarts at 0 with new base
-layers (0 in revision 3.0), and bits 3:0 give ``SURVIVORS``, so ID reads 0x42540304
-in revision 3.0 at ``SURVIVORS`` = 4. A revision is known only from the whole ID (section 4.2).
+revisions 3.0 and 3.1), bits 7:4 give the metal revision, which restarts at 0 with
+new base layers (0 in revision 3.0, 1 in revision 3.1), and bits 3:0 give
+``SURVIVORS``, so ID reads 0x42540304 in revision 3.0 and 0x42540314 in revision
+3.1 at ``SURVIVORS`` = 4. A revision is known only from the whole ID (section 4.2).
 
 =======  ===============  ======  ============  ==================================================
 Addr     Name             Access  Reset         Content
 =======  ===============  ======  ============  ==================================================
-0x00     ID               RO      0x42540300+S  Bits 3:0 ``SURVIVORS``, bits 7:4 metal
-                                                revision, bits 31:8 0x425403
+0x00     ID               RO      see content   Bits 3:0 ``SURVIVORS``, bits 7:4 metal
+                                                revision, bits 31:8 0x425403: 0x42540300+S
+                                                in revision 3.0, 0x42540310+S in 3.1
 0x01     CONTROL          RW      0             Bit 0 ``LINK_RESET``
 0x02     ACTION           WO      none          Bit 0 ``MBIST_START``, bit 1 ``GAIN_COMMIT``,
                                                 reads 0
@@ -384,6 +459,19 @@ whose first record arrives during the run is discarded up to its END record, eve
 where it ends after the run. At the end ``MBIST_DONE`` is set,
 MBIST_RESULT holds the outcome, and every channel restarts. MBIST_RESULT is cleared
 when a run starts.
+
+The write of ``MBIST_START`` takes effect at one rising edge of ``clk``, 2 to 4
+``clk`` periods after edge 40 of the write, as every SPI write does (section 4.1).
+``MBIST_BUSY`` is set from the next rising edge of ``clk``. The run ends 5,130
+``clk`` periods after the edge at which the write takes effect: ``MBIST_BUSY``
+clears and ``MBIST_DONE`` is set at that edge, 5,132 to 5,134 ``clk`` periods
+after edge 40 of the write. The 5,130 periods are 1 for the start to reach the
+controller, 2 quiet cycles before ``BIST_EN`` rises and 2 after, 5,120 march
+operations, 3 cycles to drain the last reads and 2 quiet cycles after ``BIST_EN``
+falls. A start that takes effect at the edge at which ``MBIST_BUSY`` clears, or
+earlier, is refused. ``LINK_RESET`` may be cleared during
+a run. The run length is the same in every revision from 2.0 on and in both speed
+grades.
 
 6. Resets
 =========

@@ -74,7 +74,9 @@ metal-only ECO of its final layout, whose logic was built from spare gates
 new base layers. It keeps the pad ring, pad order, die and core outline of release
 1.0, so it is pin compatible. Revision 3.0 keeps the die, pad ring and pad order
 and so stays pin compatible. Its one layout is sold in two speed grades, with
-``clk`` at 8.5 ns and at 8.0 ns. The releases are listed in the following table.
+``clk`` at 8.5 ns and at 8.0 ns. Revision 3.1 is a metal-only ECO of the 3.0 final
+layout in both grades (section 14). The releases are listed in the following
+table.
 
 =======  ==============  ================================================================
 Release  Metal revision  Change
@@ -89,13 +91,19 @@ Release  Metal revision  Change
 3.0      0               New base layers, ID bits 31:8 0x425403, register banks clock
                          gated for a burst power of at most 70.5 mW at 125 MHz
                          (section 12)
+3.1      1               ``COMMAND_DROPPED`` also set for a command in the output register
+                         or on the pins at ``LINK_RESET``: the command FIFO frees an
+                         entry at its command's frame fall (section 14)
 =======  ==============  ================================================================
 
 From release 1.1 on ``gray_fifo`` gives its write side a flag, set while the write
 pointer differs from the read pointer synchronized into the write clock.
 ``cmd_fifo`` ORs it with ``cmd_valid`` into ``commands_held``, and ``reg_file``
 raises STATUS bit 6 in the cycle in which a CONTROL write takes ``LINK_RESET``
-from 0 to 1 while ``commands_held`` is high.
+from 0 to 1 while ``commands_held`` is high. From revision 3.1 on the read pointer
+that crosses into ``clk`` steps at the frame's fall of each command, so
+``commands_held`` also covers the commands in the output register and on the pins
+(section 14).
 
 2. Data flow and units
 ======================
@@ -974,3 +982,97 @@ behind it are clocked in shift and stay on their chains. In capture each gate
 follows its functional enable. In test mode
 the link and SPI registers run on ``clk`` and the reset synchronizers are bypassed.
 MBIST is started and read over SPI (interface specification, section 5.5).
+
+14. Revision 3.1
+================
+
+Revision 3.1 changes the command FIFO so that ``LINK_RESET`` reports every command
+that it loses (interface specification, section 4.1). It is a metal-only ECO of the
+revision 3.0 final layout. Base layers, placement, clock trees, scan chains, die,
+pad ring and pad order stay, and so do both speed grades and every target of 3.0.
+ID reads 0x42540314.
+
+14.1 Two read pointers
+----------------------
+
+``gray_fifo`` takes a parameter ``LATE_RELEASE``, set in ``cmd_fifo`` and clear in
+``link_fifo``. With it set, the link side keeps two read pointers in the registers
+that revision 3.0 already has. The binary ``read_bin`` is the load pointer. It
+addresses the entry for the output register, steps when the output register
+loads, and its Gray code is compared with the synchronized write pointer for
+emptiness on the link side. The Gray ``read_gray`` is the release pointer, the one
+that crosses into ``clk``. It steps by one, from its own Gray code, at the
+``link_in_clk`` edge at which the serializer's frame falls after a command's 12th
+byte, which ``cmd_tx`` gives as ``frame_end`` (frame high and no byte left). The
+write side's full and pending flags compare with the release pointer, so a
+command counts as the core's own until its frame has fallen. No register, clock
+sink or crossing is added, and the crossing stays one Gray pointer that steps by
+one through the existing synchronizers.
+
+The four entries then hold the commands on the core side, in the output register
+and on the pins together. An entry is never written before its command's frame
+has fallen, so the output register and the serializer still read it after the
+load, as in revision 3.0.
+
+14.2 Logic from spare gates
+---------------------------
+
+The function was counted on the revision 3.0 final netlist before the patch. The
+release pointer's next state needs no parity or toggle terms, because a 3-bit Gray
+count reflects about its top bit. With ``g`` the pointer, bit 0 steps to
+``g2 XNOR g1``, and bits 1 and 2 step to ``g1 AND NOT g0`` or ``g1 OR g0``, the one
+or the other as ``g2`` selects. The gates are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 56 14
+
+   * - Function
+     - Gates
+     - Made of
+     - XOR functions
+   * - Frame end
+     - 4
+     - 2 nor2, 1 nand2, 1 mux2 (frame and no byte left)
+     - 0
+   * - Release pointer
+     - 11
+     - XNOR from nand2 and o21ai, 2 nor2, 2 inv_4, 2 o21ai, 3 mux2 that hold the pointer unless the frame falls
+     - 1
+   * - Load pointer's Gray code
+     - 2
+     - 2 xor2, bit 2 being ``read_bin[2]`` itself
+     - 2
+   * - ID bit 4
+     - 6
+     - 3 nor2, 1 nand2, 1 o21ai (read address 0), 1 mux2
+     - 0
+   * - Total
+     - 23
+     - 7 nor2, 3 nand2, 5 mux2, 4 o21ai, 2 inv_4, 2 xor2
+     - 3
+
+The plan had expected 15 to 22 gates with seven to nine XOR functions, from a
+parity and a toggle term for each bit. The reflected form takes 23 gates but three
+XOR functions, and no group has to give more than two XOR gates. A group holds 2
+mux2, 4 nand2, 4 nor2, 2 a21oi, 2 o21ai, 2 xor2, 2 inv_4, 2 buf_4 and 2 dfrbpq, so
+the change takes gates from several groups. Each new gate takes the nearest free
+spare of its type to the existing cells that it joins.
+
+14.3 ECO stage
+--------------
+
+The ECO is a script on the revision 3.0 final database. It finds every net by
+query from register names (``read_gray``, ``read_bin``, the write pointer's second
+synchronizer stages, ``cmd_out_frame``, ``remaining``, ``read_word[4]`` and
+``spi_read_addr``), checks the cell types of the compare gates and registers that
+it relies on, and checks that every other load of the release pointer is its
+synchronizer, a scan input or its own old next-state logic. It stops on any
+difference. It then connects the spare gates, moves the read pointer's D inputs,
+the compare gates' pointer inputs and the D input of ``read_word[4]`` onto the new
+nets, removes the wires of the touched nets and routes only those, with antennas
+cured by metal bridges alone. It stops if any cell was added, removed, moved or
+resized, and writes the ECO database, DEF, netlist and parasitics. The old
+next-state gates of the release pointer stay in place with their outputs
+unloaded. The fill of the GDS is made as for revision 3.0.
+
