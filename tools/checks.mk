@@ -226,7 +226,7 @@ ir-figures:
 # Netlist simulations of the hand-off netlist
 # =============================================================================
 
-HANDOFF_NETLIST   ?= $(LEVEL_DIR)/handoff/$(LEVEL).v
+HANDOFF_NETLIST   ?= $(HANDOFF_DIR)/$(LEVEL).v
 HANDOFF_SIMS_DIR  ?= $(CHECKS_DIR)/handoff
 HANDOFF_SIMS_FILE ?= $(CHECKS_DIR)/handoff_sims.txt
 HANDOFF_SIMS      := scan-sim mbist-sim xcheck-sim
@@ -239,7 +239,7 @@ handoff-sims:
 	@if [ -f $(HANDOFF_NETLIST) ]; then \
 	  netlist=$(HANDOFF_NETLIST); source="hand-off netlist"; \
 	else \
-	  netlist=$(FINAL_NETLIST); source="final netlist, $(HANDOFF_NETLIST) does not exist"; \
+	  netlist=$(HANDOFF_FINAL).v; source="final netlist, $(HANDOFF_NETLIST) does not exist"; \
 	fi; \
 	echo "handoff-sims: $$netlist ($$source)"; \
 	$(call require,handoff-sims,$$netlist); \
