@@ -88,9 +88,10 @@ placed-checks: $(PLACED_DEF)
 	signoff run $(SIGNOFF_TOML) --only placement,macros,grid -D layout=$(LEVEL_DIR)/place/placed \
 	  --out $(BUILD_DIR)/signoff/placed
 
-# The whole sign-off of each speed grade on the one layout, each followed by
-# the project's own checks at its core clock period, in a folder of its own.
-# Every one runs, and any failure fails the target.
+# The whole sign-off of each speed grade on the release 3.0 layout and on the
+# revision 3.1 ECO layout, each followed by the project's own checks at its
+# core clock period, in a folder of its own. Every one runs, and any failure
+# fails the target.
 SIGNOFF_ARGS ?= -j 8
 
 signoff: final
@@ -101,6 +102,7 @@ signoff: final
 	  $(MAKE) --no-print-directory own-checks CHECKS_DIR=$(BUILD_DIR)/checks/$(grade) \
 	    IR_REPORT=$(BUILD_DIR)/signoff/$(grade)/report.json \
 	    CLK_PERIOD_NS=$(call design_period,$(DESIGN_$(grade))) || status=1;) \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # =============================================================================

@@ -1044,16 +1044,16 @@ or the other as ``g2`` selects. The gates are listed in the following table.
      - 2 xor2, bit 2 being ``read_bin[2]`` itself
      - 2
    * - ID bit 4
-     - 6
-     - 3 nor2, 1 nand2, 1 o21ai (read address 0), 1 mux2
+     - 7
+     - 4 nor2 and 2 nand2 (read address 0), 1 mux2
      - 0
    * - Total
-     - 23
-     - 7 nor2, 3 nand2, 5 mux2, 4 o21ai, 2 inv_4, 2 xor2
+     - 24
+     - 8 nor2, 4 nand2, 5 mux2, 3 o21ai, 2 inv_4, 2 xor2
      - 3
 
 The plan had expected 15 to 22 gates with seven to nine XOR functions, from a
-parity and a toggle term for each bit. The reflected form takes 23 gates but three
+parity and a toggle term for each bit. The reflected form takes 24 gates but three
 XOR functions, and no group has to give more than two XOR gates. A group holds 2
 mux2, 4 nand2, 4 nor2, 2 a21oi, 2 o21ai, 2 xor2, 2 inv_4, 2 buf_4 and 2 dfrbpq, so
 the change takes gates from several groups. Each new gate takes the nearest free

@@ -6,6 +6,19 @@ include = ["signoff/baryte.limits.toml", "signoff/baryte_common.toml"]
 design  = "design.json"
 
 # =============================================================================
+# Layout
+# =============================================================================
+
+# CI judges the placed layout with -D layout=build/baryte/place/placed
+[vars]
+layout = "build/baryte/final/baryte"
+
+[files]
+synth = "build/baryte/synth/baryte.v"
+def   = "$layout.def"
+gds   = "build/baryte/final/baryte.gds"
+
+# =============================================================================
 # Modes
 # =============================================================================
 

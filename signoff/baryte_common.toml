@@ -2,15 +2,6 @@
 # baryte_common.toml : sign-off settings common to both speed grades
 # =============================================================================
 
-# CI judges the placed layout with -D layout=build/baryte/place/placed
-[vars]
-layout = "build/baryte/final/baryte"
-
-[files]
-synth = "build/baryte/synth/baryte.v"
-def   = "$layout.def"
-gds   = "build/baryte/final/baryte.gds"
-
 # =============================================================================
 # Pad libraries
 # =============================================================================
