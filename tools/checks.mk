@@ -108,11 +108,11 @@ MBIST_UNGUARDED_DIR ?= $(CHECKS_DIR)/mbist_unguarded
 
 mbist-sim-unguarded:
 	@mkdir -p $(MBIST_UNGUARDED_DIR)
-	@sed 's/if (wait_over) begin/if (1'"'"'b1) begin/' rtl/mbist.sv > $(MBIST_UNGUARDED_DIR)/mbist.sv
+	@sed 's/if (wait_over) begin/if (1'"'"'b1) begin/' $(filter %rtl/mbist.sv,$(RTL_FILES)) > $(MBIST_UNGUARDED_DIR)/mbist.sv
 	@test $$(grep -c "if (1'b1) begin" $(MBIST_UNGUARDED_DIR)/mbist.sv) -eq 4 \
 	  || { echo "mbist-sim-unguarded: FAIL, the four guard waits were not found"; exit 1; }
 	@if $(MAKE) --no-print-directory mbist-sim MBIST_RUNS=clean MBIST_DIR=$(MBIST_UNGUARDED_DIR) \
-	     MBIST_SOURCES="$(patsubst rtl/mbist.sv,$(MBIST_UNGUARDED_DIR)/mbist.sv,$(RTL_FILES))"; then \
+	     MBIST_SOURCES="$(patsubst %rtl/mbist.sv,$(MBIST_UNGUARDED_DIR)/mbist.sv,$(RTL_FILES))"; then \
 	  echo "mbist-sim-unguarded: FAIL, the missing guard cycles were not found"; exit 1; \
 	fi
 	@grep '^mbist: guard [0-9]* macros, [0-9]* BIST_EN edges, [1-9]' $(MBIST_UNGUARDED_DIR)/clean.log \

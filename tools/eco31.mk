@@ -15,11 +15,12 @@ ECO_COPIED      := design.json design_125.json rtl tb tests model
 ECO_THREADS     ?= 8
 ECO_START       := $(BUILD_DIR)/$(LEVEL)/final/$(LEVEL)
 
-# The patched copy's RTL files, read when a recipe runs
+# The patched copy's RTL files, read when a recipe runs, by the shell or by make
 eco_rtl_files    = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+eco_rtl_list     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 .PHONY: eco-src eco-synth eco-layout eco-final eco-equiv eco-bench eco-bench-125 eco-signoff eco-own-checks \
-        eco-netlist-diff eco-masks eco-cases eco-lef eco-picture
+        eco-netlist-diff eco-masks eco-cases eco-lef eco-picture eco-mutants
 
 eco-src: $(ECO_DESIGN)
 
@@ -125,7 +126,7 @@ eco-bench-125: $(ECO_DESIGN)
 eco_check_vars = CHECKS_NETLIST=$(ECO_FINAL)/$(LEVEL).v CHECKS_DEF=$(ECO_FINAL)/$(LEVEL).def \
                  FINAL_DEF=$(ECO_FINAL)/$(LEVEL).def CHECKS_DIR=$(BUILD_DIR)/checks/$(1) \
                  IR_REPORT=$(BUILD_DIR)/signoff/$(1)/report.json GATING_SPEF_DIR=$(BUILD_DIR)/signoff/$(1)/parasitics \
-                 GATING_DIR=$(BUILD_DIR)/checks/$(1)/gating CLK_PERIOD_NS=$(2) RTL_FILES="$(eco_rtl_files)"
+                 GATING_DIR=$(BUILD_DIR)/checks/$(1)/gating CLK_PERIOD_NS=$(2) RTL_FILES="$(eco_rtl_list)"
 
 eco-own-checks: $(ECO_DESIGN)
 	@status=0; \
@@ -136,7 +137,7 @@ eco-own-checks: $(ECO_DESIGN)
 	  || status=1; \
 	$(MAKE) --no-print-directory own-checks $(call eco_check_vars,$(LEVEL)_125_$(ECO_NAME),$(call design_period,$(DESIGN_baryte_125))) \
 	  || status=1; \
-	for check in eco-netlist-diff eco-masks eco-cases; do \
+	for check in eco-netlist-diff eco-masks eco-cases eco-lef eco-mutants; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -182,9 +183,10 @@ eco-masks: $(ECO_FINAL)/$(LEVEL).gds $(ECO_START).gds
 # The ECO's abstract must equal release 3.0's, header lines aside
 ECO_LEF_DIR := $(BUILD_DIR)/checks/$(ECO_NAME)/lef
 
-eco-lef: $(HANDOFF_DIR)/$(LEVEL).lef
+eco-lef:
+	$(MAKE) --no-print-directory $(ECO_BUILD)/handoff/$(LEVEL).lef HANDOFF_DIR=$(ECO_BUILD)/handoff HANDOFF_FINAL=$(ECO_FINAL)/$(LEVEL)
 	$(MAKE) --no-print-directory $(ECO_LEF_DIR)/$(LEVEL).lef HANDOFF_DIR=$(ECO_LEF_DIR) HANDOFF_FINAL=$(ECO_START)
-	diff <(grep -v '^#' $(ECO_LEF_DIR)/$(LEVEL).lef) <(grep -v '^#' $(HANDOFF_DIR)/$(LEVEL).lef) \
+	diff <(grep -v '^#' $(ECO_LEF_DIR)/$(LEVEL).lef) <(grep -v '^#' $(ECO_BUILD)/handoff/$(LEVEL).lef) \
 	  > $(BUILD_DIR)/checks/$(ECO_NAME)/lef_diff.txt \
 	  || { head -20 $(BUILD_DIR)/checks/$(ECO_NAME)/lef_diff.txt; echo "eco-lef: FAIL, the abstracts differ"; exit 1; }
 	@echo "eco-lef: PASS, the abstract of revision 3.1 equals release 3.0's"
@@ -197,3 +199,13 @@ eco-picture: $(ECO_FINAL)/eco_area.png
 $(ECO_FINAL)/eco_area.png: $(ECO_FINAL)/$(LEVEL).odb scripts/eco_picture.py
 	$(KLAYOUT) -zz -r scripts/eco_picture.py -rd def=$(ECO_FINAL)/$(LEVEL).def -rd lef="$(ECO_PICTURE_LEF)" \
 	  -rd nets=$(ECO_FINAL)/reports/rerouted_nets.txt -rd table=$(ECO_FINAL)/reports/eco.txt -rd output=$@
+
+# Each mutant of the lines that the RTL patch adds, judged by the bench of the
+# 125 MHz grade on a copy of the patched RTL
+ECO_MUTANT_JOBS ?= 3
+
+eco-mutants: $(ECO_DESIGN)
+	@mkdir -p $(BUILD_DIR)/checks/$(ECO_NAME)
+	python3 scripts/eco_mutants.py --config signoff/$(LEVEL)_125_$(ECO_NAME).toml --source $(ECO_BUILD) \
+	  --work $(ECO_BUILD)/mutants --report $(BUILD_DIR)/checks/$(ECO_NAME)/mutants.txt \
+	  --jobs $(ECO_MUTANT_JOBS) --threads 4
