@@ -374,8 +374,8 @@ in the following table.
        fall, and a cut in the cycle of byte 1 sends nothing
      - The row says set, and that the command is cut off, not sent, or whole when
        the reset reaches the pins after the fall
-     - ``reset_link`` sweep over every byte, where the bench accepts a cut or
-       whole command only where the model allows both
+     - ``reset_link`` sweep of the set edge over the load and every byte of a
+       command, with bit 6 set at each step
    * - Y7
      - low
      - The smaller capacity's effect on holding back the lane and on throughput
@@ -384,8 +384,9 @@ in the following table.
      - 4.1 states that the lane is held back once 5 commands wait (7 in 3.0), that
        the throughput is unchanged, and that discarded windows are reported by
        ``OVERRUN``
-     - ``workload`` case with ``burst_cycles`` against 3.0's, and the link-stop
-       steps of ``reset_link`` and ``overrun``
+     - ``workload`` case with ``burst_cycles`` against 3.0's (5,276 cycles at 8.0
+       ns, 5,274 at 8.5 ns, as in 3.0), and every 3.0 case with link stops, which
+       passes unchanged on the patched RTL
    * - Y8
      - low
      - The MBIST run length of 5,130 periods could not be checked against the

@@ -181,10 +181,12 @@ cleared from its outline. Its supply can be taken from the TopMetal1 straps.
 8. Hand-off views
 =================
 
-``make handoff`` builds the views of revision 3.0 from its final layout under
-``build/baryte/handoff`` (after ``make signoff``, which builds the layout and signs
-off both speed grades). One set of views serves both grades, and only the SDC
-comes at each grade's period. The views are listed in the following table.
+``make handoff`` builds the views of revision 3.1 from the ECO's final layout under
+``build/eco31/handoff`` (after ``make signoff``, which builds the 3.0 layout and
+the ECO and signs off both speed grades of each). One set of views serves both
+grades, and only the SDC comes at each grade's period. The abstract is that of
+revision 3.0, which ``make eco-lef`` checks. The views are listed in the following
+table.
 
 ==================================  ==========================================================
 View                                Content
