@@ -31,6 +31,22 @@ baryte_125,setup_slack_ns,0.536634
 baryte_125,synth_cells,34622
 baryte_125,timed_endpoints,71839
 baryte_125,wire_length_um,2.75802e+06
+baryte_125_eco31,bench_burst_cycles,5276
+baryte_125_eco31,bench_burst_end_ns,140404
+baryte_125_eco31,bench_burst_start_ns,98193
+baryte_125_eco31,cell_area_um2,880746
+baryte_125_eco31,core_area_um2,3.93788e+06
+baryte_125_eco31,die_area_um2,7.74509e+06
+baryte_125_eco31,excepted_endpoints,10966
+baryte_125_eco31,exceptions,28
+baryte_125_eco31,hold_slack_ns,0.135512
+baryte_125_eco31,max_delays_ns,68
+baryte_125_eco31,period_ns,8
+baryte_125_eco31,power_mw,60.6339
+baryte_125_eco31,setup_slack_ns,0.536632
+baryte_125_eco31,synth_cells,34502
+baryte_125_eco31,timed_endpoints,71839
+baryte_125_eco31,wire_length_um,2.76357e+06
 baryte_eco1,bench_burst_cycles,5274
 baryte_eco1,bench_burst_end_ns,143024
 baryte_eco1,bench_burst_start_ns,98193
@@ -47,3 +63,19 @@ baryte_eco1,setup_slack_ns,0.327713
 baryte_eco1,synth_cells,43562
 baryte_eco1,timed_endpoints,71495
 baryte_eco1,wire_length_um,2.96302e+06
+baryte_eco31,bench_burst_cycles,5274
+baryte_eco31,bench_burst_end_ns,143024
+baryte_eco31,bench_burst_start_ns,98193
+baryte_eco31,cell_area_um2,880746
+baryte_eco31,core_area_um2,3.93788e+06
+baryte_eco31,die_area_um2,7.74509e+06
+baryte_eco31,excepted_endpoints,10966
+baryte_eco31,exceptions,28
+baryte_eco31,hold_slack_ns,0.135512
+baryte_eco31,max_delays_ns,68.5
+baryte_eco31,period_ns,8.5
+baryte_eco31,power_mw,57.6573
+baryte_eco31,setup_slack_ns,1.03663
+baryte_eco31,synth_cells,34502
+baryte_eco31,timed_endpoints,71839
+baryte_eco31,wire_length_um,2.76357e+06
