@@ -9,8 +9,8 @@ Each run that decided something has a record beside this file. The table gives
 the stage that each run reached and its main figures. Slack is setup slack of
 ``clk`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns uncertainty,
 at 8.5 ns up to run 014 and at 8.0 ns from run 015 on, unless the record says
-otherwise. Runs 021 and 022 give the flow's slack after the repair stage, with its
-own extraction. A cell area marked (plan) is that of the standard cells after scan swap
+otherwise. Runs 021, 022 and 025 give the flow's slack after the repair stage or
+the ECO, with its own extraction. A cell area marked (plan) is that of the standard cells after scan swap
 at the floorplan, the others that of every placed standard cell.
 
 ===  =============================  ================  ========  ========  ======  ========  ===  ===============
@@ -39,4 +39,7 @@ Run  Record                         Stage             WNS (ns)  TNS (ns)  Hold  
 021  021-gated-layout.rst           GDS, power        +0.215    0.000     +0.127  0         n/a  732,921 (plan)
 022  022-core-and-clock-tree.rst    GDS, power        +0.383    0.000     +0.141  0         n/a  732,921 (plan)
 023  023-release-3.0.rst            release, views    +0.537    0.000     +0.139  0         0    880,746 (cells)
+024  024-eco31-count.rst            netlist count     n/a       n/a       n/a     n/a       n/a  n/a
+025  025-eco31-stage.rst            ECO, equivalence  +0.383    0.000     +0.141  0         0    880,746 (cells)
+026  026-release-3.1.rst            release, views    +0.537    0.000     +0.136  0         0    880,746 (cells)
 ===  =============================  ================  ========  ========  ======  ========  ===  ===============
