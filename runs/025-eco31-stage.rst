@@ -18,16 +18,12 @@ The first run built the read address's nonzero term as
 ``NOT((low_any OR a6) AND high_zero)``, and so was 1 at address 0. Routing, the
 cell comparison and the antenna check passed. ``make eco-equiv`` proved the
 release pointer, the compare and every other register equal to the patched RTL,
-and reported one point::
-
-    diagnosis: points that differ, with registers paired by name or behaviour (1): _6906_[4]:data
-    diagnosis: suspect: spare_23_o21ai_1_0_0 (sg13g2_o21ai_1) net eco31_address_nonzero; a change here can mend all
-    Verdict: NOT-EQUIVALENT (exit 1)
+and reported one point that differs, the data input of ``read_word[4]``, naming
+the new o21ai as the gate whose change mends it (the excerpt stands in
+``tools/logs/eco31_equiv.txt``).
 
 The term is now ``nand2(nor2(address_low_any, a6), address_high_zero)``, one gate
-more (24 in all). The second run was proved equal to the patched RTL::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+more (24 in all). The second run was proved equal to the patched RTL.
 
 Gates
 -----
@@ -110,17 +106,17 @@ it. Setup and hold at the slow and fast corners, from
 ``reports/touched_slack.txt``, are given in the following table (ns, flow
 constraints at 8.0 ns).
 
-=================  ==============  ==============  ============  ============
-Endpoint           3.0 setup slow  3.1 setup slow  3.0 hold fast 3.1 hold fast
-=================  ==============  ==============  ============  ============
-read_gray[0] D     14.574          16.954          0.261         0.356
-read_gray[1] D     14.536          16.941          0.264         0.375
-read_gray[2] D     14.795          16.613          0.270         0.468
-read_bin[0] D      14.534          14.452          0.263         0.305
-read_bin[1] D      14.546          14.468          0.278         0.327
-read_bin[2] D      14.558          14.477          0.256         0.312
-read_word[4] D     3.090           2.595           0.292         0.446
-=================  ==============  ==============  ============  ============
+=================  ===============  ===============  ==============  ==============
+Endpoint           3.0 setup slow   3.1 setup slow   3.0 hold fast   3.1 hold fast
+=================  ===============  ===============  ==============  ==============
+read_gray[0] D     14.574           16.954           0.261           0.356
+read_gray[1] D     14.536           16.941           0.264           0.375
+read_gray[2] D     14.795           16.613           0.270           0.468
+read_bin[0] D      14.534           14.452           0.263           0.305
+read_bin[1] D      14.546           14.468           0.278           0.327
+read_bin[2] D      14.558           14.477           0.256           0.312
+read_word[4] D     3.090            2.595            0.292           0.446
+=================  ===============  ===============  ==============  ==============
 
 The link-domain paths have 20 ns and more than 14 ns to spare, so the 300 um wire
 from group 28 costs nothing that matters. The worst path through the new nets is

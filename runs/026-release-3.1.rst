@@ -140,7 +140,7 @@ resized and 84 changed pins, ``make eco-masks`` 12 of 57 layers changed (Via1 to
 Via4, Metal2 to Metal5 with their fill), ``make eco-cases`` the patched cases
 regenerated exactly, and ``make eco-mutants`` 16 of 16 mutants killed.
 ``make eco-equiv``, run in the same clone after the sign-off, proved the ECO's
-final netlist equal to the patched RTL (EQUIVALENT, exit 0).
+final netlist equal to the patched RTL (exit 0).
 
 ``make eco-lef`` compares the abstracts of 3.0 and 3.1, header lines aside, and
 found them equal. The same comparison, run by hand on a copy of the 3.1 abstract
