@@ -181,16 +181,16 @@ frame's fall; ``cmd_out_frame`` is low from that edge.
 The FIFO has four entries. In revisions 1.1 to 3.0 (ID bits 31:4 = 0x4254011,
 0x4254020 and 0x4254030) an entry is freed when the link side moves its command
 into the output register, so up to 4 commands wait on the core side, and one more
-in the output register and one on the pins. From revision 3.1 on (ID bits 31:4 =
-0x4254031) an entry is freed at the frame's fall of its command, so the four
-entries hold the commands waiting on the core side, the one in the output
-register and the one on the pins together: the command path holds 4 commands
-after ``cmd_builder`` in all. With the link clock stopped, the lane is therefore
-held back once 5 commands wait (4 and the one that ``cmd_builder`` holds), against
-up to 7 in revisions 1.1 to 3.0. Moving commands into the output register and
-sending them are timed as before, and so is the throughput: a command takes 13
-link clock periods (260 ns) on the link, far less than the lane spends on a
-window, so the burst is not slowed.
+in the output register and one on the pins. In revisions 3.1 and 4.0 (ID bits
+31:4 = 0x4254031 and 0x4254040) an entry is freed at the frame's fall of its
+command, so the four entries hold the commands waiting on the core side, the one
+in the output register and the one on the pins together: the command path holds 4
+commands after ``cmd_builder`` in all. With the link clock stopped, the lane is
+therefore held back once 5 commands wait (4 and the one that ``cmd_builder``
+holds), against up to 7 in revisions 1.1 to 3.0. Moving commands into the output
+register and sending them are timed as before, and so is the throughput: a
+command takes 13 link clock periods (260 ns) on the link, far less than the lane
+spends on a window, so the burst is not slowed.
 
 Setting ``LINK_RESET`` empties every place. The write that sets it takes effect
 at one rising edge of ``clk``, the set edge, 2 to 4 ``clk`` periods after edge 40 of
@@ -223,8 +223,8 @@ event took place, both taken at the flip-flops. The outcome of each case is give
 in the following table. Each row is one cause. The bit is set when any row that
 applies says set, and stays clear only when every row that applies says not set.
 Rows that name revisions 1.1 to 3.0 hold only for those revisions, and rows that
-name revision 3.1 only for revision 3.1 and later. Rows that name no revision hold
-for revision 1.1 and later.
+name revisions 3.1 and 4.0 only for those two (ID bits 31:4 = 0x4254031 and
+0x4254040). Rows that name no revision hold for revision 1.1 and later.
 
 .. list-table::
    :header-rows: 1
@@ -246,15 +246,15 @@ for revision 1.1 and later.
      - Not set
    * - Revisions 1.1 to 3.0: command in the link side's output register or being sent
      - Not set by it alone, lost
-   * - Revision 3.1: command in the output register, with ``link_in_clk`` running or stopped
+   * - Revisions 3.1 and 4.0: command in the output register, with ``link_in_clk`` running or stopped
      - Set, the command is lost
-   * - Revision 3.1: command on the pins, the set edge in the link cycle of any of its 12 bytes (from the launch of byte 1 to the frame's fall), with ``link_in_clk`` running or stopped
+   * - Revisions 3.1 and 4.0: command on the pins, the set edge in the link cycle of any of its 12 bytes (from the launch of byte 1 to the frame's fall), with ``link_in_clk`` running or stopped
      - Set. The command is cut off, not sent at all when the set edge comes in the cycle of byte 1, or may reach the correlator whole when the link side's reset reaches ``cmd_out_frame`` only after the frame's fall
-   * - Revision 3.1: a command's frame fell 1 or 2 ``clk`` edges before the set edge
+   * - Revisions 3.1 and 4.0: a command's frame fell 1 or 2 ``clk`` edges before the set edge
      - Set, although the command left whole
-   * - Revision 3.1: a command's frame fell 3 ``clk`` edges before the set edge
+   * - Revisions 3.1 and 4.0: a command's frame fell 3 ``clk`` edges before the set edge
      - Not set, or set after a metastable first stage
-   * - Revision 3.1: a command's frame fell 4 or more ``clk`` edges before the set edge
+   * - Revisions 3.1 and 4.0: a command's frame fell 4 or more ``clk`` edges before the set edge
      - Not set
    * - CONTROL write of 1 while ``LINK_RESET`` is already set
      - Not set by the write. The FIFO is already empty, and commands formed meanwhile set the bit as they are discarded
@@ -308,12 +308,13 @@ In revisions 1.1, 2.0 and 3.0 (ID bits 31:4 = 0x4254011, 0x4254020 and
 0x4254030), a command that the link side has already moved into its output
 register, and one on the pins, are lost at ``LINK_RESET`` without
 ``COMMAND_DROPPED`` (section 4.1). Revision 3.1 (ID bits 31:4 = 0x4254031), a
-metal-only change of revision 3.0, reports them as well.
+metal-only change of revision 3.0, reports them as well, and so does revision 4.0
+(ID bits 31:4 = 0x4254040), which has the logic of revision 3.1 in new base layers.
 
 The metal revision in bits 7:4 restarts at 0 with each new set of base layers,
 so a host reads the whole ID (section 5.2). A host that read bits 7:4 alone would
-take revisions 2.0 and 3.0 for 1.0, and 3.1 for 1.1. The revisions are told apart
-as given in the following table, with ``SURVIVORS`` at 4.
+take revisions 2.0, 3.0 and 4.0 for 1.0, and 3.1 for 1.1. The revisions are told
+apart as given in the following table, with ``SURVIVORS`` at 4.
 
 ========  =============  ==========  ========================  ==========================
 Revision  ID bits 31:4   ID          ``LINK_RESET`` with       ``LINK_RESET`` with a
@@ -328,6 +329,7 @@ Revision  ID bits 31:4   ID          ``LINK_RESET`` with       ``LINK_RESET`` wi
 2.0       0x4254020      0x42540204  Set (section 4.1)         Not set by it (erratum)
 3.0       0x4254030      0x42540304  Set (section 4.1)         Not set by it (erratum)
 3.1       0x4254031      0x42540314  Set (section 4.1)         Set (section 4.1)
+4.0       0x4254040      0x42540404  Set (section 4.1)         Set (section 4.1)
 ========  =============  ==========  ========================  ==========================
 
 5. SPI register port
@@ -367,17 +369,18 @@ come at least 50 ns after ``spi_cs_n`` falls. SPI transfers are ignored while
 The registers are listed in the following table. Unlisted addresses read 0 and
 ignore writes. Unused bits read 0. ID bits 31:8 name the chip and its base
 layers (0x425401 in revisions 1.0 and 1.1, 0x425402 in revision 2.0, 0x425403 in
-revisions 3.0 and 3.1), bits 7:4 give the metal revision, which restarts at 0 with
-new base layers (0 in revision 3.0, 1 in revision 3.1), and bits 3:0 give
-``SURVIVORS``, so ID reads 0x42540304 in revision 3.0 and 0x42540314 in revision
-3.1 at ``SURVIVORS`` = 4. A revision is known only from the whole ID (section 4.2).
+revisions 3.0 and 3.1, 0x425404 in revision 4.0), bits 7:4 give the metal
+revision, which restarts at 0 with new base layers (1 in revision 3.1, 0 in
+revisions 3.0 and 4.0), and bits 3:0 give ``SURVIVORS``, so ID reads 0x42540404 in
+revision 4.0 at ``SURVIVORS`` = 4. A revision is known only from the whole ID
+(section 4.2).
 
 =======  ===============  ======  ============  ==================================================
 Addr     Name             Access  Reset         Content
 =======  ===============  ======  ============  ==================================================
 0x00     ID               RO      see content   Bits 3:0 ``SURVIVORS``, bits 7:4 metal
-                                                revision, bits 31:8 0x425403: 0x42540300+S
-                                                in revision 3.0, 0x42540310+S in 3.1
+                                                revision, bits 31:8 0x425404: 0x42540400+S
+                                                in revision 4.0
 0x01     CONTROL          RW      0             Bit 0 ``LINK_RESET``
 0x02     ACTION           WO      none          Bit 0 ``MBIST_START``, bit 1 ``GAIN_COMMIT``,
                                                 reads 0

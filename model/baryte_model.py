@@ -66,9 +66,9 @@ RESET_FALL_LATE    = 2 * LINK_NS
 SPI_OFFSET         = 7.3
 FIRST_BYTE_SAMPLE  = 1.5 * LINK_NS
 
-# A command that waits in the command FIFO while the link clock is stopped leaves
-# its first byte at this rising edge after the restart: two synchronizer stages,
-# the FIFO read register and the serializer
+# A command that waits in the command FIFO while the link clock is stopped moves
+# into the output register at the third rising edge after the restart and leaves
+# its first byte at the fourth
 RESTART_FIRST_BYTE = 4
 
 # Test-mode write: edge 40 after the entry, ns, and the link cycles the entry takes
@@ -80,21 +80,24 @@ TEST_WRITE_CYCLES  = 32
 SWEEP_STOP_LEAD    = 6
 COMMAND_BYTES      = 12
 
-# Commands that a stopped link clock can hold back: command FIFO, command
-# builder, traceback and every kept set
-STOP_BACKLOG = 12
+# The command FIFO's entries. From revision 3.1 on an entry is freed at the frame's
+# fall of its command, so the 4 entries hold the output register and the command
+# on the pins as well.
+CMD_FIFO_WORDS = 4
+
+# Commands that a stopped link clock can hold back: the command FIFO's 4 entries,
+# the command builder, traceback and the 4 kept sets
+STOP_BACKLOG = 10
 
 # Commands that wait with the link clock stopped without holding back the lane:
-# the command FIFO's 4 words on its core side and the one held by cmd_builder
-CMD_FIFO_WORDS = 4
+# the FIFO's entries, with nothing loaded yet, and the one held by cmd_builder
 CMD_WAIT_MOST  = CMD_FIFO_WORDS + 1
 
-# The FIFO's read pointer reaches clk through two flip-flops. A command that the
-# link side moves into its output register at a link edge is still counted by the
-# core clock domain at the first and second rising clk edges after that edge, and
-# at the third when the first stage goes metastable (interface specification,
-# section 4.1): certainly at a clk edge up to 2 periods after the link edge, and
-# certainly not at one more than 3 periods after it.
+# The FIFO's read pointer reaches clk through two flip-flops and steps at the frame's
+# fall. A command is still counted by the core clock domain at the first and second
+# rising clk edges after the link edge of its fall, and at the third when the first
+# stage goes metastable. It is so certainly counted at a clk edge up to 2 periods
+# after the fall, and certainly not at one more than 3 periods after it.
 COUNT_SURE     = 2
 COUNT_LATE     = 3
 
@@ -178,6 +181,7 @@ class Model:
         self.waited = 0
         self.elapsed = 0.0
         self.forming = []
+        self.beat_from = None
 
     # =========================================================================
     # Stimulus
@@ -234,34 +238,11 @@ class Model:
         self.now += (periods + 1) * LINK_NS
         self.out.append(word(OP_CLK_STOP, periods))
 
-    def op_link_reset_on_command(self, data, offset, gap, transfer='set'):
-        """One step of the LINK_RESET sweep across a command on cmd_out. The write that
-        sets LINK_RESET is issued first, with spi_cs_n falling 'gap' ns before edge 1.
-        The frame follows, and its closes form commands while the link clock is stopped
-        after it. The clock restarts so that the first command's byte 'offset' is
-        launched in the link cycle in which LINK_RESET lands. Offsets 1 to 11 cut the
-        command after that many bytes. At offset 0 its first byte is cut before the
-        bench samples it, and at -1 to -4 it is lost in the FIFO or the output register.
-        Offset 12 lets it finish. Every later command of the frame is lost in the FIFO
-        or the output register.
-
-        The frame may close 1 to 5 windows, as many as the FIFO and cmd_builder hold
-        while the link clock is stopped. The set edge sets COMMAND_DROPPED (revision
-        1.1) when the core clock domain still counts one of them (see core_holds), so
-        the model records for each command the link edge at which the link side moves
-        it into the FIFO's output register: the first one a link period before its
-        first byte, the second at the first byte of the first one, and every later one
-        not before the first byte of the command before it.
-
-        'transfer' 'write0' makes the write one of 0 while LINK_RESET is clear, and
-        'cut' makes it a write of 1 cut after edge 39. Neither has an effect: the
-        commands wait in the FIFO and cmd_builder at the time where the write would
-        take effect, and then all leave whole. 'offset' is then at most -3."""
-        if transfer not in ('set', 'write0', 'cut'):
-            raise CaseError(f'sweep transfer {transfer} unknown')
-        lowest, highest = (-4, 12) if transfer == 'set' else (-12, -3)
-        if not lowest <= offset <= highest:
-            raise CaseError(f'sweep offset outside {lowest} to {highest}')
+    def sweep_write(self, gap, transfer):
+        """Issues the CONTROL write of a sweep step, with spi_cs_n falling 'gap' ns before
+        edge 1, and returns the span of its set edge. A cut write returns the span where
+        it would have taken effect."""
+        self.advance(self.now)
         if self.pending or self.spi_free.hi > self.now:
             raise CaseError('sweep step while the SPI thread may be busy')
         if self.regs.link_reset:
@@ -282,12 +263,11 @@ class Model:
             self.op_write(ADDR_CONTROL, 1 if transfer == 'set' else 0, exact=True)
             land = self.pending[-1].land
         self.op_cs_gap(previous_gap)
+        return land
 
-        # Link cycle of the landing, rising edges at 10 ns past each model step
-        cycle = issue + LINK_NS / 2 + LINK_NS * math.floor((land.lo - issue - LINK_NS / 2) / LINK_NS)
-        if not (cycle < land.lo and land.hi < cycle + LINK_NS):
-            raise CaseError('LINK_RESET may land on a link clock edge')
-
+    def sweep_frame(self, data):
+        """Sends the frame of a sweep step and the idle cycles before the stop, and
+        returns the commands that its closes form."""
         count = len(self.commands)
         self.op_frame(data)
         formed = self.commands[count:]
@@ -296,15 +276,11 @@ class Model:
         if len(formed) > CMD_WAIT_MOST:
             raise CaseError('sweep frame closes more windows than the command path holds')
         self.op_idle(SWEEP_STOP_LEAD)
+        return formed
 
-        # The clock stops after the next falling edge, and its first rising edge
-        # comes half a cycle after the stop's last period
-        stop = self.now + LINK_NS
-        first = cycle - LINK_NS * offset
-        periods = round((first - stop - LINK_NS / 2 - (RESTART_FIRST_BYTE - 1) * LINK_NS) / LINK_NS)
-        restart = stop + periods * LINK_NS
-        if periods < 1:
-            raise CaseError('sweep gap too short for the stop')
+    def sweep_formed(self, formed, stop, restart, land):
+        """Checks that the commands of a sweep step wait in the command path from the
+        stop of the link clock to its restart, formed before the set edge."""
         for command in formed:
             timing = command.timing
             if not timing.formed.lo > stop:
@@ -314,17 +290,70 @@ class Model:
             if not timing.formed.hi < land.lo:
                 raise CaseError('a sweep command may be formed after the write takes effect')
 
-        # Link edges that move each command into the output register
-        for number, command in enumerate(formed):
-            if number == 0:
-                move = (first - LINK_NS, first - LINK_NS)
-            else:
-                move = (first + (COMMAND_BYTES + 1) * LINK_NS * (number - 1),
-                        first + (COMMAND_BYTES + 2) * LINK_NS * (number - 1))
-            command.core_end = self.timeline.span(move[0] + self.count_sure, move[1] + self.count_late)
+    def sweep_lost(self, command, fate, gone):
+        """A command that the set edge empties or cuts off. The core clock domain counts
+        it up to the set edge, and it has left the link by 'gone'."""
+        command.fate = fate
+        command.core_end = self.timeline.span(math.inf)
+        command.timing.pins.lo = command.timing.pins.hi = gone
+
+    def op_link_reset_on_command(self, data, offset, gap, transfer='set'):
+        """One step of the LINK_RESET sweep across a command on cmd_out. The write that
+        sets LINK_RESET is issued first, with spi_cs_n falling 'gap' ns before edge 1.
+        The frame follows, and its closes form commands while the link clock is stopped
+        after it. The clock restarts so that the first command's byte 'offset' is
+        launched in the link cycle in which the earliest set edge lies. Offsets 1 to 11
+        cut the command after that many bytes. At offset 0 its first byte is cut before
+        the bench samples it, and at -1 to -4 it is lost in the FIFO or the output
+        register. At offset 12 the set edge follows the frame's fall within one link
+        cycle, and offsets 13 and 14 come one and two cycles later. Every later command
+        of the frame is lost in the FIFO or the output register.
+
+        The set edge lies inside one link cycle, except after the frame's fall of a
+        frame with one command, where 'gap' may move it across the next link edge.
+
+        The frame may close 1 to 5 windows, as many as the FIFO and cmd_builder hold
+        while the link clock is stopped, and only one for an offset past 12. The set
+        edge sets COMMAND_DROPPED when the core clock domain still counts one of them
+        (see core_holds). A command that the set edge empties or cuts off is counted
+        up to it. A command that leaves whole is counted until its frame's fall has
+        crossed to clk, so the model records each fall: the first command's 12 link
+        periods after its first byte, and each later one 13 or 14 periods after the
+        one before.
+
+        'transfer' 'write0' makes the write one of 0 while LINK_RESET is clear, and
+        'cut' makes it a write of 1 cut after edge 39. Neither has an effect: the
+        commands wait in the FIFO and cmd_builder at the time where the write would
+        take effect, and then all leave whole. 'offset' is then at most -3."""
+        if transfer not in ('set', 'write0', 'cut'):
+            raise CaseError(f'sweep transfer {transfer} unknown')
+        lowest, highest = (-4, COMMAND_BYTES + 2) if transfer == 'set' else (-12, -3)
+        if not lowest <= offset <= highest:
+            raise CaseError(f'sweep offset outside {lowest} to {highest}')
+        issue = self.now
+        land = self.sweep_write(gap, transfer)
+
+        # Link cycle of the earliest set edge, rising edges at 10 ns past each model step
+        cycle = issue + LINK_NS / 2 + LINK_NS * math.floor((land.lo - issue - LINK_NS / 2) / LINK_NS)
+        formed = self.sweep_frame(data)
+        if offset > COMMAND_BYTES and len(formed) > 1:
+            raise CaseError('a sweep offset past the frame\'s fall takes one command')
+        whole = offset >= COMMAND_BYTES and len(formed) == 1
+        if not (cycle < land.lo and (whole or land.hi < cycle + LINK_NS)):
+            raise CaseError('LINK_RESET may land on a link clock edge')
+
+        # The clock stops after the next falling edge, and its first rising edge
+        # comes half a cycle after the stop's last period
+        stop = self.now + LINK_NS
+        first = cycle - LINK_NS * offset
+        periods = round((first - stop - LINK_NS / 2 - (RESTART_FIRST_BYTE - 1) * LINK_NS) / LINK_NS)
+        restart = stop + periods * LINK_NS
+        if periods < 1:
+            raise CaseError('sweep gap too short for the stop')
+        self.sweep_formed(formed, stop, restart, land)
 
         if transfer != 'set':
-            if not land.hi < formed[0].core_end.lo - self.count_sure:
+            if not land.hi < first - LINK_NS:
                 raise CaseError('a waiting command may leave before the write would take effect')
             for number, command in enumerate(formed):
                 pins = command.timing.pins
@@ -336,21 +365,68 @@ class Model:
             return
 
         for number, command in enumerate(formed):
-            pins = command.timing.pins
-            if number == 0 and offset == 12:
+            if number == 0 and offset >= COMMAND_BYTES:
                 command.fate = 'sent'
-                pins.lo = pins.hi = first + COMMAND_BYTES * LINK_NS
+                command.timing.pins.lo = command.timing.pins.hi = first + COMMAND_BYTES * LINK_NS
             elif number == 0 and offset >= 1:
-                command.fate = 'cut'
+                self.sweep_lost(command, 'cut', cycle + LINK_NS)
                 command.cut = offset
-                pins.lo = pins.hi = cycle + LINK_NS
             else:
-                command.fate = 'killed'
-                pins.lo = pins.hi = cycle + LINK_NS
+                self.sweep_lost(command, 'killed', cycle + LINK_NS)
         if formed[0].fate == 'cut':
             self.out.append(word(OP_CMD_CUT, offset))
         self.out.append(word(OP_CLK_STOP, periods))
         self.now = restart
+
+    def op_link_reset_on_stop(self, data, edges, gap):
+        """One step of the LINK_RESET sweep with the link clock stopped at the set edge.
+        As in the sweep across a command on cmd_out, the write is issued first and the
+        frame's commands wait in the FIFO while the link clock is stopped. The clock then
+        gives 'edges' rising edges, 3 to 16, and stops again until after the set edge,
+        which comes more than 3 clk periods after the last of them. The first command
+        moves into the output register at the third edge and launches its bytes from the
+        fourth. At 3 edges it is lost in the output register, and at 5 to 15 it is cut
+        after 'edges' - 4 bytes. At 15 its last byte is on the pins and its frame is
+        still high, so the bench samples 11 bytes. At 16 its frame has fallen at the
+        last edge, so it leaves whole, and any second command of the frame waits in the
+        output register."""
+        if not 3 <= edges <= RESTART_FIRST_BYTE + COMMAND_BYTES or edges == RESTART_FIRST_BYTE:
+            raise CaseError('stopped sweep step with edges outside 3 and 5 to 16')
+        issue = self.now
+        land = self.sweep_write(gap, 'set')
+        formed = self.sweep_frame(data)
+
+        # The last edge comes a link cycle before the rising edge that precedes edge 40,
+        # so that the set edge lies more than 2 clk periods plus a link cycle after it
+        edge40 = land.lo - self.hold_early
+        before = issue + LINK_NS / 2 + LINK_NS * math.floor((edge40 - issue - LINK_NS / 2) / LINK_NS)
+        last = before - LINK_NS
+        stop = self.now + LINK_NS
+        restart = last - LINK_NS / 2 - (edges - 1) * LINK_NS
+        periods = round((restart - stop) / LINK_NS)
+        if periods < 1:
+            raise CaseError('stopped sweep gap too short for the stop')
+        self.sweep_formed(formed, stop, restart, land)
+
+        # The second stop starts at the falling edge after the last edge and ends after
+        # the set edge
+        halt = last + LINK_NS / 2
+        hold = math.floor((land.hi - halt) / LINK_NS) + 1
+        for number, command in enumerate(formed):
+            if number == 0 and edges == RESTART_FIRST_BYTE + COMMAND_BYTES:
+                command.fate = 'sent'
+                command.timing.pins.lo = command.timing.pins.hi = last
+            elif number == 0 and edges > RESTART_FIRST_BYTE:
+                self.sweep_lost(command, 'cut', land.hi)
+                command.cut = edges - RESTART_FIRST_BYTE
+            else:
+                self.sweep_lost(command, 'killed', land.hi)
+        if formed[0].fate == 'cut':
+            self.out.append(word(OP_CMD_CUT, formed[0].cut))
+        self.out.append(word(OP_CLK_STOP, periods))
+        self.out.append(word(OP_LINK_IDLE, edges - 1))
+        self.out.append(word(OP_CLK_STOP, hold))
+        self.now = halt + hold * LINK_NS
 
     def op_link_reset_on_forming(self, data, gap, periods, tail):
         """One step of the LINK_RESET sweep across the formation of a command. The step
@@ -460,6 +536,29 @@ class Model:
         self.now += TEST_WRITE_CYCLES * LINK_NS
         self.spi_free = self.timeline.span(self.now)
         self.out.append(word(OP_TEST_WRITE, (addr << 32) | (data & 0xFFFFFFFF)))
+
+    def op_beat(self, cycles, beat):
+        """At least 'cycles' idle link cycles, so many more that the stimulus since the
+        previous beat lasts a whole number of 'beat' link cycles at the bench. Every
+        entry in between must have a fixed length."""
+        if self.beat_from is not None:
+            length = cycles
+            for item in self.out[self.beat_from:]:
+                if isinstance(item, ReadItem):
+                    continue
+                opcode, operand = item >> 56, item & ((1 << 56) - 1)
+                if opcode == OP_LINK_BYTE:
+                    length += 1
+                elif opcode == OP_LINK_IDLE:
+                    length += operand
+                elif opcode == OP_CLK_STOP:
+                    length += operand + 1
+                elif opcode not in (OP_SPI_WRITE, OP_SPI_CS_GAP, OP_CMD_CUT, OP_COMMENT):
+                    raise CaseError('a beat spans an entry of unknown length')
+            cycles += -length % beat
+        if cycles:
+            self.op_idle(cycles)
+        self.beat_from = len(self.out)
 
     def op_burst_mark(self, count):
         self.out.append(word(OP_BURST_MARK, count))
@@ -712,21 +811,19 @@ class Model:
     def core_end(self, command):
         """Span of the time from which the core clock domain no longer counts a
         command: 2 clk periods (3 with a metastable first stage) after the link edge
-        that moves it into the FIFO's output register. That edge comes one link period
-        before its first byte is launched, or up to 14 before it while the serializer
-        is busy with the command before."""
+        of its frame's fall, at which the bench samples its last byte."""
         if command.core_end is not None:
             return command.core_end
         pins = command.timing.pins
-        return Span(pins.lo - (2 * COMMAND_BYTES + 2) * LINK_NS + self.count_sure,
-                    pins.hi - (COMMAND_BYTES + 1) * LINK_NS + self.count_late)
+        return Span(pins.lo + self.count_sure, pins.hi + self.count_late)
 
     def core_holds(self, when):
         """Whether the core clock domain counts a command in the cycle that ends with
         the set edge of LINK_RESET, which lies within 'when': True, False or None
         (unknown). A command is counted from the cycle after cmd_builder forms it
-        (cmd_builder holds it, also when the FIFO takes it at that edge) until the read
-        pointer that shows it moved to the output register has crossed to clk."""
+        (cmd_builder holds it, also when the FIFO takes it at that edge), through the
+        FIFO, the output register and the pins, until the read pointer that its frame's
+        fall steps has crossed to clk."""
         unknown = False
         for command in self.commands:
             if command.gone or command.logged or command.fate == 'dropped':
@@ -768,10 +865,9 @@ class Model:
             if new and not old:
                 self.link_resets.append([action.land, None])
 
-                # Revision 1.1: the set edge sets COMMAND_DROPPED when the core
-                # clock domain still counts a command (interface specification,
-                # section 4.1). A write of 1 to STATUS bit 6 is a transfer of its
-                # own, so it can never meet this event in one cycle.
+                # The set edge sets COMMAND_DROPPED when the core clock domain
+                # still counts a command. A write of 1 to STATUS bit 6 is a transfer
+                # of its own, so it can never meet this event in one cycle.
                 held = self.core_holds(action.land)
                 if held is not False:
                     self.regs.event(COMMAND_DROPPED, action.land, optional=held is None)

@@ -277,6 +277,10 @@ class Case:
     def burst_mark(self, count):
         self.ops.append(('burst_mark', count))
 
+    def beat(self, cycles):
+        """Idle link cycles up to a whole number of clock beats since the last beat."""
+        self.ops.append(('beat', cycles, clock_beat(self.period)))
+
     def classes(self):
         lo = hi = 0
         for c in range(CHANNELS):
@@ -332,7 +336,7 @@ def case_spi(period):
     case.write(ADDR_IRQ_MASK, 0x2A)
     case.read(ADDR_IRQ_MASK)
 
-    # ID with the metal revision in bits 7:4, 0x42540304 in revision 3.0 at SURVIVORS = 4
+    # ID with the metal revision in bits 7:4, 0x42540404 in revision 4.0 at SURVIVORS = 4
     case.read(ADDR_ID)
 
     case.comment('regs')
@@ -1000,12 +1004,9 @@ def reset_command_sweep(case):
     before its first byte to the cycle after its last. Channels 11 and 12 close a
     window in the sweep frame, and the link clock stops until both commands wait in
     the command FIFO, so that the restart places the first command's bytes against
-    the landing. The second command is lost in the FIFO or in the output register.
-    In revision 1.1 STATUS then shows COMMAND_DROPPED where the second command is
-    still in the FIFO as seen by the core (offset -1), not where the link side has
-    taken it (offsets 2 to 12), and the bit is masked at offsets 0 and 1, where the
-    set edge may meet the read pointer's crossing. A frame at the earliest cycle
-    after the release closes both windows again."""
+    the landing. The second command is lost in the FIFO or in the output register,
+    so STATUS shows COMMAND_DROPPED at every offset (from revision 3.1 on). A frame
+    at the earliest cycle after the release closes both windows again."""
     case.comment('cmdcut')
     case.wait_all()
     case.spi_wait()
@@ -1045,6 +1046,17 @@ def dropped_step(case, mask, offset, gap=SWEEP_GAP, transfer='set'):
     case.spi_wait()
 
 
+def stopped_step(case, mask, edges, gap=SWEEP_GAP):
+    """A frame that closes a window on each channel of 'mask', as in dropped_step. The
+    link clock restarts for 'edges' rising edges and stops again until after the write
+    has taken effect."""
+    data = case.frame_bytes(mask, mask)
+    case.active = mask
+    case.n += 1
+    case.ops.append(('link_reset_on_stop', data, edges, gap))
+    case.spi_wait()
+
+
 def dropped_release(case):
     """Clears LINK_RESET and waits until the link may take a frame again."""
     case.write(ADDR_CONTROL, 0)
@@ -1052,14 +1064,52 @@ def dropped_release(case):
     case.idle(LINK_RELEASE_LATE)
 
 
+def dropped_check(case):
+    """Reads STATUS after a sweep step, clears bit 6 and releases LINK_RESET."""
+    case.read(ADDR_STATUS)
+    case.write(ADDR_STATUS, 1 << 6)
+    case.spi_wait()
+    dropped_release(case)
+
+
+# Edge 40 moves by this many ns from step to step of the sweep across the frame's
+# fall, less than one clk period in either grade
+FALL_STEP = 4
+
+# Idle link cycles after each step of that sweep, by which its transfers have ended
+# and the link is released
+FALL_TAIL = 700
+
+
+def reset_link_fall(case):
+    """One command, channel 13, with the set edge swept across its frame's fall. Edge
+    40 moves from 15.7 ns before the fall to 24.3 ns after it, by less than one clk
+    period from step to step. Each step lasts a whole number of clock beats and has
+    no wait, so every fall meets clk in the same phase, and the set edge moves by at
+    most one clk edge from step to step: from one of the first 3 clk edges after the
+    fall to the 5th or later. The command leaves whole. The bit is masked while the
+    set edge may come within 3 clk edges of the fall, and is clear from there on."""
+    case.comment('fall')
+    case.beat(0)
+    steps = [(offset, shift) for offset in (12, 13) for shift in range(0, int(LINK_NS), FALL_STEP)]
+    for offset, shift in steps + [(14, 0)]:
+        data = case.frame_bytes(1 << 13, 1 << 13)
+        case.active = 1 << 13
+        case.n += 1
+        case.ops.append(('link_reset_on_command', data, offset, SWEEP_GAP + shift))
+        case.read(ADDR_STATUS)
+        case.write(ADDR_STATUS, 1 << 6)
+        case.write(ADDR_CONTROL, 0)
+        case.beat(FALL_TAIL)
+
+
 def reset_link_dropped(case):
-    """Revision 1.1 (interface specification, section 4.1): the set edge of LINK_RESET
-    sets COMMAND_DROPPED when the core clock domain still counts a command, held by
-    cmd_builder or in the command FIFO as seen through the read pointer's two clk
-    flip-flops. A command that the link side has moved into its output register, or
-    is sending, does not set it. Every STATUS read expects bit 6 from the model, which
-    masks it where the set edge may meet the read pointer's crossing. IRQ_MASK bit 6
-    is set, so each irq check follows the bit.
+    """From revision 3.1 on, the set edge of LINK_RESET sets COMMAND_DROPPED when the
+    core clock domain still counts a command, held by cmd_builder, waiting in the
+    command FIFO, in its output register or on the pins, until the read pointer that
+    the frame's fall steps has crossed through two clk flip-flops. Every STATUS read
+    expects bit 6 from the model, which masks it where the set edge may meet that
+    crossing. IRQ_MASK bit 6 is set, so each irq check follows the bit.
 
     A write of 1 to STATUS bit 6 can never take effect at the set edge: it is an SPI
     write of its own, and two SPI writes are at least one transfer apart. The clears
@@ -1086,21 +1136,42 @@ def reset_link_dropped(case):
     dropped_release(case)
 
     # One command, channel 13, swept across the link edge that moves it into the
-    # output register (a link period before its first byte). At offsets -4 to -2 the
-    # set edge comes before that edge (in the FIFO, bit set), at -1 and 0 it may come
-    # within three clk periods after it (masked), and at 1 and 2 later (in the output
-    # register or being sent, bit clear).
+    # output register (a link period before its first byte) and across each of its
+    # bytes. At offsets -4 to -2 the set edge comes before the move (in the FIFO), at
+    # -1 and 0 around it (in the FIFO or the output register), and at 1 to 11 in the
+    # link cycle of byte 2 to 12, which is cut off. The bit is set in every step.
     case.comment('one')
-    for offset in range(-4, 3):
+    for offset in range(-4, 12):
         dropped_step(case, 1 << 13, offset)
-        case.read(ADDR_STATUS)
-        case.write(ADDR_STATUS, 1 << 6)
-        case.spi_wait()
-        dropped_release(case)
+        dropped_check(case)
 
-    # Three commands, channels 14 to 16. At offset 12 the first has been sent whole
-    # and the second waits in the output register, but the third is still in the
-    # FIFO: set. The bit is left set for the next step.
+    reset_link_fall(case)
+
+    # Two commands, channels 8 and 9. The second moves into the output register at
+    # the first byte of the first, and waits there while the first is on the pins.
+    # The set edge comes about 10 clk edges after the move and cuts the first after
+    # 4 bytes, and the bit is set.
+    case.comment('outreg')
+    dropped_step(case, 0x3 << 8, 4)
+    dropped_check(case)
+
+    # The link clock stopped at the set edge. The command of channel 10 alone is lost
+    # in the output register (3 edges after the restart) or cut off after 5 bytes (9
+    # edges), and the bit is set. At 15 edges its last byte is on the pins with the
+    # frame high, so it is cut off after 11 bytes and the bit is set. At 16 edges its
+    # frame falls at the last edge, more than 3 clk periods before the set edge, and
+    # the bit stays clear. Of channels 0 and 1, the first command's frame falls at
+    # the 16th edge and the second waits in the output register, so the bit is set.
+    case.comment('stopped')
+    for edges in (3, 9, 15, 16):
+        stopped_step(case, 1 << 10, edges)
+        dropped_check(case)
+    stopped_step(case, 0x3, 16)
+    dropped_check(case)
+
+    # Three commands, channels 14 to 16. At offset 12 the first has been sent whole,
+    # the second waits in the output register and the third in the FIFO: set. The
+    # bit is left set for the next step.
     case.comment('three')
     dropped_step(case, 0x7 << 14, 12, gap=SWEEP_GAP_LONG)
     case.read(ADDR_STATUS)

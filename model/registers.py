@@ -2,8 +2,8 @@
 # registers.py : register map, gain banks and status bits
 # =============================================================================
 
-# Chip and base layer revision in ID bits 31:8, 0x425403 from revision 3.0
-ID_BASE        = 0x42540300
+# Chip and base layer revision in ID bits 31:8, 0x425404 from revision 4.0
+ID_BASE        = 0x42540400
 
 # Metal revision in ID bits 7:4, restarting at 0 with each base layer revision
 METAL_REVISION = 0
@@ -46,7 +46,7 @@ GAIN_RESET = [
 
 
 def id_value(survivors, revision=METAL_REVISION):
-    """ID: bits 31:8 0x425403, bits 7:4 the metal revision, bits 3:0 SURVIVORS."""
+    """ID: bits 31:8 0x425404, bits 7:4 the metal revision, bits 3:0 SURVIVORS."""
     return ID_BASE | (revision << 4) | survivors
 
 

@@ -179,26 +179,26 @@ def test_close_into_held_side():
 
 
 def test_id():
-    # Bits 31:8 0x425403, bits 7:4 the metal revision (0 in revision 3.0), bits 3:0 SURVIVORS
-    assert id_value(4) == 0x42540304
-    assert id_value(4, revision=1) == 0x42540314
-    assert id_value(3) == 0x42540303
+    # Bits 31:8 0x425404, bits 7:4 the metal revision (0 in revision 4.0), bits 3:0 SURVIVORS
+    assert id_value(4) == 0x42540404
+    assert id_value(4, revision=1) == 0x42540414
+    assert id_value(3) == 0x42540403
     regs = Registers(4, Timeline())
-    assert regs.read(ADDR_ID, Span(0.0, 0.0), True, False) == (0x42540304, 0xFFFFFFFF)
+    assert regs.read(ADDR_ID, Span(0.0, 0.0), True, False) == (0x42540404, 0xFFFFFFFF)
 
 
 def test_set_edge_count():
-    # A command formed at -1000 ns and moved into the output register at the link
-    # edge at 0 ns is counted at a set edge up to 17 ns after that edge (first or
-    # second clk edge), maybe up to 25.5 ns (third, metastable), never later. The set
-    # edge lies within 17 ns (2 to 4 clk periods after edge 40).
+    # A command formed at -1000 ns whose frame falls at the link edge at 0 ns is
+    # counted at a set edge up to 17 ns after that edge (first or second clk edge),
+    # maybe up to 25.5 ns (third, metastable), never later. The set edge lies within
+    # 17 ns (2 to 4 clk periods after edge 40).
     model = Model(4)
     assert (model.count_sure, model.count_late) == (17.0, 25.5)
     command = Command([0] * 12, 0, None)
-    command.timing = type('T', (), {'formed': Span(-1200.0, -1000.0)})()
-    command.core_end = Span(model.count_sure, model.count_late)
-    command.fate = 'killed'
+    command.timing = type('T', (), {'formed': Span(-1200.0, -1000.0), 'pins': Span(0.0, 0.0)})()
+    command.fate = 'sent'
     model.commands.append(command)
+    assert (model.core_end(command).lo, model.core_end(command).hi) == (17.0, 25.5)
     assert model.core_holds(Span(-18.7, -1.7)) is True
     assert model.core_holds(Span(-8.0, 9.0)) is True
     assert model.core_holds(Span(1.3, 18.3)) is None
@@ -213,6 +213,38 @@ def test_set_edge_count():
     command.logged = False
     command.gone = True
     assert model.core_holds(Span(-18.7, -1.7)) is False
+
+    # A command that a set edge empties or cuts off is counted up to that edge
+    lost = Command([0] * 12, 0, None)
+    lost.timing = type('T', (), {'formed': Span(-1200.0, -1000.0), 'pins': Span(30.0, 30.0)})()
+    model.sweep_lost(lost, 'cut', 30.0)
+    model.commands.append(lost)
+    assert model.core_holds(Span(21.3, 38.3)) is True
+    assert model.core_holds(Span(10000.0, 10017.0)) is True
+
+
+def test_beat():
+    # 140 bytes, 6 idle cycles and a stop of 337 periods (338 cycles) take 484 link
+    # cycles. With at least 700 idle cycles after them the step is padded to 1190
+    # cycles, 70 beats of 17.
+    model = Model(4)
+    model.op_beat(0, 17)
+    assert model.out == []
+    model.op_frame([0] * 140)
+    model.op_idle(6)
+    model.op_write(0x01, 1)
+    model.out.append(0x0B << 56 | 337)
+    model.op_beat(700, 17)
+    assert model.out[-1] == (0x02 << 56 | 706)
+
+    # A wait has no fixed length
+    model.op_spi_wait()
+    try:
+        model.op_beat(10, 17)
+    except CaseError:
+        pass
+    else:
+        raise AssertionError('beat across a wait accepted')
 
 
 def test_forming_check():
@@ -273,7 +305,7 @@ def test_period():
 
 TESTS = [test_crc, test_frame_fields, test_table_and_rotate, test_cordic, test_selection_ties,
          test_metric_saturation, test_coast_keeps_tracks, test_traceback_depth, test_window_rules,
-         test_close_into_held_side, test_id, test_set_edge_count, test_forming_check,
+         test_close_into_held_side, test_id, test_set_edge_count, test_beat, test_forming_check,
          test_period]
 
 if __name__ == '__main__':

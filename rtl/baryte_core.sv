@@ -180,6 +180,7 @@ module baryte_core #(
   wire         tx_valid;
   wire         tx_ready;
   wire [79:0]  tx_word;
+  wire         tx_frame_end;
 
   // Context and traceback SRAM ports
   wire [4:0]   ctx_rd_enable;
@@ -764,7 +765,8 @@ module baryte_core #(
     .rst_link_n         (rst_link_n),
     .tx_valid           (tx_valid),
     .tx_ready           (tx_ready),
-    .tx_word            (tx_word)
+    .tx_word            (tx_word),
+    .tx_frame_end       (tx_frame_end)
   );
 
   cmd_tx u_cmd_tx (
@@ -773,6 +775,7 @@ module baryte_core #(
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),
     .tx_word       (tx_word),
+    .frame_end     (tx_frame_end),
     .cmd_out_frame (cmd_out_frame),
     .cmd_out_data  (cmd_out_data)
   );

@@ -19,7 +19,8 @@ module cmd_fifo (
   input  wire        rst_link_n,
   output wire        tx_valid,
   input  wire        tx_ready,
-  output wire [79:0] tx_word
+  output wire [79:0] tx_word,
+  input  wire        tx_frame_end
 );
 
   wire fifo_full;
@@ -32,9 +33,12 @@ module cmd_fifo (
   // A command offered now, or words not yet seen taken by the link side
   assign commands_held      = cmd_valid || fifo_pending;
 
+  // An entry stays taken until its command's frame has fallen, so that the core
+  // counts the commands in the output register and on the pins as its own
   gray_fifo #(
-    .WIDTH     (80),
-    .ADDR_BITS (2)
+    .WIDTH         (80),
+    .ADDR_BITS     (2),
+    .LATE_RELEASE  (1)
   ) u_fifo (
     .scan_en       (scan_en),
     .write_clk     (clk),
@@ -47,7 +51,8 @@ module cmd_fifo (
     .read_rst_n    (rst_link_n),
     .read_valid    (tx_valid),
     .read_ready    (tx_ready),
-    .read_data     (tx_word)
+    .read_data     (tx_word),
+    .read_release  (tx_frame_end)
   );
 
 endmodule

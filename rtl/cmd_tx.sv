@@ -9,6 +9,7 @@ module cmd_tx (
   input  wire        tx_valid,
   output wire        tx_ready,
   input  wire [79:0] tx_word,
+  output wire        frame_end,
 
   // Command link
   output reg         cmd_out_frame,
@@ -34,6 +35,9 @@ module cmd_tx (
   wire start = idle && tx_valid;
 
   assign tx_ready = idle;
+
+  // The frame falls at the next edge
+  assign frame_end = cmd_out_frame && remaining == 4'd0;
 
   wire [15:0] crc_start = crc_byte(16'hFFFF, tx_word[79:72]);
   wire [15:0] crc_next  = crc_byte(crc, pending[71:64]);

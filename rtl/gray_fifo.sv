@@ -3,7 +3,8 @@
 // =============================================================================
 module gray_fifo #(
   parameter int WIDTH      = 32,
-  parameter int ADDR_BITS  = 3
+  parameter int ADDR_BITS  = 3,
+  parameter bit LATE_RELEASE = 1'b0
 ) (
   input  wire             scan_en,
 
@@ -20,13 +21,23 @@ module gray_fifo #(
   input  wire             read_rst_n,
   output reg              read_valid,
   input  wire             read_ready,
-  output reg  [WIDTH-1:0] read_data
+  output reg  [WIDTH-1:0] read_data,
+  input  wire             read_release
 );
 
   localparam int PTR_BITS = ADDR_BITS + 1;
 
   function automatic logic [PTR_BITS-1:0] to_gray(input logic [PTR_BITS-1:0] value);
     return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR_BITS-1:0] gray_step(input logic [PTR_BITS-1:0] gray);
+    logic [PTR_BITS-1:0] value;
+    value[PTR_BITS-1] = gray[PTR_BITS-1];
+    for (int i = PTR_BITS - 2; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return to_gray(value + 1'b1);
   endfunction
 
   wire [WIDTH-1:0]    entries [2**ADDR_BITS];
@@ -100,9 +111,14 @@ module gray_fifo #(
     );
   end
 
-  wire                fifo_empty = read_gray == write_gray_synced;
+  // With LATE_RELEASE, read_bin is the load pointer, which addresses the entry
+  // and decides emptiness here, and read_gray the release pointer, which steps
+  // on read_release and alone crosses to the write side
+  wire [PTR_BITS-1:0] load_gray  = LATE_RELEASE ? to_gray(read_bin) : read_gray;
+  wire                fifo_empty = load_gray == write_gray_synced;
   wire                read_load  = !fifo_empty && (!read_valid || read_ready);
   wire [PTR_BITS-1:0] read_next  = read_bin + 1'b1;
+  wire                read_step  = LATE_RELEASE ? read_release : read_load;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
@@ -111,8 +127,10 @@ module gray_fifo #(
       read_valid <= 1'b0;
     end else begin
       if (read_load) begin
-        read_bin  <= read_next;
-        read_gray <= to_gray(read_next);
+        read_bin <= read_next;
+      end
+      if (read_step) begin
+        read_gray <= LATE_RELEASE ? gray_step(read_gray) : to_gray(read_next);
       end
       if (read_load) begin
         read_valid <= 1'b1;
@@ -134,6 +152,21 @@ module gray_fifo #(
 
   always_ff @(posedge read_data_clk) begin
     read_data <= entries[read_bin[ADDR_BITS-1:0]];
+  end
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+
+  // The write side sees the read pointer only after its synchronizer. The bench
+  // cannot tell a flag that follows read_gray itself, because it masks
+  // COMMAND_DROPPED in the synchronizer's window.
+  always_ff @(posedge write_clk) begin
+    if (write_rst_n) begin
+      assert (write_full
+              == (write_gray == {~read_gray_synced[PTR_BITS-1 -: 2], read_gray_synced[PTR_BITS-3:0]}));
+      assert (write_pending == (write_gray != read_gray_synced));
+    end
   end
 
 endmodule

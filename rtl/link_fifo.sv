@@ -34,7 +34,8 @@ module link_fifo (
     .read_rst_n  (rst_link_core_n),
     .read_valid  (record_valid),
     .read_ready  (record_ready),
-    .read_data   (record_data)
+    .read_data   (record_data),
+    .read_release (1'b0)
   );
 
   // Records arrive at most every four link cycles and are read at once
