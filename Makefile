@@ -88,10 +88,9 @@ placed-checks: $(PLACED_DEF)
 	signoff run $(SIGNOFF_TOML) --only placement,macros,grid -D layout=$(LEVEL_DIR)/place/placed \
 	  --out $(BUILD_DIR)/signoff/placed
 
-# The whole sign-off of each speed grade on the release 3.0 layout and on the
-# revision 3.1 ECO layout, each followed by the project's own checks at its
-# core clock period, in a folder of its own. Every one runs, and any failure
-# fails the target.
+# The whole sign-off of each speed grade on the one layout, each followed by
+# the project's own checks at its core clock period, in a folder of its own.
+# Every one runs, and any failure fails the target.
 SIGNOFF_ARGS ?= -j 8
 
 signoff: final
@@ -102,7 +101,6 @@ signoff: final
 	  $(MAKE) --no-print-directory own-checks CHECKS_DIR=$(BUILD_DIR)/checks/$(grade) \
 	    IR_REPORT=$(BUILD_DIR)/signoff/$(grade)/report.json \
 	    CLK_PERIOD_NS=$(call design_period,$(DESIGN_$(grade))) || status=1;) \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -217,7 +215,7 @@ cases:
 # =============================================================================
 
 # Each step runs even if an earlier one failed, and the summary counts them.
-CI_STEPS := bench-ci bench-125 cases eco-bench eco-bench-125 eco-cases lane-equiv synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim mbist-sim-unguarded bench-extra
+CI_STEPS := bench-ci bench-125 cases lane-equiv synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim mbist-sim-unguarded bench-extra
 
 ci:
 	@passed=0; failed=0; \

@@ -117,7 +117,7 @@ ID                          A clear ``COMMAND_DROPPED`` after ``LINK_RESET`` mea
 0x4254011x, 0x4254020x,     No command was lost on the core side. The command in the output
 0x4254030x                  register and the one on the pins can be lost without the bit,
                             so the host takes the last two commands as possibly lost
-0x4254031x                  No command was lost. A set bit can also come from a command that
+0x4254031x, 0x4254040x      No command was lost. A set bit can also come from a command that
                             left whole up to 3 ``clk`` periods before the set edge
 ==========================  ===============================================================
 
@@ -183,12 +183,10 @@ cleared from its outline. Its supply can be taken from the TopMetal1 straps.
 8. Hand-off views
 =================
 
-``make handoff`` builds the views of revision 3.1 from the ECO's final layout under
-``build/eco31/handoff`` (after ``make signoff``, which builds the 3.0 layout and
-the ECO and signs off both speed grades of each). One set of views serves both
-grades, and only the SDC comes at each grade's period. The abstract is that of
-revision 3.0, which ``make eco-lef`` checks. The views are listed in the following
-table.
+``make handoff`` builds the views of revision 4.0 from its final layout under
+``build/baryte/handoff`` (after ``make signoff``, which builds the layout and signs
+off both speed grades). One set of views serves both grades, and only the SDC
+comes at each grade's period. The views are listed in the following table.
 
 ==================================  ==========================================================
 View                                Content
@@ -225,13 +223,14 @@ with the asynchronous pads bounded at 8.0 ns, serve both grades.
 * Reads over SPI in test mode are not defined and not tested.
 * In revisions 1.1, 2.0 and 3.0 a command that the link side has already taken,
   in its output register or on the pins, is lost at ``LINK_RESET`` without
-  ``COMMAND_DROPPED`` (interface specification, section 4.2). Revision 3.1 reports
-  it.
-* In revision 3.1 ``COMMAND_DROPPED`` can also be set by a command that left
-  whole, when its frame fell up to 3 ``clk`` periods before the set edge.
+  ``COMMAND_DROPPED`` (interface specification, section 4.2). Revisions 3.1 and
+  4.0 report it.
+* In revisions 3.1 and 4.0 ``COMMAND_DROPPED`` can also be set by a command that
+  left whole, when its frame fell up to 3 ``clk`` periods before the set edge.
 * The bench checks the cause of ``COMMAND_DROPPED`` added in revision 1.1 only
   where its outcome is certain, so the two ``clk`` edges of the read pointer's
-  synchronizer are not checked exactly.
+  synchronizer are not checked exactly. An assertion of the RTL checks instead
+  that the FIFO's write side takes the read pointer only from its synchronizer.
 
 10. Revisions
 =============
@@ -240,8 +239,8 @@ The revisions are told apart by ID (address 0x00), as given in the following
 table. Bits 31:8 name the chip and its base layers, bits 7:4 the metal revision,
 and bits 3:0 ``SURVIVORS``. The metal revision restarts at 0 with new base layers,
 so a host reads the whole ID. A host that read bits 7:4 alone would take revisions
-2.0 and 3.0 for release 1.0, and 3.1 for 1.1 (interface specification, section
-4.2).
+2.0, 3.0 and 4.0 for release 1.0, and 3.1 for 1.1 (interface specification,
+section 4.2).
 
 ========  ==============  ===============  ================================================
 Release   Metal revision  ID at 4 surv.    Behaviour
@@ -256,6 +255,7 @@ Release   Metal revision  ID at 4 surv.    Behaviour
                                            register banks and lower burst power
 3.1       1               0x42540314       As 3.0, and ``COMMAND_DROPPED`` also set for a
                                            command in the output register or on the pins
+4.0       0               0x42540404       As 3.1, on new base layers
 ========  ==============  ===============  ================================================
 
 Release 1.1 is a metal-only change of release 1.0. The base layers, the placement,
@@ -264,8 +264,9 @@ die, the pin positions, the supplies and the timing at the pins are unchanged.
 Release 2.0 has new base layers, placement, clock trees and routing, but keeps
 the pad ring, the pad order, the die and the core outline of release 1.0.
 Revision 3.0 has new base layers and a smaller core centred in the same die, and
-keeps the pad ring and pad order of release 1.0. Revision 3.1, the newest, is a
-metal-only change of revision 3.0 in both speed grades, with its base layers,
-placement, clock trees and timing at the pins. All are
-therefore pin compatible with the earlier releases, with the same supplies and
-the same pin timing requirements (section 5).
+keeps the pad ring and pad order of release 1.0. Revision 3.1 is a metal-only
+change of revision 3.0 in both speed grades, with its base layers, placement,
+clock trees and timing at the pins. Releases 1.0 to 3.1 are therefore pin
+compatible with one another, with the same supplies and the same pin timing
+requirements (section 5). Revision 4.0, the newest, has new base layers that hold
+the logic of revision 3.1.
