@@ -2,9 +2,8 @@
 # handoff.mk : hand-off views of the final layout
 # =============================================================================
 
-# Views of the newest revision, 3.1, from the ECO's final layout
-HANDOFF_DIR      ?= $(ECO_BUILD)/handoff
-HANDOFF_FINAL    ?= $(ECO_FINAL)/$(LEVEL)
+HANDOFF_DIR      ?= $(LEVEL_DIR)/handoff
+HANDOFF_FINAL    ?= $(LEVEL_DIR)/final/$(LEVEL)
 HANDOFF_THREADS  ?= 4
 HANDOFF_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SOURCES  := flow/handoff.tcl flow/setup.tcl flow/$(LEVEL)/settings.tcl
