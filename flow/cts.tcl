@@ -40,17 +40,25 @@ clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -max_skew $clock_m
 attach_clock_plan $plan
 detailed_placement
 
-# Repair with propagated clocks, both corners
+# Propagated clocks, both corners
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 report_to timing_after_tree.txt { report_checks -path_delay min_max -group_path_count 5 -format end }
 report_clock_trees $report_dir/clock_trees_built.txt
 
+# Chains again by leaf, before any hold buffer goes in
+if {$scan_restitch} {
+  scan_restitch
+  estimate_parasitics -placement
+}
+
+# Repair
+
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 global_connect

@@ -187,13 +187,70 @@ proc scan_out_gate {chain tail} {
   return $gated
 }
 
+# Clock gate that drives a register's clock pin directly, before the tree
+proc clock_gate_of {inst} {
+  global clock_gate_cell
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# The registers of one gate within a chain form one run, placed where the mean
+# of their positions along the U falls. Clocks are ideal at this point, so the
+# grouping follows gate membership alone.
+proc group_by_gate {order} {
+  set units {}
+  set banks [dict create]
+  set index 0
+  foreach inst $order {
+    set gate [clock_gate_of $inst]
+    if {$gate eq ""} {
+      lappend units [list $index [list $inst]]
+    } else {
+      dict lappend banks $gate [list $index $inst]
+    }
+    incr index
+  }
+  dict for {gate members} $banks {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend units [list [expr {double($sum) / [llength $members]}] [lmap member $members {lindex $member 1}]]
+  }
+  set grouped {}
+  foreach unit [lsort -real -index 0 $units] {
+    lappend grouped {*}[lindex $unit 1]
+  }
+  return $grouped
+}
+
 proc scan_stitch {} {
-  global scan_chains scan_in_pad scan_out_pad
+  global scan_chains scan_in_pad scan_out_pad scan_group_by_gate
   set groups [scan_groups [scan_flops] $scan_chains]
   set lengths {}
+  set entries 0
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [pad_core_net [format $scan_in_pad $chain] p2c]
     set order [chain_order [lindex $groups $chain]]
+    if {$scan_group_by_gate} {
+      set order [group_by_gate $order]
+    }
+    set last_gate ""
+    foreach inst $order {
+      set gate [clock_gate_of $inst]
+      if {$gate ne "" && $gate ne $last_gate} {
+        incr entries
+      }
+      set last_gate $gate
+    }
     foreach inst $order {
       [$inst findITerm SCD] disconnect
       [$inst findITerm SCD] connect $previous
@@ -210,7 +267,7 @@ proc scan_stitch {} {
     }
     lappend lengths [llength $order]
   }
-  puts "scan: $scan_chains chains of [join $lengths {, }] flops"
+  puts "scan: $scan_chains chains of [join $lengths {, }] flops, $entries entries into gated banks"
   return $lengths
 }
 
@@ -339,4 +396,227 @@ proc split_points {points size} {
   set first [expr {min($count, ($groups / 2) * $size)}]
   return [concat [split_points [lrange $points 0 [expr {$first - 1}]] $size] \
                  [split_points [lrange $points $first end] $size]]
+}
+
+# =============================================================================
+# Restitch after the clock tree
+# =============================================================================
+
+proc scan_flop_inst {inst} {
+  return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![scan_excluded [$inst getName]]}]
+}
+
+# Next register of a chain from a net, through buffers and inverter pairs
+# that repair put on it
+proc scan_successor {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD" && [scan_flop_inst $inst]} {
+        return $inst
+      }
+      if {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        return $inst
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc scan_chain_members {chain} {
+  global scan_in_pad
+  set members {}
+  set net [pad_core_net [format $scan_in_pad $chain] p2c]
+  while {1} {
+    set next [scan_successor $net]
+    if {$next eq ""} {
+      error "scan: chain $chain breaks after [llength $members] registers"
+    }
+    if {[string match scan_out_gate_* [$next getName]]} {
+      return [list $members $next]
+    }
+    lappend members $next
+    set net [output_net $next Q]
+  }
+}
+
+# Leaf cluster and clock gate of a register, through the built tree
+proc clock_leaf_and_gate {inst} {
+  global clock_gate_cell
+  set net [[$inst findITerm CLK] getNet]
+  set leaf ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {$leaf eq ""} {
+      set leaf [$driver getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq $clock_gate_cell} {
+      return [list $leaf [$driver getName]]
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list $leaf ""]
+}
+
+# A chain enters each gated run at the leaf whose clock arrives first and
+# leaves it at the leaf whose clock arrives last, the registers of each leaf
+# together. An ungated run next to a gated one takes its earliest leaf first
+# and its latest last, and keeps its order in between, so that its wire stays.
+proc restitch_order {members arrivals} {
+  set runs {}
+  set run {}
+  set run_gate "-"
+  foreach inst $members {
+    lassign [clock_leaf_and_gate $inst] leaf gate
+    if {$run ne {} && $gate ne $run_gate} {
+      lappend runs [list $run_gate $run]
+      set run {}
+    }
+    set run_gate $gate
+    lappend run [list $inst $leaf]
+  }
+  lappend runs [list $run_gate $run]
+
+  set order {}
+  for {set index 0} {$index < [llength $runs]} {incr index} {
+    lassign [lindex $runs $index] gate run
+    set after_gated [expr {$index > 0 && [lindex $runs $index-1 0] ne ""}]
+    set before_gated [expr {$index < [llength $runs] - 1 && [lindex $runs $index+1 0] ne ""}]
+    set leaves [dict create]
+    set leaf_sum [dict create]
+    foreach item $run {
+      lassign $item inst leaf
+      dict lappend leaves $leaf $inst
+      dict set leaf_sum $leaf [expr {[dict exists $leaf_sum $leaf] ? [dict get $leaf_sum $leaf] : 0.0}]
+      dict set leaf_sum $leaf [expr {[dict get $leaf_sum $leaf] + [dict get $arrivals [$inst getName]]}]
+    }
+    set by_arrival {}
+    dict for {leaf sum} $leaf_sum {
+      lappend by_arrival [list $leaf [expr {$sum / [llength [dict get $leaves $leaf]]}]]
+    }
+    set by_arrival [lsort -real -index 1 $by_arrival]
+    set first [expr {$gate ne "" || $after_gated ? [lindex $by_arrival 0 0] : ""}]
+    set last [expr {$gate ne "" || $before_gated ? [lindex $by_arrival end 0] : ""}]
+    if {$first eq $last} {
+      set last ""
+    }
+
+    set head {}
+    set tail {}
+    set middle {}
+    foreach item $run {
+      lassign $item inst leaf
+      if {$leaf eq $first} {
+        lappend head $inst
+      } elseif {$leaf eq $last} {
+        lappend tail $inst
+      } elseif {$gate ne ""} {
+        lappend middle $leaf
+      } else {
+        lappend middle $inst
+      }
+    }
+    if {$gate ne ""} {
+      set grouped {}
+      set seen [dict create]
+      foreach leaf $middle {
+        if {![dict exists $seen $leaf]} {
+          dict set seen $leaf 1
+          lappend grouped {*}[dict get $leaves $leaf]
+        }
+      }
+      set middle $grouped
+    }
+    lappend order {*}$head {*}$middle {*}$tail
+  }
+  return $order
+}
+
+# Buffers and inverters left driving nothing once their scan link has gone
+proc remove_unloaded_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {!([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])
+          || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        continue
+      }
+      if {$net ne "NULL" && [llength [$net getBTerms]]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+proc scan_restitch {} {
+  global scan_chains scan_in_pad
+  set moved 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [scan_chain_members $chain] members out_gate
+    set arrivals [dict create]
+    foreach inst $members {
+      dict set arrivals [$inst getName] [pin_arrival [$inst findITerm CLK] scan_clk]
+    }
+    set order [restitch_order $members $arrivals]
+    if {[llength $order] != [llength $members]} {
+      error "scan: restitch of chain $chain lost registers"
+    }
+    set previous [pad_core_net [format $scan_in_pad $chain] p2c]
+    foreach inst $order old $members {
+      if {$inst ne $old} {
+        incr moved
+      }
+      set scan_input [$inst findITerm SCD]
+      if {[$scan_input getNet] ne $previous} {
+        $scan_input disconnect
+        $scan_input connect $previous
+      }
+      set previous [output_net $inst Q]
+    }
+    set gate_input [$out_gate findITerm A]
+    if {[$gate_input getNet] ne $previous} {
+      $gate_input disconnect
+      $gate_input connect $previous
+    }
+  }
+  set removed [remove_unloaded_buffers]
+  puts "scan: restitched after the tree, $moved registers took a new place, $removed unloaded buffers removed"
+  return $moved
 }

@@ -7,13 +7,15 @@ source $flow_dir/$design/clocks.tcl
 
 # Repair triggers and targets
 # Extracted slack under a trigger starts that repair, which then aims at the
-# target. Sign-off read setup 45 ps and hold 13 ps below the flow on the last
-# routed layout. Hold is held to the 0.1 ns margin of the repair at global
-# route, which routing erodes at the fast corner.
+# target. Sign-off read setup 45 ps below the flow on an earlier routed layout.
+# The hold target is the worst flow-to-sign-off erosion of an endpoint plus the
+# worst shift of one when this stage reroutes its nets, and the stage stops if
+# an endpoint ends below the first (specification, section 15.4).
 set eco_setup_trigger 0.100
 set eco_setup_target  0.150
-set eco_hold_trigger  0.100
-set eco_hold_target   0.120
+set eco_hold_trigger  0.065
+set eco_hold_target   0.065
+set eco_hold_floor    0.045
 
 # Routed database
 set ::clock_tree_built 1
@@ -129,7 +131,7 @@ if {[dict get $before setup] < $eco_setup_trigger} {
 # Hold within the trigger, mostly from clock branches that routed shorter
 # than estimated
 if {[dict get $before hold] < $eco_hold_trigger} {
-  repair_timing -hold -hold_margin $eco_hold_target
+  repair_timing -hold -hold_margin $eco_hold_target {*}$hold_repair_options
   lappend repairs hold
 }
 
@@ -180,10 +182,15 @@ if {[llength $changed_nets] > 0} {
   read_spef $stage_dir/eco.spef
 }
 
+# Hold after the reroute, as sign-off will read it less the erosion measured
+set after [eco_figures]
+if {[dict get $after hold] < $eco_hold_floor} {
+  error "eco: hold [format %.3f [dict get $after hold]] ns after the reroute, below the floor of $eco_hold_floor ns"
+}
+
 write_stage eco
 
 # Reports
-set after [eco_figures]
 write_figures $report_dir/eco.txt eco $after
 set summary [open $report_dir/eco.txt a]
 puts $summary "repairs       [expr {[llength $repairs] ? [join $repairs {, }] : {none}}]"

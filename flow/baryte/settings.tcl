@@ -65,6 +65,9 @@ set scan_out_pad      u_pad_scan_out_%d
 set scan_enable_pad   u_pad_scan_en
 set scan_buffer       sg13g2_buf_4
 set scan_fanout       8
+set scan_group_by_gate 1
+set scan_restitch    1
+set clock_gate_cell   sg13g2_slgcp_1
 
 # Placement
 set place_density     0.62
@@ -104,7 +107,13 @@ set clock_leaf_fanout 8
 set clock_leaf_buffer sg13g2_buf_4
 set clock_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_skew    0.150
-set hold_margin       0.100
+# Hold margins from the measured erosion of endpoint slack between each stage
+# and sign-off's extraction (specification, section 15.4)
+set hold_margin       0.050
+# Without -hold_missed_only the repair also pads ends that already meet the
+# margin. In the post-route stage of release 3.0 that put in 1,626 of the
+# 2,165 hold buffers, where 29 bring every end to the margin.
+set hold_repair_options {-hold_missed_only}
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
