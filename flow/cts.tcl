@@ -47,12 +47,6 @@ estimate_parasitics -placement
 report_to timing_after_tree.txt { report_checks -path_delay min_max -group_path_count 5 -format end }
 report_clock_trees $report_dir/clock_trees_built.txt
 
-# Chains again by leaf, before any hold buffer goes in
-if {$scan_restitch} {
-  scan_restitch
-  estimate_parasitics -placement
-}
-
 # Repair
 
 repair_design

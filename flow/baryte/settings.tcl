@@ -65,8 +65,8 @@ set scan_out_pad      u_pad_scan_out_%d
 set scan_enable_pad   u_pad_scan_en
 set scan_buffer       sg13g2_buf_4
 set scan_fanout       8
-set scan_group_by_gate 1
-set scan_restitch    1
+# Registers behind one clock gate are stitched in one run within each chain
+set scan_gate_runs    1
 set clock_gate_cell   sg13g2_slgcp_1
 
 # Placement
