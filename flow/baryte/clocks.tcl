@@ -112,7 +112,8 @@ proc detach_clock_plan {} {
 }
 
 # Nets of the clk tree above the clock gate and the muxes, reached from the
-# pad through buffers alone
+# pad through buffers alone. The buffers of the plan's own pins are left out,
+# since a load hung on them after their latency was set would delay them.
 proc clock_trunk_nets {} {
   global clock_root_pad
   set nets [list [[[find_inst $clock_root_pad] findITerm p2c] getNet]]
@@ -123,7 +124,8 @@ proc clock_trunk_nets {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE"
-          && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+          && ![string match clock_test_* [$inst getName]] && ![string match clock_sram_* [$inst getName]]} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -162,16 +164,17 @@ proc clock_iterm {inst} {
   return ""
 }
 
-# A trunk net with room for one more load, whose arrival plus the way to the
-# buffer comes closest to the target. Ways over clock_repeater_span get
-# repeaters. The pad's own net is left out.
+# Trunk nets with room for one more load, ranked by how close their arrival
+# plus the way to the buffer comes to the target. Ways over
+# clock_repeater_span get repeaters. The pad's own net is left out.
 set clock_repeater_span 400.0
+set clock_trial_nets    8
 
-proc attach_clock_buffer {buffer target} {
-  global clock_leaf_fanout clock_root_pad clock_repeater_span clock_pin_buffer
+proc clock_candidates {buffer target} {
+  global clock_leaf_fanout clock_root_pad clock_repeater_span
   lassign [inst_center $buffer] bx by
   set pad_net [[[find_inst $clock_root_pad] findITerm p2c] getNet]
-  set best ""
+  set candidates {}
   foreach net [clock_trunk_nets] {
     set driver ""
     set loads 0
@@ -190,18 +193,22 @@ proc attach_clock_buffer {buffer target} {
     set repeaters [expr {int($distance / $clock_repeater_span)}]
     set estimate [expr {[pin_arrival $driver] + 0.15 * ($repeaters + 1) + 0.0003 * $distance}]
     set score [expr {abs($estimate - $target) + 0.0002 * $distance}]
-    if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $net $dx $dy $repeaters]
-    }
+    lappend candidates [list $score $net $dx $dy $repeaters]
   }
-  if {$best eq ""} {
+  if {$candidates eq {}} {
     error "no clock net has room for [$buffer getName]"
   }
-  lassign $best score net dx dy repeaters
+  return [lsort -real -index 0 $candidates]
+}
 
-  # Repeaters evenly along the way, from the buffer back to the trunk
+# Repeaters evenly along the way, from the buffer back to the trunk
+proc connect_clock_buffer {buffer candidate} {
+  global clock_pin_buffer
+  lassign $candidate score net dx dy repeaters
+  lassign [inst_center $buffer] bx by
   set input [$buffer findITerm A]
   set master [[ord::get_db] findMaster $clock_pin_buffer]
+  set added {}
   for {set k 1} {$k <= $repeaters} {incr k} {
     set share [expr {double($k) / ($repeaters + 1)}]
     set name [$buffer getName]_repeater$k
@@ -212,10 +219,38 @@ proc attach_clock_buffer {buffer target} {
     lassign [nearest_row_point [expr {round($bx + ($dx - $bx) * $share)}] [expr {round($by + ($dy - $by) * $share)}]] x y
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
+    lappend added $repeater $link
     set input [$repeater findITerm A]
   }
   $input connect $net
-  return $net
+  return $added
+}
+
+proc disconnect_clock_buffer {buffer added} {
+  [$buffer findITerm A] disconnect
+  foreach {repeater link} $added {
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $link
+  }
+}
+
+# The estimate above reads the way from the trunk short, by over a
+# nanosecond for the link test clock. The best ranked nets are each tried,
+# and the one whose timed arrival at the probe pin comes closest is kept.
+proc attach_clock_buffer {buffer target probe {clock clk}} {
+  global clock_trial_nets
+  set best ""
+  foreach candidate [lrange [clock_candidates $buffer $target] 0 [expr {$clock_trial_nets - 1}]] {
+    set added [connect_clock_buffer $buffer $candidate]
+    estimate_parasitics -placement
+    set miss [expr {abs([pin_arrival $probe $clock] - $target)}]
+    disconnect_clock_buffer $buffer $added
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $candidate]
+    }
+  }
+  connect_clock_buffer $buffer [lindex $best 1]
+  return [lindex $best 1 1]
 }
 
 # The read cone may hold the SRAM itself, as the driver of its own outputs
@@ -265,19 +300,28 @@ proc attach_clock_plan {plan} {
         # may have resized the mux, so it gets its cell back first.
         set mux [find_hier_inst *u_clock_ctrl.$key.u_cell]
         $mux swapMaster [[ord::get_db] findMaster $test_clock_cell]
+
+        # The tree builder may have moved the mux since its buffer was placed
+        lassign [inst_center $mux] x y
+        lassign [nearest_row_point $x $y] x y
+        $item setLocation $x $y
         estimate_parasitics -placement
         set tree [expr {$key eq "u_link_mux" ? "link_clk" : "spi_clk"}]
         set behind [expr {[mean_arrival [dict get $clock_pins $tree] $tree] - [pin_arrival [$mux findITerm A0] $tree]}]
-        set net [attach_clock_buffer $item [expr {$core_latency - $behind}]]
+        set net [attach_clock_buffer $item [expr {$core_latency - $behind}] [$mux findITerm A1] scan_clk]
         $mux setDoNotTouch 1
-        puts [format "clock plan: %s test clock on %s for %.2f ns, %.2f ns ahead of the tree" $key [$net getName] [expr {$core_latency - $behind}] $behind]
+        estimate_parasitics -placement
+        puts [format "clock plan: %s test clock on %s for %.2f ns, reached %.2f ns, %.2f ns ahead of the tree" $key \
+          [$net getName] [expr {$core_latency - $behind}] [pin_arrival [$mux findITerm A1] scan_clk] $behind]
       }
       sram {
         lassign [read_register_cone [find_macro $key]] flops
         set pins [read_clock_pins $flops]
         set target [expr {[mean_arrival $pins] - $sram_clock_advance}]
-        set net [attach_clock_buffer $item $target]
-        puts [format "clock plan: %s clock on %s for %.2f ns, %d read registers" $key [$net getName] $target [llength $pins]]
+        set net [attach_clock_buffer $item $target [[find_macro $key] findITerm A_CLK]]
+        estimate_parasitics -placement
+        puts [format "clock plan: %s clock on %s for %.2f ns, reached %.2f ns, %d read registers" $key [$net getName] \
+          $target [pin_arrival [[find_macro $key] findITerm A_CLK]] [llength $pins]]
       }
     }
   }
