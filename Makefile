@@ -59,6 +59,9 @@ endef
 
 include $(sort $(wildcard tools/*.mk))
 
+OWN_CHECKS += hold-buffers gate-latency
+CHECKS_PERIOD ?= $(or $(CLK_PERIOD_NS),8.0)
+
 # =============================================================================
 # Sign-off
 # =============================================================================
@@ -185,6 +188,58 @@ gating-timing:
 	  grep -q '^macro_hold' $(GATING_DIR)/$${mode}_$$corner.txt || { echo "gating-timing: $$mode $$corner report incomplete"; exit 1; }; \
 	  sed "s/^/$$mode $$corner: /" $(GATING_DIR)/$${mode}_$$corner.txt; \
 	done; done
+
+# =============================================================================
+# Hold buffers and gate latency
+# =============================================================================
+
+# Hold buffers of the final netlist by class against the targets of
+# signoff/hold_buffers.txt, and none that drives nothing. HOLD_NETLIST may
+# name another netlist, such as release 3.0's, which must fail.
+HOLD_DIR      ?= $(CHECKS_DIR)/hold
+HOLD_NETLIST  ?= $(LEVEL_DIR)/final/$(LEVEL).v
+HOLD_TARGETS  ?= signoff/hold_buffers.txt
+
+.PHONY: hold-buffers gate-latency hold-breakdown
+hold-buffers:
+	@mkdir -p $(HOLD_DIR)
+	@$(call require,hold-buffers,$(HOLD_NETLIST) $(HOLD_TARGETS))
+	python3 scripts/hold_buffers.py $(HOLD_NETLIST) --limits $(HOLD_TARGETS) \
+	  --groups $(HOLD_DIR)/groups.txt --report $(HOLD_DIR)/hold_buffers.txt
+
+# Each bank's clock arrival against the ungated registers on its tree that
+# it exchanges data or scan with, at both corners on sign-off's parasitics,
+# within the tree's skew limit
+GATE_SPEF_DIR ?= $(dir $(IR_REPORT))parasitics
+GATE_LIMIT    ?= $(shell awk '$$2 == "clock_max_skew" {print $$3}' flow/$(LEVEL)/settings.tcl)
+
+gate-latency:
+	@mkdir -p $(HOLD_DIR)
+	@$(call require,gate-latency,$(CHECKS_DEF) $(FINAL_NETLIST) $(GATE_SPEF_DIR)/slow_1p08V_125C.spef $(GATE_SPEF_DIR)/fast_1p32V_m40C.spef)
+	@test -n "$(GATE_LIMIT)" || { echo "gate-latency: FAIL, no clock_max_skew in the settings"; exit 1; }
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  ARRIVAL_DEF=$(CHECKS_DEF) ARRIVAL_SPEF=$(GATE_SPEF_DIR)/$$corner.spef ARRIVAL_SDC=constraints/shift.sdc \
+	  ARRIVAL_CORNER=$${corner%%_*} ARRIVAL_REPORT=$(HOLD_DIR)/arrivals_$${corner%%_*}.txt CLK_PERIOD_NS=$(CHECKS_PERIOD) \
+	    openroad -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_arrivals.tcl \
+	    > $(HOLD_DIR)/arrivals_$${corner%%_*}.log 2>&1 || { tail -5 $(HOLD_DIR)/arrivals_$${corner%%_*}.log; \
+	    echo "gate-latency: FAIL, no arrivals at $$corner"; exit 1; }; \
+	done
+	python3 scripts/gate_latency.py $(FINAL_NETLIST) $(HOLD_DIR)/arrivals_slow.txt $(HOLD_DIR)/arrivals_fast.txt \
+	  --limit $(GATE_LIMIT) --report $(HOLD_DIR)/gate_latency.txt
+
+# Hold buffer classes with each group's clock latencies and the slack that
+# its worst sink would have without it, at the fast corner on sign-off's
+# parasitics, for the run records
+HOLD_MARGIN   ?= $(shell awk '$$2 == "hold_margin" {print $$3}' flow/$(LEVEL)/settings.tcl)
+
+hold-breakdown: hold-buffers
+	@$(call require,hold-breakdown,$(CHECKS_DEF) $(GATE_SPEF_DIR)/fast_1p32V_m40C.spef)
+	HOLD_DEF=$(CHECKS_DEF) HOLD_SPEF=$(GATE_SPEF_DIR)/fast_1p32V_m40C.spef HOLD_SDC=constraints/flow.sdc \
+	HOLD_CORNER=fast HOLD_GROUPS=$(HOLD_DIR)/groups.txt HOLD_REPORT=$(HOLD_DIR)/timing_fast.txt \
+	CLK_PERIOD_NS=$(CHECKS_PERIOD) openroad -no_splash -threads $(CHECKS_THREADS) -exit scripts/hold_buffers.tcl \
+	  > $(HOLD_DIR)/timing_fast.log 2>&1 || { tail -5 $(HOLD_DIR)/timing_fast.log; exit 1; }
+	python3 scripts/hold_buffers.py $(HOLD_NETLIST) --timing $(HOLD_DIR)/timing_fast.txt --margin $(HOLD_MARGIN) \
+	  --report $(HOLD_DIR)/breakdown.txt
 
 # =============================================================================
 # Reference model vectors
