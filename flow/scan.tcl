@@ -267,7 +267,8 @@ proc scan_stitch {} {
     }
     lappend lengths [llength $order]
   }
-  puts "scan: $scan_chains chains of [join $lengths {, }] flops, $entries entries into gated banks"
+  puts "scan: $scan_chains chains of [join $lengths {, }] flops"
+  puts "scan: gated banks entered $entries times"
   return $lengths
 }
 

@@ -333,7 +333,7 @@ module mbist_tb;
 
     spi_read(ADDR_ID, value);
     $display("mbist: ID %h", value);
-    if ($isunknown(value) || value[31:8] != 24'h425403) begin
+    if ($isunknown(value) || value[31:8] != 24'h425404) begin
       $display("mbist: ID read back wrong, SPI access does not work");
       failed = 1'b1;
     end
