@@ -242,6 +242,24 @@ hold-breakdown: hold-buffers
 	  --report $(HOLD_DIR)/breakdown.txt
 
 # =============================================================================
+# Pins of the abstract
+# =============================================================================
+
+# The hand-off abstract's size and pins (direction, use and shapes) against
+# those of release 3.0 in doc/abstract_pins.txt, so that the part stays pin
+# compatible. ABSTRACT_LEF may name another abstract, which must then differ.
+ABSTRACT_LEF ?= $(HANDOFF_DIR)/$(LEVEL).lef
+
+.PHONY: abstract-pins
+abstract-pins:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call require,abstract-pins,$(ABSTRACT_LEF) doc/abstract_pins.txt)
+	@python3 scripts/lef_pins.py $(ABSTRACT_LEF) > $(CHECKS_DIR)/abstract_pins.txt
+	@diff <(grep -v '^#' doc/abstract_pins.txt) $(CHECKS_DIR)/abstract_pins.txt > $(CHECKS_DIR)/abstract_pins.diff \
+	  || { head -20 $(CHECKS_DIR)/abstract_pins.diff; echo "abstract-pins: FAIL, the pins differ from release 3.0's"; exit 1; }
+	@echo "abstract-pins: PASS, $$(grep -c ' direction ' $(CHECKS_DIR)/abstract_pins.txt) pins equal to release 3.0's"
+
+# =============================================================================
 # Reference model vectors
 # =============================================================================
 
