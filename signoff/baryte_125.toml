@@ -50,3 +50,13 @@ vars = { CLK_PERIOD_NS = "8.0" }
 [[goal]]
 figure = "power_mw"
 max = 70.5
+
+# =============================================================================
+# Decks
+# =============================================================================
+
+# The kit's extra rules run on one core and take most of the DRC run on this
+# die. They judge every ordinary run of both grades; a release run of more than
+# 10,000 cells leaves them out by the command's own rule.
+[decks]
+extra_rules = true

@@ -165,12 +165,3 @@ registers = ["u_core.u_lane.valid",
              "u_core.u_survivor_select.history_index", "u_core.u_survivor_select.result_phase",
              "u_core.u_survivor_select.result_freq", "u_core.u_survivor_select.result_erased"]
 reason    = "unpacked arrays whose elements the rtl check names in another order than synthesis, or with joined rows; every bit keeps its own flip-flop"
-
-# =============================================================================
-# Decks
-# =============================================================================
-
-# The kit's extra rules run on one core and took most of a 47-minute DRC run on
-# this die. A release of more than 10,000 cells leaves them out as well.
-[decks]
-extra_rules = false
