@@ -397,3 +397,70 @@ in the following table.
        cleared during a run
      - ``mbist``, ``mbist_refuse`` and ``mbist_restart`` cases on the RTL and the
        netlist
+
+8. Review of revision 4.0
+=========================
+
+The plan of revision 4.0 was reviewed before the work began. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - high
+     - Hold margins cut to the flow-to-sign-off difference of the worst endpoint
+       (2 ps on 3.0) leave sign-off hold negative, since the tree and
+       global-route repairs work on estimates that routing erodes and the
+       post-route stage reroutes its nets without timing again
+     - The margins come from the erosion of every endpoint between the repairing
+       stage and sign-off's extraction on the 3.0 layout: 0.05 ns at the tree and
+       global route, 0.065 ns after routing with the shift of the reroute. The
+       post-route stage times again after its reroute and stops below 0.045 ns
+       (specification 15.4)
+     - The erosion figures of run 028, measured again on the 4.0 layout, and
+       sign-off hold of every mode at both corners in both grades
+   * - W2
+     - medium
+     - Scan order alone leaves 652 buffers off scan inputs against 494 in 2.0, no
+       step aims at the functional classes, and a count taken at another margin
+       cannot be compared with 2.0's
+     - Each class has a target and the targets sum to 820. The counts use run
+       022's query and are reported at 3.0's margins and at the derived ones.
+       The breakdown found the post-route stage's padding of met ends to be the
+       main cause, and every repair now repairs missed ends only
+       (specification 15.1, 15.2)
+     - Run 028 and ``make hold-buffers`` on the 4.0 final netlist of both grades,
+       which fails on the 3.0 netlist
+   * - W3
+     - medium
+     - A restitch after the tree's hold repair leaves buffers on dead links and
+       makes the scan output gates again under names in use
+     - The restitch was tried inside the tree stage, after the tree and before
+       any hold repair, reusing the scan output gates and removing buffers left
+       without a load. It did not lower the buffers between leaf clusters, so the
+       flow stitches once (specification 15.3)
+     - Run 029, ``make hold-buffers`` (no buffer that drives nothing) and the scan
+       shift through all eight chains on the 4.0 netlist
+   * - W4
+     - low
+     - The rule "enter from a register whose clock arrives no earlier" cannot be
+       judged at the first stitch, where every clock is ideal
+     - The first stitch groups registers by clock gate alone. Clock latency is
+       judged after the tree by ``make gate-latency`` and the scan classes
+     - ``make gate-latency`` and the scan classes of ``make hold-buffers``
+   * - W5
+     - low
+     - The extra DRC rules cannot stay on for the release run, and the setting
+       sat in the file that both grades include
+     - ``[decks]`` stands in each grade's configuration with the extra rules on.
+       Their verdict comes from the ordinary sign-off run, and the release run
+       leaves them out by the command's rule
+     - A ``--only drc`` run with the extra rules on the 4.0 final GDS, and the drc
+       item of the 4.0 ``make signoff`` run

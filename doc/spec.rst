@@ -1076,3 +1076,133 @@ resized, and writes the ECO database, DEF, netlist and parasitics. The old
 next-state gates of the release pointer stay in place with their outputs
 unloaded. The fill of the GDS is made as for revision 3.0.
 
+
+15. Revision 4.0
+================
+
+Revision 4.0 is a new base-layer revision of 3.1 that takes back the hold buffers
+which clock gating brought in. Release 3.0 carries 2,165 hold buffers against 820
+in release 2.0. It holds the function of 3.1 in its sources (section 14.1, written
+as RTL), and ID reads 0x42540404. The die, pad ring, pad order, pins, ``SURVIVORS``,
+the SRAMs, the 118 clock gates with their enables, scan at 25 MHz on eight chains,
+both speed grades and every target of 3.0 and 3.1 stay.
+
+15.1 Hold buffers of release 3.0
+--------------------------------
+
+A hold buffer is a buffer or delay cell that a hold repair inserted, named
+``hold<N>`` by the repair. Buffers in series or in a tree form one group, and the
+group's sinks give its class. A register's clock gate and leaf cluster are found by
+tracing its clock net back through the tree. The classes of the release 3.0 final
+netlist are given in the following table (run 028).
+
+==================================  =======  ============================================
+Class                               Buffers  Inserted by
+==================================  =======  ============================================
+Scan, ungated into a gated bank         132  post-route stage (118)
+Scan, gated bank into ungated           104  tree (39), post-route stage (65)
+Scan, between two gated banks         1,267  post-route stage (1,183)
+Scan, within one bank                    14  post-route stage
+Scan, between leaf clusters              68  post-route stage (53)
+Scan, from a port                        62  tree (41)
+SRAM inputs                             126  tree (39), post-route stage (77)
+Functional, register to register        392  tree (278)
+Total                                 2,165  tree 509, global route 30, post-route 1,626
+==================================  =======  ============================================
+
+Run 022 counted a buffer that drives a scan input itself, 1,513 of these. Timed
+without its group, 1,561 of the buffers sit on paths that meet even the 0.1 ns
+margin. The post-route stage's hold repair pads ends that already meet its target
+unless it is told to repair missed ends only, and it put in 1,626 buffers for 58
+ends below 0.12 ns. The stitch by location entered a gated bank 2,487 times.
+
+15.2 Targets by class
+---------------------
+
+The targets of each grade's final netlist are given in the following table. The
+classes sum to 820, release 2.0's count before gating, and the scan count is that
+of run 022, at most 326. Each class keeps room above what revision 4.0's flow
+gives on the 3.0 and 4.0 netlists (runs 029 and 030). ``make hold-buffers`` judges
+them from ``signoff/hold_buffers.txt`` and fails on any buffer that drives nothing.
+
+==================================  ======
+Class                               Target
+==================================  ======
+Scan, ungated into a gated bank         40
+Scan, gated bank into ungated           60
+Scan, between two gated banks           40
+Scan, within one bank                   20
+Scan, between leaf clusters             80
+Scan, same leaf cluster                 20
+Scan, from a port                       80
+SRAM inputs                            130
+Clock gate enables                      20
+Functional, register to register       330
+Total                                  820
+Driving a scan input (run 022)         326
+==================================  ======
+
+15.3 Scan order
+---------------
+
+The chains are stitched after the first global placement, when clocks are still
+ideal, so the order follows gate membership alone. Within each chain's region the
+registers are ordered along the U of section 13, and the registers of one clock
+gate are then taken out as one run, placed where the mean of their positions
+along the U falls. A chain so enters each gated bank once in its region. The
+eight regions, pins and lengths of 936 stay. A restitch after the tree, which put
+the registers of one leaf cluster together and entered each gated run at its
+earliest leaf, was tried and left out, because the buffers between leaf clusters
+did not fall and the scan wire grew (run 029).
+
+15.4 Hold margins
+-----------------
+
+The flow's hold margins above the 50 ps uncertainty of the constraints are taken
+from the erosion of each endpoint's slack between the stage that repairs it and
+sign-off's extraction, measured on the release 3.0 layout at the fast corner, over
+the endpoints that the stage saw below 0.2 ns and that no later buffer changed
+(run 028). The figures are given in the following table.
+
+=======================================  ==================  =========
+Stage                                    Worst erosion (ps)  Margin
+=======================================  ==================  =========
+Tree, placement estimate                 30 (SRAM 41)        0.050 ns
+Global route estimate                    27 (SRAM 48)        0.050 ns
+Post-route stage to sign-off             23 (SRAM 41)        floor 0.045 ns
+Post-route reroute, shift of other ends  20                  target 0.065 ns
+=======================================  ==================  =========
+
+The tree and global-route repairs aim at 0.05 ns, the worst erosion rounded up.
+The post-route stage aims at 0.065 ns, the flow-to-sign-off erosion plus the shift
+that its own reroute gives other ends. It times again after its reroute and stops
+if an endpoint lies below 0.045 ns, the flow-to-sign-off erosion. Every repair
+repairs missed ends only.
+
+15.5 Clock tree through the gates
+---------------------------------
+
+The tree builder balances the branch below each gate, the gate's own delay
+included, against the rest of its tree. ``make gate-latency`` compares the mean
+clock arrival at each gate's registers with that at the ungated registers on the
+same tree that they exchange data or scan with, at both corners on sign-off's
+parasitics, and fails if a gate differs by more than the tree's skew limit of
+0.15 ns.
+
+The SRAM clock pins and the test inputs of the clock multiplexers are hung on the
+tree after it is built (section 11.1). From revision 4.0 each buffer is tried on
+the best ranked trunk nets in turn and kept where the timed arrival at its macro
+or multiplexer pin comes closest to its target, and no buffer of this plan takes
+the load of another. The link multiplexer's test buffer is moved to the
+multiplexer first, since the tree builder moves the multiplexer. The SRAM clock
+lead stays a latency target of 0.8 ns. In shift the link registers still arrive
+after the core registers, because the test input cannot be reached as early as the
+link tree's insertion asks, and the paths between them carry hold buffers.
+
+15.6 Full DRC deck
+------------------
+
+The kit's extra DRC rules judge the 4.0 final GDS in both grades. The setting
+stands in each grade's configuration, since an included file cannot be
+overridden. A release run of over 10,000 cells leaves the extra rules out by the
+command's own rule, so their verdict comes from the ordinary sign-off run.
