@@ -59,7 +59,7 @@ handoff: $(HANDOFF_VIEWS)
 define handoff_session
 	@mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/reports
 	@start=$$(date +%s); \
-	if env LAYOUT_DESIGN=$(LEVEL) LAYOUT_STAGE_DIR=$(HANDOFF_DIR) LAYOUT_THREADS=$(HANDOFF_THREADS) \
+	if env LAYOUT_DESIGN=$(LEVEL) LAYOUT_HOOKS=tools/layout_hooks.tcl LAYOUT_STAGE_DIR=$(HANDOFF_DIR) LAYOUT_THREADS=$(HANDOFF_THREADS) \
 	     LAYOUT_INPUT=$(HANDOFF_FINAL).odb $(2) $(LAYPNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1; then \
 	  echo "handoff: $(1) $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_DIR)/reports/runtime.txt; \
 	else \

@@ -11,7 +11,8 @@ LAYPNR          ?= laypnr
 OPENROAD        ?= openroad
 PYTHON          ?= python3
 
-LAYOUT_SOURCES  := $(wildcard flow/*.tcl flow/$(LAYOUT_DESIGN)/*.tcl)
+LAYOUT_HOOKS    ?= tools/layout_hooks.tcl
+LAYOUT_SOURCES  := $(wildcard flow/*.tcl flow/$(LAYOUT_DESIGN)/*.tcl) $(LAYOUT_HOOKS)
 FLOORPLAN_DIR   := $(LAYOUT_BUILD)/floorplan
 PLACE_DIR       := $(LAYOUT_BUILD)/place
 CTS_DIR         := $(LAYOUT_BUILD)/cts
@@ -22,7 +23,7 @@ FINAL_DIR       := $(LAYOUT_BUILD)/final
 KLAYOUT         ?= klayout
 KIT_KLAYOUT     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-LAYOUT_ENV = LAYOUT_DESIGN=$(LAYOUT_DESIGN) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+LAYOUT_ENV = LAYOUT_DESIGN=$(LAYOUT_DESIGN) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
              LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 
 # One stage script into its folder, whose database goes if the run fails
