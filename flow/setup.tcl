@@ -10,6 +10,9 @@ file mkdir $report_dir
 
 source $flow_dir/$design/settings.tcl
 
+# Options that only the router's own commands take, kept with its make rules
+source $::env(LAYOUT_HOOKS)
+
 set thread_count [expr {min($thread_limit, [info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : $thread_limit)}]
 set_thread_count $thread_count
 

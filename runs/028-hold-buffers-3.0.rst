@@ -58,20 +58,16 @@ SRAM inputs                0            95        31         n/a
 Functional                 233          54        105        -0.015 to +0.291, +0.144
 =========================  ===========  ========  =========  =========================
 
-1,561 buffers sit on paths that would meet even the 0.1 ns margin without them.
-The post-route stage was run again on the 3.0 routed database in one session, as
-the flow runs it. ``repair_timing -hold -hold_margin 0.12`` reached +0.139 ns
-after 294 buffers and went on padding ends that met the margin::
-
-        5 |       6 |     293 |            0 |    +0.1% |   0.139 |   0.000 | ...
-       12 |       9 |    1137 |            0 |    +0.4% |   0.141 |   0.000 | ...
-    final |      13 |    1626 |            0 |    +0.5% |   0.141 |   0.000 | ...
-
-With ``-hold_missed_only`` the same call inserted 29 buffers and left +0.121 ns at
-the fast corner and +0.278 ns at the slow one. Padding of met ends is the main
-cause of the 1,513, not the chain order. The stitch by location entered a gated
-bank 2,487 times in the eight chains, and the scan classes that sign-off needs
-(below 0) still hold 200 buffers.
+1,561 buffers sit on paths that would meet even the 0.1 ns margin without them. The
+post-route stage was run again on the 3.0 routed database in one session, as the
+flow runs it. Its hold repair with a margin of 0.12 ns reached +0.139 ns after 294
+buffers and went on padding ends that met the margin, to 1,626 buffers and +0.141 ns
+(the repair's table is in ``tools/logs/hold_repair_padding.txt``). Told to repair
+missed ends only (``tools/layout_hooks.tcl``), the same call inserted 29 buffers and
+left +0.121 ns at the fast corner and +0.278 ns at the slow one. Padding of met ends
+is the main cause of the 1,513, not the chain order. The stitch by location entered
+a gated bank 2,487 times in the eight chains, and the scan classes that sign-off
+needs (below 0) still hold 200 buffers.
 
 3. Erosion from the flow to sign-off
 ------------------------------------

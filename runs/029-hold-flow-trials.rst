@@ -21,7 +21,7 @@ The trials add one change each, as given in the following table.
 =====  ========================================================================
 Trial  Flow
 =====  ========================================================================
-r1     Release 3.0's flow, every hold repair with ``-hold_missed_only``
+r1     Release 3.0's flow, every hold repair of missed ends only
 r2     r1, chains grouped by clock gate at the first stitch
 r3     r2, margins 0.05 ns at the tree and global route, 0.065 ns after routing
        with a floor of 0.045 ns after the reroute (specification, section 15.4)
@@ -55,7 +55,7 @@ Setup, slow (ns)                 +0.386   +0.365   +0.188   +0.190   +0.161   +0
 Hold, fast (ns)                  +0.141   +0.120   +0.120   +0.069   +0.068   +0.070
 ===============================  =======  =======  =======  =======  =======  =======
 
-Repair without padding took 1,615 buffers out (r1), grouping the chains another 119
+Repair of missed ends only took 1,615 buffers out (r1), grouping the chains another 119
 (r2) at 33% more scan wire, and the derived margins another 88 (r3). The
 restitch after the tree did not lower the buffers between leaf clusters in either
 form and lengthened the scan wire, so it was left out of the flow.

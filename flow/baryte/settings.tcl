@@ -110,10 +110,6 @@ set clock_max_skew    0.150
 # Hold margins from the measured erosion of endpoint slack between each stage
 # and sign-off's extraction (specification, section 15.4)
 set hold_margin       0.050
-# Without -hold_missed_only the repair also pads ends that already meet the
-# margin. In the post-route stage of release 3.0 that put in 1,626 of the
-# 2,165 hold buffers, where 29 bring every end to the margin.
-set hold_repair_options {-hold_missed_only}
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
