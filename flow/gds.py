@@ -33,13 +33,16 @@ TRANS_KEEP = [(26, 0, 1.0)]
 FILL = [
     ("Activ",      1, 3.4,  3.4,  5.0,  5.0,
      [(1, 0, 1.0), (5, 0, 1.1), (6, 0, 1.1), (31, 0, 1.0), (46, 21, 1.5), (26, 0, 1.0)], "cells"),
-    ("GatPoly",    5, 5.0,  1.4, 10.0,  2.5,
-     [(1, 0, 1.1), (1, 22, 1.1), (5, 0, 1.1), (6, 0, 1.1), (14, 0, 1.1), (7, 21, 1.1),
-      (28, 0, 1.1), (31, 0, 1.1), (26, 0, 1.0)], "cells"),
     ("Metal1",     8, 5.0,  2.0,  6.2,  3.2, [(8, 0, 1.0)] + TRANS_KEEP, "macros"),
     ("TopMetal1", 126, 5.0, 10.0,  8.0, 13.0, [(126, 0, 3.0)], "pads"),
     ("TopMetal2", 134, 5.0, 10.0,  8.0, 13.0, [(134, 0, 3.0)], "pads"),
 ]
+
+# GatPoly fill covers each Activ fill square, reaching 0.2 um beyond its
+# edges, since the extra rules ask an end cap of 0.18 um wherever GatPoly fill
+# meets Activ fill (GFil.j). A grid of its own had crossed the squares edge on
+# edge, 92,513 times on the first 4.0 GDS.
+GATPOLY_FILL = (5, 0.2)
 
 # Strip fill, per layer: drawn layer, routing direction, space to wires and
 # what it stays off. Metal2 stays off the SRAMs only and fills the pad ring
@@ -163,8 +166,13 @@ def fill_layer(layout, top, area, blocked, skip, name, layer, width, height, ste
     keep_out = blocked.dup()
     if skip is not None:
         keep_out += layer_region(layout, top, layer, NO_FILL_DATATYPE, skip)
-        for keep_layer, keep_datatype, space in keeps:
-            keep_out += layer_region(layout, top, keep_layer, keep_datatype, skip).sized(um(space))
+    for keep_layer, keep_datatype, space in keeps:
+        if skip is None:
+            index = layout.find_layer(keep_layer, keep_datatype)
+            shapes = pya.Region() if index is None else pya.Region(top.shapes(index))
+        else:
+            shapes = layer_region(layout, top, keep_layer, keep_datatype, skip)
+        keep_out += shapes.sized(um(space))
     region = (area - keep_out).merged()
 
     fill_cell = layout.create_cell("FILL_" + name)
@@ -254,8 +262,8 @@ def main():
         raise RuntimeError("no seal ring on layer %d/%d" % EDGE_SEAL)
     area = ring.holes().sized(-um(SEAL_KEEP))
 
-    # Device layers stay off every cell, so only the top's own shapes could
-    # be near them, and there are none
+    # Device layers stay off every cell, so only the top's own shapes, the
+    # fill of an earlier layer, can be near them
     pads = ["sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*", "bondpad*"]
     srams = ["RM_IHPSG13_*"]
     skips = {"cells": None, "macros": pads + srams, "pads": pads, "srams": srams}
@@ -282,6 +290,14 @@ def main():
                            width, height, step_x, step_y, keeps)
         layers[layer] = (name, count)
         print("fill: %s %d shapes" % (name, count), flush=True)
+        if name == "Activ":
+            gate_layer, cap = GATPOLY_FILL
+            squares = pya.Region(top.shapes(layout.layer(layer, FILL_DATATYPE)))
+            shapes = top.shapes(layout.layer(gate_layer, FILL_DATATYPE))
+            for polygon in squares.sized(um(cap)).each():
+                shapes.insert(polygon)
+            layers[gate_layer] = ("GatPoly", squares.count())
+            print("fill: GatPoly %d shapes over the Activ fill" % squares.count(), flush=True)
     for name, layer, direction, wire_space, stays_off in STRIP_FILL:
         count = fill_strips(layout, top, area, blocked[stays_off], skips[stays_off], layer, direction, wire_space)
         layers[layer] = (name, count)
