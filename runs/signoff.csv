@@ -2,35 +2,35 @@ name,figure,value
 baryte,bench_burst_cycles,5274
 baryte,bench_burst_end_ns,143024
 baryte,bench_burst_start_ns,98193
-baryte,cell_area_um2,880746
+baryte,cell_area_um2,869353
 baryte,core_area_um2,3.93788e+06
 baryte,die_area_um2,7.74509e+06
-baryte,excepted_endpoints,10966
+baryte,excepted_endpoints,10456
 baryte,exceptions,28
-baryte,hold_slack_ns,0.138816
+baryte,hold_slack_ns,0.059706
 baryte,max_delays_ns,68.5
 baryte,period_ns,8.5
-baryte,power_mw,57.6546
-baryte,setup_slack_ns,1.03663
-baryte,synth_cells,34622
-baryte,timed_endpoints,71839
-baryte,wire_length_um,2.75802e+06
+baryte,power_mw,57.9085
+baryte,setup_slack_ns,1.06313
+baryte,synth_cells,34686
+baryte,timed_endpoints,71840
+baryte,wire_length_um,2.88141e+06
 baryte_125,bench_burst_cycles,5276
 baryte_125,bench_burst_end_ns,140404
 baryte_125,bench_burst_start_ns,98193
-baryte_125,cell_area_um2,880746
+baryte_125,cell_area_um2,869353
 baryte_125,core_area_um2,3.93788e+06
 baryte_125,die_area_um2,7.74509e+06
-baryte_125,excepted_endpoints,10966
+baryte_125,excepted_endpoints,10456
 baryte_125,exceptions,28
-baryte_125,hold_slack_ns,0.138816
+baryte_125,hold_slack_ns,0.059706
 baryte_125,max_delays_ns,68
 baryte_125,period_ns,8
-baryte_125,power_mw,60.6311
-baryte_125,setup_slack_ns,0.536634
-baryte_125,synth_cells,34622
-baryte_125,timed_endpoints,71839
-baryte_125,wire_length_um,2.75802e+06
+baryte_125,power_mw,60.9032
+baryte_125,setup_slack_ns,0.563134
+baryte_125,synth_cells,34686
+baryte_125,timed_endpoints,71840
+baryte_125,wire_length_um,2.88141e+06
 baryte_125_eco31,bench_burst_cycles,5276
 baryte_125_eco31,bench_burst_end_ns,140404
 baryte_125_eco31,bench_burst_start_ns,98193
