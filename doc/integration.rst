@@ -38,13 +38,15 @@ IOVSS      0 V       4      Pad ring ground, beside each IOVDD pad
 The core's highest load is the burst in which all 32 windows close in one frame.
 Its power at the typical corner over that burst, and the static drop on the core
 grid at that power and at 1.25 times it, are given in the following table for
-each speed grade of revisions 3.1 (sign-off run 026) and 3.0 (run 023) and for the
-parts already shipped. The limit is 2% per rail at 1.25 times the burst power. The pads' own
+each speed grade of revision 4.0 (sign-off run 032) and of the parts already
+shipped. The limit is 2% per rail at 1.25 times the burst power. The pads' own
 current is not included.
 
 ========  ==========  ===========  =================  ======================
 Release   Grade       Burst power  Drop VDD / VSS     Drop at 1.25 x
 ========  ==========  ===========  =================  ======================
+4.0       125 MHz     60.9 mW      0.439% / 0.365%    0.548% / 0.456%
+4.0       117.6 MHz   57.9 mW      0.413% / 0.344%    0.517% / 0.430%
 3.1       125 MHz     60.6 mW      0.484% / 0.328%    0.605% / 0.409%
 3.1       117.6 MHz   57.7 mW      0.456% / 0.309%    0.570% / 0.386%
 3.0       125 MHz     60.6 mW      0.484% / 0.328%    0.605% / 0.409%
@@ -54,8 +56,8 @@ Release   Grade       Burst power  Drop VDD / VSS     Drop at 1.25 x
 1.0, 1.1  117.6 MHz   75.9 mW      0.456% / 0.388%    0.571% / 0.485%
 ========  ==========  ===========  =================  ======================
 
-A board supply sized for release 1.0 serves every later part, since revisions 3.0
-and 3.1 draw less in both grades. Release 2.0 at 125 MHz draws 2.5 mW more than that.
+A board supply sized for release 1.0 serves every later part, since revisions 3.0,
+3.1 and 4.0 draw less in both grades. Release 2.0 at 125 MHz draws 2.5 mW more than that.
 
 3. Clocks
 =========
@@ -269,4 +271,7 @@ change of revision 3.0 in both speed grades, with its base layers, placement,
 clock trees and timing at the pins. Releases 1.0 to 3.1 are therefore pin
 compatible with one another, with the same supplies and the same pin timing
 requirements (section 5). Revision 4.0, the newest, has new base layers that hold
-the logic of revision 3.1.
+the logic of revision 3.1 on the core, pad ring, pad order and die of revision 3.0.
+Its abstract's pins equal those of 3.0 (``make abstract-pins``), so it is pin
+compatible with every earlier release, with the same supplies and pin timing
+requirements.

@@ -75,8 +75,9 @@ new base layers. It keeps the pad ring, pad order, die and core outline of relea
 1.0, so it is pin compatible. Revision 3.0 keeps the die, pad ring and pad order
 and so stays pin compatible. Its one layout is sold in two speed grades, with
 ``clk`` at 8.5 ns and at 8.0 ns. Revision 3.1 is a metal-only ECO of the 3.0 final
-layout in both grades (section 14). The releases are listed in the following
-table.
+layout in both grades (section 14). Revision 4.0 holds the change of 3.1 in its
+sources, has new base layers, and keeps the die, pad ring, pad order and pins
+(section 15). The releases are listed in the following table.
 
 =======  ==============  ================================================================
 Release  Metal revision  Change
@@ -94,6 +95,8 @@ Release  Metal revision  Change
 3.1      1               ``COMMAND_DROPPED`` also set for a command in the output register
                          or on the pins at ``LINK_RESET``: the command FIFO frees an
                          entry at its command's frame fall (section 14)
+4.0      0               New base layers with the change of 3.1 in the sources, ID bits
+                         31:8 0x425404, hold buffers taken back (section 15)
 =======  ==============  ================================================================
 
 From release 1.1 on ``gray_fifo`` gives its write side a flag, set while the write
@@ -975,7 +978,8 @@ and are given in section 11.1.
 
 Every register except the synchronizer first stages is a scan flop in one of eight
 chains of equal length (within one flop), stitched by location after the first
-global placement between ``scan_in[n]`` and ``scan_out[n]``. No chain ends on a
+global placement between ``scan_in[n]`` and ``scan_out[n]``, with the registers
+of each clock gate in one run of their chain from revision 4.0 (section 15.3). No chain ends on a
 synchronizer's first stage. ``scan_en`` has its own buffer tree with a fanout of
 at most 8. Every clock gate takes ``scan_en`` as its test enable, so the registers
 behind it are clocked in shift and stay on their chains. In capture each gate
