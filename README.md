@@ -13,37 +13,36 @@ clock at 125 MHz and at 117.6 MHz.
 
 ## Status
 
-Release 3.1 is a metal-only ECO of release 3.0 that removes the rest of erratum
-E1: from revision 3.1 on, every command that `LINK_RESET` discards, empties from
-the command FIFO or its output register, or cuts off on the pins sets
-`COMMAND_DROPPED` (interface specification, section 4.1). The command FIFO frees
-an entry only at its command's frame fall, so the pointer that crosses into the
-core clock domain counts the commands in the output register and on the pins. The
-change was built from 24 spare gates of five spare groups of the 3.0 layout, with
-no cell added, removed, moved or resized, and 60 nets rerouted on Metal2 to Metal5.
-Base layers, placement, clock trees, scan chains, die, pad ring and pad order are
-those of release 3.0, so 3.1 parts can be made from the 3.0 base-layer masks. Both
-speed grades and every target of 3.0 stay, the 125 MHz burst power goal of 70.5 mW
-included. ID reads 0x42540314. Release 3.1 is the design of commit d2f1633.
+Release 4.0 is a new base-layer revision that takes back the hold buffers which
+clock gating brought into release 3.0, and holds the function of revision 3.1 in
+its sources: the command FIFO frees an entry only at its command's frame fall, so
+`COMMAND_DROPPED` reports every command that `LINK_RESET` loses (interface
+specification, section 4.1). ID reads 0x42540404. Die, pad ring, pad order, pins,
+`SURVIVORS`, the SRAMs, the 118 clock gates, scan on eight chains, both speed
+grades and every target of 3.0 and 3.1 stay. The hold buffers fell from 2,165 to
+359, 35 of them driving scan inputs (release 2.0: 820 and 326), because every hold
+repair now repairs missed ends only, the chains are stitched by clock gate, the
+flow's hold margins come from measured erosion, and the clock plan hangs the SRAM
+and test clocks where their timed arrival is best (specification, section 15).
+Release 4.0 is the design of commit 9d8c19d.
 
-`make signoff` on commit d2f1633, in a fresh clone with an empty build folder,
-rebuilt the 3.0 layout and the 3.1 ECO and ended in **SIGNOFF PASS** for all four
-configurations: `signoff/baryte_125_eco31.toml` and `signoff/baryte_eco31.toml` for
-revision 3.1 at 8.0 ns and 8.5 ns, and `signoff/baryte_125.toml` and
-`signoff/baryte.toml` for release 3.0, with the floorplan check and the project's
-own checks passing on both layouts (run 026). The release run of the 125 MHz grade
-of 3.1, `signoff run signoff/baryte_125_eco31.toml --release`, run in the same
-clone with the committed record (commit 05daa2b), ended in SIGNOFF PASS with 31
-checks passed and nothing open, the record check finding all 18 figures within 2%
-of `runs/signoff.csv`. `make
-handoff` built the 16 views of 3.1, whose abstract equals release 3.0's, and `make
-handoff-sims` passed on the 3.1 netlist. `tb/pending` is empty. Later commits hold
-the sign-off record, run records and documents only.
+`make signoff` on commit 9d8c19d, in a fresh clone with an empty build folder,
+rebuilt the layout and ended in **SIGNOFF PASS** for both configurations,
+`signoff/baryte_125.toml` at 8.0 ns and `signoff/baryte.toml` at 8.5 ns, each with
+the kit's extra DRC rules on, and with the floorplan check and the project's own
+checks (11 of 11 in each grade) passing (run 032). The release run of the 125 MHz
+grade, `signoff run signoff/baryte_125.toml --release`, run in the same clone with
+the committed record (commit 57b06ac), ended in SIGNOFF PASS with 30 checks passed
+and nothing open, the record check finding all 18 figures within 2% of
+`runs/signoff.csv`; as at every release of over 10,000 cells, its DRC left the
+extra rules out. `make handoff` built the 16 views of 4.0, whose abstract's pins
+equal release 3.0's, `make handoff-sims` passed on the 4.0 netlist, and `make
+equiv` proved the final netlist equal to the RTL. `tb/pending` is empty, and no
+miss stands in `signoff/pending`. Later commits hold the sign-off record, run
+records and documents only.
 
-The layout picture is the final DEF of revision 3.0 drawn by `flow/picture.tcl`,
-reduced to 640 pixels. At that size the ECO's wires do not show; the ECO area is
-drawn in [runs/025-eco31-area.png](runs/025-eco31-area.png) by
-`scripts/eco_picture.py`.
+The layout picture is the final DEF of revision 4.0 drawn by `flow/picture.tcl`,
+reduced to 640 pixels.
 
 ### Releases
 
@@ -63,147 +62,143 @@ at an older commit it passes only with the lock of its own day beside it.
 | 3.0 | a863730 | 117.6 MHz | `signoff/baryte.toml` | the same run |
 | 3.1 | d2f1633 | 125 MHz | `signoff/baryte_125_eco31.toml` (and 3.0's two) | `git checkout d2f1633 && make signoff` |
 | 3.1 | d2f1633 | 117.6 MHz | `signoff/baryte_eco31.toml` | the same run |
+| 4.0 | 9d8c19d | 125 MHz | `signoff/baryte_125.toml` | `git checkout 9d8c19d && make signoff` |
+| 4.0 | 9d8c19d | 117.6 MHz | `signoff/baryte.toml` | the same run |
 
-Release 1.1 was a metal ECO whose RTL, model and case changes were patches in
-`eco/1.1`, applied by `tools/eco.mk` to a copy of the 1.0 sources, with its own
-configuration `signoff/baryte_eco1.toml`. Revision 2.0 holds those changes in its
-sources, so the patches no longer apply on main, and the three left main after
-commit b0b0171. They stand unchanged at commit acafd30, which rebuilds release 1.1.
-Release 3.1 is built the same way: make applies the patches of `eco/3.1` (RTL,
-model, cases) to a copy of the 3.0 sources in `build/eco31/src`, synthesizes the
-copy, and runs the ECO script `eco/3.1/metal.tcl` on the 3.0 final database
-(`tools/eco31.mk`). The 3.0 sources on main stay as they are, so `make signoff`
-rebuilds release 3.0 as well.
+Releases 1.1 and 3.1 were metal ECOs whose RTL, model and case changes were
+patches (`eco/1.1`, `eco/3.1`) that make applied to a copy of the sources, with
+configurations of their own. Revisions 2.0 and 4.0 hold those changes in their
+sources, so the patches, their make rules and configurations left main; they
+stand unchanged at commits acafd30 and d2f1633, which rebuild releases 1.1 and 3.1.
 
 ### Targets
 
-The figures below come from the sign-off of commit d2f1633 from a clean checkout
-in run 026 (runs/026-release-3.1.rst), unless the row names another run. Release
-3.0's figures are those of run 023; the same clean run of run 026 gave them again.
+The figures below come from the sign-off of commit 9d8c19d from a clean
+checkout in run 032 (runs/032-release-4.0.rst), unless the row names another run.
+Release 3.0's figures are those of runs 023 and 026, release 2.0's those of run 019.
 
-| Target | Required | Measured, revision 3.1 | Release 3.0 | Run | State |
-|---|---|---|---|---|---|
-| Cells added, removed, moved, resized against 3.0 | 0 | 0, 0, 0, 0; 24 spare gates rewired, 84 pins changed, 60 nets rerouted | n/a | sign-off 026 (goals, frozen), `make eco-netlist-diff` | met |
-| Frozen against 3.0's final DEF | ports, pins, pin order, outline, placement, base layers, clock tree, TopMetal1 and 2 unchanged | 9 of 9 items | n/a | sign-off 026 | met |
-| Mask layers changed | metal only | Via1 to Via4 and Metal2 to Metal5 with fill; Activ, GatPoly, Cont, Metal1 and the top metals unchanged | n/a | `make eco-masks`, run 026 | met |
-| Burst power, 125 MHz grade | at most 70.5 mW | 60.63 (registers 28.36, clock 10.06, pads 10.91, logic 8.50, SRAMs 2.80) mW | 60.63 mW | sign-off 026, `baryte_125_eco31` | met |
-| Burst power, 117.6 MHz grade | recorded | 57.66 mW | 57.66 mW | sign-off 026, `baryte_eco31` | recorded |
-| Core clock setup, 125 MHz grade, every mode and corner, 5% OCV | no violation at 8.0 ns | +0.537 ns (func and mbist, slow, lane L2 rotate) | +0.537 ns | sign-off 026, `baryte_125_eco31` | met |
-| Core clock setup, 117.6 MHz grade, every mode and corner | no violation at 8.5 ns | +1.037 ns (the same path) | +1.037 ns | sign-off 026, `baryte_eco31` | met |
-| Hold, every mode and corner, both grades | no violation | +0.136 ns (shift, func and capture, fast, lane filter to `u_ctx0` data input) | +0.139 ns | sign-off 026 | met |
-| Paths through the new logic | no violation | link domain setup above 16.6 ns and hold +0.356 ns; `read_word[4]` setup +2.58 ns, hold +0.45 ns (flow extraction, 8.0 ns) | n/a | ECO stage, run 025 | met |
-| Clock gate enables and SRAM inputs at 8.0 ns | no violation | enable setup +2.359 ns, enable hold +0.405 ns, SRAM input hold +0.393 ns slow and +0.136 ns fast, on the sign-off's parasitics | enable setup +2.354 ns, enable hold +0.403 ns | `make gating-timing` on the ECO layout, run 026 | met |
-| Burst of 32 windows | at most 11,760 cycles | 5,276 cycles at 8.0 ns, 5,274 at 8.5 ns | the same | bench run `+test=workload` at each period | met |
-| Static IR drop per rail at 1.25 x the 125 MHz burst power | at most 2% (1.6% at burst power) | VDD 0.605%, VSS 0.409% (0.484% and 0.328% at 60.6 mW) | 0.605%, 0.409% | sign-off 026, `make ir-figures` | met |
-| Antenna violations | 0 | 0 | 0 | sign-off 026 | met |
-| DRC on the final GDS, density included | clean | clean, without the kit's extra rules | clean | sign-off 026 | met |
-| LVS on the final GDS | clean | 26 of 26 items | 26 of 26 | sign-off 026 | met |
-| Die area, pad order, abstract | those of 3.0 | the same die and pad order, LEF equal to 3.0's | 7,745,089 um2 | floorplan check, `make eco-lef`, run 026 | met |
-| Spare cells left | about 2% of cell area, 250 um | 1.84% in 46 groups, every group with free gates, worst register 213.5 um | 1.87%, 213 um | ECO stage, run 025 | met |
-| Testbench, gate-level runs | pass in both grades | 12 of 12 runs at 8.5 ns and at 8.0 ns on the patched RTL, 24 of 24 netlist runs in each | the same | sign-off 026 | met |
-| `COMMAND_DROPPED` at `LINK_RESET` (revision 3.1) | every lost command reported | `reset_link` in both grades: the set edge over the load, every byte and the frame's fall, a command in the output register behind one on the pins, the link clock stopped with a command in the output register or on the pins, an idle link; on the RTL and the ECO's netlist | fails on the 3.0 RTL (29 STATUS reads of `reset_link`, the ID read of `spi`) | sign-off 026 (bench, gatesim) | met |
-| Mutants | 85% of 30, 70% of 20, in both grades | 29 of 30, 18 of 20 in each | 29 of 30, 18 of 20 | sign-off 026 | met |
-| Mutants of the 3.1 lines | all killed | 16 of 16 (`make eco-mutants`), after one better case | n/a | run 026 | met |
-| Line and branch coverage | 90% | 99.42% lines in both grades, 99.20% branches at 8.5 ns and 99.34% at 8.0 ns | 99.42%, 99.20% and 99.33% | sign-off 026 | met |
-| Equivalence, RTL match, crossings | proved, clean | equiv and rtl pass, crossings clean in both grades, `make eco-equiv` proves the ECO's final netlist equal to the patched RTL | the same against 3.0's RTL | sign-off 026, run 025 | met |
-| Scan shift, MBIST at 8.0 ns, reset X check | pass | pass on the ECO's final netlist, both grades | the same | own checks, run 026 | met |
+| Target | Required | Measured, revision 4.0 | Release 3.0 | Release 2.0 | Run | State |
+|---|---|---|---|---|---|---|
+| Hold buffers, final netlist | at most 820 | 359 in both grades (one layout) | 2,165 | 820 | `make hold-buffers`, run 032 | met |
+| Hold buffers driving a scan input (run 022's count) | at most 326 | 35 | 1,513 | 326 | `make hold-buffers`, run 032 | met |
+| Hold buffers by class | each class's target, summing to 820 (specification 15.2) | scan into gated 8, gated into ungated 12, between gates 4, within a bank 0, between leaves 28, from ports 37, SRAM inputs 20, functional 250 | 132, 104, 1,267, 14, 68, 62, 126, 392 | not classed | `make hold-buffers`, run 032 | met |
+| Hold buffers that drive nothing | none | none | none | not checked | `make hold-buffers`, run 032 | met |
+| Area of the hold buffers | recorded | 5,427 um2 | 20,120 um2 | not taken | `make hold-buffers`, run 032 | recorded |
+| Cell area (sign-off `cell_area_um2`) | recorded | 869,353 um2 | 880,746 um2 | 911,952 um2 | sign-off 032 | recorded |
+| Burst power, 125 MHz grade | at most 70.5 mW | 60.90 mW | 60.63 mW | 78.4 mW | sign-off 032, `baryte_125` | met |
+| Burst power, 117.6 MHz grade | recorded | 57.91 mW | 57.66 mW | 74.5 mW | sign-off 032, `baryte` | recorded |
+| Core clock setup, 125 MHz grade, every mode and corner, 5% OCV | no violation at 8.0 ns | +0.563 ns (func and mbist, slow, lane rotate `vector_x[0]` to discriminator `y_l4[13]`) | +0.537 ns | +0.530 ns | sign-off 032, `baryte_125` | met |
+| Core clock setup, 117.6 MHz grade | no violation at 8.5 ns | +1.063 ns (the same path) | +1.037 ns | +1.030 ns | sign-off 032, `baryte` | met |
+| Hold, every mode and corner, both grades | no violation | +0.060 ns in both (every mode, fast, lane filter `next_phase[15]` to the data input of `u_ctx0`) | +0.139 ns | +0.129 ns | sign-off 032 | met |
+| Per-gate clock latency against ungated neighbours | within 0.15 ns | worst +0.127 ns slow, +0.048 ns fast, 118 gates | not taken | n/a | `make gate-latency`, run 032 | met |
+| Scan wire of the eight chains | recorded | 313.9 mm, 182 entries into gated banks | 235.3 mm, 2,487 entries | not taken | `scripts/scan_wire.py`, runs 029 and 030 | recorded |
+| Burst of 32 windows | at most 11,760 cycles | 5,276 cycles at 8.0 ns, 5,274 at 8.5 ns | the same | 5,276, 5,274 | bench run `+test=workload` | met |
+| Static IR drop per rail at 1.25 x the burst power | at most 2% (1.6% at burst power) | VDD 0.548%, VSS 0.456% (125 MHz); VDD 0.517%, VSS 0.430% (117.6 MHz) | 0.605%, 0.409% | 0.643%, 0.503% | sign-off 032, `make ir-figures` | met |
+| Antenna violations | 0 | 0 | 0 | 0 | sign-off 032 | met |
+| DRC on the final GDS, the kit's extra rules and density included | clean | clean in both grades, 863 rules | clean without the extra rules | clean without the extra rules | sign-off 032, `--only drc` run 031 | met |
+| LVS on the final GDS | clean | 26 of 26 items | 26 of 26 | 26 of 26 | sign-off 032 | met |
+| Die, pad order, abstract pins | those of 3.0 | 2,783 um die, pad order held, 49 pins of the abstract equal to 3.0's | 7,745,089 um2 | the same die | floorplan check, `make abstract-pins`, run 032 | met |
+| Utilization at the floorplan | 53.0 +/- 0.5% | 52.99% (core of 3.0, 525 rows of 4,134 sites) | 53.02% | 52.58% | floorplan check | met |
+| Spare cells | about 2% of cell area within 250 um | 1.90% in 46 full groups, farthest register 210 um | 1.87%, 213 um | 1.89%, 211 um | `make figures`, run 032 | met |
+| Decap | at least 60% of the empty row space | 66.5% | 65.6% | 65.6% | `make figures`, run 032 | met |
+| Testbench, gate-level runs | pass in both grades | 12 of 12 runs at 8.5 ns and 8.0 ns, 24 of 24 netlist runs in each | the same | the same | sign-off 032 | met |
+| `COMMAND_DROPPED` at `LINK_RESET` (3.1 function) | every lost command reported | the 3.1 cases with only the ID read changed, on the RTL and the netlists of both grades; an RTL assertion that the write side takes the read pointer only from its synchronizer (fails on such a copy, run 027) | not reported (3.1: reported) | not reported | sign-off 032 (bench, gatesim) | met |
+| Mutants | 85% of 30, 70% of 20, in both grades | 29 of 30, 18 of 20 in each | 29 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off 032 | met |
+| Line and branch coverage | 90% | 99.43% lines, 99.21% branches at 8.5 ns and 99.34% at 8.0 ns | 99.42%, 99.20% and 99.33% | 99.42%, 99.21% and 99.34% | sign-off 032 | met |
+| Equivalence, RTL match, crossings | proved, clean | equiv and rtl pass, crossings clean in both grades, `make equiv` proves the final netlist equal to the RTL, `make lane-equiv` passes | the same | the same | sign-off 032, CI | met |
+| Scan shift, MBIST at 8.0 ns with seeded faults, guard, reset X check | pass | pass on the final netlist and the hand-off netlist, both grades | the same | the same | own checks and `make handoff-sims`, run 032 | met |
 
 ### Weaknesses and what is not checked
 
 None of the following fails a check.
 
-- DRC runs without the kit's extra rules. Both configurations set
-  `[decks] extra_rules = false`, and the sign-off command leaves those rules out
-  by itself at a release of over 10,000 cells. They run on one core and took most
-  of a 47-minute DRC run on this die. The kit's main and density rules run in full.
-- The hold buffers rose from release 2.0's 820 to 2,165, 1,513 of them on the
-  scan inputs of gated banks, where a chain passes from an ungated register into a
-  gated one across the gate's insertion (run 022). They are timed and pass, and
-  they toggle only when the register before them changes.
+- Sign-off hold fell from +0.139 ns in 3.0 to +0.060 ns, because the flow's hold
+  margins now come from the measured erosion between each stage and sign-off
+  (specification, section 15.4). The SRAM data inputs eroded by up to 86 ps from
+  the tree's placement estimate on the 4.0 layout, above the tree margin of
+  50 ps; the global-route and post-route repairs cover them (run 030). In the
+  flow's extraction 13 SRAM inputs keep less than 0.1 ns of hold at the fast
+  corner (worst +0.067 ns), where release 3.0 had none.
+- In shift and capture the link registers are clocked about 1 ns (slow corner)
+  after the core registers, because the link multiplexer's test input cannot be
+  reached as early as the link tree's insertion asks. The paths between them hold
+  most of the 250 functional hold buffers.
+- A restitch of the chains after the clock tree, by leaf cluster and by clock
+  arrival, was tried and left out, since it did not lower the buffers between
+  leaf clusters (run 029). The scan wire grew by a third with the grouping by
+  clock gate; it toggles only in shift.
+- The release run (`--release`) leaves the kit's extra DRC rules out by the
+  command's rule for over 10,000 cells; their verdict is that of the ordinary
+  sign-off run of both grades. The kit's cells, pads and SRAMs are black boxes to
+  the deck.
 - `mbist_restart` rests on the model's run length of 5,126 to 5,134 cycles from an
-  exact start. The interface specification now states 5,130 (section 5.5), and the
+  exact start. The interface specification states 5,130 (section 5.5), and the
   model keeps four cycles of margin on either side, so the case does not check the
-  figure exactly; a change of the run by more than four cycles fails it. Its first
-  window SRAM write comes 44 to 48 cycles after the run, because a frame begun
-  during the run is discarded, so the very first cycles after the run see no SRAM
-  access. The two MBIST cases run outside the sign-off's twelve bench runs, in
-  `make bench-extra`, and ran in the project's simulator, not in the sign-off's.
-- The guard check was shown failing only at the falling edge of `BIST_EN`; at the
-  rising edge the registered test port keeps two quiet cycles even without the
-  waits.
+  figure exactly. The two MBIST cases run outside the sign-off's twelve bench runs,
+  in `make bench-extra`, and ran in the project's simulator, not in the sign-off's.
+- The guard check was shown failing only at the falling edge of `BIST_EN`.
 - Three mutants of the sign-off's draw survive in both grades, of release 1.0's
   kinds (the metric clamp's compare bit, an MBIST read enable during the run and
   the MBIST wait count during the march). They change no output of the RTL under
-  any input sequence (runs/009). The run-009 proof of the wait count was made on
-  release 1.0's MBIST engine, whose control state 3.0 keeps unchanged.
-- The power estimate of the work list (run 020) counts edges with a new value,
-  a lower bound of a gate's open share; the figure that counts is the sign-off's.
-  Glitch power is left out, since the activity comes from a run without cell delays.
-- Parts of revisions 1.1, 2.0 and 3.0 (ID 0x4254011x, 0x4254020x and 0x4254030x)
-  still lose a command that the link side has already taken, in its output
-  register or on the pins, at `LINK_RESET` without `COMMAND_DROPPED` (interface
-  specification, section 4.2; design review E1). Revision 3.1 reports it. A host
-  tells them apart by the whole ID (integration notes, section 4).
-- In revision 3.1 `COMMAND_DROPPED` can also be set by a command that left whole,
-  when its frame fell up to 3 `clk` periods before the set edge, so a set bit does
-  not prove a loss (interface specification, section 4.1).
-- The old next-state gates of the release pointer stay in the 3.1 layout with no
-  load, since a metal ECO removes no cell. The 3.0 worst hold path (lane filter to
-  `u_ctx0`), which the ECO does not touch, reads 3.3 ps less in 3.1 under the
-  sign-off's extraction; only the 60 rerouted nets differ between the two DEFs.
-- The own mutation run of the revision 1.1 logic (run 013) was made on the release
-  1.1 sources and was not repeated on revisions 2.0 and 3.0, which hold the same
-  logic.
+  any input sequence (runs/009).
 - The bench masks `COMMAND_DROPPED` where the set edge may meet the read pointer's
-  synchronizer, since the set edge is known only to within 2 `clk` periods of edge
-  40: in revision 3.1 in the fall sweep of `reset_link` (7 reads at 8.5 ns, 6 at 8.0
-  ns). The near end of the two-flop window is therefore not checked, and a design
-  that compared the write pointer with the unsynchronized read pointer would pass.
-  A release one link edge early is caught only by the step that stops the link
-  clock with byte 12 on the pins, whose outcome the bench reads as a command cut
-  after 11 bytes (model description, section 4).
-- The rtl check leaves SRAM address inputs unknown in its random runs, because six
-  unreset arrays of `lane_sched` are loaded only by a good frame (run 012), and
-  some of its compare points in the lane arithmetic rest on random cycles and not
-  on a proof. `make equiv` proves the whole final netlist equal to the RTL. The
-  rtl check pairs 23 unpacked arrays by value, not by name (runs/008).
+  synchronizer (7 reads at 8.5 ns, 6 at 8.0 ns in `reset_link`), so the near end of
+  the two-flop window is not checked exactly. A design that compared the write
+  pointer with the unsynchronized read pointer now fails the RTL assertion of run
+  027; one that left the synchronizer out altogether is left to the crossings
+  check. A release one link edge early is caught only by the step that stops the
+  link clock with byte 12 on the pins.
+- `COMMAND_DROPPED` can also be set by a command that left whole, when its frame
+  fell up to 3 `clk` periods before the set edge (interface specification, section
+  4.1). Parts of revisions 1.1, 2.0 and 3.0 (ID 0x4254011x, 0x4254020x and
+  0x4254030x) still lose a command already on the link side without the bit.
+- The own mutation run of the revision 1.1 logic (run 013) and of the 3.1 lines
+  (run 026) were made on their own releases and not repeated on 4.0, which holds
+  the same logic in RTL form.
+- The rtl check leaves SRAM address inputs unknown in its random runs (run 012),
+  and pairs 23 unpacked arrays by value, not by name (runs/008). `make equiv`
+  proves the whole final netlist equal to the RTL.
 - The antenna check cannot judge the inputs of the bond pad and the two output pad
   cells, whose abstracts carry no gate area. The IR drop leaves out the pads' own
   current, and IOVDD and IOVSS are not analysed.
 - The hand-off timing models come from the layout flow's extraction, which reads
   slow-corner setup about 0.14 ns worse than the sign-off's (release 1.1).
-- The release run (`--release`) was made for the 125 MHz grade of revision 3.1 only.
-  The 117.6 MHz grade's whole sign-off passed in the same clean run.
+- The hold erosion figures behind the margins were taken at the fast corner with
+  the flow's constraints, not per sign-off mode.
+- The release run was made for the 125 MHz grade only. The 117.6 MHz grade's whole
+  sign-off passed in the same clean run.
 
 ## Hand-off views
 
-`make handoff` builds the views of revision 3.1 from the ECO's final database under
-`build/eco31/handoff`, and fails when one is missing or empty. `make eco-lef`
-compares its abstract with release 3.0's. The views listed below were built in the
-clean clone of run 026, after its sign-off.
+`make handoff` builds the views of revision 4.0 from the final database under
+`build/baryte/handoff`, and fails when one is missing or empty. `make
+abstract-pins` holds the abstract's size and pins to release 3.0's
+(`doc/abstract_pins.txt`). The views listed below were built in the clean clone
+of run 032, after its sign-off.
 
 | View | File | Make target | Run |
 |---|---|---|---|
-| GDS with seal ring and fill | `baryte.gds` | `make handoff` (from `make eco-final`) | 026 |
-| LEF abstract, equal to 3.0's | `baryte.lef` | `make handoff`, `make eco-lef` | 026 |
-| Netlist, without and with supply pins | `baryte.v`, `baryte_pg.v` | `make handoff` | 026 |
-| Liberty, slow, typical and fast | `baryte_CORNER.lib` | `make handoff` | 026 |
-| SPEF, slow, typical and fast | `baryte_CORNER.spef` | `make handoff` | 026 |
-| SDC of func, shift, capture and mbist at 8.0 ns | `sdc/MODE.sdc` | `make handoff` | 026 |
-| SDC of func and mbist at 8.5 ns | `sdc/MODE_8p5.sdc` | `make handoff` | 026 |
-| Netlist simulations | `build/checks/handoff_sims.txt` | `make handoff-sims` | 026 |
+| GDS with seal ring and fill | `baryte.gds` | `make handoff` | 032 |
+| LEF abstract, pins equal to 3.0's | `baryte.lef` | `make handoff`, `make abstract-pins` | 032 |
+| Netlist, without and with supply pins | `baryte.v`, `baryte_pg.v` | `make handoff` | 032 |
+| Liberty, slow, typical and fast, one session each | `baryte_CORNER.lib` | `make handoff` | 032 |
+| SPEF, slow, typical and fast | `baryte_CORNER.spef` | `make handoff` | 032 |
+| SDC of func, shift, capture and mbist at 8.0 ns | `sdc/MODE.sdc` | `make handoff` | 032 |
+| SDC of func and mbist at 8.5 ns | `sdc/MODE_8p5.sdc` | `make handoff` | 032 |
+| Netlist simulations | `build/checks/handoff_sims.txt` | `make handoff-sims` | 032 |
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | Specification: units, lane arithmetic, selection, memories, clocks, budgets, floorplan |
+| [doc/spec.rst](doc/spec.rst) | Specification: units, lane arithmetic, selection, memories, clocks, budgets, floorplan, revisions 3.1 and 4.0 |
 | [doc/interface.rst](doc/interface.rst) | Ports, frame and command formats, SPI registers, resets, contention |
-| [doc/integration.rst](doc/integration.rst) | Supplies, clocks, reset, test modes, keep-out, hand-off views |
+| [doc/integration.rst](doc/integration.rst) | Supplies, clocks, reset, test modes, keep-out, hand-off views, revisions |
 | [doc/pad_order.rst](doc/pad_order.rst) | Pad ring order, pad cells, signals and bond pad centres (generated) |
-| [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, in the revision 1.1 change, in the revision 2.0 plan and stage map, in the revision 3.0 plan and power section and in the revision 3.1 plan and interface section, their fixes and covering tests |
+| [doc/abstract_pins.txt](doc/abstract_pins.txt) | Size and pins of release 3.0's abstract (generated) |
+| [doc/design_review.rst](doc/design_review.rst) | Faults found in the plans and changes of every revision, their fixes and covering tests |
 | [runs/README.rst](runs/README.rst) | Table of the runs and a record of each run that decided something |
-| [tools/README.rst](tools/README.rst) | Tools, their versions and which runs each step |
+| [tools/README.rst](tools/README.rst) | Tools, their versions, which runs each step, and the router's own options |
 
 ## Build and test
 
@@ -214,24 +209,25 @@ kit in `$PDK_ROOT`, OpenROAD, KLayout, ImageMagick and Python 3, and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants, the 125 MHz grade's bench, the cases of both grades, the bench of both grades of revision 3.1 and its patched cases, the lane arithmetic proof, synthesis, flow through placement at 8.0 ns, equivalence, early sign-off of both grades, floorplan and pad order checks, netlist simulations, the MBIST guard check and its failing copy, the MBIST cases |
+| `make ci` | The test command: bench, coverage and mutants, the 125 MHz grade's bench, the cases of both grades, the lane arithmetic proof, synthesis, flow through placement at 8.0 ns, equivalence, early sign-off of both grades, floorplan and pad order checks, netlist simulations, the MBIST guard check and its failing copy, the MBIST cases |
 | `make synth` | Synthesis into `build/baryte/synth/baryte.v` |
 | `make place` | Floorplan, pads, power grid, scan, placement into `build/baryte/place/` |
 | `make final` | Clock trees, routing, the post-route repair stage, fill, seal ring and GDS into `build/baryte/final/` |
 | `make bench` | The testbench's twelve runs through `signoff` at 8.5 ns (`make bench-125` at 8.0 ns) |
 | `make cases` | Regenerates the cases of both grades into `build/cases` and compares them with `tests/cases` |
-| `make signoff` | The 3.0 layout and the 3.1 ECO from a clean checkout to GDS, then the sign-off of each grade of each, followed by its own checks and the ECO's comparisons with 3.0 |
-| `make eco-final` | The patched copy, the ECO on the 3.0 final database and its GDS into `build/eco31/final/` |
-| `make eco-equiv` | Proves the ECO's final netlist equal to the patched RTL |
-| `make eco-bench`, `make eco-bench-125` | The testbench on the patched RTL and cases at 8.5 ns and 8.0 ns |
-| `make eco-mutants` | Mutants of the revision 3.1 lines against the 125 MHz grade's bench |
+| `make signoff` | The layout from a clean checkout to GDS, then the sign-off of each grade, each followed by its own checks |
+| `make equiv` | Proves a netlist equal to the RTL (`EQUIV_NETLIST=build/baryte/final/baryte.v` for the final one) |
+| `make hold-buffers` | Hold buffers of the final netlist by class against `signoff/hold_buffers.txt` |
+| `make hold-breakdown` | The same with each group's clock latencies and its slack without the buffers |
+| `make gate-latency` | Each clock gate's bank latency against its ungated neighbours, both corners |
+| `make abstract-pins` | The hand-off abstract's pins against release 3.0's |
 | `make lane-equiv` | Proves the lane's L2 to L6 arithmetic equal to release 1.0's for every input |
 | `make unit-timing UNIT=lane_discrim` | One lane module synthesized and placed alone at 8.0 ns, with each stage's slack |
 | `make worklist` | Failing endpoints of a routed layout at a period, grouped by lane stage and unit |
-| `make power-breakdown` | Burst power of the sign-off runs by group, unit and register bank, with the banks ranked for clock gating |
+| `make power-breakdown` | Burst power of the sign-off runs by group, unit and register bank |
 | `make gating-timing` | Enable setup and hold at every clock gate and hold at the SRAM inputs, func and mbist, slow and fast |
 | `make bench-extra` | The MBIST refusal and restart cases on the RTL and a netlist at both periods |
-| `make handoff` | The hand-off views of the revision 3.1 layout |
+| `make handoff` | The hand-off views of the revision 4.0 layout |
 | `make handoff-sims` | Scan, MBIST and reset simulations of the hand-off netlist |
 | `make pad-order` | Regenerates `doc/pad_order.rst` from the final DEF |
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model (`--period 8.0` for those of the 125 MHz grade) |
