@@ -38,8 +38,8 @@ and nothing open, the record check finding all 18 figures within 2% of
 extra rules out. `make handoff` built the 16 views of 4.0, whose abstract's pins
 equal release 3.0's, `make handoff-sims` passed on the 4.0 netlist, and `make
 equiv` proved the final netlist equal to the RTL. `tb/pending` is empty, and no
-miss stands in `signoff/pending`. Later commits hold the sign-off record, run
-records and documents only.
+miss needs an entry in `signoff/pending`. Later commits hold the sign-off record,
+run records and documents only.
 
 The layout picture is the final DEF of revision 4.0 drawn by `flow/picture.tcl`,
 reduced to 640 pixels.
