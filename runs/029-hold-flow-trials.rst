@@ -70,4 +70,6 @@ sizing. The worst setup after that stage was the gate enable of a gain word, wit
 --------------
 
 These trials were not signed off. Their slack is the flow's, and hold was read at
-the two corners of the flow's constraints, not per mode.
+the two corners of the flow's constraints, not per mode. Their burst power was not
+taken; the hold buffers sit off the clock and toggle only behind a changing
+register, and the power of the chosen flow is that of run 032.

@@ -104,9 +104,13 @@ Post-route reroute, other ends          0.7
 ======================================  ==========================
 
 The post-route figure stays under the floor of 45 ps, and the reroute of 8 nets
-moved no other end by more than 1 ps. The SRAM data inputs erode by up to 86 ps
-from the tree's estimate, above the tree margin of 50 ps, because their clock
-pins are hung after the tree. The global-route and post-route repairs catch
+moved no other end by more than 1 ps. The floor check was seen to stop the stage
+on a copy of the flow with the floor raised to 0.1 ns::
+
+    Error: eco.tcl, 189 eco: hold 0.067 ns after the reroute, below the floor of 0.100 ns
+
+The SRAM data inputs erode by up to 86 ps from the tree's estimate, above the
+tree margin of 50 ps, because their clock pins are hung after the tree. The global-route and post-route repairs catch
 them, and the SRAM inputs read +0.067 ns at the fast corner after the post-route
 stage. The flow's last hold, +0.067 ns, read +0.0597 ns at sign-off.
 
@@ -125,5 +129,6 @@ window, which the partial run above did not have.
 6. Not checked
 --------------
 
-The trial layouts were not signed off. The erosion on the 4.0 layout was taken
-with the flow's constraints at the fast corner, not per mode.
+The trial layouts were not signed off, and their burst power was not taken. The
+erosion on the 4.0 layout was taken with the flow's constraints at the fast
+corner, not per mode.
