@@ -117,7 +117,8 @@ of 3 on the hand-off netlist, ``make abstract-pins`` found the 49 pins of the
 abstract equal to release 3.0's, and ``make equiv
 EQUIV_NETLIST=build/baryte/final/baryte.v`` ended ``EQUIVALENT`` (exit 0). CI
 (``.ci/run`` in a fresh clone with an empty HOME, commit 9d8c19d) passed 17 of 17
-in 8 min 51 s while this run went on beside it.
+in 8 min 51 s while this run went on beside it, and again at commit 6a49361,
+after the release documents, in 7 min 47 s.
 
 5. Not checked
 --------------
