@@ -275,3 +275,10 @@ the logic of revision 3.1 on the core, pad ring, pad order and die of revision 3
 Its abstract's pins equal those of 3.0 (``make abstract-pins``), so it is pin
 compatible with every earlier release, with the same supplies and pin timing
 requirements.
+
+The GDS of releases 1.0 to 3.1 carries a fault of the fill. Its GatPoly fill ends
+on the edges of the Activ fill and breaks the kit's rule GFil.j, which only the
+kit's extra DRC rules check, and those were first run on revision 4.0 (run 031).
+A rebuild of release 1.0, 1.1, 2.0, 3.0 or 3.1 for manufacture carries the same
+fault and needs the fill of release 4.0 (``flow/gds.py`` at commit 9d8c19d) in
+place of its own. Revision 4.0 is clean with those rules.

@@ -54,7 +54,35 @@ both grades keep the extra rules on, and their verdicts come from the ordinary
 ``make signoff`` run (run 032). A release run of over 10,000 cells leaves them
 out by the command's own rule.
 
-4. Not checked
+4. Markers in the kit's cells
+-----------------------------
+
+The 860 markers that the command does not count come from the main deck
+(``back.lyrdb`` of the second run, and the same in each grade's sign-off of
+commit 9d8c19d). The first run's database was not read. Each marker lies inside
+one of the 65 I/O cells, 3 um from the edge where the cell meets its bond pad,
+and breaks the kit's recommended minimum exit length of 7.0 um for a metal from
+the pad (section 6.9 of the kit's layout rules). They belong to the kit's pad
+and bond pad cells as delivered and stand. They are given by cell and rule in the
+following table.
+
+=======================  =====  ====  ====  ====  ====  =====  =====  =======
+Kit cell                 Cells  M2    M3    M4    M5    TM1    TM2    Markers
+=======================  =====  ====  ====  ====  ====  =====  =====  =======
+``sg13g2_IOPadIn``       25     75    25    25    25    25     25     200
+``sg13g2_IOPadOut16mA``  10     60    10    10    10    10     10     110
+``sg13g2_IOPadOut30mA``  10     90    10    10    10    10     10     140
+``sg13g2_IOPadVdd``      6      144   6     6     6     6      24     192
+``sg13g2_IOPadVss``      6      24    6     6     6     6      6      54
+``sg13g2_IOPadIOVdd``    4      96    4     4     4     4      16     128
+``sg13g2_IOPadIOVss``    4      16    4     4     4     4      4      36
+All                      65     505   65    65    65    65     95     860
+=======================  =====  ====  ====  ====  ====  =====  =====  =======
+
+The columns M2 to TM2 are the rules Pad.fR_M2 to Pad.fR_TM2. The cells were
+found by matching each marker's box to the placed I/O cells of the final DEF.
+
+5. Not checked
 --------------
 
 The kit's cells, pads and SRAMs are black boxes to the deck. The antenna decks'

@@ -48,4 +48,5 @@ Run  Record                          Stage             WNS (ns)  TNS (ns)  Hold 
 030  030-layout-4.0.rst              GDS, timing       +0.563    0.000     +0.060  0         n/a  869,353 (cells)
 031  031-full-drc-deck.rst           sign-off, drc     n/a       n/a       n/a     n/a       0    n/a
 032  032-release-4.0.rst             release, views    +0.563    0.000     +0.060  0         0    869,353 (cells)
+033  033-scan-wire-power.rst         power, scan       n/a       n/a       n/a     n/a       n/a  869,353 (cells)
 ===  ==============================  ================  ========  ========  ======  ========  ===  ===============

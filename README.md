@@ -71,6 +71,13 @@ configurations of their own. Revisions 2.0 and 4.0 hold those changes in their
 sources, so the patches, their make rules and configurations left main; they
 stand unchanged at commits acafd30 and d2f1633, which rebuild releases 1.1 and 3.1.
 
+The GDS of every release from 1.0 to 3.1 carries a fault of the project's fill,
+which their sign-off did not see, since it ran without the kit's extra DRC rules.
+The GatPoly fill ends on the edges of the Activ fill and breaks rule GFil.j (run
+031). A rebuild of any of these releases by the table above carries the same
+fault, so one for manufacture needs the fill of release 4.0 (`flow/gds.py` at
+commit 9d8c19d) in place of its own. No such rebuild has been made.
+
 ### Targets
 
 The figures below come from the sign-off of commit 9d8c19d from a clean
@@ -126,11 +133,34 @@ None of the following fails a check.
 - A restitch of the chains after the clock tree, by leaf cluster and by clock
   arrival, was tried and left out, since it did not lower the buffers between
   leaf clusters (run 029). The scan wire grew by a third with the grouping by
-  clock gate; it toggles only in shift.
+  clock gate. Each scan input hangs on the output net of the register before it,
+  so the scan branches toggle with the function in every cycle. They draw
+  2.61 mW of the 60.90 mW burst power at 125 MHz, 2.21 mW of it in the scan
+  inputs' own internal power and 0.11 mW in the switching of their own wire.
+  Release 3.0's chains drew the same 2.61 mW, so the longer scan wire is not the
+  cause of the 0.27 mW rise (run 033).
 - The release run (`--release`) leaves the kit's extra DRC rules out by the
   command's rule for over 10,000 cells; their verdict is that of the ordinary
   sign-off run of both grades. The kit's cells, pads and SRAMs are black boxes to
-  the deck.
+  the deck. The deck marks 860 places inside the kit's I/O cells, each 3 um from
+  the edge where the cell meets its bond pad, in both grades and in run 031. They
+  break the kit's recommended minimum exit length of 7.0 um for each metal from
+  the pad (Pad.fR_M2 to Pad.fR_TM2, the kit's layout rules, section 6.9). The
+  sign-off command does not count them because they lie inside black boxes, and
+  they stand because they belong to the kit's pad and bond pad cells as
+  delivered, which the project does not change. They are given by cell and rule
+  in the following table.
+
+  | Kit cell | Cells | Pad.fR_M2 | Pad.fR_M3 | Pad.fR_M4 | Pad.fR_M5 | Pad.fR_TM1 | Pad.fR_TM2 | Markers |
+  |---|---|---|---|---|---|---|---|---|
+  | `sg13g2_IOPadIn` | 25 | 75 | 25 | 25 | 25 | 25 | 25 | 200 |
+  | `sg13g2_IOPadOut16mA` | 10 | 60 | 10 | 10 | 10 | 10 | 10 | 110 |
+  | `sg13g2_IOPadOut30mA` | 10 | 90 | 10 | 10 | 10 | 10 | 10 | 140 |
+  | `sg13g2_IOPadVdd` | 6 | 144 | 6 | 6 | 6 | 6 | 24 | 192 |
+  | `sg13g2_IOPadVss` | 6 | 24 | 6 | 6 | 6 | 6 | 6 | 54 |
+  | `sg13g2_IOPadIOVdd` | 4 | 96 | 4 | 4 | 4 | 4 | 16 | 128 |
+  | `sg13g2_IOPadIOVss` | 4 | 16 | 4 | 4 | 4 | 4 | 4 | 36 |
+  | All | 65 | 505 | 65 | 65 | 65 | 65 | 95 | 860 |
 - `mbist_restart` rests on the model's run length of 5,126 to 5,134 cycles from an
   exact start. The interface specification states 5,130 (section 5.5), and the
   model keeps four cycles of margin on either side, so the case does not check the
