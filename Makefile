@@ -9,21 +9,47 @@ SHELL       := /bin/bash
 PDK_ROOT    ?= /opt/pdk
 export PDK_ROOT
 
-LEVEL       := baryte
+# Parts built from the one set of sources, chosen with PART: Baryte-TRK
+# (SURVIVORS = 4) and the derivative Baryte-TRK8 (SURVIVORS = 8). Each part has
+# its own build folder, layout settings and speed grades.
+PARTS       := baryte baryte8
+PART        ?= baryte
+LEVEL       := $(PART)
 BUILD_DIR   := build
 LEVEL_DIR   := $(BUILD_DIR)/$(LEVEL)
 SIGNOFF_TOML:= signoff/$(LEVEL).toml
-RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Speed grades of the one layout, each with its sign-off configuration
+# Layout settings of each part in flow/PART, over those of flow/baryte, whose
+# stage scripts serve both parts
+LAYOUT_SCRIPTS := baryte
+
+# Speed grades of each part's layout, each with its sign-off configuration
 # signoff/GRADE.toml and its design description
-GRADES            := baryte baryte_125
+GRADES_baryte     := baryte baryte_125
+GRADES_baryte8    := baryte8
+GRADES            := $(GRADES_$(PART))
 DESIGN_baryte     := design.json
 DESIGN_baryte_125 := design_125.json
+DESIGN_baryte8    := design8.json
+DESIGN_JSON       := $(DESIGN_$(PART))
 SIGNOFF_125_TOML  := signoff/baryte_125.toml
+
+# Sources and macros of the part, the macros as NAME=VALUE
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DEFINES := $(shell python3 -c 'import json; \
+  print(" ".join(k + "=" + v for k, v in (json.load(open("$(DESIGN_JSON)")).get("defines") or {}).items()))')
+SIM_DEFINES := $(RTL_DEFINES:%=+define+%)
+
+# Case names of the part: the derivative's cases end in _s8
+CASE_SUFFIX_baryte8 := _s8
+CASE_SUFFIX         := $(CASE_SUFFIX_$(PART))
 
 # Core clock period of a design description, its first clock
 design_period = $(shell python3 -c 'import json; print(json.load(open("$(1)"))["clocks"][0]["period_ns"])')
+
+# A layout setting of the part, its own settings file over the shared one
+layout_setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" {value = $$3} END {print value}' \
+                   flow/$(LAYOUT_SCRIPTS)/settings.tcl flow/$(LEVEL)/settings.tcl)
 
 PLACED_DEF  := $(LEVEL_DIR)/place/placed.def
 PLACED_V    := $(LEVEL_DIR)/place/placed.v
@@ -66,8 +92,11 @@ CHECKS_PERIOD ?= $(or $(CLK_PERIOD_NS),8.0)
 # Sign-off
 # =============================================================================
 
+# The derivative's bench runs in a folder of its own
+BENCH_OUT := $(BUILD_DIR)/signoff/bench$(if $(CASE_SUFFIX),_$(LEVEL))
+
 bench:
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench --out $(BENCH_OUT)
 
 bench-ci:
 	signoff run $(SIGNOFF_TOML) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/bench
@@ -91,19 +120,39 @@ placed-checks: $(PLACED_DEF)
 	signoff run $(SIGNOFF_TOML) --only placement,macros,grid -D layout=$(LEVEL_DIR)/place/placed \
 	  --out $(BUILD_DIR)/signoff/placed
 
-# The whole sign-off of each speed grade on the one layout, each followed by
-# the project's own checks at its core clock period, in a folder of its own.
-# Every one runs, and any failure fails the target.
-SIGNOFF_ARGS ?= -j 8
+# The layouts of both parts, then the whole sign-off of every speed grade,
+# each followed by the project's own checks at its core clock period in a
+# folder of its own. The grades run side by side, each with its share of the
+# threads and its log in build/signoff/GRADE.log. Every one runs, and any
+# failure fails the target.
+SIGNOFF_ARGS ?= -j 5
+SIGNOFF_GRADES := $(foreach part,$(PARTS),$(GRADES_$(part):%=$(part):%))
 
-signoff: final
+.PHONY: signoff-grade
+signoff:
+	@$(foreach part,$(PARTS),$(MAKE) --no-print-directory PART=$(part) final &&) true
+	@status=0; pids=""; \
+	$(foreach part,$(PARTS),$(MAKE) --no-print-directory PART=$(part) check-floorplan || status=1;) \
+	mkdir -p $(BUILD_DIR)/signoff; \
+	$(foreach entry,$(SIGNOFF_GRADES), \
+	  $(MAKE) --no-print-directory PART=$(firstword $(subst :, ,$(entry))) signoff-grade \
+	    GRADE=$(lastword $(subst :, ,$(entry))) > $(BUILD_DIR)/signoff/$(lastword $(subst :, ,$(entry))).log 2>&1 & \
+	  pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(foreach entry,$(SIGNOFF_GRADES), \
+	  echo "=== $(lastword $(subst :, ,$(entry)))"; \
+	  grep -h '^SIGNOFF \|^own-checks: \|: FAIL' $(BUILD_DIR)/signoff/$(lastword $(subst :, ,$(entry))).log || true;) \
+	exit $$status
+
+# One grade of the part: its sign-off, then the own checks
+GRADE ?= $(firstword $(GRADES))
+
+signoff-grade:
 	@status=0; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(foreach grade,$(GRADES), \
-	  signoff run signoff/$(grade).toml $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) --no-print-directory own-checks CHECKS_DIR=$(BUILD_DIR)/checks/$(grade) \
-	    IR_REPORT=$(BUILD_DIR)/signoff/$(grade)/report.json \
-	    CLK_PERIOD_NS=$(call design_period,$(DESIGN_$(grade))) || status=1;) \
+	signoff run signoff/$(GRADE).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(BUILD_DIR)/checks/$(GRADE) \
+	  IR_REPORT=$(BUILD_DIR)/signoff/$(GRADE)/report.json \
+	  CLK_PERIOD_NS=$(call design_period,$(DESIGN_$(GRADE))) || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -211,7 +260,7 @@ hold-buffers:
 # it exchanges data or scan with, at both corners on sign-off's parasitics,
 # within the tree's skew limit
 GATE_SPEF_DIR ?= $(dir $(IR_REPORT))parasitics
-GATE_LIMIT    ?= $(shell awk '$$2 == "clock_max_skew" {print $$3}' flow/$(LEVEL)/settings.tcl)
+GATE_LIMIT    ?= $(call layout_setting,clock_max_skew)
 
 gate-latency:
 	@mkdir -p $(HOLD_DIR)
@@ -230,7 +279,7 @@ gate-latency:
 # Hold buffer classes with each group's clock latencies and the slack that
 # its worst sink would have without it, at the fast corner on sign-off's
 # parasitics, for the run records
-HOLD_MARGIN   ?= $(shell awk '$$2 == "hold_margin" {print $$3}' flow/$(LEVEL)/settings.tcl)
+HOLD_MARGIN   ?= $(call layout_setting,hold_margin)
 
 hold-breakdown: hold-buffers
 	@$(call require,hold-breakdown,$(CHECKS_DEF) $(GATE_SPEF_DIR)/fast_1p32V_m40C.spef)
@@ -288,17 +337,22 @@ cases:
 # =============================================================================
 
 # Each step runs even if an earlier one failed, and the summary counts them.
-CI_STEPS := bench-ci bench-125 cases lane-equiv synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim mbist-sim-unguarded bench-extra
+# A step STEP@PART runs for that part: the derivative's synthesis, its flow
+# through placement with the floorplan check, early sign-off, and its bench
+# runs on the RTL (the workload among them).
+CI_STEPS := bench-ci bench-125 cases lane-equiv synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim mbist-sim-unguarded bench-extra \
+            synth@baryte8 place@baryte8 check-floorplan@baryte8 early@baryte8 bench@baryte8
 
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
+	for entry in $(CI_STEPS); do \
+	  step=$${entry%@*}; part=$$(if [ "$$step" != "$$entry" ]; then echo $${entry#*@}; else echo $(PART); fi); \
+	  echo "=== $$entry"; \
 	  if [ "$$step" = equiv ]; then args="EQUIV_NETLIST=$(PLACED_V)"; else args=""; fi; \
-	  if $(MAKE) --no-print-directory $$step $$args; then \
-	    passed=$$((passed + 1)); echo "=== $$step: passed"; \
+	  if $(MAKE) --no-print-directory PART=$$part $$step $$args; then \
+	    passed=$$((passed + 1)); echo "=== $$entry: passed"; \
 	  else \
-	    failed=$$((failed + 1)); echo "=== $$step: FAILED"; \
+	    failed=$$((failed + 1)); echo "=== $$entry: FAILED"; \
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \

@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/spares.tcl
 source $flow_dir/clock_report.tcl
-source $flow_dir/$design/macros.tcl
-source $flow_dir/$design/clocks.tcl
+source $flow_dir/$design_scripts/macros.tcl
+source $flow_dir/$design_scripts/clocks.tcl
 
 # Placed database
 set placed $::env(LAYOUT_INPUT)

@@ -7,8 +7,8 @@ source $flow_dir/scan.tcl
 source $flow_dir/spares.tcl
 source $flow_dir/decap.tcl
 source $flow_dir/clock_report.tcl
-source $flow_dir/$design/macros.tcl
-source $flow_dir/$design/clocks.tcl
+source $flow_dir/$design_scripts/macros.tcl
+source $flow_dir/$design_scripts/clocks.tcl
 
 # Routed database
 set ::clock_tree_built 1

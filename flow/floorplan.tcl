@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
-source $flow_dir/$design/macros.tcl
+source $flow_dir/$design_scripts/macros.tcl
 
 # Netlist
 set netlist $::env(LAYOUT_NETLIST)
@@ -69,7 +69,7 @@ make_tracks TopMetal2
 set_routing_layers -signal $signal_layers
 
 # Pad ring and SRAMs
-source $flow_dir/$design/pads.tcl
+source $flow_dir/$design_scripts/pads.tcl
 place_macros
 
 # Scan flops go in before the grid

@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/spares.tcl
 source $flow_dir/decap.tcl
-source $flow_dir/$design/macros.tcl
-source $flow_dir/$design/clocks.tcl
+source $flow_dir/$design_scripts/macros.tcl
+source $flow_dir/$design_scripts/clocks.tcl
 
 # Clock tree database
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/$design/clocks.tcl
+source $flow_dir/$design_scripts/clocks.tcl
 
 # Global route database
 set ::clock_tree_built 1

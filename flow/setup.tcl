@@ -10,6 +10,11 @@ file mkdir $report_dir
 
 source $flow_dir/$design/settings.tcl
 
+# A part's settings may take the stage scripts of another part's folder
+if {![info exists design_scripts]} {
+  set design_scripts $design
+}
+
 # Options that only the router's own commands take, kept with its make rules
 source $::env(LAYOUT_HOOKS)
 

@@ -3,8 +3,14 @@
 // =============================================================================
 package baryte_pkg;
 
-  // Survivors per channel, 4 to 8
+  // Survivors per channel, 4 to 8: 4 for Baryte-TRK, 8 for Baryte-TRK8. A
+  // part other than the default is chosen at the top of its build with the
+  // macro BARYTE_SURVIVORS (design description, synthesis, simulation).
+`ifdef BARYTE_SURVIVORS
+  localparam int SURVIVORS     = `BARYTE_SURVIVORS;
+`else
   localparam int SURVIVORS     = 4;
+`endif
 
   // Channel and window sizes
   localparam int CHANNELS      = 32;

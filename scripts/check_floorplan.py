@@ -91,8 +91,15 @@ def unescape(name):
 
 
 def read_settings(path):
+    """Settings of a part, with those of a file that it sources first."""
     settings = {}
     for line in Path(path).read_text().splitlines():
+        nested = re.match(r"\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$", line)
+        if nested:
+            settings.update(read_settings(Path(path).parent / nested.group(1)))
+            continue
+        if re.match(r"\s*source\b", line):
+            raise ValueError("%s: cannot read the sourced file of: %s" % (path, line.strip()))
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if match:
             value = match.group(2)

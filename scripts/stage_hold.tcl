@@ -3,7 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
-source $flow_dir/$design/clocks.tcl
+source $flow_dir/$design_scripts/clocks.tcl
 
 set ::clock_tree_built 1
 set stage_db $::env(HOLD_STAGE_DB)

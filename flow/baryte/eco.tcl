@@ -3,7 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] .. setup.tcl]
-source $flow_dir/$design/clocks.tcl
+source $flow_dir/$design_scripts/clocks.tcl
 
 # Repair triggers and targets
 # Extracted slack under a trigger starts that repair, which then aims at the

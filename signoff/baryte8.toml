@@ -1,0 +1,61 @@
+# =============================================================================
+# baryte8.toml : sign-off configuration of Baryte-TRK8, the eight-survivor derivative, at 117.6 MHz
+# =============================================================================
+
+include = ["signoff/baryte8.limits.toml", "signoff/baryte_common.toml"]
+design  = "design8.json"
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+# CI judges the placed layout with -D layout=build/baryte8/place/placed
+[vars]
+layout = "build/baryte8/final/baryte8"
+
+[files]
+synth = "build/baryte8/synth/baryte8.v"
+def   = "$layout.def"
+gds   = "build/baryte8/final/baryte8.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_NS = "8.5" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_NS = "8.5" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+vars = { CLK_PERIOD_NS = "8.5" }
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+vars = { CLK_PERIOD_NS = "8.5" }
+
+# =============================================================================
+# Goals
+# =============================================================================
+
+# Burst power of this grade, recorded without a bound
+[[goal]]
+figure = "power_mw"
+
+# =============================================================================
+# Decks
+# =============================================================================
+
+# The kit's extra rules run on one core and take most of the DRC run on this
+# die. They judge every ordinary run; a release run of more than
+# 10,000 cells leaves them out by the command's own rule.
+[decks]
+extra_rules = true
