@@ -76,7 +76,7 @@ MBIST_RUNS      ?= clean ctx2 win0
 # RTL files to simulate in place of the netlist, such as the design's list with
 # a changed copy of one module
 MBIST_SOURCES   ?=
-MBIST_DESIGN     = $(if $(MBIST_SOURCES),+define+MBIST_RTL $(MBIST_SOURCES),$(CHECKS_NETLIST))
+MBIST_DESIGN     = $(if $(MBIST_SOURCES),+define+MBIST_RTL $(SIM_DEFINES) $(MBIST_SOURCES),$(CHECKS_NETLIST))
 
 # Expected MBIST_RESULT of each run
 MBIST_PASS      ?= 00010000
@@ -124,11 +124,14 @@ mbist-sim-unguarded:
 # =============================================================================
 
 # The locked testbench with the MBIST refusal and restart cases, which the
-# sign-off bench list leaves out, at the core clock period of each speed grade.
-# A grade takes a case's NAME_125 folder where the period changes the case.
+# sign-off bench list leaves out, at the core clock period of each speed grade
+# of the part. A grade takes a case's NAME_125 folder where the period changes
+# the case, and the derivative its NAME_s8 cases.
 BENCH_EXTRA_DIR     ?= $(CHECKS_DIR)/bench_extra
 BENCH_EXTRA_NETLIST ?= $(CHECKS_NETLIST)
-BENCH_EXTRA_CASES   ?= mbist_refuse mbist_restart
+BENCH_EXTRA_CASES   ?= $(addsuffix $(CASE_SUFFIX),mbist_refuse mbist_restart)
+BENCH_EXTRA_FIRST   := $(call design_period,$(DESIGN_$(firstword $(GRADES))))
+BENCH_EXTRA_PERIODS := $(foreach grade,$(GRADES),$(call design_period,$(DESIGN_$(grade))))
 
 bench-extra:
 	@mkdir -p $(BENCH_EXTRA_DIR)
@@ -136,12 +139,12 @@ bench-extra:
 	@echo "bench-extra: RTL and $(BENCH_EXTRA_NETLIST)"
 	@start=$$(date +%s%N); passed=0; failed=0; \
 	for design in rtl netlist; do \
-	  for period in $(call design_period,$(DESIGN_baryte)) $(call design_period,$(DESIGN_baryte_125)); do \
+	  for period in $(BENCH_EXTRA_PERIODS); do \
 	    for name in $(BENCH_EXTRA_CASES); do \
 	      test=$$name; \
-	      if [ $$period != $(call design_period,$(DESIGN_baryte)) ] && [ -d tests/cases/$${name}_125 ]; then test=$${name}_125; fi; \
+	      if [ $$period != $(BENCH_EXTRA_FIRST) ] && [ -d tests/cases/$${name}_125 ]; then test=$${name}_125; fi; \
 	      log=$(BENCH_EXTRA_DIR)/$$design.$$test.$$period.log; status=0; \
-	      if [ $$design = rtl ]; then files="$(RTL_FILES)"; else files="$(BENCH_EXTRA_NETLIST)"; fi; \
+	      if [ $$design = rtl ]; then files="$(SIM_DEFINES) $(RTL_FILES)"; else files="$(BENCH_EXTRA_NETLIST)"; fi; \
 	      $(CHECKS_SIM) $$files tb/baryte_tb.sv --top baryte_tb +test=$$test +period_ns=$$period \
 	        > $$log 2>&1 || status=$$?; \
 	      if [ $$status -eq 0 ] && [ $$(grep -c '^BENCH PASS$$' $$log) -eq 1 ] && ! grep -q '^BENCH FAIL\|^ERROR' $$log; then \
@@ -209,7 +212,7 @@ figures:
 # Static IR drop from the sign-off report
 # =============================================================================
 
-IR_REPORT ?= $(BUILD_DIR)/signoff/$(LEVEL)_125/report.json
+IR_REPORT ?= $(BUILD_DIR)/signoff/$(lastword $(GRADES))/report.json
 IR_SCALE  ?= 1.25
 
 ir-figures:
@@ -331,14 +334,15 @@ own-checks:
 # The RTL run of the workload case gives each bank's share of burst cycles with
 # a new value. POWER_RUNS names sign-off folders, the first one ranked.
 POWER_DIR       ?= $(CHECKS_DIR)/power
-POWER_RUNS      ?= baryte_125=$(BUILD_DIR)/signoff/baryte_125 baryte=$(BUILD_DIR)/signoff/baryte
-POWER_PERIOD    ?= $(call design_period,$(DESIGN_baryte_125))
+POWER_RUNS      ?= $(foreach grade,$(call reverse,$(GRADES)),$(grade)=$(BUILD_DIR)/signoff/$(grade))
+POWER_PERIOD    ?= $(call design_period,$(DESIGN_$(lastword $(GRADES))))
+reverse          = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 
 power-breakdown:
 	@mkdir -p $(POWER_DIR)
 	@$(call require,power-breakdown,$(CHECKS_MODELS))
 	@start=$$(date +%s%N); status=0; \
-	$(CHECKS_SIM) $(RTL_FILES) tb/baryte_tb.sv --top baryte_tb +test=workload +period_ns=$(POWER_PERIOD) \
+	$(CHECKS_SIM) $(SIM_DEFINES) $(RTL_FILES) tb/baryte_tb.sv --top baryte_tb +test=workload$(CASE_SUFFIX) +period_ns=$(POWER_PERIOD) \
 	  -vcd $(POWER_DIR)/workload.vcd +vcd_arrays > $(POWER_DIR)/workload.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ]; then echo "power-breakdown: FAIL, the workload run ended with $$status"; exit 1; fi; \
 	python3 scripts/power_breakdown.py $(POWER_RUNS) --vcd $(POWER_DIR)/workload.vcd \

@@ -6,7 +6,7 @@ HANDOFF_DIR      ?= $(LEVEL_DIR)/handoff
 HANDOFF_FINAL    ?= $(LEVEL_DIR)/final/$(LEVEL)
 HANDOFF_THREADS  ?= 4
 HANDOFF_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_SOURCES  := flow/handoff.tcl flow/setup.tcl flow/$(LEVEL)/settings.tcl
+HANDOFF_SOURCES  := flow/handoff.tcl flow/setup.tcl $(sort flow/$(LAYOUT_SCRIPTS)/settings.tcl flow/$(LEVEL)/settings.tcl)
 
 # Modes as sign-off reads them, each as NAME:FILE,FILE
 HANDOFF_MODE_SDC := $(shell python3 -c 'import tomllib; \
@@ -17,11 +17,11 @@ handoff_sdc_files = $(subst $(comma), ,$(patsubst $(1):%,%,$(filter $(1):%,$(HAN
 # The timing models are written in this mode
 HANDOFF_MODEL_MODE := func
 
-# Every mode at the 125 MHz grade's period, and the modes on the core clock
-# again at the 117.6 MHz grade's, as sdc/MODE_8p5.sdc
-HANDOFF_PERIOD      := $(call design_period,$(DESIGN_baryte_125))
-HANDOFF_SLOW_PERIOD := $(call design_period,$(DESIGN_baryte))
-HANDOFF_SLOW_MODES  := func mbist
+# Every mode at the fastest grade's period, and for a part with two grades the
+# modes on the core clock again at the 117.6 MHz grade's, as sdc/MODE_8p5.sdc
+HANDOFF_PERIOD      := $(call design_period,$(DESIGN_$(lastword $(GRADES))))
+HANDOFF_SLOW_PERIOD := $(call design_period,$(DESIGN_$(firstword $(GRADES))))
+HANDOFF_SLOW_MODES  := $(if $(word 2,$(GRADES)),func mbist)
 
 # =============================================================================
 # Views
@@ -92,4 +92,4 @@ $(HANDOFF_DIR)/sdc/%_8p5.sdc: $(wildcard constraints/*.sdc) $(SIGNOFF_TOML) $(HA
 # =============================================================================
 
 pad-order: $(HANDOFF_FINAL).def
-	python3 scripts/pad_order.py --def $< --pads flow/$(LEVEL)/pads.tcl --output doc/pad_order.rst
+	python3 scripts/pad_order.py --def $< --pads flow/$(LAYOUT_SCRIPTS)/pads.tcl --output doc/pad_order.rst

@@ -2,7 +2,7 @@
 # layout.mk : floorplan to final GDS runs of the layout flow
 # =============================================================================
 
-LAYOUT_DESIGN   ?= baryte
+LAYOUT_DESIGN   ?= $(LEVEL)
 LAYOUT_BUILD    ?= build/$(LAYOUT_DESIGN)
 LAYOUT_NETLIST  ?= $(LAYOUT_BUILD)/synth/$(LAYOUT_DESIGN).v
 LAYOUT_SDC      ?= constraints/flow.sdc
@@ -12,7 +12,7 @@ OPENROAD        ?= openroad
 PYTHON          ?= python3
 
 LAYOUT_HOOKS    ?= tools/layout_hooks.tcl
-LAYOUT_SOURCES  := $(wildcard flow/*.tcl flow/$(LAYOUT_DESIGN)/*.tcl) $(LAYOUT_HOOKS)
+LAYOUT_SOURCES  := $(sort $(wildcard flow/*.tcl flow/$(LAYOUT_SCRIPTS)/*.tcl flow/$(LAYOUT_DESIGN)/*.tcl)) $(LAYOUT_HOOKS)
 FLOORPLAN_DIR   := $(LAYOUT_BUILD)/floorplan
 PLACE_DIR       := $(LAYOUT_BUILD)/place
 CTS_DIR         := $(LAYOUT_BUILD)/cts
@@ -110,7 +110,7 @@ $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sha256
 
 # Post-route repairs, each for a named cause, with a database of their own
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
-	$(call layout_stage,$(ECO_DIR),flow/$(LAYOUT_DESIGN)/eco.tcl,LAYOUT_INPUT=$(ROUTE_DIR)/routed.odb)
+	$(call layout_stage,$(ECO_DIR),flow/$(LAYOUT_SCRIPTS)/eco.tcl,LAYOUT_INPUT=$(ROUTE_DIR)/routed.odb)
 	@cat $(ECO_DIR)/reports/eco.txt
 
 # The final stage writes its DEF, netlist and SPEF beside its database

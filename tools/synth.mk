@@ -14,22 +14,22 @@ SRAM_2P_SLOW   := $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_sl
 
 SYNTH_DIR      := $(LEVEL_DIR)/synth
 SYNTH_RUN      := $(SYNTH_DIR)/run
-SYNTH_NETLIST  := $(SYNTH_DIR)/baryte.v
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(LEVEL).v
 SYNTH_SDC      := constraints/flow.sdc
-SYNTH_INPUTS    = design.json $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
+SYNTH_INPUTS    = $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(SYNTH_INPUTS),$(shell gatesyn --version))
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(shell gatesyn --version) $(RTL_DEFINES))
 
 # The netlist is replaced only when its content changes, so that layout runs
 # only on a new netlist.
 $(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_RUN)
 	mkdir -p $(SYNTH_RUN)
-	gatesyn tools/synth.tcl $(SYNTH_RUN) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_RUN)/synth.log 2>&1 \
+	SYNTH_DEFINES="$(RTL_DEFINES)" gatesyn tools/synth.tcl $(SYNTH_RUN) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_RUN)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_RUN)/synth.log; exit 1; }
 	cmp -s $(SYNTH_RUN)/baryte.v $(SYNTH_NETLIST) || cp $(SYNTH_RUN)/baryte.v $(SYNTH_NETLIST)
 	cat $(SYNTH_RUN)/cell_count.rpt
@@ -51,13 +51,13 @@ EQUIV_RESET_CYCLES := 4
 # Scan and test mode held off behind their pads, scan chain outputs not compared
 EQUIV_TIES     := --tie u_pad_scan_en.p2c=0 --tie u_pad_test_mode.p2c=0 \
                   $(foreach bit,0 1 2 3 4 5 6 7,--tie u_pad_scan_out_$(bit).c2p=0)
-EQUIV_INPUTS    = design.json $(RTL_FILES) $(EQUIV_NETLIST) tools/synth.mk tools/drop_ports.py
+EQUIV_INPUTS    = $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_NETLIST) tools/synth.mk tools/drop_ports.py
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/passed
 
 $(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) FORCE
-	$(call content_stamp,$@,$(EQUIV_INPUTS),$(shell gatesyn --version) $(shell eqcheck --version) $(EQUIV_NETLIST))
+	$(call content_stamp,$@,$(EQUIV_INPUTS),$(shell gatesyn --version) $(shell eqcheck --version) $(EQUIV_NETLIST) $(RTL_DEFINES))
 
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with every input one folder below.
@@ -67,7 +67,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_DIR)/done
 	mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/netlist
 	gatesyn ref --top baryte_chip \
 	  --lib $(STDCELL_SLOW) --lib $(IO_SLOW) --lib $(SRAM_1P_SLOW) --lib $(SRAM_2P_SLOW) \
-	  --remove-port scan_out --all-boxes \
+	  --remove-port scan_out --all-boxes $(RTL_DEFINES:%=-D %) \
 	  --findings $(EQUIV_DIR)/reference/findings.txt \
 	  -o $(EQUIV_DIR)/reference/baryte.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -30 $(EQUIV_DIR)/reference.log; exit 1; }

@@ -37,7 +37,14 @@ set_register_policy keep
 set_keep_registers
 
 # Design
-read_rtl -top baryte_chip {*}$rtl_files
+# The part's macros, as NAME=VALUE in SYNTH_DEFINES
+set define_options {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend define_options -define $define
+  }
+}
+read_rtl -top baryte_chip {*}$define_options {*}$rtl_files
 link_design baryte_chip
 
 # Pads, clock muxes and clock gates as instantiated
