@@ -86,6 +86,7 @@ endef
 include $(sort $(wildcard tools/*.mk))
 
 OWN_CHECKS += hold-buffers gate-latency
+OWN_CHECKS += $(if $(filter baryte8,$(PART)),hazards hazards-bad)
 CHECKS_PERIOD ?= $(or $(CLK_PERIOD_NS),8.0)
 
 # =============================================================================
@@ -291,6 +292,18 @@ hold-breakdown: hold-buffers
 	  --report $(HOLD_DIR)/breakdown.txt
 
 # =============================================================================
+# Scan wire and SRAM reach
+# =============================================================================
+
+# Scan chain lengths and link wire, and the distance from the lane's centre to
+# the pin edges of the window and context SRAMs, for the run records
+.PHONY: layout-reach
+layout-reach:
+	@$(call require,layout-reach,$(CHECKS_NETLIST) $(CHECKS_DEF))
+	python3 scripts/scan_wire.py $(CHECKS_NETLIST) $(CHECKS_DEF)
+	python3 scripts/macro_reach.py $(CHECKS_DEF)
+
+# =============================================================================
 # Pins of the abstract
 # =============================================================================
 
@@ -317,7 +330,8 @@ MODEL_ARGS ?=
 model:
 	python3 model/baryte_model.py $(MODEL_ARGS)
 
-# The model regenerates the committed cases of both speed grades. CASES_COMMITTED
+# The model regenerates the committed cases of both speed grades of Baryte-TRK
+# and those of Baryte-TRK8. CASES_COMMITTED
 # may name another folder, such as a copy with one case changed, which must fail.
 CASES_DIR       := $(BUILD_DIR)/cases
 CASES_COMMITTED ?= tests/cases
@@ -329,8 +343,10 @@ cases:
 	  > $(CASES_DIR)/baryte.log
 	python3 model/gen_cases.py --period $(call design_period,$(DESIGN_baryte_125)) --out $(CASES_DIR)/out \
 	  > $(CASES_DIR)/baryte_125.log
+	python3 model/gen_cases.py --survivors 8 --period $(call design_period,$(DESIGN_baryte8)) --out $(CASES_DIR)/out \
+	  > $(CASES_DIR)/baryte8.log
 	diff -r $(CASES_DIR)/out $(CASES_COMMITTED)
-	@echo "cases: the model gives the committed cases of $(GRADES)"
+	@echo "cases: the model gives the committed cases of $(foreach part,$(PARTS),$(GRADES_$(part)))"
 
 # =============================================================================
 # Continuous integration

@@ -170,9 +170,11 @@ class BoundaryProbe:
 # =============================================================================
 
 class Case:
-    def __init__(self, name, seed, period, grids=None):
+    def __init__(self, name, seed, period, survivors, grids=None):
         self.name = name
         self.period = period
+        self.survivors = survivors
+        self.claims = []
         self.rng = random.Random(seed)
         self.ops = []
         self.n = 0
@@ -212,9 +214,10 @@ class Case:
         return data
 
     def slow(self, frames):
-        """Frames 20 us apart, so that the lane drains after a frame that closed many windows."""
+        """Frames 20 us apart at four survivors and 40 us at eight, so that the lane
+        drains after a frame that closed many windows."""
         for _ in range(frames):
-            self.tick(step=4 * FRAME_STEP)
+            self.tick(step=FRAME_STEP * self.survivors)
 
     def skip(self, epochs):
         self.n += epochs
@@ -309,8 +312,8 @@ class Case:
 # Cases
 # =============================================================================
 
-def case_workload(period):
-    case = Case('workload', 101, period)
+def case_workload(period, survivors):
+    case = Case('workload', 101, period, survivors)
     case.start()
     lo, hi = case.classes()
     case.write(ADDR_CLASS_LO, lo)
@@ -329,8 +332,8 @@ def case_workload(period):
     return case
 
 
-def case_spi(period):
-    case = Case('spi', 102, period)
+def case_spi(period, survivors):
+    case = Case('spi', 102, period, survivors)
     case.start()
     case.comment('first')
     case.write(ADDR_IRQ_MASK, 0x2A)
@@ -436,14 +439,14 @@ def spi_test_mode(case):
     case.spi_wait()
 
 
-def case_errors(period):
+def case_errors(period, survivors):
     grids = [0] * CHANNELS
     grids[2] = 19
     grids[3] = 1
     rng = random.Random(103)
     for c in range(16, CHANNELS):
         grids[c] = rng.randrange(20)
-    case = Case('errors', 103, period, grids=grids)
+    case = Case('errors', 103, period, survivors, grids=grids)
     case.start()
     lo, hi = case.classes()
     case.write(ADDR_CLASS_LO, lo)
@@ -511,8 +514,8 @@ def case_errors(period):
     return case
 
 
-def case_overrun(period):
-    case = Case('overrun', 104, period)
+def case_overrun(period, survivors):
+    case = Case('overrun', 104, period, survivors)
     case.start()
     case.write(ADDR_IRQ_MASK, 1 << 1)
     case.active = ALL
@@ -541,12 +544,47 @@ def case_overrun(period):
         # fills and the command path holds back the lane
         if k == 19:
             case.clk_stop(1500)
+    if survivors == 8:
+        overrun_behind(case)
     case.finish()
     return case
 
 
-def case_gains(period):
-    case = Case('gains', 105, period)
+def overrun_behind(case):
+    """All 32 windows close, and channel 31 closes again one frame later after one
+    epoch. Its one-epoch window queues 33rd, and both of its sides stay held until
+    the lane's last fetch of its burst window, near the end of the burst, so its
+    samples of the following frames at 5 us are dropped. The window that they
+    belong to closes on the grid, damaged and overrun."""
+    case.wait_all()
+    case.spi_wait()
+    case.comment('behind')
+    while case.n % EPOCHS != 0:
+        case.tick(close=0)
+    for _ in range(EPOCHS):
+        case.tick()
+    case.tick(close=1 << 31)
+    for _ in range(EPOCHS - 1):
+        case.tick()
+    case.wait_all()
+    case.read(ADDR_STATUS)
+    case.write(ADDR_STATUS, 1 << 1)
+    case.spi_wait()
+    case.claims.append(behind_claim)
+
+
+def behind_claim(model):
+    commands = [c for c in model.commands if c.entry.channel == 31][-3:]
+    short, dropped = commands[1].entry, commands[2].entry
+    if not (short.coast and short.elapsed == 1 and short.overrun is False):
+        return 'channel 31: the one-epoch window behind the burst is not a clean coasted window'
+    if not (dropped.coast and dropped.overrun is True):
+        return 'channel 31: the window after it is not certainly overrun'
+    return None
+
+
+def case_gains(period, survivors):
+    case = Case('gains', 105, period, survivors)
     case.start()
     lo, hi = case.classes()
     case.write(ADDR_CLASS_LO, lo)
@@ -605,8 +643,8 @@ def case_gains(period):
     return case
 
 
-def case_mbist(period):
-    case = Case('mbist', 106, period)
+def case_mbist(period, survivors):
+    case = Case('mbist', 106, period, survivors)
     case.start()
     case.read(ADDR_MBIST)
     case.active = ALL
@@ -658,12 +696,12 @@ def case_mbist(period):
 
 
 
-def case_mbist_refuse(period):
+def case_mbist_refuse(period, survivors):
     """Two refused starts and nothing else changed: one with LINK_RESET clear in
     mid-window while the lane is idle, one with LINK_RESET set while the lane works
     on a burst. An accepted run before them leaves a pass in MBIST_RESULT, which a
     refused start must keep."""
-    case = Case('mbist_refuse', 113, period)
+    case = Case('mbist_refuse', 113, period, survivors)
     case.start()
     lo, hi = case.classes()
     case.write(ADDR_CLASS_LO, lo)
@@ -736,13 +774,13 @@ def case_mbist_refuse(period):
 MBIST_FIRST_FRAME = 500
 
 
-def case_mbist_restart(period):
+def case_mbist_restart(period, survivors):
     """An accepted start with LINK_RESET cleared during the run and frames every 5 us,
     which the run discards. The frame after the run starts as early as the model
     knows the run to be over, so that its samples are written into u_win0 within a
     few dozen cycles of MBIST_BUSY falling. Every channel restarts with that sample
     as the first of a fresh window, and the commands of two windows each follow."""
-    case = Case('mbist_restart', 114, period)
+    case = Case('mbist_restart', 114, period, survivors)
     case.start()
     lo, hi = case.classes()
     case.write(ADDR_CLASS_LO, lo)
@@ -790,8 +828,8 @@ def case_mbist_restart(period):
     return case
 
 
-def case_reset_core(period):
-    case = Case('reset_core', 107, period)
+def case_reset_core(period, survivors):
+    case = Case('reset_core', 107, period, survivors)
     case.start()
     lo, hi = case.classes()
     case.write(ADDR_CLASS_LO, lo)
@@ -907,11 +945,14 @@ def reset_core_together(case):
         case.spi_wait()
 
 
-def case_reset_link(period):
-    case = Case('reset_link', 108, period)
+def case_reset_link(period, survivors):
+    case = Case('reset_link', 108, period, survivors)
     case.start()
     case.active = ALL
-    for _ in range(37):
+    for k in range(37):
+        # The burst of eight survivors outlasts the 17 frames before the cut
+        if k == 36 and survivors > 4:
+            case.wait_all()
         case.tick()
     case.comment('cut')
     case.lead(100)
@@ -985,11 +1026,13 @@ def reset_link_sweep(case):
 # spi_cs_n falls this long before edge 1 of a transfer, unless a case sets it
 SPI_CS_LEAD = 50.0
 
-# spi_cs_n falls this long before edge 1 of the write that sets LINK_RESET in the
-# command sweep. 67 ns modulo one link cycle puts edge 40 4.3 ns after a rising link
-# edge, so that LINK_RESET lands 2 to 4 clk periods later inside the next link cycle.
-# The whole gap outlasts the lane's work on the sweep windows.
-SWEEP_GAP = 67 + 300 * int(LINK_NS)
+def sweep_gap(case, rounds=1):
+    """ns by which spi_cs_n falls before edge 1 of the write that sets LINK_RESET in
+    the command sweep. 67 ns modulo one link cycle puts edge 40 4.3 ns after a rising
+    link edge, so that LINK_RESET lands 2 to 4 clk periods later inside the next link
+    cycle. The whole gap outlasts the lane's work on the sweep windows: 6 us for each
+    'rounds' at four survivors, twice that above four."""
+    return 67 + rounds * math.ceil(case.survivors / 4) * 300 * int(LINK_NS)
 
 
 def release_lead():
@@ -1015,7 +1058,7 @@ def reset_command_sweep(case):
     for offset in range(-1, 13):
         data = case.frame_bytes(pair, pair)
         case.n += 1
-        case.ops.append(('link_reset_on_command', data, offset, SWEEP_GAP))
+        case.ops.append(('link_reset_on_command', data, offset, sweep_gap(case)))
         case.spi_wait()
         case.read(ADDR_STATUS)
         case.spi_wait()
@@ -1028,12 +1071,7 @@ def reset_command_sweep(case):
         case.spi_wait()
 
 
-# spi_cs_n falls this long before edge 1 of the write in a step of the dropped
-# section whose frame closes three to five windows: the lane needs longer for them
-SWEEP_GAP_LONG = SWEEP_GAP + 300 * int(LINK_NS)
-
-
-def dropped_step(case, mask, offset, gap=SWEEP_GAP, transfer='set'):
+def dropped_step(case, mask, offset, gap=None, transfer='set'):
     """A frame that closes a window on each channel of 'mask' while a write, issued
     before it, waits in the SPI thread. The link clock stops after the frame, so that
     the commands wait in the command FIFO and cmd_builder, and restarts so that the
@@ -1042,18 +1080,18 @@ def dropped_step(case, mask, offset, gap=SWEEP_GAP, transfer='set'):
     data = case.frame_bytes(mask, mask)
     case.active = mask
     case.n += 1
-    case.ops.append(('link_reset_on_command', data, offset, gap, transfer))
+    case.ops.append(('link_reset_on_command', data, offset, gap or sweep_gap(case), transfer))
     case.spi_wait()
 
 
-def stopped_step(case, mask, edges, gap=SWEEP_GAP):
+def stopped_step(case, mask, edges, gap=None):
     """A frame that closes a window on each channel of 'mask', as in dropped_step. The
     link clock restarts for 'edges' rising edges and stops again until after the write
     has taken effect."""
     data = case.frame_bytes(mask, mask)
     case.active = mask
     case.n += 1
-    case.ops.append(('link_reset_on_stop', data, edges, gap))
+    case.ops.append(('link_reset_on_stop', data, edges, gap or sweep_gap(case)))
     case.spi_wait()
 
 
@@ -1096,7 +1134,7 @@ def reset_link_fall(case):
         data = case.frame_bytes(1 << 13, 1 << 13)
         case.active = 1 << 13
         case.n += 1
-        case.ops.append(('link_reset_on_command', data, offset, SWEEP_GAP + shift))
+        case.ops.append(('link_reset_on_command', data, offset, sweep_gap(case) + shift))
         case.read(ADDR_STATUS)
         case.write(ADDR_STATUS, 1 << 6)
         case.write(ADDR_CONTROL, 0)
@@ -1173,7 +1211,7 @@ def reset_link_dropped(case):
     # the second waits in the output register and the third in the FIFO: set. The
     # bit is left set for the next step.
     case.comment('three')
-    dropped_step(case, 0x7 << 14, 12, gap=SWEEP_GAP_LONG)
+    dropped_step(case, 0x7 << 14, 12, gap=sweep_gap(case, 2))
     case.read(ADDR_STATUS)
     case.spi_wait()
     case.irq()
@@ -1187,7 +1225,7 @@ def reset_link_dropped(case):
     case.write(ADDR_STATUS, 1 << 6)
     case.spi_wait()
     case.irq()
-    dropped_step(case, 0xF << 17, -2, gap=SWEEP_GAP_LONG)
+    dropped_step(case, 0xF << 17, -2, gap=sweep_gap(case, 2))
     case.read(ADDR_STATUS)
     case.spi_wait()
     case.irq()
@@ -1202,7 +1240,7 @@ def reset_link_dropped(case):
     # Five commands, channels 21 to 25: four in the FIFO and the fifth held by
     # cmd_builder at the set edge
     case.comment('five')
-    dropped_step(case, 0x1F << 21, -2, gap=SWEEP_GAP_LONG)
+    dropped_step(case, 0x1F << 21, -2, gap=sweep_gap(case, 2))
     case.read(ADDR_STATUS)
     case.write(ADDR_STATUS, 1 << 6)
     case.spi_wait()
@@ -1212,7 +1250,7 @@ def reset_link_dropped(case):
     # third still in the FIFO, and the bit cleared in the transfer just after the
     # CONTROL write
     case.comment('clear')
-    dropped_step(case, 0x7 << 26, 1, gap=SWEEP_GAP_LONG)
+    dropped_step(case, 0x7 << 26, 1, gap=sweep_gap(case, 2))
     case.write(ADDR_STATUS, 1 << 6)
     case.read(ADDR_STATUS)
     case.spi_wait()
@@ -1297,7 +1335,7 @@ def reset_link_forming(case):
     case.n += 1
     clk = case.period
     step = forming_step(clk)
-    earliest, latest = forming_bounds(survivors_from_package(), data, clk)
+    earliest, latest = forming_bounds(case.survivors, data, clk)
 
     # Edge 40 against the start of the frame's last byte cycle, the write being issued
     # at the frame's start. The set edge lies 2 to 4 clk periods after edge 40.
@@ -1323,8 +1361,8 @@ def reset_link_forming(case):
     case.ops.append(('forming_check',))
 
 
-def case_reset_spi(period):
-    case = Case('reset_spi', 109, period)
+def case_reset_spi(period, survivors):
+    case = Case('reset_spi', 109, period, survivors)
     case.start()
     lo, hi = case.classes()
     case.write(ADDR_CLASS_LO, lo, fast=True)
@@ -1379,8 +1417,8 @@ def reset_spi_sweep(case):
     case.spi_wait()
 
 
-def case_coast(period):
-    case = Case('coast', 110, period)
+def case_coast(period, survivors):
+    case = Case('coast', 110, period, survivors)
     case.start()
     lo, hi = case.classes()
     case.write(ADDR_CLASS_LO, lo)
@@ -1405,16 +1443,98 @@ def case_coast(period):
         case.tick()
 
     # Windows 6 to 36 of each tracked channel are coasted one-epoch windows, so
-    # that the bits decided from window 32 on come from the full windows 1 to 5
+    # that the bits decided from window 32 on come from the full windows 1 to 5.
+    # Their frames are spaced by the lane's work on four coasted windows.
     for _ in range(31):
-        case.tick(close=tracked, step=3 * FRAME_STEP // 2)
+        case.tick(close=tracked, step=3 * FRAME_STEP * survivors // 8)
+    if survivors == 8:
+        coast_nibble7(case, tracked)
+        coast_adjacent(case, tracked)
     case.finish()
     return case
 
 
-def case_active(period):
+def coast_align(case, channels):
+    """One-epoch windows on 'channels' until the next window starts on the 20-epoch grid"""
+    while case.n % EPOCHS != 0:
+        case.tick(close=channels, step=3 * FRAME_STEP * case.survivors // 8)
+
+
+def coast_nibble7(case, tracked):
+    """Channel 31 restarts with data bits 1, 1, 1 and the carrier at phase 0, so the
+    best branch is b1, then b3 (parent 1), then b7 (parent 3) at index 7. The 31
+    coasted one-epoch windows that follow keep the best at index 7, and the walk of
+    the last of them ends on nibble 7 of the third window's word (bits 31:28). Its
+    parents are read from context word 511 ({bank 1, channel 31, index 7}) in every
+    second window."""
+    case.comment('nibble7')
+    coast_align(case, tracked)
+    signal = case.signals[31]
+    signal.amplitude = NOISE * math.sqrt(2.0 * 10.0 ** 5.0 * 0.001)
+    signal.freq = signal.rate = 0.0
+    signal.phase = 0.0
+    first = (case.n - signal.grid) // EPOCHS
+    for window in range(3):
+        signal.bits[first + window] = 1
+    case.active = tracked | (1 << 31)
+    for _ in range(3 * EPOCHS):
+        case.tick()
+    for _ in range(31):
+        case.tick(close=tracked | (1 << 31), step=3 * FRAME_STEP * case.survivors // 8)
+    case.claims.append(nibble7_claim)
+
+
+def nibble7_claim(model):
+    commands = [c for c in model.commands if c.entry.channel == 31]
+    start = max(n for n, c in enumerate(commands) if c.entry.fresh)
+    section = commands[start:start + 34]
+    third = section[2].outcome
+    if len(section) != 34 or third.best_index != 7 or third.word >> 28 != 0x7:
+        return 'channel 31: the third window does not keep its best branch b7 at index 7'
+    if any(c.outcome.best_index != 7 for c in section[3:]):
+        return 'channel 31: a coasted window moves the best entry off index 7'
+    last = section[33].outcome
+    if (last.bit_valid, last.bit, last.bit_erased) != (1, 1, 0):
+        return 'channel 31: the walk of window 34 does not decide bit 1 from nibble 7'
+    return None
+
+
+def coast_adjacent(case, tracked):
+    """A burst of 32 windows in which channels 17 and 18 close at count 20 without
+    their close bit and are coasted. Channel 16 (full, with a 32-window walk) ends
+    at the second branch turn of a round, so channel 19's first branch is due about
+    7 cycles after channel 16's last branch ends, while channels 16, 17 and 18 hold
+    the three window tags. Channel 20 starts fresh on zero samples, so its 14
+    branches from the parents at the lowest metric tie at the floor."""
+    case.comment('adjacent')
+    coast_align(case, tracked | (1 << 31))
+    for epoch in range(case.n, case.n + EPOCHS):
+        case.signals[20].overrides[epoch] = (0, 0)
+    coasted = (1 << 17) | (1 << 18)
+    for k in range(EPOCHS):
+        if k == EPOCHS - 1:
+            case.burst_mark(32)
+        case.tick(active=ALL, close=ALL & ~coasted if k == EPOCHS - 1 else 0)
+    case.wait_all()
+    case.claims.append(adjacent_claim)
+
+
+def adjacent_claim(model):
+    burst = model.commands[-32:]
+    kinds = [(c.entry.channel, c.entry.coast) for c in burst[16:20]]
+    if kinds != [(16, False), (17, True), (18, True), (19, False)]:
+        return f'adjacent burst: windows 16 to 19 are {kinds}'
+    if not burst[16].outcome.bit_valid:
+        return 'adjacent burst: channel 16 makes no walk'
+    zero = burst[20]
+    if zero.entry.channel != 20 or not zero.entry.fresh or zero.outcome.word != 0x76543210:
+        return 'adjacent burst: channel 20 does not keep branches 0 to 7 of its fresh window'
+    return None
+
+
+def case_active(period, survivors):
     grids = [random.Random(111).randrange(20) for _ in range(CHANNELS)]
-    case = Case('active', 111, period, grids=grids)
+    case = Case('active', 111, period, survivors, grids=grids)
     case.start()
     lo, hi = case.classes()
     case.write(ADDR_CLASS_LO, lo)
@@ -1456,8 +1576,8 @@ def case_active(period):
     return case
 
 
-def case_random(period):
-    case = Case('random', 112, period)
+def case_random(period, survivors):
+    case = Case('random', 112, period, survivors)
     case.start()
     rng = case.rng
     lo, hi = case.classes()
@@ -1519,12 +1639,12 @@ def grade_suffix(period):
     return f'_{round(1000.0 / period)}'
 
 
-def run_case(case, survivors):
-    model = Model(survivors, case.period)
+def run_case(case):
+    model = Model(case.survivors, case.period)
     try:
         stimulus, expect = model.run(case.ops)
     except CaseError as error:
-        raise SystemExit(f'{case.name} at {case.period} ns: {error}')
+        raise SystemExit(f'{case.name} at {case.period} ns, SURVIVORS = {case.survivors}: {error}')
     return stimulus, expect, model
 
 
@@ -1533,26 +1653,38 @@ def main():
     parser.add_argument('names', nargs='*', help='cases to write, all when none is given')
     parser.add_argument('--period', type=float, default=CLK_NS,
                         help=f'clk period of the speed grade in ns, {CLK_NS} when not given')
+    parser.add_argument('--survivors', type=int, default=survivors_from_package(),
+                        help='SURVIVORS of the part, the package default when not given')
     parser.add_argument('--out', default=os.path.join(ROOT, 'tests', 'cases'),
                         help='folder that receives the case folders, tests/cases when not given')
     args = parser.parse_args()
-    survivors = survivors_from_package()
+    if not 4 <= args.survivors <= 8:
+        parser.error('SURVIVORS must be 4 to 8')
+
+    # A part other than the package default writes every case as NAME_sN
+    default = survivors_from_package()
+    part = '' if args.survivors == default else f'_s{args.survivors}'
+    part_options = '' if args.survivors == default else f' --survivors {args.survivors}'
 
     for builder in CASES:
-        case = builder(args.period)
+        case = builder(args.period, args.survivors)
         if args.names and case.name not in args.names:
             continue
-        stimulus, expect, model = run_case(case, survivors)
-        name = case.name
-        options = ''
+        stimulus, expect, model = run_case(case)
+        for claim in case.claims:
+            failure = claim(model)
+            if failure:
+                raise SystemExit(f'{case.name} at {case.period} ns, SURVIVORS = {case.survivors}: {failure}')
+        name = case.name + part
+        options = part_options
 
         # Another grade writes only the cases that the period changes, into NAME_SUFFIX
         if args.period != CLK_NS:
-            if run_case(builder(CLK_NS), survivors)[:2] == (stimulus, expect):
+            if run_case(builder(CLK_NS, args.survivors))[:2] == (stimulus, expect):
                 print(f'{name:16s} the same at {CLK_NS} ns, shared')
                 continue
             name += grade_suffix(args.period)
-            options = f' --period {args.period}'
+            options += f' --period {args.period}'
 
         write_case(name, stimulus, expect, args.out, options)
         masked = sum(1 for c in model.sent() if c.mask != (1 << 96) - 1)

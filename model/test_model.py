@@ -12,7 +12,7 @@ from frames import crc16, build_command, build_frame, parse_frame
 from tracker import SINE, sin_cos, rotate, cordic, select_full, normalize, Context
 from tracker import ChannelTrack, WindowBuffer, METRIC_LOW, METRIC_HIGH, CaseError
 from registers import Registers, ADDR_ID, id_value
-from timing import Timeline, Span
+from timing import Timeline, Span, LaneTiming
 from baryte_model import Model, Command
 
 
@@ -100,6 +100,76 @@ def test_traceback_depth():
         assert outcome.bit_valid == 0
     outcome = track.process([None] * 20, True, False, 20, (0, 0, 0))
     assert (outcome.bit, outcome.bit_valid, outcome.bit_erased) == (0, 1, 1)
+
+
+def test_eight_fresh_ties():
+    # Fresh start at eight: b0 and b1 from survivor 0, b2 to b15 from the seven
+    # parents at the floor, h = 0 at L + 3 and h = 1 at L. b8 replaces b7 (index 7),
+    # b10 replaces b5 (index 5) and b12 replaces b3 (index 3). b14 only ties the
+    # worst entry, b12 at L + 3, and is not kept.
+    low = METRIC_LOW
+    metrics = [5, -5] + [low + 3 if b % 2 == 0 else low for b in range(2, 16)]
+    entries, best = select_full(metric_set(metrics), 8)
+    assert [b for b, _ in entries] == [0, 1, 2, 12, 4, 10, 6, 8]
+    assert best == 0
+    word = 0
+    for n, (branch, _) in enumerate(entries):
+        word |= branch << (4 * n)
+    assert word == 0x86A4C210
+    kept = [ctx for _, ctx in entries]
+    normalize(kept, best)
+    assert [c.metric for c in kept] == [0, -10] + [low] * 6
+
+    # Fourteen branches tied at the floor keep b0 to b7 in fill order
+    entries, best = select_full(metric_set([0, 0] + [low] * 14), 8)
+    assert [b for b, _ in entries] == list(range(8)) and best == 0
+
+
+def test_eight_coast_and_nibble7():
+    # A coasted window copies all eight survivors to their own indexes, and the
+    # best is the highest metric, here index 7
+    track = ChannelTrack(8)
+    track.contexts = [Context(phase=n << 24, metric=n - 7, history=0) for n in range(8)]
+    track.words = [0xE0000000] * 32
+    track.words[2] = 0x70000000
+    track.processed = 31
+    outcome = track.process([None] * 20, True, False, 20, (0x1000, 0x200, 0x10))
+    assert outcome.word == 0xECA86420
+    assert [c.history for c in track.contexts] == [1] * 8
+    assert outcome.best_index == 7
+
+    # The walk stays on index 7 through the coasted words (nibble 0xE) and ends on
+    # nibble 7 of the oldest word (trace 2), 0x7: parent 3, hypothesis 1
+    assert (outcome.bit, outcome.bit_valid, outcome.bit_erased) == (1, 1, 0)
+    assert id_value(8) == 0x42540408
+
+
+def test_eight_tags():
+    # Three tags at eight survivors, freed when the command has been formed. A full,
+    # B and C coasted, D full, from an idle lane: A's last branch issues at 205 and
+    # its formation comes no earlier than 205 + 200 + 64 = 469. D's first branch
+    # takes the slot of B6 at 402 + 200, so its eleventh (D10) follows at 802.
+    close = Span(0.0, 0.0)
+    lane = LaneTiming(Timeline(), 8, 8.5)
+    assert lane.sets == 3
+    a = lane.push(1, 0, 16, close, True)
+    lane.push(2, 0, 8, close, False)
+    lane.push(3, 0, 8, close, False)
+    lane.push(4, 0, 16, close, False)
+    assert a.formed.lo == 469 * 8.5
+    assert lane.issues[-6].lo == 802 * 8.5
+
+    # After one full window A's last branch issues at 601, at the second turn of its
+    # round, and D0 is due at 808. It waits for A's tag until 601 + 200 + 64 = 865,
+    # so D10 follows at 1065 instead of 1008.
+    lane = LaneTiming(Timeline(), 8, 8.5)
+    lane.push(0, 0, 16, close, False)
+    a = lane.push(1, 0, 16, close, True)
+    lane.push(2, 0, 8, close, False)
+    lane.push(3, 0, 8, close, False)
+    lane.push(4, 0, 16, close, False)
+    assert a.formed.lo == 865 * 8.5
+    assert lane.issues[-6].lo == 1065 * 8.5
 
 
 def frame(buffer, epoch, active, close, good=True, held=None):
@@ -306,7 +376,7 @@ def test_period():
 TESTS = [test_crc, test_frame_fields, test_table_and_rotate, test_cordic, test_selection_ties,
          test_metric_saturation, test_coast_keeps_tracks, test_traceback_depth, test_window_rules,
          test_close_into_held_side, test_id, test_set_edge_count, test_beat, test_forming_check,
-         test_period]
+         test_period, test_eight_fresh_ties, test_eight_coast_and_nibble7, test_eight_tags]
 
 if __name__ == '__main__':
     failed = 0

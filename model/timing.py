@@ -123,9 +123,10 @@ class LaneTiming:
         if previous is not None:
             ready_lo = max(ready_lo, previous.seldone.lo)
             ready_hi = max(ready_hi, previous.seldone.hi + READY_SLACK * clk)
+        # A tag is freed when its window's command has been formed
         if len(self.recent) == self.sets:
-            ready_lo = max(ready_lo, self.recent[0].seldone.lo)
-            ready_hi = max(ready_hi, self.recent[0].seldone.hi + READY_SLACK * clk)
+            ready_lo = max(ready_lo, self.recent[0].formed.lo)
+            ready_hi = max(ready_hi, self.recent[0].formed.hi + READY_SLACK * clk)
         if self.last_issue is not None:
             ready_lo = max(ready_lo, self.last_issue.lo + clk)
             ready_hi = max(ready_hi, self.last_issue.hi + clk)
