@@ -10,12 +10,15 @@ source $flow_dir/$design_scripts/clocks.tcl
 # target. Sign-off read setup 45 ps below the flow on an earlier routed layout.
 # The hold target is the worst flow-to-sign-off erosion of an endpoint plus the
 # worst shift of one when this stage reroutes its nets, and the stage stops if
-# an endpoint ends below the first (specification, section 15.4).
+# an endpoint ends below the first (specification, section 15.4). A part's
+# settings may set a floor from the erosion measured on its own layout.
 set eco_setup_trigger 0.100
 set eco_setup_target  0.150
 set eco_hold_trigger  0.065
 set eco_hold_target   0.065
-set eco_hold_floor    0.045
+if {![info exists eco_hold_floor]} {
+  set eco_hold_floor  0.045
+}
 
 # Routed database
 set ::clock_tree_built 1
