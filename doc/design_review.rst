@@ -464,3 +464,76 @@ listed in the following table.
        leaves them out by the command's rule
      - A ``--only drc`` run with the extra rules on the 4.0 final GDS, and the drc
        item of the 4.0 ``make signoff`` run
+
+9. Review of the derivative Baryte-TRK8
+=======================================
+
+9.1 Plan
+--------
+
+The derivative's design was reviewed before the work began, by one reviewer who
+had only the requirements and the derivative's architecture. Two findings rested
+in part on text that the built design had already settled, since the erased
+history is a context word (``u_ctx4``) and a window issues only after its
+channel's previous window has finished selection. Their remaining parts were fixed
+with the other two findings. The reviewer also checked the burst of 52 rounds of
+200 cycles, the context and traceback addresses with eight full nibbles, three
+tags between full windows, the tie order of a fresh start's 14 tied branches and
+the method for burst power and IR drop, and found no fault in them. The findings
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - X1
+     - medium
+     - The added size and the chain lengths were taken from run 001, whose RTL
+       predates the reworked window buffer, gain banks and clock gates (43,518
+       cells at 4 against 34,622 for 3.0), so its figures do not size the
+       derivative
+     - No register bank is added for the erased history. The added registers are
+       the kept-set entries, and the cell count, flip-flops and chain lengths are
+       taken from the first synthesis of the current RTL at 8 (specification
+       16.8, 16.9)
+     - Run 034 (36,597 cells, 195 flip-flops added, chains of 960 or 961), and the
+       scan check's chain lengths on the derivative
+   * - X2
+     - medium
+     - The added cells take utilization past 53.5%, so the core must grow. Macros
+       flush with the core edge, the northeast keep-out, the ring and the straps
+       kept at 4.0's coordinates would leave a strip of the keep-out open to cells
+       and to routing on Metal1 to Metal5
+     - The core is derived at 53.0%, square and centred in the same die, and
+       macros, keep-out, ring and grid are placed on it by the same queries, so
+       each moves with its core edge (specification 16.8)
+     - Run 034 (53.67% of 4.0's core, then 528 x 4,158 sites at 53.06%), the
+       derivative's layout run 036, and the floorplan check on the derivative in
+       CI and in ``make signoff``
+   * - X3
+     - medium
+     - A window that closes early behind the burst waits for its channel's burst
+       window, the last of the burst, and the channel's samples are dropped until
+       that window's side is released, about 16 frames at 5 us against about 7 at
+       four survivors
+     - The specification derives the keep-up margin at 8 (11.6 us against 20
+       frames at 5 us) and states the outcome of an early close behind a burst
+       (specification 16.7, interface specification section 10)
+     - ``overrun_s8`` (run 035): 16 frames of channel 31 dropped, the next window
+       coasted with ``OVERRUN``, the command count as expected
+   * - X4
+     - low
+     - A full window, two coasted windows and a full window in a row need a fourth
+       tag, so two slots wait for some turns, and a workload without adjacent
+       coasted windows never shows the stall
+     - The specification states the stall and its measured figures. Three tags are
+       kept, and a fourth is added only if a case shows a need (specification
+       16.3)
+     - ``coast_s8`` and ``make hazards`` (run 035): 11 idle slot turns, a 50-cycle
+       wait for a tag, burst 10,112 of 11,760 cycles. ``make hazards-bad`` fails
+       on the edited logs

@@ -16,7 +16,9 @@ the forwarded clock as it leaves its pad. A host processor owns the SPI port and
 ``irq``. ``test_mode``, ``scan_en`` and ``scan_in`` are tied low on the board and
 driven only by a tester. Baryte is the only device on its SPI bus, because
 ``spi_miso`` is always driven. The pad ring, with each pad's side, position, cell
-and bond pad centre, is given in the Baryte-TRK pad order document.
+and bond pad centre, is given in the Baryte-TRK pad order document. The derivative
+Baryte-TRK8 of release 5.0 is pin compatible and is connected in the same way
+(section 10).
 
 2. Supplies
 ===========
@@ -56,8 +58,8 @@ Release   Grade       Burst power  Drop VDD / VSS     Drop at 1.25 x
 1.0, 1.1  117.6 MHz   75.9 mW      0.456% / 0.388%    0.571% / 0.485%
 ========  ==========  ===========  =================  ======================
 
-A board supply sized for release 1.0 serves every later part, since revisions 3.0,
-3.1 and 4.0 draw less in both grades. Release 2.0 at 125 MHz draws 2.5 mW more than that.
+A board supply sized for release 1.0 serves every later release of Baryte-TRK,
+since revisions 3.0, 3.1 and 4.0 draw less in both grades. Release 2.0 at 125 MHz draws 2.5 mW more than that.
 
 3. Clocks
 =========
@@ -77,7 +79,8 @@ Pad                 Source                 Frequency     Use
 
 Both speed grades are one layout, built for ``clk`` at 8.0 ns, and each part is
 judged by the sign-off of its grade. A part of the 117.6 MHz grade takes ``clk`` at
-117.6 MHz, and a part of the 125 MHz grade at up to 125 MHz. ``clk`` and
+117.6 MHz, and a part of the 125 MHz grade at up to 125 MHz. Baryte-TRK8 is sold
+in the 117.6 MHz grade only and takes ``clk`` at 117.6 MHz. ``clk`` and
 ``link_in_clk`` must run while ``rst_n`` is low. ``link_in_clk`` may stop between
 frames, and the command path then holds back the lane (interface
 specification, section 4).
@@ -123,6 +126,11 @@ ID                          A clear ``COMMAND_DROPPED`` after ``LINK_RESET`` mea
                             left whole up to 3 ``clk`` periods before the set edge
 ==========================  ===============================================================
 
+Baryte-TRK8 reads 0x42540408 and falls under the last row. Bits 3:0 of the same
+ID tell Baryte-TRK (4) from Baryte-TRK8 (8), and a host that serves both parts
+takes the burst time and the outcome of an early close behind a burst from them
+(section 10).
+
 A set bit means in every revision that one or more commands may be lost. The
 correlator sees a command that was cut off as shorter than 12 bytes.
 
@@ -146,7 +154,9 @@ within 45 ns of the rising ``spi_sclk`` edge and ``spi_miso`` is valid within
 
 The chip has eight scan chains of 936 registers between ``scan_in[7:0]``
 and ``scan_out[7:0]``. Every register but the first stage of each synchronizer is
-on a chain. A tester enters scan as follows.
+on a chain. Baryte-TRK8 has the same chains with 960 or 961 registers each, so it
+shifts 961 cycles a pattern (Baryte-TRK specification, section 16.9). A tester
+enters scan as follows.
 
 1. Drive ``test_mode`` high. The link and SPI registers move onto ``clk`` through
    the test clock multiplexers, and the reset synchronizers are bypassed, so
@@ -239,13 +249,13 @@ with the asynchronous pads bounded at 8.0 ns, serve both grades.
 
 The revisions are told apart by ID (address 0x00), as given in the following
 table. Bits 31:8 name the chip and its base layers, bits 7:4 the metal revision,
-and bits 3:0 ``SURVIVORS``. The metal revision restarts at 0 with new base layers,
+and bits 3:0 ``SURVIVORS``, which is 4 up to release 4.0 and 8 in release 5.0. The metal revision restarts at 0 with new base layers,
 so a host reads the whole ID. A host that read bits 7:4 alone would take revisions
 2.0, 3.0 and 4.0 for release 1.0, and 3.1 for 1.1 (interface specification,
 section 4.2).
 
 ========  ==============  ===============  ================================================
-Release   Metal revision  ID at 4 surv.    Behaviour
+Release   Metal revision  ID               Behaviour
 ========  ==============  ===============  ================================================
 1.0       0               0x42540104       ``LINK_RESET`` drops waiting commands without
                                            ``COMMAND_DROPPED`` (erratum)
@@ -258,6 +268,8 @@ Release   Metal revision  ID at 4 surv.    Behaviour
 3.1       1               0x42540314       As 3.0, and ``COMMAND_DROPPED`` also set for a
                                            command in the output register or on the pins
 4.0       0               0x42540404       As 3.1, on new base layers
+5.0       0               0x42540408       Baryte-TRK8: as 4.0 with eight survivors, on
+                                           new base layers, 117.6 MHz only
 ========  ==============  ===============  ================================================
 
 Release 1.1 is a metal-only change of release 1.0. The base layers, the placement,
@@ -275,6 +287,18 @@ the logic of revision 3.1 on the core, pad ring, pad order and die of revision 3
 Its abstract's pins equal those of 3.0 (``make abstract-pins``), so it is pin
 compatible with every earlier release, with the same supplies and pin timing
 requirements.
+
+Release 5.0 is the derivative Baryte-TRK8, built from the sources of revision 4.0
+with eight survivors per channel on new base layers. It keeps the die, pad ring,
+pad order, pins, supplies, clocks, modes, registers and frame and command formats
+of revision 4.0, and it is sold at 117.6 MHz only. Its core is sized again for the
+added selection logic, 11.52 um wider and 11.34 um taller and centred in the same
+die, and the keep-out stays the 300 x 300 um northeast corner of that core
+(Baryte-TRK specification, section 16.8). The host reads its ID as for every
+revision (section 4). On Baryte-TRK8 the burst in which all 32 windows close
+takes 10,474 ``clk`` cycles, about 89 us, against the same limit of 11,760, and a
+window closed early just behind a burst makes its channel drop about 16 frames at
+5 us with ``OVERRUN`` (interface specification, section 10).
 
 The GDS of releases 1.0 to 3.1 carries a fault of the fill. Its GatPoly fill ends
 on the edges of the Activ fill and breaks the kit's rule GFil.j, which only the

@@ -14,7 +14,8 @@ on an 8-bit link with a forwarded clock, and returns one command for every close
 window on a second 8-bit link clocked by the same clock. A host configures it and
 reads its status over SPI. This document gives everything that is seen at the
 ports and registers. The arithmetic behind each command is in the Baryte-TRK
-specification, sections 4 to 6.
+specification, sections 4 to 6. The derivative Baryte-TRK8 has the same ports,
+formats and registers and differs as given in section 10.
 
 2. Ports
 ========
@@ -313,8 +314,12 @@ metal-only change of revision 3.0, reports them as well, and so does revision 4.
 
 The metal revision in bits 7:4 restarts at 0 with each new set of base layers,
 so a host reads the whole ID (section 5.2). A host that read bits 7:4 alone would
-take revisions 2.0, 3.0 and 4.0 for 1.0, and 3.1 for 1.1. The revisions are told
-apart as given in the following table, with ``SURVIVORS`` at 4.
+take revisions 2.0, 3.0 and 4.0 for 1.0, and 3.1 for 1.1. Release 5.0, the
+derivative Baryte-TRK8, has the logic of revision 4.0 with ``SURVIVORS`` at 8. Its
+ID differs from that of 4.0 in bits 3:0 only, and every rule of section 4 that
+names revision 4.0 holds for it. The revisions are told apart as given in the
+following table, with ``SURVIVORS`` at 4 up to revision 4.0 and at 8 in release
+5.0.
 
 ========  =============  ==========  ========================  ==========================
 Revision  ID bits 31:4   ID          ``LINK_RESET`` with       ``LINK_RESET`` with a
@@ -330,6 +335,7 @@ Revision  ID bits 31:4   ID          ``LINK_RESET`` with       ``LINK_RESET`` wi
 3.0       0x4254030      0x42540304  Set (section 4.1)         Not set by it (erratum)
 3.1       0x4254031      0x42540314  Set (section 4.1)         Set (section 4.1)
 4.0       0x4254040      0x42540404  Set (section 4.1)         Set (section 4.1)
+5.0       0x4254040      0x42540408  Set (section 4.1)         Set (section 4.1)
 ========  =============  ==========  ========================  ==========================
 
 5. SPI register port
@@ -372,7 +378,8 @@ layers (0x425401 in revisions 1.0 and 1.1, 0x425402 in revision 2.0, 0x425403 in
 revisions 3.0 and 3.1, 0x425404 in revision 4.0), bits 7:4 give the metal
 revision, which restarts at 0 with new base layers (1 in revision 3.1, 0 in
 revisions 3.0 and 4.0), and bits 3:0 give ``SURVIVORS``, so ID reads 0x42540404 in
-revision 4.0 at ``SURVIVORS`` = 4. A revision is known only from the whole ID
+revision 4.0 at ``SURVIVORS`` = 4 and 0x42540408 in Baryte-TRK8, release 5.0, at
+``SURVIVORS`` = 8 (section 10). A revision is known only from the whole ID
 (section 4.2).
 
 =======  ===============  ======  ============  ==================================================
@@ -380,7 +387,7 @@ Addr     Name             Access  Reset         Content
 =======  ===============  ======  ============  ==================================================
 0x00     ID               RO      see content   Bits 3:0 ``SURVIVORS``, bits 7:4 metal
                                                 revision, bits 31:8 0x425404: 0x42540400+S
-                                                in revision 4.0
+                                                in revision 4.0 and release 5.0
 0x01     CONTROL          RW      0             Bit 0 ``LINK_RESET``
 0x02     ACTION           WO      none          Bit 0 ``MBIST_START``, bit 1 ``GAIN_COMMIT``,
                                                 reads 0
@@ -570,4 +577,43 @@ one frame, repeatedly, and prints three figures. ``FIGURE burst_cycles N`` count
 ``clk`` cycles from the last byte of the frame that closes all 32 windows at the
 pins to the last command byte at the pins. ``FIGURE burst_start_ns`` and
 ``FIGURE burst_end_ns`` bound one such burst in simulation time and give the
-window for power. The limit for ``burst_cycles`` is 11,760 in both speed grades.
+window for power. The limit for ``burst_cycles`` is 11,760 in both speed grades
+and for Baryte-TRK8.
+
+10. Baryte-TRK8
+===============
+
+Baryte-TRK8 is release 5.0, a derivative of revision 4.0 that keeps eight
+survivors per channel instead of four. It is sold at 117.6 MHz only, with ``clk``
+at 8.5 ns. Its ports, pad order, frame and command formats, registers, resets,
+contention rules and port timing are those of revision 4.0, and so is every rule
+of sections 2 to 9 unless this section gives another figure.
+
+ID reads 0x42540408. Bits 31:4 are those of revision 4.0 (0x4254040) and bits 3:0
+give ``SURVIVORS`` = 8. A host reads the whole ID once after ``rst_n``. Bits 31:4
+give the revision and its rules, which are the same for both parts, and bits 3:0
+tell Baryte-TRK (4) from Baryte-TRK8 (8). A host that serves both parts takes the
+burst time and the outcome of an early close below from bits 3:0.
+
+What a host sees differently on Baryte-TRK8 is given in the following table.
+
+==================================  ==========================  ==========================
+Item                                Baryte-TRK, revision 4.0    Baryte-TRK8, release 5.0
+==================================  ==========================  ==========================
+ID                                  0x42540404                  0x42540408
+``clk``                             117.6 MHz or 125 MHz        117.6 MHz
+``burst_cycles`` of the workload    5,274, about 45 us at       10,474, about 89 us at
+                                    8.5 ns                      8.5 ns
+Limit of ``burst_cycles``           11,760                      11,760
+==================================  ==========================  ==========================
+
+The commands of a burst in which all 32 windows close therefore arrive over about
+twice the time. Frames at least 5 us apart with windows of 20 epochs still never
+overrun (section 3.2), with about 12 us in hand. A close bit that ends a window
+early just behind a burst costs more samples than on Baryte-TRK. When all 32
+windows close at frame 0 and channel 31's next window is closed at frame 1 after
+one epoch, that channel's samples of frames 2 to 17 at 5 us, 16 frames, are
+dropped and ``OVERRUN`` is set in STATUS. The window that holds them is coasted,
+and its command has ``WINDOW_ERASED`` and ``OVERRUN`` set. Every close still gives
+one command. At four survivors about half as many frames are dropped. The figures
+are derived in the Baryte-TRK specification, sections 16.6 and 16.7.

@@ -50,7 +50,8 @@ both documents.
 ``SURVIVORS`` is a parameter of ``baryte_core``, set to 4 in this release because
 that value came nearest the first estimate of 31,000 cells. The planned size is the
 first synthesis at 4, corrected to 43,500 cells with buffers and ties. Every rule
-below holds for 4 to 8.
+below holds for 4 to 8. The derivative Baryte-TRK8 of release 5.0 is built from
+the same sources with ``SURVIVORS`` = 8 (section 16).
 
 The RTL of release 1.0 was frozen at its release, and release 1.1 was made as an
 ECO on its layout. Revision 2.0 changes the RTL in two places only, the change of
@@ -77,7 +78,11 @@ and so stays pin compatible. Its one layout is sold in two speed grades, with
 ``clk`` at 8.5 ns and at 8.0 ns. Revision 3.1 is a metal-only ECO of the 3.0 final
 layout in both grades (section 14). Revision 4.0 holds the change of 3.1 in its
 sources, has new base layers, and keeps the die, pad ring, pad order and pins
-(section 15). The releases are listed in the following table.
+(section 15). Release 5.0 adds the derivative Baryte-TRK8, built from the 4.0
+sources with eight survivors on base layers of its own. It keeps the die, pad
+ring, pad order and pins of 4.0 and is sold at 117.6 MHz only (section 16).
+Baryte-TRK itself stays at revision 4.0. The releases are listed in the following
+table.
 
 =======  ==============  ================================================================
 Release  Metal revision  Change
@@ -97,6 +102,8 @@ Release  Metal revision  Change
                          entry at its command's frame fall (section 14)
 4.0      0               New base layers with the change of 3.1 in the sources, ID bits
                          31:8 0x425404, hold buffers taken back (section 15)
+5.0      0               Derivative Baryte-TRK8 with ``SURVIVORS`` = 8, ID 0x42540408,
+                         117.6 MHz only, core sized again in the same die (section 16)
 =======  ==============  ================================================================
 
 From release 1.1 on ``gray_fifo`` gives its write side a flag, set while the write
@@ -668,7 +675,9 @@ windows close take ``ceil(64 x SURVIVORS / 10) x 200`` cycles: 7,800 at 6 and
 10,400 at 8. After the last update about 160 cycles remain (pipeline drain, the last
 selection and write-out, a 32-word walk of one word a cycle, the command crossing
 and 12 bytes on the link). The burst so takes about 7,960 cycles at 6 (68% of
-11,760) and 10,560 at 8 (90%). Coasted windows have half the branches and take less.
+11,760). At 8 the workload case measures 10,474 cycles (89.1%, run 035), 74 more
+than the updates (section 16.6). Coasted windows have half the branches and take
+less.
 The testbench measures the figure (interface specification, section 9). The limit
 of 11,760 cycles holds in both speed grades, 100 us at 8.5 ns and 94.08 us at
 8.0 ns.
@@ -1210,3 +1219,258 @@ The kit's extra DRC rules judge the 4.0 final GDS in both grades. The setting
 stands in each grade's configuration, since an included file cannot be
 overridden. A release run of over 10,000 cells leaves the extra rules out by the
 command's own rule, so their verdict comes from the ordinary sign-off run.
+
+
+16. Derivative Baryte-TRK8
+==========================
+
+Baryte-TRK8 is a second part built from the sources of revision 4.0 with
+``SURVIVORS`` = 8, so a full window has 16 branches per channel. It is release
+5.0, its ID reads 0x42540408, and it is sold in the 117.6 MHz grade only, with
+``clk`` at 8.5 ns. The die, pad ring, pad order, pins, the nine SRAMs, the clocks,
+the modes, every register and the frame and command formats are those of revision
+4.0, so the part is pin compatible with every earlier release. The rules of
+sections 1 to 15 that are written for any ``SURVIVORS`` hold at 8 as stated there.
+Baryte-TRK is built from the same sources at the package default of 4, and its
+synthesis netlist is byte for byte that of release 4.0 (run 034).
+
+16.1 Part and build
+-------------------
+
+``SURVIVORS`` is chosen for each part at the top of the build. The package default
+stays 4, and the macro ``BARYTE_SURVIVORS`` overrides it. The derivative's design
+description, ``design8.json``, sets the macro to 8. ``make PART=baryte8`` builds
+the part in a build folder of its own, with the layout settings of
+``flow/baryte8`` over the stage scripts of Baryte-TRK, and ``make signoff`` builds
+both parts and runs the sign-off of ``baryte``, ``baryte_125`` and ``baryte8``.
+The model takes the survivor count of the part (``gen_cases.py --survivors 8``)
+and writes every case of the derivative as ``tests/cases/NAME_s8``, which the
+testbench runs unchanged. The derivative's sign-off configuration is
+``signoff/baryte8.toml``.
+
+The parts differ in the items of the following table.
+
+=============================  ===============================  ==================
+Item                           Baryte-TRK                       Baryte-TRK8
+=============================  ===============================  ==================
+Release                        4.0                              5.0
+``SURVIVORS``                  4                                8
+ID                             0x42540404                       0x42540408
+Speed grades                   117.6 MHz and 125 MHz            117.6 MHz
+Branches of a full window      8                                16
+Kept sets                      4                                3
+Window tags                    4                                3
+Design description             ``design.json``,                 ``design8.json``
+                               ``design_125.json``
+Cases                          ``NAME``, ``NAME_125``           ``NAME_s8``
+Core rows x sites              525 x 4,134                      528 x 4,158
+Scan chain length              936                              960 or 961
+=============================  ===============================  ==================
+
+16.2 Kept sets
+--------------
+
+Each of the three kept sets holds 8 entries, and the insertion rule of section 6.2
+is unchanged. Branches finish in issue order, at most one a cycle, and a set takes
+each branch in the cycle in which it finishes. The arriving branch's 27-bit metric
+is compared with all eight entries and the worst entry is chosen in that cycle.
+This compare is the main logic that the derivative adds (run 034).
+
+16.3 Windows in flight
+----------------------
+
+A full window of 16 branches takes more than one round of the ten slots. The issue
+rule of section 6.1 holds: a window's branches issue only after the channel's
+previous window has finished selection, and only while a tag is free. Three tags
+are held at 8. Each is taken when its window leaves the ready queue and freed when
+its command has been formed. When full windows follow each other, the window three
+places back has formed its command some hundreds of cycles before the next
+window's first branch is due, and every slot stays busy. The workload case shows
+no idle slot turn in any of its three bursts (run 035).
+
+Two coasted windows in a row between full windows can stall the lane. Let A be a
+full window whose last branch issues at turn 0 to 3 of its round, B and C coasted
+windows of 8 branches, and D a full window. B and C take the next 16 turns, so D's
+first branch is due about 200 cycles after A's last branch issued. A forms its
+command no earlier than 264 cycles after that issue (run 035) and holds its tag
+until then, while B and C hold the other two. D waits for A's tag, and the two
+slots of D's first turns stay idle for about 5 to 6 turns each, about 60 cycles. A
+burst of coasted windows alone shows 4 idle turns. Each coasted window has 8
+branches fewer than a full one and saves 160 lane cycles, more than the stall
+costs, so a burst with coasted windows still ends before one of full windows.
+
+The idle slot turns measured on the RTL are given in the following table
+(run 035).
+
+==================  ==================================  ===================  ==============
+Case                Windows                             Idle slot turns      Burst (cycles)
+==================  ==================================  ===================  ==============
+``workload_s8``     32 full, three bursts               0                    10,474
+``coast_s8``        32 coasted                          4                    not marked
+``coast_s8``        Full, two coasted, full (channels   11 (slot 2: 6,       10,112
+                    16 to 19) in a marked burst         slot 3: 5)
+==================  ==================================  ===================  ==============
+
+In the marked burst channel 19 waits 50 cycles for channel 16's tag. Three tags
+are kept, because the burst with the stall ends within the deadline and earlier
+than the workload's burst, on which the keep-up margin of section 16.7 is taken. A
+fourth tag is added only if a case shows a need.
+
+16.4 Start state and ties
+-------------------------
+
+A fresh window starts from survivor 0 and seven survivors at the lowest metric
+(section 6.4), so its first selection ranks 16 branches of which 14 start from the
+floor. The floor branches of one hypothesis start from the same state and see the
+same samples, so they tie, and ties go to the lower branch number (section 6.2).
+With the floor branches of hypothesis 0 ahead of those of hypothesis 1, branches
+8, 10 and 12 replace branches 7, 5 and 3, and branch 14 only ties the worst entry
+and is not kept. On zero samples the two branches of survivor 0 tie with each
+other and the other 14 tie at the floor, so branches 0 to 7 are kept in fill
+order. A coasted window copies survivor n to index n with hypothesis 0, so nibble
+n of its decision word holds parent n. The resulting decision words are given in
+the following table.
+
+===========================================  ========================  ==============
+Window                                       Kept branches, index 0-7  Decision word
+===========================================  ========================  ==============
+Fresh, floor branches of hypothesis 0 ahead  0, 1, 2, 12, 4, 10, 6, 8  0x86A4C210
+Fresh on zero samples, 14 tied at the floor  0 to 7                    0x76543210
+Coasted                                      0 to 7, each from itself  0xECA86420
+===========================================  ========================  ==============
+
+The model's hand-computed checks hold the first and third words and the kept
+branches of the second. ``coast_s8`` reaches the second on channel 20 and the third
+in 426 of its 527 decision words, all of which equal the model's (run 035).
+
+16.5 Memories
+-------------
+
+At 8 the context and traceback memories are used in full. The context address
+{bank, channel[4:0], index[2:0]} takes all 512 words of each context SRAM, and word
+511 is {bank 1, channel 31, index 7}. A decision word holds eight nibbles with none
+unused, and nibble 7 (bits 31:28) holds the parent and hypothesis of index 7. Both
+are used only at 8. MBIST marches over every address of every SRAM in both parts,
+so each word that the derivative uses is tested. ``coast_s8`` reads context word
+511 128 times and writes it 124 times. It reads nibble 7 2,106 times, 33 of them
+at the last step of a walk, where the decided bit comes from nibble 7 (run 035).
+
+16.6 Burst
+----------
+
+The burst of section 10.2 issues 32 x 16 = 512 branches over the ten slots, so its
+updates take ceil(512 / 10) x 200 = 10,400 cycles, and the tail adds the last
+selection, the walk, the command crossing and the command bytes. The workload case
+measures 10,474 cycles of the 11,760 allowed (89.1%), which leaves 1,286 cycles in
+hand (run 035). Bursts with coasted windows take less, the stall of section 16.3
+included. The figures of both parts at 8.5 ns are given in the following table.
+
+==========================  ==================  ==================
+Item                        Baryte-TRK          Baryte-TRK8
+==========================  ==================  ==================
+Branches                    256                 512
+Rounds of ten slots         26                  52
+Updates (cycles)            5,200               10,400
+Measured burst (cycles)     5,274 (run 027)     10,474 (run 035)
+Share of 11,760 cycles      44.8%               89.1%
+==========================  ==================  ==================
+
+16.7 Keep-up
+------------
+
+A side is released at the lane's last fetch of its window (section 4.5). In the
+burst of the workload case the last fetch, which releases channel 31's side, comes
+88.4 us (about 10,400 cycles) after the last byte of the frame that closed the
+windows (run 035). A window spans 20 frames, 100 us at the fastest frame rate of
+5 us, so frames 5 us apart with windows of 20 epochs still never overrun, with
+11.6 us in hand. The first sample that is written to the released side, that of
+frame 21, comes 16.6 us after the release.
+
+An early close just behind a burst costs more frames than at 4. When all 32
+windows close at frame 0 and channel 31 closes again at frame 1 after one epoch,
+its new window is damaged and queues behind the burst. It issues only after
+channel 31's burst window, the last of the burst, has finished selection. From
+frame 2 on the channel writes the side of its burst window, which is released only
+at the lane's last fetch of that window, so the samples of frames 2 to 17 are
+dropped, 16 frames at 5 us. The window that holds them is coasted with ``OVERRUN``
+set, and every close still gives one command. ``overrun_s8`` covers the case (run
+035). At four survivors the burst is half as long and about half as many frames
+are dropped.
+
+16.8 Size and floorplan
+-----------------------
+
+No register bank is added for the erased history, which stays a context word
+(``u_ctx4``). Selection gains the entries of the 8-entry kept sets and the wider
+decision words, and loses one set of results, since ``SETS`` is 3 from 6
+survivors on. The scheduler loses one tag. The first synthesis of the current RTL
+at 8 gives the counts in the following table (run 034). The counts of run 001,
+taken on the first RTL, do not size the derivative.
+
+==================================  ===========  ===========  ========
+Count                               Baryte-TRK   Baryte-TRK8  Added
+==================================  ===========  ===========  ========
+All cells                           34,715       36,597       +1,882
+Logic (without buffers and ties)    33,236       35,045       +1,809
+Buffers                             1,403        1,476        +73
+Flip-flops                          7,506        7,701        +195
+==================================  ===========  ===========  ========
+
+Selection gains 214 flip-flops and the scheduler loses 19. The standard cells after
+scan swap come to 758,742 um2, which with the macros fill 53.67% of the core of
+revision 4.0, past the window of 53.0 +/- 0.5%. The core is therefore sized again
+by the rule of section 10.5 from a cell area of 2,113,498 um2:
+
+    side  = sqrt(2,113,498 um2 / 0.53) = 1,996.9 um
+    rows  = round(1,996.9 um / 3.78 um) = 528
+    sites = round(528 x 3.78 um / 0.48 um) = 4,158
+
+The figures are given in the following table (run 034).
+
+==========================================  ========================  ========================
+Item                                        Revision 4.0              Baryte-TRK8
+==========================================  ========================  ========================
+Core                                        1,984.32 x 1,984.50 um    1,995.84 x 1,995.84 um
+Rows x sites                                525 x 4,134               528 x 4,158
+Core origin                                 398.88, 396.90 um         393.12, 393.12 um
+Macros                                      1,354,756 um2             1,354,756 um2
+Standard cells after scan swap              732,921 um2 (3.0)         758,742 um2
+Utilization at the floorplan                53.02% (3.0)              53.06%
+Standard cells for 53.0 +/- 0.5%            712,633 to 752,011 um2    736,517 to 776,351 um2
+Die side                                    2,783 um                  2,783 um
+==========================================  ========================  ========================
+
+The origin is taken on the site and row grid nearest the die centre, so the core
+centre lies 0.46 um west and 0.46 um south of it. The core is 11.52 um wider and
+11.34 um taller than that of revision 4.0. Macros, the keep-out, the core ring and
+the supply grid are placed on the new core by the same queries as in Baryte-TRK,
+so each moves with the core edge that it is placed from. The keep-out stays the
+300 x 300 um northeast corner of the core. The macros keep their orientation, and
+their lower left corners in core coordinates are given in the following table.
+
+========  ======  ====================  ====================
+SRAM      Orient  Baryte-TRK (um)       Baryte-TRK8 (um)
+========  ======  ====================  ====================
+u_ctx0    R0      0.00, 1764.73         0.00, 1776.07
+u_ctx1    R0      725.49, 1764.73       725.49, 1776.07
+u_ctx2    R0      1298.83, 1404.96      1310.35, 1416.30
+u_ctx3    MX      1298.83, 1045.19      1310.35, 1056.53
+u_ctx4    R0      1298.83, 785.42       1310.35, 796.76
+u_win0    MX      0.00, 0.00            0.00, 0.00
+u_win1    MX      1199.84, 0.00         1211.36, 0.00
+u_tb1     MX      0.00, 331.34          0.00, 331.34
+u_tb0     R0      0.00, 691.11          0.00, 691.11
+========  ======  ====================  ====================
+
+The floorplan check holds the derivative to 53.0 +/- 0.5% as well, and runs on
+its placed design in CI and in ``make signoff``.
+
+16.9 Scan
+---------
+
+The added registers join the eight chains, which are stitched after the first
+global placement by the rule of section 15.3, with the registers of each clock
+gate in one run. The chains hold 960 or 961 registers, against 936 in Baryte-TRK,
+so a pattern takes 961 shift cycles at 25 MHz at most. The scan wire, the sum of
+the distances between consecutive links, is 284.9 mm against 313.9 mm in revision
+4.0 (run 034).

@@ -49,4 +49,6 @@ Run  Record                          Stage             WNS (ns)  TNS (ns)  Hold 
 031  031-full-drc-deck.rst           sign-off, drc     n/a       n/a       n/a     n/a       0    n/a
 032  032-release-4.0.rst             release, views    +0.563    0.000     +0.060  0         0    869,353 (cells)
 033  033-scan-wire-power.rst         power, scan       n/a       n/a       n/a     n/a       n/a  869,353 (cells)
+034  034-synthesis-at-8.rst          synthesis         n/a       n/a       n/a     n/a       n/a  n/a
+035  035-model-cases-at-8.rst        model, bench      n/a       n/a       n/a     n/a       n/a  n/a
 ===  ==============================  ================  ========  ========  ======  ========  ===  ===============
