@@ -145,12 +145,14 @@ signoff:
 	  grep -h '^SIGNOFF \|^own-checks: \|: FAIL' $(BUILD_DIR)/signoff/$(lastword $(subst :, ,$(entry))).log || true;) \
 	exit $$status
 
-# One grade of the part: its sign-off, then the own checks
-GRADE ?= $(firstword $(GRADES))
+# One grade of the part: its sign-off, then the own checks. The grades named
+# in SIGNOFF_RECORD renew their rows of runs/signoff.csv.
+GRADE          ?= $(firstword $(GRADES))
+SIGNOFF_RECORD ?=
 
 signoff-grade:
 	@status=0; \
-	signoff run signoff/$(GRADE).toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(GRADE).toml $(SIGNOFF_ARGS) $(if $(filter $(GRADE),$(SIGNOFF_RECORD)),--record) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(BUILD_DIR)/checks/$(GRADE) \
 	  IR_REPORT=$(BUILD_DIR)/signoff/$(GRADE)/report.json \
 	  CLK_PERIOD_NS=$(call design_period,$(DESIGN_$(GRADE))) || status=1; \
@@ -290,6 +292,16 @@ hold-breakdown: hold-buffers
 	  > $(HOLD_DIR)/timing_fast.log 2>&1 || { tail -5 $(HOLD_DIR)/timing_fast.log; exit 1; }
 	python3 scripts/hold_buffers.py $(HOLD_NETLIST) --timing $(HOLD_DIR)/timing_fast.txt --margin $(HOLD_MARGIN) \
 	  --report $(HOLD_DIR)/breakdown.txt
+
+# =============================================================================
+# Hand-off
+# =============================================================================
+
+# The views of both parts, each in its own build folder (PART=NAME
+# handoff-part builds one)
+.PHONY: handoff
+handoff:
+	@$(foreach part,$(PARTS),$(MAKE) --no-print-directory PART=$(part) handoff-part &&) true
 
 # =============================================================================
 # Scan wire and SRAM reach
