@@ -32,13 +32,13 @@ HANDOFF_TIMING   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_
 HANDOFF_SDC      := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/%.sdc) $(HANDOFF_SLOW_MODES:%=$(HANDOFF_DIR)/sdc/%_8p5.sdc)
 HANDOFF_VIEWS    := $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_LAYOUT) $(HANDOFF_TIMING) $(HANDOFF_SDC)
 
-.PHONY: handoff pad-order
+.PHONY: handoff-part pad-order
 
 # The sessions run one after another, within the thread budget
-.NOTPARALLEL: handoff
+.NOTPARALLEL: handoff-part
 
 # Every view must exist and hold data
-handoff: $(HANDOFF_VIEWS)
+handoff-part: $(HANDOFF_VIEWS)
 	@test -n "$(HANDOFF_MODES)" || { echo "handoff: no [[mode]] in $(SIGNOFF_TOML)"; exit 1; }
 	@missing=0; \
 	for view in $(HANDOFF_VIEWS); do \
