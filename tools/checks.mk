@@ -2,7 +2,8 @@
 # checks.mk : scan, MBIST, reset, figure and pad order checks
 # =============================================================================
 
-CHECKS_DIR      ?= $(BUILD_DIR)/checks
+# The derivative's checks go to a folder of their own
+CHECKS_DIR      ?= $(BUILD_DIR)/checks$(if $(CASE_SUFFIX),/$(LEVEL))
 CHECKS_THREADS  ?= 4
 FINAL_NETLIST   := $(LEVEL_DIR)/final/$(LEVEL).v
 
