@@ -123,24 +123,22 @@ placed-checks: $(PLACED_DEF)
 
 # The layouts of both parts, then the whole sign-off of every speed grade,
 # each followed by the project's own checks at its core clock period in a
-# folder of its own. The grades run side by side, each with its share of the
-# threads and its log in build/signoff/GRADE.log. Every one runs, and any
-# failure fails the target.
-SIGNOFF_ARGS ?= -j 5
+# folder of its own, with its log in build/signoff/GRADE.log. The grades run
+# one after another: three side by side ran out of the machine's memory. Every
+# one runs, and any failure fails the target.
+SIGNOFF_ARGS ?= -j 10
 SIGNOFF_GRADES := $(foreach part,$(PARTS),$(GRADES_$(part):%=$(part):%))
 
 .PHONY: signoff-grade
 signoff:
 	@$(foreach part,$(PARTS),$(MAKE) --no-print-directory PART=$(part) final &&) true
-	@status=0; pids=""; \
+	@status=0; \
 	$(foreach part,$(PARTS),$(MAKE) --no-print-directory PART=$(part) check-floorplan || status=1;) \
 	mkdir -p $(BUILD_DIR)/signoff; \
 	$(foreach entry,$(SIGNOFF_GRADES), \
 	  $(MAKE) --no-print-directory PART=$(firstword $(subst :, ,$(entry))) signoff-grade \
-	    GRADE=$(lastword $(subst :, ,$(entry))) > $(BUILD_DIR)/signoff/$(lastword $(subst :, ,$(entry))).log 2>&1 & \
-	  pids="$$pids $$!";) \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	$(foreach entry,$(SIGNOFF_GRADES), \
+	    GRADE=$(lastword $(subst :, ,$(entry))) > $(BUILD_DIR)/signoff/$(lastword $(subst :, ,$(entry))).log 2>&1 \
+	    || status=1; \
 	  echo "=== $(lastword $(subst :, ,$(entry)))"; \
 	  grep -h '^SIGNOFF \|^own-checks: \|: FAIL' $(BUILD_DIR)/signoff/$(lastword $(subst :, ,$(entry))).log || true;) \
 	exit $$status

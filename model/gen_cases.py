@@ -837,7 +837,14 @@ def case_reset_core(period, survivors):
     case.active = ALL
     for _ in range(20):
         case.tick()
-    case.ops[-1] = ('idle', 40)
+
+    # At eight survivors rst_n falls with branch 7 of channel 0 (tag 0) in L2 at its
+    # last epoch, and channel 0 is closed at count 1 after it, so that its coasted
+    # window takes tag 0 again. An L2 valid bit that rst_n missed then ends that
+    # window at its last coasted branch before its own branches arrive. The idle
+    # count is set by the lane's timing in simulation, and a stale update at any other
+    # epoch is overwritten by the branch starts and changes nothing.
+    case.ops[-1] = ('idle', 40 if survivors == 4 else 95)
     case.comment('lane')
     case.spi_wait()
     case.reset(16)
@@ -846,7 +853,9 @@ def case_reset_core(period, survivors):
     case.read(ADDR_CLASS_LO)
     case.read(ADDR_STATUS)
     case.active = 0x0F0F0F0F
-    for _ in range(31):
+    if survivors != 4:
+        case.tick(close=1)
+    for _ in range(31 if survivors == 4 else 30):
         case.tick()
     case.comment('frame')
     case.spi_wait()
@@ -877,10 +886,29 @@ def case_reset_core(period, survivors):
         case.tick()
     case.wait_all()
     case.spi_wait()
+    if survivors != 4:
+        reset_core_take(case)
     reset_core_sweep(case)
     reset_core_together(case)
     case.finish()
     return case
+
+
+def reset_core_take(case):
+    """rst_n while window_buffer pushes the 32 windows that one frame closes, so that
+    bank_take is high, then a gain commit and a write to the new shadow bank, bank 0."""
+    case.comment('take')
+    case.active = ALL
+    case.frame(ALL, ALL)
+    case.idle(12)
+    case.reset(16)
+    case.idle(3)
+    case.write(ADDR_ACTION, GAIN_COMMIT)
+    case.read(ADDR_STATUS)
+    case.write(gain_address(0, 0), 0x1234)
+    case.read(ADDR_STATUS)
+    case.read(gain_address(0, 0))
+    case.spi_wait()
 
 
 def reset_core_sweep(case):

@@ -9,8 +9,9 @@ Each run that decided something has a record beside this file. The table gives
 the stage that each run reached and its main figures. Slack is setup slack of
 ``clk`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns uncertainty,
 at 8.5 ns up to run 014 and at 8.0 ns from run 015 on, unless the record says
-otherwise. Runs 021, 022, 025 and 029 give the flow's slack after the repair stage
-or the ECO, with its own extraction. A cell area marked (plan) is that of the standard cells after scan swap
+otherwise. Runs 021, 022, 025, 029 and 036 give the flow's slack after the repair
+stage or the ECO, with its own extraction, and runs 037 and 038 the derivative's
+sign-off slack at its 8.5 ns. A cell area marked (plan) is that of the standard cells after scan swap
 at the floorplan, the others that of every placed standard cell.
 
 ===  ==============================  ================  ========  ========  ======  ========  ===  ===============
@@ -51,4 +52,6 @@ Run  Record                          Stage             WNS (ns)  TNS (ns)  Hold 
 033  033-scan-wire-power.rst         power, scan       n/a       n/a       n/a     n/a       n/a  869,353 (cells)
 034  034-synthesis-at-8.rst          synthesis         n/a       n/a       n/a     n/a       n/a  n/a
 035  035-model-cases-at-8.rst        model, bench      n/a       n/a       n/a     n/a       n/a  n/a
+036  036-layout-baryte8.rst          GDS, erosion      +0.193    0.000     +0.066  0         n/a  758,742 (plan)
+037  037-signoff-baryte8.rst         sign-off, 8.5 ns  +0.755    0.000     +0.040  0         0    890,705 (cells)
 ===  ==============================  ================  ========  ========  ======  ========  ===  ===============
