@@ -15,6 +15,22 @@ baryte,setup_slack_ns,1.06313
 baryte,synth_cells,34686
 baryte,timed_endpoints,71840
 baryte,wire_length_um,2.88141e+06
+baryte8,bench_burst_cycles,10474
+baryte8,bench_burst_end_ns,187224
+baryte8,bench_burst_start_ns,98193
+baryte8,cell_area_um2,890705
+baryte8,core_area_um2,3.98338e+06
+baryte8,die_area_um2,7.74509e+06
+baryte8,excepted_endpoints,10598
+baryte8,exceptions,28
+baryte8,hold_slack_ns,0.040023
+baryte8,max_delays_ns,68.5
+baryte8,period_ns,8.5
+baryte8,power_mw,58.4176
+baryte8,setup_slack_ns,0.755349
+baryte8,synth_cells,36568
+baryte8,timed_endpoints,73521
+baryte8,wire_length_um,2.83436e+06
 baryte_125,bench_burst_cycles,5276
 baryte_125,bench_burst_end_ns,140404
 baryte_125,bench_burst_start_ns,98193
