@@ -40,13 +40,14 @@ IOVSS      0 V       4      Pad ring ground, beside each IOVDD pad
 The core's highest load is the burst in which all 32 windows close in one frame.
 Its power at the typical corner over that burst, and the static drop on the core
 grid at that power and at 1.25 times it, are given in the following table for
-each speed grade of revision 4.0 (sign-off run 032) and of the parts already
-shipped. The limit is 2% per rail at 1.25 times the burst power. The pads' own
+each speed grade of revision 4.0 (sign-off run 032), of Baryte-TRK8 (release
+5.0, run 038) and of the parts already shipped. The limit is 2% per rail at 1.25 times the burst power. The pads' own
 current is not included.
 
 ========  ==========  ===========  =================  ======================
 Release   Grade       Burst power  Drop VDD / VSS     Drop at 1.25 x
 ========  ==========  ===========  =================  ======================
+5.0 (8)   117.6 MHz   58.4 mW      0.462% / 0.323%    0.578% / 0.404%
 4.0       125 MHz     60.9 mW      0.439% / 0.365%    0.548% / 0.456%
 4.0       117.6 MHz   57.9 mW      0.413% / 0.344%    0.517% / 0.430%
 3.1       125 MHz     60.6 mW      0.484% / 0.328%    0.605% / 0.409%
@@ -59,7 +60,8 @@ Release   Grade       Burst power  Drop VDD / VSS     Drop at 1.25 x
 ========  ==========  ===========  =================  ======================
 
 A board supply sized for release 1.0 serves every later release of Baryte-TRK,
-since revisions 3.0, 3.1 and 4.0 draw less in both grades. Release 2.0 at 125 MHz draws 2.5 mW more than that.
+since revisions 3.0, 3.1 and 4.0 draw less in both grades. Baryte-TRK8 draws 58.4 mW over a
+burst twice as long (89 us, 5.2 uJ), also less than release 1.0. Release 2.0 at 125 MHz draws 2.5 mW more than that.
 
 3. Clocks
 =========

@@ -1474,3 +1474,30 @@ gate in one run. The chains hold 960 or 961 registers, against 936 in Baryte-TRK
 so a pattern takes 961 shift cycles at 25 MHz at most. The scan wire, the sum of
 the distances between consecutive links, is 284.9 mm against 313.9 mm in revision
 4.0 (run 034).
+
+16.10 Sign-off figures
+----------------------
+
+The derivative's sign-off at 8.5 ns (run 038) gave the figures of the following
+table beside those of Baryte-TRK at 117.6 MHz (run 032).
+
+===============================  ==============================  ===============
+Figure                           Baryte-TRK8                     Baryte-TRK
+===============================  ==============================  ===============
+Setup, every mode and corner     +0.755 ns, selection            +1.063 ns
+                                 ``final_metric`` to ``u_ctx3``
+Hold, every mode and corner      +0.040 ns, lane filter to       +0.060 ns
+                                 ``u_ctx0``
+Burst power                      58.42 mW                        57.91 mW
+Burst energy                     5,201 nJ over 89.0 us           2,596 nJ
+Drop at 1.25 x burst, VDD / VSS  0.578% / 0.404%                 0.517% / 0.430%
+Cell area                        890,705 um2                     869,353 um2
+Hold buffers (on scan inputs)    378 (40)                        359 (35)
+===============================  ==============================  ===============
+
+The flow's hold margins of section 15.4 were measured again on the derivative's
+first layout (run 036). The registers eroded at most 49 ps from the tree and
+global-route estimates, within their 0.05 ns margin, and 44 ps from the
+post-route stage. The SRAM data inputs eroded 50 ps from the post-route stage, so
+the derivative's post-route stage stops below 0.055 ns instead of 0.045 ns. Its
+target of 0.065 ns is kept.
