@@ -65,3 +65,7 @@ failing logs. ``make PART=baryte8 handoff-part`` then built its 14 views,
 ``make PART=baryte8 abstract-pins`` found the abstract's 49 pins equal to release
 3.0's, and ``make PART=baryte8 handoff-sims`` passed 3 of 3 (scan, MBIST, reset) on
 the hand-off netlist.
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed 22 of 22 steps at
+commit 3fb2ec1, the derivative's synthesis, placement, floorplan check, early
+sign-off and bench among them, in about 11 minutes beside the last sign-off grade.

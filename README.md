@@ -52,8 +52,10 @@ clone, ended in SIGNOFF PASS with 30 checks passed and nothing open, the record 
 abstract's pins equal release 3.0's, and `make PART=baryte8 handoff-sims` passed 3
 of 3 on its hand-off netlist. Baryte-TRK's figures are those of release 4.0, whose
 sign-off record, views and release run (run 032) stand. `tb/pending` is empty,
-and no miss needs an entry in `signoff/pending`. Later commits hold the record,
-run records and documents only.
+and no miss needs an entry in `signoff/pending`. CI (`.ci/run` in a fresh clone
+with an empty HOME) passed 22 of 22 steps at commit 3fb2ec1 in about 11 minutes,
+beside the last sign-off grade. Later commits hold the record, run records and
+documents only.
 
 ### Releases
 
