@@ -16,9 +16,8 @@ CHECKS_MODELS   := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                    $(KIT_VERILOG)/sg13g2_io/verilog/sg13g2_io.v \
                    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+                   $(SRAM_MACROS:%=$(KIT_VERILOG)/sg13g2_sram/verilog/%.v)
 
 # Four-state, zero delay, kit cell models without timing; the SRAM models'
 # FUNCTIONAL branch leaves out their timing checks
@@ -72,21 +71,25 @@ scan-sim-cut:
 # =============================================================================
 
 MBIST_DIR       ?= $(CHECKS_DIR)/mbist
-MBIST_RUNS      ?= clean ctx2 win0
+MBIST_RUNS_baryte_c := clean ctx2 ctx2_word255 tb0_bit15 win0
+MBIST_RUNS      ?= $(or $(MBIST_RUNS_$(PART)),clean ctx2 win0)
 
 # RTL files to simulate in place of the netlist, such as the design's list with
 # a changed copy of one module
 MBIST_SOURCES   ?=
-MBIST_DESIGN     = $(if $(MBIST_SOURCES),+define+MBIST_RTL $(SIM_DEFINES) $(MBIST_SOURCES),$(CHECKS_NETLIST))
+MBIST_DESIGN     = $(SIM_DEFINES) $(if $(MBIST_SOURCES),+define+MBIST_RTL $(MBIST_SOURCES),$(CHECKS_NETLIST))
 
 # Expected MBIST_RESULT of each run
 MBIST_PASS      ?= 00010000
 MBIST_CTX2_FAIL ?= 00000010
 MBIST_WIN0_FAIL ?= 00000001
+MBIST_TB0_FAIL  ?= 00000080
 
 mbist_args_clean := +expect=$(MBIST_PASS)
 mbist_args_ctx2  := +define+MBIST_FAULT_CTX2 +expect=$(MBIST_CTX2_FAIL)
 mbist_args_win0  := +define+MBIST_FAULT_WIN0 +expect=$(MBIST_WIN0_FAIL)
+mbist_args_ctx2_word255 := +define+MBIST_FAULT_CTX2_WORD255 +expect=$(MBIST_CTX2_FAIL)
+mbist_args_tb0_bit15    := +define+MBIST_FAULT_TB0_BIT15 +expect=$(MBIST_TB0_FAIL)
 
 mbist-sim:
 	@mkdir -p $(MBIST_DIR)

@@ -5,8 +5,7 @@
 KIT_REFS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_SLOW   := $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IO_SLOW        := $(KIT_REFS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-SRAM_1P_SLOW   := $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-SRAM_2P_SLOW   := $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_SLOW      := $(SRAM_MACROS:%=$(KIT_REFS)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
 
 # =============================================================================
 # Synthesis
@@ -29,7 +28,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_RUN)
 	mkdir -p $(SYNTH_RUN)
-	SYNTH_DEFINES="$(RTL_DEFINES)" gatesyn tools/synth.tcl $(SYNTH_RUN) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_RUN)/synth.log 2>&1 \
+	SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_MACROS="$(SRAM_MACROS)" gatesyn tools/synth.tcl $(SYNTH_RUN) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_RUN)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_RUN)/synth.log; exit 1; }
 	cmp -s $(SYNTH_RUN)/baryte.v $(SYNTH_NETLIST) || cp $(SYNTH_RUN)/baryte.v $(SYNTH_NETLIST)
 	cat $(SYNTH_RUN)/cell_count.rpt
@@ -66,7 +65,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_DIR)/done
 	rm -rf $(EQUIV_DIR)/reference $(EQUIV_DIR)/netlist $(EQUIV_DIR)/hints
 	mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/netlist
 	gatesyn ref --top baryte_chip \
-	  --lib $(STDCELL_SLOW) --lib $(IO_SLOW) --lib $(SRAM_1P_SLOW) --lib $(SRAM_2P_SLOW) \
+	  --lib $(STDCELL_SLOW) --lib $(IO_SLOW) $(SRAM_SLOW:%=--lib %) \
 	  --remove-port scan_out --all-boxes $(RTL_DEFINES:%=-D %) \
 	  --findings $(EQUIV_DIR)/reference/findings.txt \
 	  -o $(EQUIV_DIR)/reference/baryte.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
@@ -85,7 +84,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_DIR)/done
 	  "  - ['netlist/baryte.v', 'reference/baryte.v.boxes']" \
 	  "verilog_design1_top: 'baryte_chip'" \
 	  "verilog_design2_top: 'baryte_chip'" \
-	  "liberty_files: ['$(STDCELL_SLOW)', '$(IO_SLOW)', '$(SRAM_1P_SLOW)', '$(SRAM_2P_SLOW)']" \
+	  "liberty_files: ['$(STDCELL_SLOW)', '$(IO_SLOW)'$(foreach lib,$(SRAM_SLOW),, '$(lib)')]" \
 	  "mode: replace" \
 	  "golden_x: $$golden_x" \
 	  "coarse_cells: true" \
