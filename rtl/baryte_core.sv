@@ -25,6 +25,17 @@ module baryte_core #(
 
   localparam int SETS = (SURVIVORS == 4) ? 4 : 3;
 
+  // Memory sizes of the part
+  localparam int CTX_WORDS = baryte_pkg::CTX_WORDS;
+  localparam int TB_BITS   = baryte_pkg::TB_BITS;
+
+  if (CTX_WORDS < 64 * SURVIVORS) begin : g_ctx_size
+    $error("%0d context words cannot hold two banks of 32 channels of %0d survivors", CTX_WORDS, SURVIVORS);
+  end
+  if (TB_BITS < 4 * SURVIVORS) begin : g_tb_size
+    $error("a %0d-bit decision word cannot hold %0d survivors", TB_BITS, SURVIVORS);
+  end
+
   // Clocks and resets
   wire         link_clk;
   wire         spi_clk;
@@ -556,7 +567,23 @@ module baryte_core #(
   // =============================================================================
   // Context SRAMs: phase, frequency, rate, metric, history
   // =============================================================================
-  sram_2p_512x32 u_ctx0 (
+
+  // The smaller macros are chosen with their sizes at the top of the build.
+  // Each wrapper stops elaboration on a size that it does not hold.
+`ifdef BARYTE_CTX_WORDS
+  `define BARYTE_CTX_SRAM sram_2p_256x32
+`else
+  `define BARYTE_CTX_SRAM sram_2p_512x32
+`endif
+`ifdef BARYTE_TB_BITS
+  `define BARYTE_TB_SRAM sram_2p_512x16
+`else
+  `define BARYTE_TB_SRAM sram_2p_512x32
+`endif
+
+  `BARYTE_CTX_SRAM #(
+    .WORDS (CTX_WORDS)
+  ) u_ctx0 (
     .clk         (clk),
     .rst_n       (rst_core_n),
     .rd_enable   (ctx_rd_enable[0]),
@@ -576,7 +603,9 @@ module baryte_core #(
     .bist_fail   (bist_fail[2])
   );
 
-  sram_2p_512x32 u_ctx1 (
+  `BARYTE_CTX_SRAM #(
+    .WORDS (CTX_WORDS)
+  ) u_ctx1 (
     .clk         (clk),
     .rst_n       (rst_core_n),
     .rd_enable   (ctx_rd_enable[1]),
@@ -596,7 +625,9 @@ module baryte_core #(
     .bist_fail   (bist_fail[3])
   );
 
-  sram_2p_512x32 u_ctx2 (
+  `BARYTE_CTX_SRAM #(
+    .WORDS (CTX_WORDS)
+  ) u_ctx2 (
     .clk         (clk),
     .rst_n       (rst_core_n),
     .rd_enable   (ctx_rd_enable[2]),
@@ -616,7 +647,9 @@ module baryte_core #(
     .bist_fail   (bist_fail[4])
   );
 
-  sram_2p_512x32 u_ctx3 (
+  `BARYTE_CTX_SRAM #(
+    .WORDS (CTX_WORDS)
+  ) u_ctx3 (
     .clk         (clk),
     .rst_n       (rst_core_n),
     .rd_enable   (ctx_rd_enable[3]),
@@ -636,7 +669,9 @@ module baryte_core #(
     .bist_fail   (bist_fail[5])
   );
 
-  sram_2p_512x32 u_ctx4 (
+  `BARYTE_CTX_SRAM #(
+    .WORDS (CTX_WORDS)
+  ) u_ctx4 (
     .clk         (clk),
     .rst_n       (rst_core_n),
     .rd_enable   (ctx_rd_enable[4]),
@@ -688,7 +723,9 @@ module baryte_core #(
     .tb1_wr_data        (tb1_wr_data)
   );
 
-  sram_2p_512x32 u_tb0 (
+  `BARYTE_TB_SRAM #(
+    .BITS (TB_BITS)
+  ) u_tb0 (
     .clk         (clk),
     .rst_n       (rst_core_n),
     .rd_enable   (tb0_rd_enable),
@@ -708,7 +745,9 @@ module baryte_core #(
     .bist_fail   (bist_fail[7])
   );
 
-  sram_2p_512x32 u_tb1 (
+  `BARYTE_TB_SRAM #(
+    .BITS (TB_BITS)
+  ) u_tb1 (
     .clk         (clk),
     .rst_n       (rst_core_n),
     .rd_enable   (tb1_rd_enable),
@@ -856,3 +895,6 @@ module baryte_core #(
   );
 
 endmodule
+
+`undef BARYTE_CTX_SRAM
+`undef BARYTE_TB_SRAM

@@ -12,6 +12,25 @@ package baryte_pkg;
   localparam int SURVIVORS     = 4;
 `endif
 
+  // Memory sizes and the ID's base-layer field of the part, chosen beside
+  // SURVIVORS: BARYTE_CTX_WORDS (512 or 256), BARYTE_TB_BITS (32 or 16) and
+  // BARYTE_BASE_LAYERS. Baryte-TRK-C takes 256, 16 and 5.
+`ifdef BARYTE_CTX_WORDS
+  localparam int CTX_WORDS     = `BARYTE_CTX_WORDS;
+`else
+  localparam int CTX_WORDS     = 512;
+`endif
+`ifdef BARYTE_TB_BITS
+  localparam int TB_BITS       = `BARYTE_TB_BITS;
+`else
+  localparam int TB_BITS       = 32;
+`endif
+`ifdef BARYTE_BASE_LAYERS
+  localparam int BASE_LAYERS   = `BARYTE_BASE_LAYERS;
+`else
+  localparam int BASE_LAYERS   = 4;
+`endif
+
   // Channel and window sizes
   localparam int CHANNELS      = 32;
   localparam int CHANNEL_BITS  = 5;

@@ -74,12 +74,21 @@ module context_store (
     end
   end
 
-  // Parents in the channel's bank, kept branches in the other
-  assign parent_addr        = {bank[parent_channel], parent_channel, parent_index};
-  assign history_read_addr  = {bank[history_read_channel], history_read_channel, history_read_index};
-  assign kept_addr          = {!bank[kept_channel], kept_channel, kept_index};
-  assign metric_addr        = {!bank[metric_channel], metric_channel, metric_index};
-  assign history_write_addr = {!bank[history_write_channel], history_write_channel, history_write_index};
+  // Parents in the channel's bank, kept branches in the other. The 256-word
+  // macros of four survivors take {bank, channel, index[1:0]}.
+  if (baryte_pkg::CTX_WORDS == 256) begin : g_short_address
+    assign parent_addr        = {1'b0, bank[parent_channel], parent_channel, parent_index[1:0]};
+    assign history_read_addr  = {1'b0, bank[history_read_channel], history_read_channel, history_read_index[1:0]};
+    assign kept_addr          = {1'b0, !bank[kept_channel], kept_channel, kept_index[1:0]};
+    assign metric_addr        = {1'b0, !bank[metric_channel], metric_channel, metric_index[1:0]};
+    assign history_write_addr = {1'b0, !bank[history_write_channel], history_write_channel, history_write_index[1:0]};
+  end else begin : g_address
+    assign parent_addr        = {bank[parent_channel], parent_channel, parent_index};
+    assign history_read_addr  = {bank[history_read_channel], history_read_channel, history_read_index};
+    assign kept_addr          = {!bank[kept_channel], kept_channel, kept_index};
+    assign metric_addr        = {!bank[metric_channel], metric_channel, metric_index};
+    assign history_write_addr = {!bank[history_write_channel], history_write_channel, history_write_index};
+  end
 
   // Read ports
   assign ctx_rd_enable = {history_read, {4{parent_read}}};

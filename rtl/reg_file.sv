@@ -57,7 +57,7 @@ module reg_file #(
   localparam logic [6:0] ADDR_CLASS_HI     = 7'h09;
 
   // Chip and base layer revision in ID bits 31:8, metal revision in bits 7:4
-  localparam logic [23:0] BASE_ID        = 24'h425404;
+  localparam logic [23:0] BASE_ID        = {16'h4254, 8'(baryte_pkg::BASE_LAYERS)};
   localparam logic [3:0]  METAL_REVISION = 4'd0;
   localparam logic [31:0] ID_VALUE       = {BASE_ID, METAL_REVISION, 4'(SURVIVORS)};
 

@@ -1,7 +1,10 @@
 // =============================================================================
 // sram_2p_512x32.sv : two-port SRAM, read on A, write on B
 // =============================================================================
-module sram_2p_512x32 (
+module sram_2p_512x32 #(
+  parameter int WORDS = 512,
+  parameter int BITS  = 32
+) (
   input  wire        clk,
   input  wire        rst_n,
 
@@ -30,6 +33,10 @@ module sram_2p_512x32 (
   wire [31:0] dout_a;
   wire [31:0] dout_b;
   reg         read_q;
+
+  if (WORDS != 512 || BITS != 32) begin : g_size
+    $error("sram_2p_512x32 holds 512 words of 32 bits, not %0d of %0d", WORDS, BITS);
+  end
 
   // Macro
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (

@@ -105,11 +105,25 @@ bind RM_IHPSG13_1P_512x64_c2_bm_bist mbist_guard #(.PORTS(1)) u_guard (
   .enables ({A_BIST_MEN, A_MEN})
 );
 
+`ifdef BARYTE_CTX_WORDS
+bind RM_IHPSG13_2P_256x32_c2_bm_bist mbist_guard #(.PORTS(2)) u_guard (
+  .clk     (A_CLK),
+  .bist_en ({B_BIST_EN, A_BIST_EN}),
+  .enables ({B_BIST_MEN, A_BIST_MEN, B_MEN, A_MEN})
+);
+
+bind RM_IHPSG13_2P_512x16_c2_bm_bist mbist_guard #(.PORTS(2)) u_guard (
+  .clk     (A_CLK),
+  .bist_en ({B_BIST_EN, A_BIST_EN}),
+  .enables ({B_BIST_MEN, A_BIST_MEN, B_MEN, A_MEN})
+);
+`else
 bind RM_IHPSG13_2P_512x32_c2_bm_bist mbist_guard #(.PORTS(2)) u_guard (
   .clk     (A_CLK),
   .bist_en ({B_BIST_EN, A_BIST_EN}),
   .enables ({B_BIST_MEN, A_BIST_MEN, B_MEN, A_MEN})
 );
+`endif
 
 // =============================================================================
 // Run over SPI
@@ -138,6 +152,11 @@ module mbist_tb;
 
   // Bound guard monitors, one a macro. Each BIST_EN pin rises and falls once in a run.
   localparam int GUARD_MACROS        = 9;
+`ifdef BARYTE_BASE_LAYERS
+  localparam logic [23:0] BASE_ID    = {16'h4254, 8'(`BARYTE_BASE_LAYERS)};
+`else
+  localparam logic [23:0] BASE_ID    = 24'h425404;
+`endif
   localparam int GUARD_EDGES_PER_PIN = 2;
 
   localparam int STATUS_MBIST_REFUSED = 3;
@@ -200,6 +219,40 @@ module mbist_tb;
 `endif
   end
 `endif
+`ifdef MBIST_FAULT_CTX2_WORD255
+  // Bit 5 of word 255 only, the last word of a 256-word macro. The fault is
+  // applied to the read data after each read of that word.
+`ifdef MBIST_RTL
+`define FAULT_MACRO dut.u_core.u_ctx2.u_macro
+`else
+`define FAULT_MACRO dut.\u_core.u_ctx2.u_macro
+`endif
+  initial begin
+    logic last_word;
+    forever begin
+      @(negedge clk);
+      last_word = `FAULT_MACRO .A_BIST_EN ? `FAULT_MACRO .A_BIST_MEN && `FAULT_MACRO .A_BIST_ADDR == 8'd255
+                                          : `FAULT_MACRO .A_MEN && `FAULT_MACRO .A_ADDR == 8'd255;
+      @(posedge clk);
+      #(0.1);
+      if (last_word) begin
+        force `FAULT_MACRO .A_DOUT[5] = 1'b0;
+      end else begin
+        release `FAULT_MACRO .A_DOUT[5];
+      end
+    end
+  end
+`undef FAULT_MACRO
+`endif
+`ifdef MBIST_FAULT_TB0_BIT15
+  initial begin
+`ifdef MBIST_RTL
+    force dut.u_core.u_tb0.u_macro.A_DOUT[15] = 1'b1;
+`else
+    force dut.\u_core.u_tb0.u_macro .A_DOUT[15] = 1'b1;
+`endif
+  end
+`endif
 `ifdef MBIST_FAULT_WIN0
   initial begin
 `ifdef MBIST_RTL
@@ -214,8 +267,13 @@ module mbist_tb;
   localparam int MACROS = 9;
   localparam string MACRO_NAMES [MACROS] = '{"u_win0", "u_win1", "u_ctx0", "u_ctx1", "u_ctx2", "u_ctx3",
                                              "u_ctx4", "u_tb0", "u_tb1"};
+`ifdef BARYTE_CTX_WORDS
+  localparam string MACRO_TYPES [MACROS] = '{"1P_512x64", "1P_512x64", "2P_256x32", "2P_256x32", "2P_256x32",
+                                             "2P_256x32", "2P_256x32", "2P_512x16", "2P_512x16"};
+`else
   localparam string MACRO_TYPES [MACROS] = '{"1P_512x64", "1P_512x64", "2P_512x32", "2P_512x32", "2P_512x32",
                                              "2P_512x32", "2P_512x32", "2P_512x32", "2P_512x32"};
+`endif
 
   // Run length in clk cycles, from the last SPI edge of the start write to irq
   int      clk_edges = 0;
@@ -333,7 +391,7 @@ module mbist_tb;
 
     spi_read(ADDR_ID, value);
     $display("mbist: ID %h", value);
-    if ($isunknown(value) || value[31:8] != 24'h425404) begin
+    if ($isunknown(value) || value[31:8] != BASE_ID) begin
       $display("mbist: ID read back wrong, SPI access does not work");
       failed = 1'b1;
     end
