@@ -55,4 +55,5 @@ Run  Record                          Stage             WNS (ns)  TNS (ns)  Hold 
 036  036-layout-baryte8.rst          GDS, erosion      +0.193    0.000     +0.066  0         n/a  758,742 (plan)
 037  037-signoff-baryte8.rst         sign-off, 8.5 ns  +0.755    0.000     +0.040  0         0    890,705 (cells)
 038  038-release-5.0.rst             release, views    +0.755    0.000     +0.040  0         0    890,705 (cells)
+039  039-synthesis-baryte-c.rst     synthesis         n/a       n/a       n/a     n/a       n/a  n/a
 ===  ==============================  ================  ========  ========  ======  ========  ===  ===============
