@@ -10,9 +10,10 @@ PDK_ROOT    ?= /opt/pdk
 export PDK_ROOT
 
 # Parts built from the one set of sources, chosen with PART: Baryte-TRK
-# (SURVIVORS = 4) and the derivative Baryte-TRK8 (SURVIVORS = 8). Each part has
-# its own build folder, layout settings and speed grades.
-PARTS       := baryte baryte8
+# (SURVIVORS = 4), the derivative Baryte-TRK8 (SURVIVORS = 8) and the compact
+# Baryte-TRK-C (SURVIVORS = 4 on smaller memories and die). Each part has its
+# own build folder, layout settings and speed grades.
+PARTS       := baryte baryte8 baryte_c
 PART        ?= baryte
 LEVEL       := $(PART)
 BUILD_DIR   := build
@@ -27,10 +28,12 @@ LAYOUT_SCRIPTS := baryte
 # signoff/GRADE.toml and its design description
 GRADES_baryte     := baryte baryte_125
 GRADES_baryte8    := baryte8
+GRADES_baryte_c   := baryte_c
 GRADES            := $(GRADES_$(PART))
 DESIGN_baryte     := design.json
 DESIGN_baryte_125 := design_125.json
 DESIGN_baryte8    := design8.json
+DESIGN_baryte_c   := design_c.json
 DESIGN_JSON       := $(DESIGN_$(PART))
 SIGNOFF_125_TOML  := signoff/baryte_125.toml
 
@@ -39,9 +42,11 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 RTL_DEFINES := $(shell python3 -c 'import json; \
   print(" ".join(k + "=" + v for k, v in (json.load(open("$(DESIGN_JSON)")).get("defines") or {}).items()))')
 SIM_DEFINES := $(RTL_DEFINES:%=+define+%)
+SRAM_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
 
-# Case names of the part: the derivative's cases end in _s8
+# Case names of the part: Baryte-TRK8's cases end in _s8, Baryte-TRK-C's in _c
 CASE_SUFFIX_baryte8 := _s8
+CASE_SUFFIX_baryte_c := _c
 CASE_SUFFIX         := $(CASE_SUFFIX_$(PART))
 
 # Core clock period of a design description, its first clock
@@ -155,6 +160,39 @@ signoff-grade:
 	  IR_REPORT=$(BUILD_DIR)/signoff/$(GRADE)/report.json \
 	  CLK_PERIOD_NS=$(call design_period,$(DESIGN_$(GRADE))) || status=1; \
 	exit $$status
+
+# =============================================================================
+# Memory sizes of a part
+# =============================================================================
+
+# The part's sources elaborate with its memory sizes, and must stop on sizes
+# that cannot hold its survivors: eight survivors on the 256-word context
+# macro or on the 16-bit decision word, and a context depth without a macro.
+# The cells and macros are read as black boxes from their Liberty views.
+SIZES_DIR  := $(BUILD_DIR)/checks/sizes
+SIZES_LIBS := $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(KIT_REFS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+              $(SRAM_SLOW)
+SIZES_BAD  := BARYTE_SURVIVORS=8:BARYTE_CTX_WORDS=256 BARYTE_SURVIVORS=8:BARYTE_TB_BITS=16 BARYTE_CTX_WORDS=1024
+size_files  = $(filter-out %rtl/sram_2p_512x32.sv %rtl/sram_2p_256x32.sv %rtl/sram_2p_512x16.sv,$(RTL_FILES)) \
+              rtl/sram_2p_512x32.sv rtl/sram_2p_256x32.sv rtl/sram_2p_512x16.sv
+size_defines = $(1) $(foreach define,$(RTL_DEFINES),$(if $(filter $(firstword $(subst =, ,$(define)))=%,$(1)),,$(define)))
+elaborate   = yosys -p "$(foreach lib,$(SIZES_LIBS),read_liberty -lib $(lib);) \
+                read_slang $(foreach define,$(call size_defines,$(1)),-D$(define)) --top baryte_chip $(size_files)"
+
+.PHONY: sizes
+sizes:
+	@mkdir -p $(SIZES_DIR)
+	@$(call elaborate,) > $(SIZES_DIR)/good.log 2>&1 \
+	  || { grep -A2 'error:' $(SIZES_DIR)/good.log | head -12; echo "sizes: FAIL, $(PART) does not elaborate"; exit 1; }
+	@echo "sizes: $(PART) elaborates with $(or $(RTL_DEFINES),the package defaults)"
+	@$(foreach bad,$(SIZES_BAD),\
+	  if $(call elaborate,$(subst :, ,$(bad))) > $(SIZES_DIR)/$(subst :,_,$(subst =,_,$(bad))).log 2>&1; then \
+	    echo "sizes: FAIL, $(PART) elaborates with $(subst :, ,$(bad))"; exit 1; fi; \
+	  grep -q 'error: \$$error encountered' $(SIZES_DIR)/$(subst :,_,$(subst =,_,$(bad))).log \
+	    || { echo "sizes: FAIL, $(subst :, ,$(bad)) stopped for another reason"; exit 1; }; \
+	  echo "sizes: $(subst :, ,$(bad)) stops: $$(grep -o '$$error encountered: .*' $(SIZES_DIR)/$(subst :,_,$(subst =,_,$(bad))).log | head -1)";)
+	@echo "sizes: PASS"
 
 # =============================================================================
 # Lane arithmetic against release 1.0
@@ -340,11 +378,13 @@ MODEL_ARGS ?=
 model:
 	python3 model/baryte_model.py $(MODEL_ARGS)
 
-# The model regenerates the committed cases of both speed grades of Baryte-TRK
-# and those of Baryte-TRK8. CASES_COMMITTED
+# The model regenerates the committed cases of both speed grades of Baryte-TRK,
+# those of Baryte-TRK8 and those of Baryte-TRK-C, which read the base layer
+# revision of its design description in the ID (cases NAME_c). CASES_COMMITTED
 # may name another folder, such as a copy with one case changed, which must fail.
 CASES_DIR       := $(BUILD_DIR)/cases
 CASES_COMMITTED ?= tests/cases
+CASES_C_LAYERS   = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_baryte_c)"))["defines"]["BARYTE_BASE_LAYERS"])')
 
 cases:
 	rm -rf $(CASES_DIR)
@@ -355,8 +395,50 @@ cases:
 	  > $(CASES_DIR)/baryte_125.log
 	python3 model/gen_cases.py --survivors 8 --period $(call design_period,$(DESIGN_baryte8)) --out $(CASES_DIR)/out \
 	  > $(CASES_DIR)/baryte8.log
+	python3 model/gen_cases.py --base-layers $(CASES_C_LAYERS) --suffix _c --period $(call design_period,$(DESIGN_baryte_c)) \
+	  --out $(CASES_DIR)/out > $(CASES_DIR)/baryte_c.log
 	diff -r $(CASES_DIR)/out $(CASES_COMMITTED)
 	@echo "cases: the model gives the committed cases of $(foreach part,$(PARTS),$(GRADES_$(part)))"
+
+# Baryte-TRK-C keeps Baryte-TRK's function: each of its cases NAME_c must equal
+# Baryte-TRK's 8.5 ns case NAME file by file and word by word, but for the ID
+# read, which expects CASES_SAME_PART_ID in NAME_c and CASES_SAME_ID in NAME.
+# CASES_SAME_PART may name another folder of NAME_c cases.
+CASES_SAME_DIR     := $(BUILD_DIR)/cases_same
+CASES_SAME_PART    ?= tests/cases
+CASES_SAME_ID      := 0x42540404
+CASES_SAME_PART_ID := 0x42540504
+
+.PHONY: cases-same cases-same-bad
+cases-same:
+	python3 scripts/case_compare.py --reference tests/cases --part $(CASES_SAME_PART) --suffix _c \
+	  --reference-id $(CASES_SAME_ID) --id $(CASES_SAME_PART_ID)
+
+# The comparison must fail on a copy of the _c cases with one command word of
+# workload_c changed (bit 0 of its tenth command), and on one whose ID read in
+# spi_c expects Baryte-TRK's ID
+cases-same-bad:
+	rm -rf $(CASES_SAME_DIR)
+	mkdir -p $(CASES_SAME_DIR)/word $(CASES_SAME_DIR)/id
+	cp -r tests/cases/*_c $(CASES_SAME_DIR)/word/
+	cp -r tests/cases/*_c $(CASES_SAME_DIR)/id/
+	python3 -c 'import sys; lines = open(sys.argv[1]).read().splitlines(True); word = lines[10]; \
+	  lines[10] = word[:47] + "%x" % (int(word[47], 16) ^ 1) + word[48:]; open(sys.argv[2], "w").writelines(lines)' \
+	  tests/cases/workload_c/expect.hex $(CASES_SAME_DIR)/word/workload_c/expect.hex
+	sed 's/^0400000042540504$$/0400000042540404/' tests/cases/spi_c/stim.hex > $(CASES_SAME_DIR)/id/spi_c/stim.hex
+	@test $$(diff tests/cases/workload_c/expect.hex $(CASES_SAME_DIR)/word/workload_c/expect.hex | grep -c '^>') -eq 1 \
+	  || { echo "cases-same-bad: FAIL, the command word was not changed"; exit 1; }
+	@test $$(diff tests/cases/spi_c/stim.hex $(CASES_SAME_DIR)/id/spi_c/stim.hex | grep -c '^>') -ge 1 \
+	  || { echo "cases-same-bad: FAIL, the ID read was not changed"; exit 1; }
+	@for bad in word id; do \
+	  if $(MAKE) --no-print-directory cases-same CASES_SAME_PART=$(CASES_SAME_DIR)/$$bad > $(CASES_SAME_DIR)/$$bad.log 2>&1; then \
+	    echo "cases-same-bad: FAIL, the comparison passed on the changed $$bad"; exit 1; fi; \
+	done
+	@grep '^case-compare: FAIL, workload_c/expect.hex line 11: ' $(CASES_SAME_DIR)/word.log \
+	  || { tail -5 $(CASES_SAME_DIR)/word.log; echo "cases-same-bad: FAIL, the word failed for another reason"; exit 1; }
+	@grep "^case-compare: FAIL, spi_c/stim.hex line [0-9]*: the part's ID read expects 42540404" $(CASES_SAME_DIR)/id.log \
+	  || { tail -5 $(CASES_SAME_DIR)/id.log; echo "cases-same-bad: FAIL, the ID failed for another reason"; exit 1; }
+	@echo "cases-same-bad: PASS, the changed command word and the unchanged ID both failed"
 
 # =============================================================================
 # Continuous integration

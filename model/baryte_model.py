@@ -10,7 +10,7 @@ from frames import parse_frame, build_command, FLAG_BIT, FLAG_BIT_VALID, FLAG_BI
 from frames import FLAG_WINDOW_ERASED, FLAG_OVERRUN, FLAG_RESTART
 from registers import Registers, ADDR_CONTROL, ADDR_ACTION, ADDR_STATUS, decode_gain
 from registers import CRC_ERROR, OVERRUN, EPOCH_GAP, MBIST_REFUSED, MBIST_DONE
-from registers import GAIN_WRITE_DROPPED, COMMAND_DROPPED, MBIST_PASS
+from registers import GAIN_WRITE_DROPPED, COMMAND_DROPPED, MBIST_PASS, BASE_LAYERS
 from timing import Timeline, LaneTiming, Span, CLK_NS, LINK_NS, SCLK_NS
 from timing import END_EARLY, END_LATE, RECORD_EARLY, RECORD_LATE, MBIST_SHORTEST, MBIST_LONGEST
 from timing import MBIST_RUN_EARLY, MBIST_RUN_LATE
@@ -155,16 +155,17 @@ class SpiAction:
 
 
 class Model:
-    def __init__(self, survivors, clk_ns=CLK_NS):
+    def __init__(self, survivors, clk_ns=CLK_NS, base_layers=BASE_LAYERS):
         self.survivors = survivors
         self.clk_ns = clk_ns
+        self.base_layers = base_layers
         self.hold_early = LINK_HOLD_EARLY * clk_ns
         self.hold_late = LINK_HOLD_LATE * clk_ns
         self.take_early, self.take_late = end_take(clk_ns)
         self.count_sure = COUNT_SURE * clk_ns
         self.count_late = COUNT_LATE * clk_ns
         self.timeline = Timeline()
-        self.regs = Registers(survivors, self.timeline)
+        self.regs = Registers(survivors, self.timeline, base_layers)
         self.buffer = WindowBuffer()
         self.tracks = [ChannelTrack(survivors) for _ in range(CHANNELS)]
         self.lane = LaneTiming(self.timeline, survivors, clk_ns)

@@ -2,8 +2,11 @@
 # registers.py : register map, gain banks and status bits
 # =============================================================================
 
-# Chip and base layer revision in ID bits 31:8, 0x425404 from revision 4.0
-ID_BASE        = 0x42540400
+# Chip in ID bits 31:16, base layer revision in bits 15:8: 4 from revision 4.0
+# (Baryte-TRK and Baryte-TRK8), 5 for Baryte-TRK-C. The field is an option of
+# the part, as SURVIVORS is.
+ID_CHIP        = 0x42540000
+BASE_LAYERS    = 4
 
 # Metal revision in ID bits 7:4, restarting at 0 with each base layer revision
 METAL_REVISION = 0
@@ -45,9 +48,10 @@ GAIN_RESET = [
 ]
 
 
-def id_value(survivors, revision=METAL_REVISION):
-    """ID: bits 31:8 0x425404, bits 7:4 the metal revision, bits 3:0 SURVIVORS."""
-    return ID_BASE | (revision << 4) | survivors
+def id_value(survivors, revision=METAL_REVISION, base_layers=BASE_LAYERS):
+    """ID: bits 31:16 0x4254, bits 15:8 the base layer revision, bits 7:4 the metal
+    revision, bits 3:0 SURVIVORS."""
+    return ID_CHIP | (base_layers << 8) | (revision << 4) | survivors
 
 
 def gain_address(cls, g):
@@ -123,8 +127,9 @@ class Counter:
 
 
 class Registers:
-    def __init__(self, survivors, timeline):
+    def __init__(self, survivors, timeline, base_layers=BASE_LAYERS):
         self.survivors = survivors
+        self.base_layers = base_layers
         self.timeline = timeline
         self.reset()
 
@@ -188,7 +193,7 @@ class Registers:
         """(value, mask) of a read sampled within the span 'when'. lane_idle and
         shadow_busy are True, False or None (unknown)."""
         if addr == ADDR_ID:
-            return id_value(self.survivors), 0xFFFFFFFF
+            return id_value(self.survivors, base_layers=self.base_layers), 0xFFFFFFFF
         if addr == ADDR_CONTROL:
             return self.control, 0xFFFFFFFF
         if addr == ADDR_IRQ_MASK:

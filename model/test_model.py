@@ -249,12 +249,19 @@ def test_close_into_held_side():
 
 
 def test_id():
-    # Bits 31:8 0x425404, bits 7:4 the metal revision (0 in revision 4.0), bits 3:0 SURVIVORS
+    # Bits 31:16 0x4254, bits 15:8 the base layer revision (4 in revision 4.0), bits 7:4
+    # the metal revision (0 in revision 4.0), bits 3:0 SURVIVORS
     assert id_value(4) == 0x42540404
     assert id_value(4, revision=1) == 0x42540414
     assert id_value(3) == 0x42540403
     regs = Registers(4, Timeline())
     assert regs.read(ADDR_ID, Span(0.0, 0.0), True, False) == (0x42540404, 0xFFFFFFFF)
+
+    # Baryte-TRK-C: base layer revision 5
+    assert id_value(4, base_layers=5) == 0x42540504
+    regs = Registers(4, Timeline(), base_layers=5)
+    assert regs.read(ADDR_ID, Span(0.0, 0.0), True, False) == (0x42540504, 0xFFFFFFFF)
+    assert Model(4, base_layers=5).regs.read(ADDR_ID, Span(0.0, 0.0), True, False)[0] == 0x42540504
 
 
 def test_set_edge_count():
