@@ -308,7 +308,7 @@ PAD_SWAP_DIR    ?= $(CHECKS_DIR)/pad_swap
 # the check's command, not its target, which would remake the layout.
 check-floorplan-swap:
 	@mkdir -p $(PAD_SWAP_DIR)
-	@$(call require,check-floorplan-swap,$(PLACED_DEF) $(FLOORPLAN_DIR)/floorplan.def doc/pad_order.rst)
+	@$(call require,check-floorplan-swap,$(PLACED_DEF) $(FLOORPLAN_DIR)/floorplan.def $(PAD_TABLE))
 	@python3 scripts/pad_order.py --def $(PLACED_DEF) --swap $(PAD_SWAP) --swapped-def $(PAD_SWAP_DIR)/placed.def
 	@if $(CHECK_FLOORPLAN) $(PAD_SWAP_DIR)/placed.def > $(PAD_SWAP_DIR)/check.log 2>&1; then \
 	  echo "check-floorplan-swap: FAIL, the swapped pads were not found"; exit 1; \

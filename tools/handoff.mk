@@ -91,5 +91,9 @@ $(HANDOFF_DIR)/sdc/%_8p5.sdc: $(wildcard constraints/*.sdc) $(SIGNOFF_TOML) $(HA
 # Pad order document
 # =============================================================================
 
+# Each part's document and its name in it, PAD_ORDER_DOC and PART_TITLE
+# (Makefile, section Pad ring)
 pad-order: $(HANDOFF_FINAL).def
-	python3 scripts/pad_order.py --def $< --pads flow/$(LAYOUT_SCRIPTS)/pads.tcl --output doc/pad_order.rst
+	@test -n "$(PAD_ORDER_DOC)" -a -n "$(PART_TITLE)" || { echo "pad-order: no pad order document for $(PART)"; exit 1; }
+	python3 scripts/pad_order.py --def $< --pads flow/$(LAYOUT_SCRIPTS)/pads.tcl --part "$(PART_TITLE)" \
+	  --output $(PAD_ORDER_DOC)

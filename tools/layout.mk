@@ -139,10 +139,11 @@ $(FINAL_DIR)/$(LAYOUT_DESIGN).gds: $(FINAL_DIR)/gds_inputs.sha256
 $(FINAL_DIR)/$(LAYOUT_DESIGN).png: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb
 	$(call layout_picture,$(FINAL_DIR),$(FINAL_DIR)/$(LAYOUT_DESIGN).def,$@)
 
-# The pad order is held to the committed pad document. The command takes the
-# placed DEF last, so that a check can run it on a copy.
+# The die is held to the part's settings and the pads to the part's pad table,
+# PAD_TABLE (Makefile, section Pad ring). The command takes the placed DEF
+# last, so that a check can run it on a copy.
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def \
-                  --settings flow/$(LAYOUT_DESIGN)/settings.tcl --pad-order doc/pad_order.rst --placed
+                  --settings flow/$(LAYOUT_DESIGN)/settings.tcl --pad-order $(PAD_TABLE) --placed
 
 check-floorplan: $(PLACE_DIR)/placed.odb
 	$(CHECK_FLOORPLAN) $(PLACE_DIR)/placed.def
