@@ -370,6 +370,125 @@ abstract-pins:
 	@echo "abstract-pins: PASS, $$(grep -c ' direction ' $(CHECKS_DIR)/abstract_pins.txt) pins equal to release 3.0's"
 
 # =============================================================================
+# Pad ring
+# =============================================================================
+
+# Every part keeps release 1.0's pads, in Baryte-TRK's order, cells and sides,
+# and the pad script spreads them between the corners of the part's own die.
+# scripts/pad_table.py works out each pad's position and bond pad centre from
+# the die side and ring figures of the part's settings with the pad script's
+# arithmetic, and takes the pad cells and ports from the chip module. On
+# Baryte-TRK's die the table must equal its committed pad document.
+PAD_REFERENCE     := doc/pad_order.rst
+PAD_TABLE_DIR     := $(LEVEL_DIR)/pads
+PAD_TABLE_DERIVED := $(PAD_TABLE_DIR)/pad_table.rst
+PAD_TABLE_ARGS     = --settings flow/$(LEVEL)/settings.tcl --pads flow/$(LAYOUT_SCRIPTS)/pads.tcl --design $(DESIGN_JSON)
+
+# The floorplan check holds the placed pads to the part's pad table: the
+# committed pad document for the parts on release 1.0's die, the derived
+# table for the others
+PAD_TABLE_baryte  := $(PAD_REFERENCE)
+PAD_TABLE_baryte8 := $(PAD_REFERENCE)
+PAD_TABLE         := $(or $(PAD_TABLE_$(PART)),$(PAD_TABLE_DERIVED))
+
+# Pad order document of each part, which pad-order writes from the final DEF,
+# and the part's name in it. Baryte-TRK8 has Baryte-TRK's die and pad ring and
+# shares its document.
+PAD_ORDER_DOC_baryte   := doc/pad_order.rst
+PAD_ORDER_DOC_baryte8  := doc/pad_order.rst
+PAD_ORDER_DOC_baryte_c := doc/pad_order_c.rst
+PAD_ORDER_DOC          := $(PAD_ORDER_DOC_$(PART))
+PART_TITLE_baryte      := Baryte-TRK
+PART_TITLE_baryte8     := Baryte-TRK
+PART_TITLE_baryte_c    := Baryte-TRK-C
+PART_TITLE             := $(PART_TITLE_$(PART))
+
+check-floorplan check-floorplan-swap: $(PAD_TABLE)
+
+.PHONY: pad-table pad-table-bad pad-ring pad-ring-placed pad-ring-bad
+
+$(PAD_TABLE_DERIVED): FORCE
+	@mkdir -p $(PAD_TABLE_DIR)
+	@test -n "$(PART_TITLE)" || { echo "pad-table: no part name for $(PART)"; exit 1; }
+	python3 scripts/pad_table.py $(PAD_TABLE_ARGS) --part "$(PART_TITLE)" --output $@
+
+# The derived table, and for a part on Baryte-TRK's die the same table held
+# to the committed document from the title on
+pad-table: $(PAD_TABLE_DERIVED)
+	@if [ "$(PAD_TABLE)" = "$(PAD_REFERENCE)" ]; then \
+	  python3 scripts/pad_table.py $(PAD_TABLE_ARGS) --part "$(PART_TITLE)" --compare $(PAD_REFERENCE) | tail -n 1; \
+	else \
+	  echo "pad-table: $(PART) has no committed pad table, $(PAD_TABLE_DERIVED) is its table"; \
+	fi
+
+# The comparison must fail on a copy of the document with the bond pad centre
+# of the first pad moved by 1 um
+PAD_TABLE_BAD_DIR ?= $(CHECKS_DIR)/pad_table_bad
+
+pad-table-bad:
+	@mkdir -p $(PAD_TABLE_BAD_DIR)
+	@test "$(PAD_TABLE)" = "$(PAD_REFERENCE)" \
+	  || { echo "pad-table-bad: FAIL, $(PART) has no committed pad table to compare with"; exit 1; }
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  row = re.search(r"^1 .* (\d+)$$", text, re.M); \
+	  open(sys.argv[2], "w").write(text[:row.start(1)] + str(int(row.group(1)) + 1) + text[row.end(1):])' \
+	  $(PAD_REFERENCE) $(PAD_TABLE_BAD_DIR)/pad_order.rst
+	@test $$(diff $(PAD_REFERENCE) $(PAD_TABLE_BAD_DIR)/pad_order.rst | grep -c '^>') -eq 1 \
+	  || { echo "pad-table-bad: FAIL, the copy was not changed in one line"; exit 1; }
+	@if python3 scripts/pad_table.py $(PAD_TABLE_ARGS) --part "$(PART_TITLE)" --compare $(PAD_TABLE_BAD_DIR)/pad_order.rst \
+	     > $(PAD_TABLE_BAD_DIR)/compare.log 2>&1; then \
+	  echo "pad-table-bad: FAIL, the changed bond pad centre was not found"; exit 1; \
+	fi
+	@grep "^FAULT line [0-9]*: table '1 " $(PAD_TABLE_BAD_DIR)/compare.log \
+	  || { tail -n 5 $(PAD_TABLE_BAD_DIR)/compare.log; echo "pad-table-bad: FAIL, the comparison failed for another reason"; exit 1; }
+	@echo "pad-table-bad: PASS, the changed bond pad centre was found"
+
+# The pads of the final DEF and the pins of the hand-off abstract against the
+# derived table, and the table against Baryte-TRK's order, cells, sides and
+# signals. pad-ring-placed checks the placed DEF alone, before the hand-off.
+PAD_RING_DEF ?= $(FINAL_DEF)
+PAD_RING_LEF ?= $(HANDOFF_DIR)/$(LEVEL).lef
+PAD_RING      = python3 scripts/pad_ring.py $(PAD_TABLE_ARGS) --reference $(PAD_REFERENCE)
+
+pad-ring:
+	@$(call require,pad-ring,$(PAD_RING_DEF) $(PAD_RING_LEF) $(PAD_REFERENCE) $(DESIGN_JSON))
+	$(PAD_RING) --def $(PAD_RING_DEF) --abstract $(PAD_RING_LEF)
+
+pad-ring-placed:
+	@$(call require,pad-ring-placed,$(PLACED_DEF) $(PAD_REFERENCE) $(DESIGN_JSON))
+	$(PAD_RING) --def $(PLACED_DEF)
+
+# The check must fail on a copy of the DEF and the abstract with one pad moved
+# by one pitch along its side, and on one with two pads swapped, each with its
+# bond pad and pins, and for those pads in both views
+PAD_RING_MOVE    ?= u_pad_irq -1
+PAD_RING_SWAP    ?= u_pad_spi_mosi u_pad_spi_miso
+PAD_RING_BAD_DIR ?= $(CHECKS_DIR)/pad_ring_bad
+
+pad-ring-bad:
+	@mkdir -p $(PAD_RING_BAD_DIR)
+	@$(call require,pad-ring-bad,$(PAD_RING_DEF) $(PAD_RING_LEF) $(PAD_REFERENCE) $(DESIGN_JSON))
+	@$(PAD_RING) --def $(PAD_RING_DEF) --abstract $(PAD_RING_LEF) --move $(PAD_RING_MOVE) \
+	  --copy-def $(PAD_RING_BAD_DIR)/moved.def --copy-abstract $(PAD_RING_BAD_DIR)/moved.lef
+	@$(PAD_RING) --def $(PAD_RING_DEF) --abstract $(PAD_RING_LEF) --swap $(PAD_RING_SWAP) \
+	  --copy-def $(PAD_RING_BAD_DIR)/swapped.def --copy-abstract $(PAD_RING_BAD_DIR)/swapped.lef
+	@for copy in moved swapped; do \
+	  if $(PAD_RING) --def $(PAD_RING_BAD_DIR)/$$copy.def --abstract $(PAD_RING_BAD_DIR)/$$copy.lef \
+	       > $(PAD_RING_BAD_DIR)/$$copy.log 2>&1; then \
+	    echo "pad-ring-bad: FAIL, the check passed on the $$copy copy"; exit 1; \
+	  fi; \
+	done
+	@for entry in moved:$(firstword $(PAD_RING_MOVE)) $(foreach pad,$(PAD_RING_SWAP),swapped:$(pad)); do \
+	  copy=$${entry%%:*}; pad=$${entry#*:}; \
+	  grep -q "^FAULT def: $$pad " $(PAD_RING_BAD_DIR)/$$copy.log \
+	    && grep -q "^FAULT abstract: $$pad " $(PAD_RING_BAD_DIR)/$$copy.log \
+	    || { tail -n 5 $(PAD_RING_BAD_DIR)/$$copy.log; \
+	         echo "pad-ring-bad: FAIL, the $$copy copy failed, but not for $$pad in the DEF and the abstract"; exit 1; }; \
+	  echo "pad-ring-bad: $$copy copy: $$(grep -c '^FAULT' $(PAD_RING_BAD_DIR)/$$copy.log) faults, $$pad found in the DEF and the abstract"; \
+	done
+	@echo "pad-ring-bad: PASS, the moved and the swapped pads were found"
+
+# =============================================================================
 # Reference model vectors
 # =============================================================================
 

@@ -22,9 +22,9 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $core_ring_wi
 # Rails stay inside their rows, so none reaches into the keep-out
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $mesh_width -pitch $mesh_pitch \
-  -offset [expr {$mesh_pitch / 2.0}] -extend_to_core_ring
+  -offset $mesh_offset -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $mesh_width -pitch $mesh_pitch \
-  -offset [expr {$mesh_pitch / 2.0}] -extend_to_core_ring
+  -offset $mesh_offset -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 

@@ -11,7 +11,6 @@ from pathlib import Path
 # Targets
 UTILIZATION              = 0.53
 UTILIZATION_TOLERANCE    = 0.005
-DIE_SIDE_UM              = 2783.0
 # Core centre relative to the die centre
 CORE_OFFSET_UM           = (0.0, 0.0)
 # Core ring space, pad cell, bond pad and seal ring offset
@@ -20,6 +19,8 @@ KEEPOUT_UM               = 300.0
 KEEPOUT_LAYERS           = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SIGNAL_LAYERS            = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 HALO_UM                  = 40.0
+# Row pieces narrower than this are dropped by the floorplan's row cutting
+ROW_PIECE_MIN_UM         = 10.0
 PIN_CHANNEL_UM           = 100.0
 READ_CONE_DEPTH          = 6
 READ_REGISTER_REACH_UM   = 150.0
@@ -126,7 +127,7 @@ def read_pad_document(path):
             return rows
         row = dict(zip(header, cut(line)))
         rows[row["Instance"]] = {"number": int(row["Pad"]), "side": row["Side"], "position": float(row["Position"]),
-                                 "cell": row["Cell"], "signal": row["Signal"],
+                                 "cell": row["Cell"], "signal": row["Signal"], "direction": row["Dir"],
                                  "bond": (float(row["Bond x"]), float(row["Bond y"]))}
     raise ValueError("the pad table of %s does not end" % path)
 
@@ -279,11 +280,23 @@ def component_box(component, masters, units):
     return (component["x"], component["y"], component["x"] + round(width), component["y"] + round(height))
 
 
-def core_box(design):
+def rows_box(design):
     boxes = [(x, y, x + count * step_x, y + height)
              for site, x, y, count, _, step_x, _ in design["rows"]
              for height in [design["row_height"]]]
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def read_core(path, units):
+    """The core area that the floorplan stage reports from its database. The
+    rows do not give it where macros and the keep-out fill whole rows."""
+    text = Path(path).read_text()
+    size = re.search(r"^core\s+([\d.]+) x ([\d.]+) um$", text, re.M)
+    origin = re.search(r"^core origin\s+([\d.]+) ([\d.]+) um$", text, re.M)
+    if not size or not origin:
+        raise ValueError("%s gives no core size and origin" % path)
+    x0, y0 = round(float(origin.group(1)) * units), round(float(origin.group(2)) * units)
+    return (x0, y0, x0 + round(float(size.group(1)) * units), y0 + round(float(size.group(2)) * units))
 
 
 def expand_order(order):
@@ -308,8 +321,7 @@ def expand_order(order):
 def check_settings(settings, faults):
     faults.check(abs(float(settings.get("core_utilization", 0)) - UTILIZATION) < 1e-6,
                  "settings: core_utilization is %s, target %.2f" % (settings.get("core_utilization"), UTILIZATION))
-    faults.check(abs(float(settings.get("die_side", 0)) - DIE_SIDE_UM) < 1e-6,
-                 "settings: die_side is %s, release 1.0 has %.0f um" % (settings.get("die_side"), DIE_SIDE_UM))
+    faults.check(die_side(settings) is not None, "settings: die_side is %s, not a size" % settings.get("die_side"))
     try:
         offset = [float(value) for value in settings.get("core_offset", "").split()]
     except ValueError:
@@ -327,6 +339,43 @@ def check_settings(settings, faults):
                  "settings: pin_channel under %.0f um" % PIN_CHANNEL_UM)
     faults.check(float(settings.get("keepout_size", 0)) == KEEPOUT_UM, "settings: keepout_size is not %.0f um" % KEEPOUT_UM)
     faults.check(int(settings.get("scan_chains", 0)) == SCAN_CHAINS, "settings: scan_chains is not %d" % SCAN_CHAINS)
+
+
+def check_rows(design, masters, faults, report):
+    """Rows lie inside the core and fill it, but where macros with their halos
+    and the keep-out leave less than a row piece free."""
+    units = design["units"]
+    core = design["core"]
+    rows = rows_box(design)
+    faults.check(rows[0] >= core[0] and rows[1] >= core[1] and rows[2] <= core[2] and rows[3] <= core[3],
+                 "rows reach outside the core")
+    faults.check(rows[0] == core[0] and rows[1] == core[1] and rows[2] == core[2],
+                 "rows start at %.2f %.2f and end at %.2f um, the core at %.2f %.2f and %.2f um"
+                 % (rows[0] / units, rows[1] / units, rows[2] / units, core[0] / units, core[1] / units, core[2] / units))
+    halo = round(HALO_UM * units)
+    keepout = round(KEEPOUT_UM * units)
+    blocked = [(core[2] - keepout, core[3] - keepout, core[2], core[3])]
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if component["x"] is not None and master is not None and master["class"] == "BLOCK":
+            x0, y0, x1, y1 = component_box(component, masters, units)
+            blocked.append((x0 - halo, y0 - halo, x1 + halo, y1 + halo))
+    missing = 0
+    y = rows[3]
+    while y + design["row_height"] <= core[3]:
+        spans = sorted((max(box[0], core[0]), min(box[2], core[2])) for box in blocked
+                       if box[1] < y + design["row_height"] and box[3] > y)
+        free, reach = 0, core[0]
+        for x0, x1 in spans:
+            free += max(0, x0 - reach)
+            reach = max(reach, x1)
+        free += max(0, core[2] - reach)
+        if free >= round(ROW_PIECE_MIN_UM * units):
+            faults.add("rows: none at y %.2f um, where %.2f um are free" % (y / units, free / units))
+        missing += 1
+        y += design["row_height"]
+    if missing:
+        report.append("rows: the top %d rows of the core are filled by macros, halos and the keep-out" % missing)
 
 
 def check_utilization(design, masters, faults, report):
@@ -353,15 +402,26 @@ def check_utilization(design, masters, faults, report):
                  "utilization %.2f%% at the floorplan, target %.0f%%" % (100 * utilization, 100 * UTILIZATION))
 
 
+def die_side(settings):
+    """The part's die side from its settings, or None."""
+    try:
+        side = float(settings.get("die_side", ""))
+    except ValueError:
+        return None
+    return side if side > 0 else None
+
+
 def check_outline(design, settings, faults, report):
-    """The die of release 1.0, and a square core of the settings' rows and
-    sites centred in the die."""
+    """The square die of the part's settings, and a square core of the
+    settings' rows and sites centred in the die."""
     units = design["units"]
     core, die = design["core"], design["die"]
     site_width, row_height = design["site_width"] / units, design["row_height"] / units
     die_width, die_height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
-    faults.check(abs(die_width - DIE_SIDE_UM) < 0.001 and abs(die_height - DIE_SIDE_UM) < 0.001,
-                 "die is %.2f x %.2f um, not %.0f um square" % (die_width, die_height, DIE_SIDE_UM))
+    side = die_side(settings)
+    faults.check(side is not None and abs(die_width - side) < 0.001 and abs(die_height - side) < 0.001,
+                 "die is %.2f x %.2f um, not the %s um square of the settings"
+                 % (die_width, die_height, settings.get("die_side")))
 
     width, height = (core[2] - core[0]) / units, (core[3] - core[1]) / units
     rows, sites = round(height / row_height), round(width / site_width)
@@ -746,8 +806,11 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of the placed chip")
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
+    parser.add_argument("--floorplan-report",
+                        help="the floorplan stage's report, by default reports/floorplan.txt beside the floorplan DEF")
     parser.add_argument("--settings", required=True, help="layout settings (Tcl)")
-    parser.add_argument("--pad-order", required=True, help="pad order document (reStructuredText)")
+    parser.add_argument("--pad-order", required=True,
+                        help="the part's pad table, in the form of the pad order document (reStructuredText)")
     parser.add_argument("--spare-prefix", help="name prefix of spare cells, whose flops are in no chain")
     args = parser.parse_args()
 
@@ -758,6 +821,7 @@ def main():
         masters, vias = read_lef_views(lef_paths())
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
+        core_report = args.floorplan_report or os.path.join(os.path.dirname(args.floorplan), "reports", "floorplan.txt")
         pad_document = read_pad_document(args.pad_order)
     except (OSError, ValueError, IndexError, AttributeError, KeyError) as error:
         print("check_floorplan: cannot read the inputs: %s" % error)
@@ -772,9 +836,14 @@ def main():
         if not design["rows"] or not design["die"]:
             print("check_floorplan: a DEF has no rows or no die area")
             return 1
-        design["core"] = core_box(design)
+        try:
+            design["core"] = read_core(core_report, design["units"])
+        except (OSError, ValueError) as error:
+            print("check_floorplan: cannot read the core: %s" % error)
+            return 1
 
     check_settings(settings, faults)
+    check_rows(floorplan, masters, faults, report)
     check_utilization(floorplan, masters, faults, report)
     check_outline(floorplan, settings, faults, report)
     check_keepout(floorplan, masters, vias, faults, "floorplan")

@@ -48,6 +48,7 @@ set core_ring_gap     3.0
 set core_ring_offset  8.0
 set mesh_width        6.0
 set mesh_pitch        90.0
+set mesh_offset       45.0
 set macro_strap_width 2.0
 set macro_strap_pitch 60.0
 

@@ -365,7 +365,9 @@ kit in `$PDK_ROOT`, OpenROAD, KLayout, ImageMagick and Python 3, and the
 | `make hold-erosion` | Each repairing stage's hold slack against the final layout on sign-off's fast parasitics |
 | `make layout-reach` | Scan chain lengths and wire, and the lane's distance to the SRAM pin edges |
 | `make handoff-sims` | Scan, MBIST and reset simulations of the hand-off netlist |
-| `make pad-order` | Regenerates `doc/pad_order.rst` from the final DEF |
+| `make pad-order` | Regenerates the part's pad order document from its final DEF: `doc/pad_order.rst`, Baryte-TRK-C's `doc/pad_order_c.rst` |
+| `make pad-table` | The part's pad table from its die side and the pad rule into `build/PART/pads/`, on Baryte-TRK's die held to `doc/pad_order.rst` (`make pad-table-bad` shows the comparison failing) |
+| `make pad-ring` | The final DEF's pads and the hand-off abstract's pins against the part's pad table and Baryte-TRK's order (`make pad-ring-placed` for the placed DEF alone, `make pad-ring-bad` shows the check failing on a moved and on a swapped pad) |
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model (`--period 8.0` for those of the 125 MHz grade, `--survivors 8` for Baryte-TRK8's) |
 
 `build/` is not committed. Make it a link to a folder under `/var/cache` on a
