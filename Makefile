@@ -91,7 +91,8 @@ endef
 include $(sort $(wildcard tools/*.mk))
 
 OWN_CHECKS += hold-buffers gate-latency
-OWN_CHECKS += $(if $(filter baryte8,$(PART)),hazards hazards-bad)
+OWN_CHECKS += $(if $(filter baryte8,$(PART)),hazards hazards-bad reset-window reset-window-bad)
+OWN_CHECKS += $(if $(filter baryte_c,$(PART)),memory-reach memory-reach-bad id-bad pad-ring-final)
 CHECKS_PERIOD ?= $(or $(CLK_PERIOD_NS),8.0)
 
 # =============================================================================
@@ -126,27 +127,40 @@ placed-checks: $(PLACED_DEF)
 	signoff run $(SIGNOFF_TOML) --only placement,macros,grid -D layout=$(LEVEL_DIR)/place/placed \
 	  --out $(BUILD_DIR)/signoff/placed
 
-# The layouts of both parts, then the whole sign-off of every speed grade,
+# The layouts of every part, then the whole sign-off of every speed grade,
 # each followed by the project's own checks at its core clock period in a
-# folder of its own, with its log in build/signoff/GRADE.log. The grades run
-# one after another: three side by side ran out of the machine's memory. Every
-# one runs, and any failure fails the target.
-SIGNOFF_ARGS ?= -j 10
-SIGNOFF_GRADES := $(foreach part,$(PARTS),$(GRADES_$(part):%=$(part):%))
+# folder of its own, with its log in build/signoff/GRADE.log. Two grades run
+# side by side, the longest first: two peaked at 33 GB of the machine's 47 GB,
+# and three ran out of memory. Every one runs, and any failure fails the
+# target.
+SIGNOFF_ARGS     ?= -j 10
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_ORDER    := baryte_c baryte8 baryte baryte_125
+SIGNOFF_GRADES   := $(filter $(foreach part,$(PARTS),$(GRADES_$(part))),$(SIGNOFF_ORDER))
+GRADE_PART        = $(firstword $(foreach part,$(PARTS),$(if $(filter $(1),$(GRADES_$(part))),$(part))))
 
-.PHONY: signoff-grade
+.PHONY: signoff-grade signoff-grades
 signoff:
 	@$(foreach part,$(PARTS),$(MAKE) --no-print-directory PART=$(part) final &&) true
 	@status=0; \
 	$(foreach part,$(PARTS),$(MAKE) --no-print-directory PART=$(part) check-floorplan || status=1;) \
 	mkdir -p $(BUILD_DIR)/signoff; \
-	$(foreach entry,$(SIGNOFF_GRADES), \
-	  $(MAKE) --no-print-directory PART=$(firstword $(subst :, ,$(entry))) signoff-grade \
-	    GRADE=$(lastword $(subst :, ,$(entry))) > $(BUILD_DIR)/signoff/$(lastword $(subst :, ,$(entry))).log 2>&1 \
-	    || status=1; \
-	  echo "=== $(lastword $(subst :, ,$(entry)))"; \
-	  grep -h '^SIGNOFF \|^own-checks: \|: FAIL' $(BUILD_DIR)/signoff/$(lastword $(subst :, ,$(entry))).log || true;) \
+	rm -f $(SIGNOFF_GRADES:%=$(BUILD_DIR)/signoff/%.status); \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-grades || status=1; \
+	$(foreach grade,$(SIGNOFF_GRADES), \
+	  echo "=== $(grade)"; \
+	  grep -h '^SIGNOFF \|^own-checks: \|: FAIL' $(BUILD_DIR)/signoff/$(grade).log || true; \
+	  test "$$(cat $(BUILD_DIR)/signoff/$(grade).status 2>/dev/null)" = 0 || status=1;) \
 	exit $$status
+
+signoff-grades: $(SIGNOFF_GRADES:%=signoff-grade-%)
+
+signoff-grade-%:
+	@echo "signoff: $* started $$(date -u +%H:%M:%S)"
+	@status=0; $(MAKE) --no-print-directory PART=$(call GRADE_PART,$*) signoff-grade GRADE=$* \
+	  > $(BUILD_DIR)/signoff/$*.log 2>&1 || status=$$?; \
+	echo $$status > $(BUILD_DIR)/signoff/$*.status; \
+	echo "signoff: $* ended $$(date -u +%H:%M:%S), exit $$status"
 
 # One grade of the part: its sign-off, then the own checks. The grades named
 # in SIGNOFF_RECORD renew their rows of runs/signoff.csv.
@@ -405,7 +419,7 @@ PART_TITLE             := $(PART_TITLE_$(PART))
 
 check-floorplan check-floorplan-swap: $(PAD_TABLE)
 
-.PHONY: pad-table pad-table-bad pad-ring pad-ring-placed pad-ring-bad
+.PHONY: pad-table pad-table-bad pad-ring pad-ring-final pad-ring-placed pad-ring-bad
 
 $(PAD_TABLE_DERIVED): FORCE
 	@mkdir -p $(PAD_TABLE_DIR)
@@ -453,6 +467,11 @@ PAD_RING      = python3 scripts/pad_ring.py $(PAD_TABLE_ARGS) --reference $(PAD_
 pad-ring:
 	@$(call require,pad-ring,$(PAD_RING_DEF) $(PAD_RING_LEF) $(PAD_REFERENCE) $(DESIGN_JSON))
 	$(PAD_RING) --def $(PAD_RING_DEF) --abstract $(PAD_RING_LEF)
+
+# In the part's own checks, with the abstract made from the final layout
+pad-ring-final: $(HANDOFF_DIR)/$(LEVEL).lef
+	@$(MAKE) --no-print-directory pad-ring
+	@$(MAKE) --no-print-directory pad-ring-bad
 
 pad-ring-placed:
 	@$(call require,pad-ring-placed,$(PLACED_DEF) $(PAD_REFERENCE) $(DESIGN_JSON))
@@ -564,11 +583,13 @@ cases-same-bad:
 # =============================================================================
 
 # Each step runs even if an earlier one failed, and the summary counts them.
-# A step STEP@PART runs for that part: the derivative's synthesis, its flow
-# through placement with the floorplan check, early sign-off, and its bench
-# runs on the RTL (the workload among them).
+# A step STEP@PART runs for that part: each derivative's synthesis, its flow
+# through placement with the floorplan check (and Baryte-TRK-C's pad ring),
+# early sign-off, and its bench runs on the RTL (the workload among them).
 CI_STEPS := bench-ci bench-125 cases lane-equiv synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim mbist-sim-unguarded bench-extra \
-            synth@baryte8 place@baryte8 check-floorplan@baryte8 early@baryte8 bench@baryte8
+            synth@baryte8 place@baryte8 check-floorplan@baryte8 early@baryte8 bench@baryte8 \
+            sizes cases-same pad-table synth@baryte_c place@baryte_c check-floorplan@baryte_c pad-ring-placed@baryte_c \
+            early@baryte_c bench@baryte_c
 
 ci:
 	@passed=0; failed=0; \

@@ -225,6 +225,64 @@ at the slow corner about 0.14 ns better than the models did, so the models are t
 more pessimistic. Shift and capture run on the 40 ns scan clock, and their views,
 with the asynchronous pads bounded at 8.0 ns, serve both grades.
 
+8.1 Four-state simulation
+-------------------------
+
+The kit's SRAM simulation models start with every word unknown, and a window
+SRAM word is written only by the samples that arrive for it, each half by its
+own epoch. The lane fetches all ten words of every window, 20 epochs, also of a
+coasted window that holds fewer samples (closed early, or damaged by a lost or
+skipped frame). It runs a coasted window with zero gains and holds the state
+past the window's count (interface specification, section 3.2), so in silicon
+the words read there change nothing. In a four-state simulation the
+zero gain times the unknown error of such a word is unknown, in the RTL and in
+the netlist alike. The first time that a coasted window reads a half word of
+its channel and side that no sample has written since power-up, its state
+becomes unknown, its command leaves with unknown ``cmd_out_data`` bytes, and the
+channel's later windows, which start from that state, stay unknown.
+
+In the bench's cases this happens at the following steps, at four and at eight
+survivors alike. In errors, the first frame (section close19) brings channel 3's
+close bit with its first sample, so its window closes coasted at count 1 on
+side 0. The lane's first fetch of it, word 0 of channel 3 (epochs 0 and 1) on
+``u_win0``, returns an unknown upper half, epoch 1, at 11.6 us, and the first
+unknown byte leaves at 13.6 us. In random, channel 21 does the same in the
+first frame (15.9 us, 17.9 us). In overrun, frame 21 (section short) closes all
+32 windows after one epoch on side 1, whose words no sample has yet written
+past epoch 0, and the lane reaches them behind the full windows of frame 20:
+word 0 of channel 0 on ``u_win1`` returns an unknown upper half at 140.9 us, the
+first unknown byte leaves at 143.1 us (185.1 us and 187.3 us at eight
+survivors). The cases active, reset_link and spi, and at eight survivors
+reset_core, read such words as well, in coasted windows that their steps cut
+short or damage. The steps were found with ``make handoff-xsim-bad`` and the
+same target with ``XSIM_RTL=1``, which names each window that reads an unknown
+word, and the times are those of these runs, equal on the RTL and the netlists.
+
+A simulation avoids it by writing every word of the SRAMs before the traffic
+starts. An MBIST run does this (section 6.2): its March C- writes every word of
+all nine SRAMs and leaves each at zero. The simulation releases ``rst_n``, sets
+``LINK_RESET``, writes ``MBIST_START`` and waits for ``MBIST_DONE`` (at most
+5,134 ``clk`` periods after edge 40 of the write) before its first frame. The
+SRAMs keep their words through ``rst_n``, so the chip may be reset again before
+the traffic, as in the runs below. Writing known values into the
+SRAM models' memory arrays at time zero from the testbench avoids it in the
+same way. That was not run.
+
+``make handoff-xsim`` runs errors, random and overrun this way on the hand-off
+netlist of the part in a four-state simulation of the locked bench with ``clk``
+at 8.5 ns (the 125 MHz grade's cases were not run): reset,
+``LINK_RESET``, ``MBIST_START``, ``MBIST_RESULT`` read back as 0x00010000, then
+the case as committed, from its own reset. With ``PART=baryte8`` on the hand-off
+netlist of Baryte-TRK8 and with ``PART=baryte`` on the final netlist of
+revision 4.0 (its hand-off netlist was not in the build folder), each of the
+three cases passes with every command and no error, and none of the window
+SRAMs' reads returns an unknown half. ``make handoff-xsim-bad`` runs the same
+cases from their first reset without MBIST, and each fails on unknown
+``cmd_out_data``. The same two targets with ``XSIM_CASES`` naming active,
+errors, overrun, random, reset_link and spi, and at eight survivors reset_core
+too, give the same outcome: every case passes behind MBIST and fails without
+it.
+
 9. Known weaknesses
 ===================
 
