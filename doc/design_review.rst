@@ -537,3 +537,122 @@ are listed in the following table.
      - ``coast_s8`` and ``make hazards`` (run 035): 11 idle slot turns, a 50-cycle
        wait for a tag, burst 10,112 of 11,760 cycles. ``make hazards-bad`` fails
        on the edited logs
+
+10. Review of the derivative Baryte-TRK-C
+=========================================
+
+10.1 Plan
+---------
+
+The plan of Baryte-TRK-C was reviewed before the work began. The following items
+were worked through and found sound:
+
+* the context address {bank, channel[4:0], index[1:0]} at four survivors, for the
+  start state and coasted windows too
+* the 16-bit decision word with nibbles 0 to 3, and the traceback address, which
+  is unchanged
+* March C- over addresses 0 to 511 with no access above word 255 of a 256-word
+  SRAM
+* the read access at the slow corner, 5.25 ns for the 256 x 32 macro and 6.36 ns
+  for the 512 x 16 macro
+* the Metal5 straps over the supply pins of the new macros
+* scan chains of about 932 registers (931 or 932 measured, specification 17.6)
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Y1
+     - high
+     - The 53% rule gives 472 rows of 3,717 sites (1,784.16 um). The north row
+       needs two context macros of 702.83 um, two halos of 40 um and the 300 um
+       keep-out, 1,785.66 um in all, so the macro plan would stop
+     - The core side is the larger of the 53% side and the macro plan's minimum,
+       473 rows of 3,725 sites (1,788.0 um), 52.77% at the floorplan
+       (specification 17.4)
+     - The floorplan check on the part's placed design in CI and in
+       ``make signoff``, which passes (run 040)
+   * - Y2
+     - high
+     - A 2,560 um die would need the 24 west pads abutted (24 x 80 + 2 x 320 =
+       2,560 um). The pad rule refuses it, since every gap is at least 1 um and
+       supply pads never abut. The rule needs 1,945 um between the corners, a die
+       of 2,585 um
+     - The die is 2,590 um square, with gaps of 1 um on the west side
+       (specification 17.4)
+     - The sign-off's die goal (``die_area_um2`` at most 6,708,100) and the
+       floorplan check's supply pad rule (run 040)
+   * - Y3
+     - medium
+     - The RTL and the model formed ID from 0x425404, the metal revision and
+       ``SURVIVORS``. The part would read 0x42540404 with every case passing, and
+       a tester could not tell it from Baryte-TRK. The interface rows named
+       revisions 3.1 and 4.0 only
+     - The base-layer field is chosen per part in the RTL (package
+       ``BASE_LAYERS`` from ``BARYTE_BASE_LAYERS``) and in the model
+       (``gen_cases.py --base-layers 5``), and the part's ID case reads
+       0x42540504. Every row of the interface specification and the integration
+       notes that names 3.1 and 4.0 names the part as well
+     - ``spi_c`` on the RTL and the netlists. ``make id-bad`` runs ``spi_c`` on a
+       build that reads 0x42540404 and sees exactly its two ID reads fail
+   * - Y4
+     - medium
+     - The floorplan check held a fixed 2,783 um die and Baryte-TRK's pad order
+       document. A pad check that compared the part's pad order document with
+       its own abstract, both written from its final DEF, would pass a misplaced
+       pad
+     - The specification derives every pad's position and bond pad centre from
+       the die and the pad rule (``make pad-table``, equal to the Baryte-TRK pad
+       order document on its die). The floorplan check takes the part's die side
+       and derived table. ``make pad-ring`` holds the final DEF's pads and the
+       hand-off abstract's pins to that table and to Baryte-TRK's order, cells
+       and sides
+     - ``make pad-ring-bad`` fails the check on a copy with ``u_pad_irq`` moved
+       by one pitch and on a copy with ``spi_mosi`` and ``spi_miso`` swapped,
+       each found in the DEF and in the abstract. The floorplan check passes on
+       the part
+
+10.2 Points found during the build
+----------------------------------
+
+The points of the following table were found while the part was built, after the
+plan review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Point
+     - Fix
+     - Covered by
+   * - The floorplan check read the core from the rows. Macros with their halos
+       and the keep-out fill the top 47 rows of this core, so the check saw a core
+       of 426 rows
+     - The check takes the core from the floorplan stage's report and holds the
+       rows to it
+     - The rows check fails on a report with a taller core and passes on the part
+   * - On this core the keep-out's west edge falls on the east edge of a
+       TopMetal1 mesh strap, 1,488 um into the core, and the strap's via stacks
+       reached 10 nm into the keep-out
+     - The part's mesh is moved 3 um west, with an offset of 42 um instead of
+       45 um, at the same width and pitch (specification 17.5)
+     - The floorplan check, which passes on the part
+   * - Synthesis removes the six registers that hold bit 2 of a survivor index
+       in selection (``final_index``, ``history_index``). They fed only the
+       context address bit that the part drops
+     - None needed, since the bit is always zero at four survivors
+     - The register count by name of run 039, and the part's cases in the bench
+   * - No traceback walk of any case passes through survivor 3, so the walk's use
+       of nibble 3 is counted but not judged by a command
+     - None in the design. It is listed as a weakness in the integration notes,
+       section 9
+     - ``make memory-reach`` shows nibble 3 written and read at the macro pins in
+       ``coast_c`` (122 words written on each traceback macro, 320 reads).
+       ``make memory-reach-bad`` fails on its log with those reads zeroed

@@ -18,7 +18,9 @@ driven only by a tester. Baryte is the only device on its SPI bus, because
 ``spi_miso`` is always driven. The pad ring, with each pad's side, position, cell
 and bond pad centre, is given in the Baryte-TRK pad order document. The derivative
 Baryte-TRK8 of release 5.0 is pin compatible and is connected in the same way
-(section 10).
+(section 10). The derivative Baryte-TRK-C of release 6.0 is connected in the same
+way and has the same pad order, but it sits on a smaller die with its bond pads
+elsewhere (section 11).
 
 2. Supplies
 ===========
@@ -81,8 +83,9 @@ Pad                 Source                 Frequency     Use
 
 Both speed grades are one layout, built for ``clk`` at 8.0 ns, and each part is
 judged by the sign-off of its grade. A part of the 117.6 MHz grade takes ``clk`` at
-117.6 MHz, and a part of the 125 MHz grade at up to 125 MHz. Baryte-TRK8 is sold
-in the 117.6 MHz grade only and takes ``clk`` at 117.6 MHz. ``clk`` and
+117.6 MHz, and a part of the 125 MHz grade at up to 125 MHz. Baryte-TRK8 and
+Baryte-TRK-C are sold in the 117.6 MHz grade only and take ``clk`` at 117.6 MHz.
+Each has a layout of its own, built for ``clk`` at 8.5 ns. ``clk`` and
 ``link_in_clk`` must run while ``rst_n`` is low. ``link_in_clk`` may stop between
 frames, and the command path then holds back the lane (interface
 specification, section 4).
@@ -116,22 +119,23 @@ reads 1 and then reads STATUS. What a clear bit then means depends on the whole
 ID, read once after ``rst_n`` (interface specification, sections 4.1 and 4.2), as
 given in the following table.
 
-==========================  ===============================================================
-ID                          A clear ``COMMAND_DROPPED`` after ``LINK_RESET`` means
-==========================  ===============================================================
-0x4254010x                  Nothing. Waiting commands are lost without the bit, so the host
-                            takes every correction since the last command it saw as lost
-0x4254011x, 0x4254020x,     No command was lost on the core side. The command in the output
-0x4254030x                  register and the one on the pins can be lost without the bit,
-                            so the host takes the last two commands as possibly lost
-0x4254031x, 0x4254040x      No command was lost. A set bit can also come from a command that
-                            left whole up to 3 ``clk`` periods before the set edge
-==========================  ===============================================================
+==================================  ===============================================================
+ID                                  A clear ``COMMAND_DROPPED`` after ``LINK_RESET`` means
+==================================  ===============================================================
+0x4254010x                          Nothing. Waiting commands are lost without the bit, so the host
+                                    takes every correction since the last command it saw as lost
+0x4254011x, 0x4254020x, 0x4254030x  No command was lost on the core side. The command in the output
+                                    register and the one on the pins can be lost without the bit,
+                                    so the host takes the last two commands as possibly lost
+0x4254031x, 0x4254040x, 0x4254050x  No command was lost. A set bit can also come from a command that
+                                    left whole up to 3 ``clk`` periods before the set edge
+==================================  ===============================================================
 
 Baryte-TRK8 reads 0x42540408 and falls under the last row. Bits 3:0 of the same
 ID tell Baryte-TRK (4) from Baryte-TRK8 (8), and a host that serves both parts
 takes the burst time and the outcome of an early close behind a burst from them
-(section 10).
+(section 10). Baryte-TRK-C reads 0x42540504, which also falls under the last row.
+It reads 4 in bits 3:0 and has the burst time of Baryte-TRK (section 11).
 
 A set bit means in every revision that one or more commands may be lost. The
 correlator sees a command that was cut off as shorter than 12 bytes.
@@ -157,8 +161,9 @@ within 45 ns of the rising ``spi_sclk`` edge and ``spi_miso`` is valid within
 The chip has eight scan chains of 936 registers between ``scan_in[7:0]``
 and ``scan_out[7:0]``. Every register but the first stage of each synchronizer is
 on a chain. Baryte-TRK8 has the same chains with 960 or 961 registers each, so it
-shifts 961 cycles a pattern (Baryte-TRK specification, section 16.9). A tester
-enters scan as follows.
+shifts 961 cycles a pattern (Baryte-TRK specification, section 16.9). Baryte-TRK-C
+has 931 or 932 registers a chain and shifts 932 cycles a pattern (Baryte-TRK
+specification, section 17.6). A tester enters scan as follows.
 
 1. Drive ``test_mode`` high. The link and SPI registers move onto ``clk`` through
    the test clock multiplexers, and the reset synchronizers are bypassed, so
@@ -182,7 +187,10 @@ specification, section 5.5), about 44 us at 117.6 MHz and 41 us at 125 MHz.
 ``MBIST_RESULT`` then reads 0x00010000 when all nine SRAMs pass. A failing SRAM
 clears the pass bit and sets its own bit (0x00000001 for ``u_win0``, 0x00000010 for
 ``u_ctx2``). Every channel restarts afterwards, so tracking resumes from
-the start state when ``LINK_RESET`` is cleared between frames.
+the start state when ``LINK_RESET`` is cleared between frames. Baryte-TRK-C runs
+MBIST in the same way, with the same length and the same MBIST_RESULT bits,
+although its context and traceback SRAMs are smaller (interface specification,
+section 11).
 
 7. Keep-out
 ===========
@@ -296,23 +304,30 @@ it.
 * In revisions 1.1, 2.0 and 3.0 a command that the link side has already taken,
   in its output register or on the pins, is lost at ``LINK_RESET`` without
   ``COMMAND_DROPPED`` (interface specification, section 4.2). Revisions 3.1 and
-  4.0 report it.
-* In revisions 3.1 and 4.0 ``COMMAND_DROPPED`` can also be set by a command that
-  left whole, when its frame fell up to 3 ``clk`` periods before the set edge.
+  4.0 and Baryte-TRK-C report it.
+* In revisions 3.1 and 4.0 and in Baryte-TRK-C ``COMMAND_DROPPED`` can also be set
+  by a command that left whole, when its frame fell up to 3 ``clk`` periods before
+  the set edge.
 * The bench checks the cause of ``COMMAND_DROPPED`` added in revision 1.1 only
   where its outcome is certain, so the two ``clk`` edges of the read pointer's
   synchronizer are not checked exactly. An assertion of the RTL checks instead
   that the FIFO's write side takes the read pointer only from its synchronizer.
+* On Baryte-TRK-C no traceback walk of any case passes through survivor 3, so the
+  walk's use of nibble 3, the top nibble of the 16-bit decision word, is counted
+  but not judged by a command. ``make memory-reach`` shows nibble 3 written and
+  read at the traceback SRAMs' pins in ``coast_c`` (122 words written and 320
+  reads on each).
 
 10. Revisions
 =============
 
 The revisions are told apart by ID (address 0x00), as given in the following
 table. Bits 31:8 name the chip and its base layers, bits 7:4 the metal revision,
-and bits 3:0 ``SURVIVORS``, which is 4 up to release 4.0 and 8 in release 5.0. The metal revision restarts at 0 with new base layers,
-so a host reads the whole ID. A host that read bits 7:4 alone would take revisions
-2.0, 3.0 and 4.0 for release 1.0, and 3.1 for 1.1 (interface specification,
-section 4.2).
+and bits 3:0 ``SURVIVORS``, which is 4 up to release 4.0, 8 in release 5.0 and 4
+in release 6.0. The metal revision restarts at 0 with new base layers, so a host
+reads the whole ID. A host that read bits 7:4 alone would take revisions 2.0, 3.0
+and 4.0 and release 6.0 for release 1.0, and 3.1 for 1.1 (interface
+specification, section 4.2).
 
 ========  ==============  ===============  ================================================
 Release   Metal revision  ID               Behaviour
@@ -330,6 +345,8 @@ Release   Metal revision  ID               Behaviour
 4.0       0               0x42540404       As 3.1, on new base layers
 5.0       0               0x42540408       Baryte-TRK8: as 4.0 with eight survivors, on
                                            new base layers, 117.6 MHz only
+6.0       0               0x42540504       Baryte-TRK-C: as 4.0 on smaller SRAMs, new
+                                           base layers and a smaller die, 117.6 MHz only
 ========  ==============  ===============  ================================================
 
 Release 1.1 is a metal-only change of release 1.0. The base layers, the placement,
@@ -360,9 +377,62 @@ takes 10,474 ``clk`` cycles, about 89 us, against the same limit of 11,760, and 
 window closed early just behind a burst makes its channel drop about 16 frames at
 5 us with ``OVERRUN`` (interface specification, section 10).
 
+Release 6.0 is the derivative Baryte-TRK-C, built from the sources of revision 4.0
+at four survivors on smaller context and traceback SRAMs and new base layers. Its
+function is that of revision 4.0, cycle for cycle, and it keeps the pad order,
+pad cells and sides, pin functions, supplies, clocks, modes, registers and frame
+and command formats of revision 4.0. It is sold at 117.6 MHz only. Its die is
+smaller and its bond pads lie elsewhere, so it is not pin compatible with the
+earlier releases at the die (section 11).
+
 The GDS of releases 1.0 to 3.1 carries a fault of the fill. Its GatPoly fill ends
 on the edges of the Activ fill and breaks the kit's rule GFil.j, which only the
 kit's extra DRC rules check, and those were first run on revision 4.0 (run 031).
 A rebuild of release 1.0, 1.1, 2.0, 3.0 or 3.1 for manufacture carries the same
 fault and needs the fill of release 4.0 (``flow/gds.py`` at commit 9d8c19d) in
 place of its own. Revision 4.0 is clean with those rules.
+
+11. Baryte-TRK-C
+================
+
+Baryte-TRK-C, release 6.0, is connected, started and tested as Baryte-TRK
+(sections 1 to 6). It reads ID 0x42540504, takes ``clk`` at 117.6 MHz, and its
+pin timing, modes and figures are those of revision 4.0 (interface
+specification, section 11). Only the outline of the chip changes, and with it the
+position of every bond pad.
+
+11.1 What differs for a board
+-----------------------------
+
+The die is 2,590 um square (6,708,100 um2), 13.4% less than Baryte-TRK's 2,783 um
+square (7,745,089 um2). The 65 pads keep the order, cells and sides of release
+1.0. On each side the pads are spread evenly between corner cells that end 320 um
+from the die edge, with gaps of whole 1 um sites, so every side has a pitch of its
+own. The bond pads are 70 x 70 um on both parts, with their centres 105 um from
+the die edge. The outlines are compared in the following table.
+
+========================================  ========================  ========================
+Item                                      Baryte-TRK                Baryte-TRK-C
+========================================  ========================  ========================
+Die                                       2,783 x 2,783 um          2,590 x 2,590 um
+Core                                      1,984.32 x 1,984.50 um    1,788.00 x 1,787.94 um
+Rows x sites                              525 x 4,134               473 x 3,725
+Pad pitch, west side (24 pads)            88 um                     81 um
+Pad pitch, south side (23 pads)           92 um                     84 um
+Pad pitch, east side (6 pads)             317 um                    290 um
+Pad pitch, north side (12 pads)           171 um                    156 um
+Centre of bond pad 1 (``cmd_out_frame``)  105, 2,403 um             105, 2,226 um
+========================================  ========================  ========================
+
+Every pad's position and bond pad centre is given in the Baryte-TRK-C pad order
+document, and those of Baryte-TRK in the Baryte-TRK pad order document. A bond
+diagram or package cavity made for Baryte-TRK does not fit the part. A board that
+bonds the die needs a bond diagram of its own, and a package needs its own cavity
+and bond diagram. The pad order and the signal of each pad are the same, so a package
+redesigned for the die can keep Baryte-TRK's pin assignment.
+
+The supplies, their pads and their places on each side are those of section 2,
+and the pads of one rail should be joined on the board as there. The keep-out of
+section 7 is the 300 x 300 um northeast corner of the part's own core. The part's
+TopMetal1 mesh is offset 42 um instead of 45 um, 3 um further west, so that no via
+stack reaches into the keep-out (Baryte-TRK specification, section 17.5).

@@ -14,8 +14,8 @@ on an 8-bit link with a forwarded clock, and returns one command for every close
 window on a second 8-bit link clocked by the same clock. A host configures it and
 reads its status over SPI. This document gives everything that is seen at the
 ports and registers. The arithmetic behind each command is in the Baryte-TRK
-specification, sections 4 to 6. The derivative Baryte-TRK8 has the same ports,
-formats and registers and differs as given in section 10.
+specification, sections 4 to 6. The derivatives Baryte-TRK8 and Baryte-TRK-C have
+the same ports, formats and registers and differ as given in sections 10 and 11.
 
 2. Ports
 ========
@@ -182,11 +182,11 @@ frame's fall; ``cmd_out_frame`` is low from that edge.
 The FIFO has four entries. In revisions 1.1 to 3.0 (ID bits 31:4 = 0x4254011,
 0x4254020 and 0x4254030) an entry is freed when the link side moves its command
 into the output register, so up to 4 commands wait on the core side, and one more
-in the output register and one on the pins. In revisions 3.1 and 4.0 (ID bits
-31:4 = 0x4254031 and 0x4254040) an entry is freed at the frame's fall of its
-command, so the four entries hold the commands waiting on the core side, the one
-in the output register and the one on the pins together: the command path holds 4
-commands after ``cmd_builder`` in all. With the link clock stopped, the lane is
+in the output register and one on the pins. In revisions 3.1 and 4.0 and in
+Baryte-TRK-C (ID bits 31:4 = 0x4254031, 0x4254040 and 0x4254050) an entry is
+freed at the frame's fall of its command, so the four entries hold the commands
+waiting on the core side, the one in the output register and the one on the pins
+together: the command path holds 4 commands after ``cmd_builder`` in all. With the link clock stopped, the lane is
 therefore held back once 5 commands wait (4 and the one that ``cmd_builder``
 holds), against up to 7 in revisions 1.1 to 3.0. Moving commands into the output
 register and sending them are timed as before, and so is the throughput: a
@@ -224,8 +224,9 @@ event took place, both taken at the flip-flops. The outcome of each case is give
 in the following table. Each row is one cause. The bit is set when any row that
 applies says set, and stays clear only when every row that applies says not set.
 Rows that name revisions 1.1 to 3.0 hold only for those revisions, and rows that
-name revisions 3.1 and 4.0 only for those two (ID bits 31:4 = 0x4254031 and
-0x4254040). Rows that name no revision hold for revision 1.1 and later.
+name revisions 3.1 and 4.0 and Baryte-TRK-C only for those three (ID bits 31:4 =
+0x4254031, 0x4254040 and 0x4254050). Rows that name no revision hold for revision
+1.1 and later.
 
 .. list-table::
    :header-rows: 1
@@ -247,15 +248,15 @@ name revisions 3.1 and 4.0 only for those two (ID bits 31:4 = 0x4254031 and
      - Not set
    * - Revisions 1.1 to 3.0: command in the link side's output register or being sent
      - Not set by it alone, lost
-   * - Revisions 3.1 and 4.0: command in the output register, with ``link_in_clk`` running or stopped
+   * - Revisions 3.1 and 4.0 and Baryte-TRK-C: command in the output register, with ``link_in_clk`` running or stopped
      - Set, the command is lost
-   * - Revisions 3.1 and 4.0: command on the pins, the set edge in the link cycle of any of its 12 bytes (from the launch of byte 1 to the frame's fall), with ``link_in_clk`` running or stopped
+   * - Revisions 3.1 and 4.0 and Baryte-TRK-C: command on the pins, the set edge in the link cycle of any of its 12 bytes (from the launch of byte 1 to the frame's fall), with ``link_in_clk`` running or stopped
      - Set. The command is cut off, not sent at all when the set edge comes in the cycle of byte 1, or may reach the correlator whole when the link side's reset reaches ``cmd_out_frame`` only after the frame's fall
-   * - Revisions 3.1 and 4.0: a command's frame fell 1 or 2 ``clk`` edges before the set edge
+   * - Revisions 3.1 and 4.0 and Baryte-TRK-C: a command's frame fell 1 or 2 ``clk`` edges before the set edge
      - Set, although the command left whole
-   * - Revisions 3.1 and 4.0: a command's frame fell 3 ``clk`` edges before the set edge
+   * - Revisions 3.1 and 4.0 and Baryte-TRK-C: a command's frame fell 3 ``clk`` edges before the set edge
      - Not set, or set after a metastable first stage
-   * - Revisions 3.1 and 4.0: a command's frame fell 4 or more ``clk`` edges before the set edge
+   * - Revisions 3.1 and 4.0 and Baryte-TRK-C: a command's frame fell 4 or more ``clk`` edges before the set edge
      - Not set
    * - CONTROL write of 1 while ``LINK_RESET`` is already set
      - Not set by the write. The FIFO is already empty, and commands formed meanwhile set the bit as they are discarded
@@ -311,15 +312,18 @@ register, and one on the pins, are lost at ``LINK_RESET`` without
 ``COMMAND_DROPPED`` (section 4.1). Revision 3.1 (ID bits 31:4 = 0x4254031), a
 metal-only change of revision 3.0, reports them as well, and so does revision 4.0
 (ID bits 31:4 = 0x4254040), which has the logic of revision 3.1 in new base layers.
+Baryte-TRK-C, release 6.0 (ID bits 31:4 = 0x4254050), has the logic of revision
+4.0 on base layers of its own and reports them too.
 
 The metal revision in bits 7:4 restarts at 0 with each new set of base layers,
 so a host reads the whole ID (section 5.2). A host that read bits 7:4 alone would
-take revisions 2.0, 3.0 and 4.0 for 1.0, and 3.1 for 1.1. Release 5.0, the
-derivative Baryte-TRK8, has the logic of revision 4.0 with ``SURVIVORS`` at 8. Its
-ID differs from that of 4.0 in bits 3:0 only, and every rule of section 4 that
-names revision 4.0 holds for it. The revisions are told apart as given in the
-following table, with ``SURVIVORS`` at 4 up to revision 4.0 and at 8 in release
-5.0.
+take revisions 2.0, 3.0 and 4.0 and Baryte-TRK-C for 1.0, and 3.1 for 1.1. Release
+5.0, the derivative Baryte-TRK8, has the logic of revision 4.0 with ``SURVIVORS``
+at 8. Its ID differs from that of 4.0 in bits 3:0 only, and every rule of section
+4 that names revision 4.0 holds for it. Baryte-TRK-C differs from revision 4.0 in
+bits 15:8, and every rule of section 4 that names revision 4.0 names it as well.
+The revisions are told apart as given in the following table, with ``SURVIVORS``
+at 4 up to revision 4.0, at 8 in release 5.0 and at 4 in release 6.0.
 
 ========  =============  ==========  ========================  ==========================
 Revision  ID bits 31:4   ID          ``LINK_RESET`` with       ``LINK_RESET`` with a
@@ -336,6 +340,7 @@ Revision  ID bits 31:4   ID          ``LINK_RESET`` with       ``LINK_RESET`` wi
 3.1       0x4254031      0x42540314  Set (section 4.1)         Set (section 4.1)
 4.0       0x4254040      0x42540404  Set (section 4.1)         Set (section 4.1)
 5.0       0x4254040      0x42540408  Set (section 4.1)         Set (section 4.1)
+6.0       0x4254050      0x42540504  Set (section 4.1)         Set (section 4.1)
 ========  =============  ==========  ========================  ==========================
 
 5. SPI register port
@@ -375,19 +380,21 @@ come at least 50 ns after ``spi_cs_n`` falls. SPI transfers are ignored while
 The registers are listed in the following table. Unlisted addresses read 0 and
 ignore writes. Unused bits read 0. ID bits 31:8 name the chip and its base
 layers (0x425401 in revisions 1.0 and 1.1, 0x425402 in revision 2.0, 0x425403 in
-revisions 3.0 and 3.1, 0x425404 in revision 4.0), bits 7:4 give the metal
-revision, which restarts at 0 with new base layers (1 in revision 3.1, 0 in
-revisions 3.0 and 4.0), and bits 3:0 give ``SURVIVORS``, so ID reads 0x42540404 in
-revision 4.0 at ``SURVIVORS`` = 4 and 0x42540408 in Baryte-TRK8, release 5.0, at
-``SURVIVORS`` = 8 (section 10). A revision is known only from the whole ID
-(section 4.2).
+revisions 3.0 and 3.1, 0x425404 in revision 4.0 and release 5.0, 0x425405 in
+release 6.0), bits 7:4 give the metal revision, which restarts at 0 with new base
+layers (1 in revision 3.1, 0 in revisions 3.0 and 4.0 and in releases 5.0 and
+6.0), and bits 3:0 give ``SURVIVORS``. ID therefore reads 0x42540404 in revision
+4.0 (four survivors), 0x42540408 in Baryte-TRK8, release 5.0 (eight survivors,
+section 10), and 0x42540504 in Baryte-TRK-C, release 6.0 (four survivors, section
+11). A revision is known only from the whole ID (section 4.2).
 
 =======  ===============  ======  ============  ==================================================
 Addr     Name             Access  Reset         Content
 =======  ===============  ======  ============  ==================================================
 0x00     ID               RO      see content   Bits 3:0 ``SURVIVORS``, bits 7:4 metal
-                                                revision, bits 31:8 0x425404: 0x42540400+S
-                                                in revision 4.0 and release 5.0
+                                                revision, bits 31:8 chip and base layers.
+                                                0x42540404 in revision 4.0, 0x42540408 in
+                                                release 5.0, 0x42540504 in release 6.0
 0x01     CONTROL          RW      0             Bit 0 ``LINK_RESET``
 0x02     ACTION           WO      none          Bit 0 ``MBIST_START``, bit 1 ``GAIN_COMMIT``,
                                                 reads 0
@@ -578,7 +585,7 @@ one frame, repeatedly, and prints three figures. ``FIGURE burst_cycles N`` count
 pins to the last command byte at the pins. ``FIGURE burst_start_ns`` and
 ``FIGURE burst_end_ns`` bound one such burst in simulation time and give the
 window for power. The limit for ``burst_cycles`` is 11,760 in both speed grades
-and for Baryte-TRK8.
+and for both derivatives.
 
 10. Baryte-TRK8
 ===============
@@ -593,7 +600,8 @@ ID reads 0x42540408. Bits 31:4 are those of revision 4.0 (0x4254040) and bits 3:
 give ``SURVIVORS`` = 8. A host reads the whole ID once after ``rst_n``. Bits 31:4
 give the revision and its rules, which are the same for both parts, and bits 3:0
 tell Baryte-TRK (4) from Baryte-TRK8 (8). A host that serves both parts takes the
-burst time and the outcome of an early close below from bits 3:0.
+burst time and the outcome of an early close below from bits 3:0. Baryte-TRK-C
+reads 4 in bits 3:0 and has the figures of Baryte-TRK (section 11).
 
 What a host sees differently on Baryte-TRK8 is given in the following table.
 
@@ -617,3 +625,45 @@ dropped and ``OVERRUN`` is set in STATUS. The window that holds them is coasted,
 and its command has ``WINDOW_ERASED`` and ``OVERRUN`` set. Every close still gives
 one command. At four survivors about half as many frames are dropped. The figures
 are derived in the Baryte-TRK specification, sections 16.6 and 16.7.
+
+11. Baryte-TRK-C
+================
+
+Baryte-TRK-C is release 6.0, a cost-down derivative of revision 4.0 on smaller
+SRAMs and a smaller die. Its function is that of revision 4.0 at four survivors,
+cycle for cycle. It is sold at 117.6 MHz only, with ``clk`` at 8.5 ns. Its ports,
+pad order, frame and command formats, registers, resets, contention rules, port
+timing, burst and MBIST are those of revision 4.0, and so is every rule of
+sections 2 to 9. A host drives it exactly as Baryte-TRK. Its bond pads lie
+elsewhere on a smaller die (integration notes, section 11).
+
+ID reads 0x42540504. Bits 31:8 (0x425405) name the part's own base layers, bits
+7:4 give metal revision 0 and bits 3:0 give ``SURVIVORS`` = 4. Bits 31:4
+(0x4254050) carry the rules of revisions 3.1 and 4.0, and the rules of section 4
+name the part beside them. Only the whole ID tells the part from Baryte-TRK, which
+reads 0x42540404. The testbench's cases of the part are those of Baryte-TRK at
+8.5 ns with the ID read changed, and every other word of them is equal.
+
+At four survivors half of the words of every context SRAM and half of every
+decision word are never used, so the part holds smaller SRAMs. A host never sees
+them, and apart from the ID no register, command, status bit or figure changes.
+The items are compared in the following table.
+
+========================================  ========================  =========================
+Item                                      Baryte-TRK, revision 4.0  Baryte-TRK-C, release 6.0
+========================================  ========================  =========================
+ID                                        0x42540404                0x42540504
+``clk``                                   117.6 MHz or 125 MHz      117.6 MHz
+Context SRAMs (``u_ctx0`` to ``u_ctx4``)  512 words of 32 bits      256 words of 32 bits
+Traceback SRAMs (``u_tb0``, ``u_tb1``)    512 words of 32 bits      512 words of 16 bits
+``burst_cycles`` of the workload          5,274 at 8.5 ns           5,274 at 8.5 ns
+========================================  ========================  =========================
+
+MBIST is the same seen from the pins (section 5.5). A run marches addresses 0 to
+511 on all nine SRAMs, and each SRAM is marched over its own words only, so a
+256-word context SRAM takes no access at addresses 256 to 511. The run still ends
+5,130 ``clk`` periods after the edge at which the start takes effect, and
+``MBIST_DONE`` is set 5,132 to 5,134 periods after edge 40 of the write.
+MBIST_RESULT keeps its bits (bit 7 for ``u_tb0``) and reads 0x00010000 when all
+nine SRAMs pass. The memories are given in the Baryte-TRK specification, section
+17.

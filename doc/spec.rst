@@ -81,8 +81,11 @@ sources, has new base layers, and keeps the die, pad ring, pad order and pins
 (section 15). Release 5.0 adds the derivative Baryte-TRK8, built from the 4.0
 sources with eight survivors on base layers of its own. It keeps the die, pad
 ring, pad order and pins of 4.0 and is sold at 117.6 MHz only (section 16).
-Baryte-TRK itself stays at revision 4.0. The releases are listed in the following
-table.
+Release 6.0 adds Baryte-TRK-C, built from the same sources at four survivors on
+smaller SRAMs, with a 2,590 um die that its pad ring sets. It keeps the pad order,
+cells and sides of release 1.0 at pad positions of its own and is sold at 117.6
+MHz only (section 17). Baryte-TRK itself stays at revision 4.0. The releases are
+listed in the following table.
 
 =======  ==============  ================================================================
 Release  Metal revision  Change
@@ -104,6 +107,9 @@ Release  Metal revision  Change
                          31:8 0x425404, hold buffers taken back (section 15)
 5.0      0               Derivative Baryte-TRK8 with ``SURVIVORS`` = 8, ID 0x42540408,
                          117.6 MHz only, core sized again in the same die (section 16)
+6.0      0               Derivative Baryte-TRK-C on 256 x 32 context and 512 x 16
+                         traceback SRAMs, ID 0x42540504, die 2,590 um, 117.6 MHz only
+                         (section 17)
 =======  ==============  ================================================================
 
 From release 1.1 on ``gray_fifo`` gives its write side a flag, set while the write
@@ -1501,3 +1507,227 @@ global-route estimates, within their 0.05 ns margin, and 44 ps from the
 post-route stage. The SRAM data inputs eroded 50 ps from the post-route stage, so
 the derivative's post-route stage stops below 0.055 ns instead of 0.045 ns. Its
 target of 0.065 ns is kept.
+
+17. Derivative Baryte-TRK-C
+===========================
+
+Baryte-TRK-C is a third part built from the same sources. Its function is that of
+revision 4.0 at ``SURVIVORS`` = 4, cycle for cycle, and only its memories, die and
+pad positions differ. At four survivors half of every context SRAM and half of
+every decision word are never used (sections 6.3 and 6.5), so the part takes the
+kit's 256-word context macros and 16-bit traceback macros. With the smaller
+macros the core at 53% shrinks, and the die is set by the pad ring. The part is
+release 6.0, its ID reads 0x42540504, and it is sold in the 117.6 MHz grade only,
+with ``clk`` at 8.5 ns. The rules of sections 1 to 15 hold for it as stated there,
+but for those that this section changes. Baryte-TRK (revision 4.0) and Baryte-TRK8
+(release 5.0) are built from the same sources, and their synthesized netlists are
+byte for byte those of release 5.0 (run 039).
+
+17.1 Part and build
+-------------------
+
+Two memory sizes and the ID's base-layer field are chosen for each part at the
+top of the build, beside ``SURVIVORS``. The package defaults stay those of
+Baryte-TRK, and the macros of the following table override them.
+
+======================  ===============  =======  ============
+Macro                   Package value    Default  Baryte-TRK-C
+======================  ===============  =======  ============
+``BARYTE_SURVIVORS``    ``SURVIVORS``    4        4
+``BARYTE_CTX_WORDS``    ``CTX_WORDS``    512      256
+``BARYTE_TB_BITS``      ``TB_BITS``      32       16
+``BARYTE_BASE_LAYERS``  ``BASE_LAYERS``  4        5
+======================  ===============  =======  ============
+
+The base-layer field forms ID bits 15:8, so the part reads 0x42540504 and a host or
+tester tells it from Baryte-TRK. ``BARYTE_CTX_WORDS`` and ``BARYTE_TB_BITS`` choose
+the wrappers of the 256 x 32 context macro and the 512 x 16 traceback macro. Each
+wrapper stops elaboration on a size that it does not hold, and the core stops it
+when the context words are fewer than 64 x ``SURVIVORS`` (two banks of 32
+channels) or the decision word is narrower than 4 x ``SURVIVORS`` bits. ``make
+sizes`` elaborates each part and shows elaboration stopping at eight survivors on
+either smaller macro and at 1,024 context words.
+
+The part's design description is ``design_c.json``, its layout settings are those
+of ``flow/baryte_c`` over the stage scripts of Baryte-TRK, and ``make
+PART=baryte_c`` builds it in a folder of its own. The model takes the base-layer
+field (``gen_cases.py --base-layers 5 --suffix _c``) and writes every case of the
+part as ``tests/cases/NAME_c``, which the testbench runs unchanged. These are
+Baryte-TRK's 8.5 ns cases with the ID read changed, and ``make cases-same`` holds
+every other word of every case equal to them. The three parts differ in the items
+of the following table.
+
+=============================  ================  ================  ================
+Item                           Baryte-TRK        Baryte-TRK8       Baryte-TRK-C
+=============================  ================  ================  ================
+Release                        4.0               5.0               6.0
+ID                             0x42540404        0x42540408        0x42540504
+``SURVIVORS``                  4                 8                 4
+Speed grades                   117.6, 125 MHz    117.6 MHz         117.6 MHz
+Context macros                 2P 512 x 32       2P 512 x 32       2P 256 x 32
+Traceback macros               2P 512 x 32       2P 512 x 32       2P 512 x 16
+Macro area (um2)               1,354,756         1,354,756         958,501
+Die side (um)                  2,783             2,783             2,590
+Core rows x sites              525 x 4,134       528 x 4,158       473 x 3,725
+Scan chain length              936               960 or 961        931 or 932
+Design description             ``design.json``   ``design8.json``  ``design_c.json``
+Cases                          ``NAME``          ``NAME_s8``       ``NAME_c``
+=============================  ================  ================  ================
+
+17.2 Memories
+-------------
+
+The window SRAMs are unchanged. The other seven are given in the following table,
+with the slow-corner read access of each macro from the kit's Liberty views.
+
+==================  ===================================  ===================  ============
+Instances           Macro                                Size (um)            Read access
+==================  ===================================  ===================  ============
+u_ctx0 to u_ctx4    RM_IHPSG13_2P_256x32_c2_bm_bist      702.83 x 136.97      5.25 ns
+u_tb0, u_tb1        RM_IHPSG13_2P_512x16_c2_bm_bist      402.61 x 219.77      6.36 ns
+==================  ===================================  ===================  ============
+
+The macros total 958,501 um2, 396,255 um2 less than those of Baryte-TRK. Reads
+stay registered in the wrapper, as in section 7. The context address drops bit 2
+of the survivor index, which is always zero at four survivors, and becomes {bank,
+channel[4:0], index[1:0]}, so word 255 is {bank 1, channel 31, index 3}. The core
+keeps its 9-bit address with bit 8 at zero, and the wrapper passes bits 7:0 to the
+macro. The traceback address {channel[3:0], trace[4:0]} is unchanged. A decision
+word keeps nibbles 0 to 3, written into the 16-bit macro, and reads back with
+bits 31:16 at zero, which no walk at four survivors selects. The traceback read
+registers lose 32 flip-flops, and synthesis removes the six selection registers
+that held index bit 2 for the context address (run 039).
+
+The ports of a context SRAM still never meet on one word, since dropping a bit that
+is always zero joins no two addresses. In ``coast_c`` each context macro is written
+and read at word 255 at its own pins, and each traceback macro takes 122 decision
+words with a nonzero nibble 3 and returns them in 320 reads (``make
+memory-reach``). No walk of any case passes through survivor 3, so the walk's use of
+nibble 3 is counted but rests on the same logic as nibbles 0 to 2.
+
+17.3 MBIST over a smaller macro
+-------------------------------
+
+The controller is unchanged. It marches addresses 0 to 511 as in section 8, and
+each wrapper marches its own macro over exactly its own words and bits. A 256-word
+wrapper gives its macro no access, write or read at addresses 256 to 511, which
+would alias the lower half and fail March C- on a good macro, and it compares only
+the words that it has read. The 16-bit wrapper writes and compares bits 15:0. A
+run therefore keeps its length, 5,134 ``clk`` cycles from the start write to the
+interrupt in simulation, as on Baryte-TRK (interface specification, section 5.5).
+The seeded-fault runs of the part's MBIST check are given in the following table,
+with the ``MBIST_RESULT`` that each must read.
+
+=====================================================  ====================  ==============
+Seeded fault                                           Macro type            MBIST_RESULT
+=====================================================  ====================  ==============
+None                                                   every macro           0x00010000
+Read data bit 5 stuck at 0 in every word of u_ctx2     2P 256 x 32           0x00000010
+Read data bit 5 stuck at 0 in word 255 of u_ctx2 only  2P 256 x 32           0x00000010
+Read data bit 15 stuck at 1 in u_tb0                   2P 512 x 16           0x00000080
+Read data bit 40 stuck at 1 in u_win0                  1P 512 x 64           0x00000001
+=====================================================  ====================  ==============
+
+17.4 Outline and pad ring
+-------------------------
+
+The core is sized by the rule of section 10.5, but no smaller than the macro plan
+needs. The floorplan counts 728,518 um2 of standard cells after scan swap and
+958,501 um2 of macros, which give a side of 1,784.14 um, 472 rows of 3,717 sites
+(1,784.16 um). The north row holds ``u_ctx0`` and ``u_ctx1``, each 702.83 um wide,
+a 40 um halo between them, a 40 um halo to the keep-out and the 300 um keep-out,
+1,785.66 um in all, so the core takes the next square outline that holds them, 473
+rows of 3,725 sites (1,788.00 x 1,787.94 um). Cells and macros fill 52.77% of it,
+inside 53.0 +/- 0.5%, which holds for 719,838 to 751,807 um2 of standard cells.
+
+The die is set by the pad ring. The pads keep release 1.0's order, cells, sides and
+supply pads, and the rule of the pad script. The corner cells end 320 um from the
+die edge (bond pad 70 um, seal ring offset 70 um, pad cell 180 um), so each side
+has L = die side - 640 um between its corners. A side of n pads of 80 um is
+spread evenly with gaps of whole 1 um sites::
+
+    gap   = floor((L - 80 n) / (n + 1))
+    start = floor((L - 80 n - (n - 1) x gap) / 2)
+
+The first pad in the order of placement (west and east from the south, north and
+south from the west) begins at 320 um + start from that corner, and each next pad
+one pitch, 80 um + gap, further on. Its bond pad centre lies 105 um from the die
+edge at the pad cell's centre. The rule needs a gap of at least 1 um, so supply
+pads never abut, and the west side's 24 pads need L of at least 1,945 um, a die of
+2,585 um. The die is 2,590 um square, 6,708,100 um2, 13.4% less than 7,745,089
+um2. The rule gives the figures of the following table on both dies.
+
+=====  ====  =======================  =======================
+Side   Pads  Baryte-TRK (2,783 um)    Baryte-TRK-C (2,590 um)
+             gap, pitch (um)          gap, pitch (um)
+=====  ====  =======================  =======================
+West   24    8, 88                    1, 81
+South  23    12, 92                   4, 84
+East   6     237, 317                 210, 290
+North  12    91, 171                  76, 156
+=====  ====  =======================  =======================
+
+Every pad's position and bond pad centre follow from the die side and these
+formulas. ``make pad-table`` derives them with the pad script's arithmetic, and on
+Baryte-TRK's die the table equals its pad order document. The Baryte-TRK-C pad
+order document, written from the part's final DEF, gives the table for 2,590 um.
+The floorplan check holds the part's placed pads to the derived table, and ``make
+pad-ring`` holds the final DEF's pads and the hand-off abstract's pins to it and to
+Baryte-TRK's order, cells and sides. It fails on a copy with ``u_pad_irq`` moved by
+one pitch and on a copy with ``spi_mosi`` and ``spi_miso`` swapped (``make
+pad-ring-bad``). The core is centred, 0.20 um west and 0.35 um south of the die
+centre on the site and row grid, with a ring space of 80.68 to 81.38 um for the
+core ring, the straps to the supply pads and the pad connections, which the same
+scripts place from the core and die edges.
+
+17.5 Floorplan
+--------------
+
+The arrangement of Baryte-TRK is kept and placed by the same queries on the new
+core. The macros keep their orientation, and their lower left corners in core
+coordinates are given in the following table.
+
+========  ======  ====================  ====================
+SRAM      Orient  Baryte-TRK (um)       Baryte-TRK-C (um)
+========  ======  ====================  ====================
+u_ctx0    R0      0.00, 1764.73         0.00, 1650.97
+u_ctx1    R0      725.49, 1764.73       742.83, 1650.97
+u_ctx2    R0      1298.83, 1404.96      1085.17, 1310.97
+u_ctx3    MX      1298.83, 1045.19      1085.17, 1034.00
+u_ctx4    R0      1298.83, 785.42       1085.17, 857.03
+u_win0    MX      0.00, 0.00            0.00, 0.00
+u_win1    MX      1199.84, 0.00         1003.52, 0.00
+u_tb1     MX      0.00, 331.34          0.00, 331.34
+u_tb0     R0      0.00, 691.11          0.00, 691.11
+========  ======  ====================  ====================
+
+``u_ctx1``'s halo ends 2.34 um west of the keep-out. Macros, halos and the
+keep-out fill the top 47 rows of the core but for pieces of 2.34 um, which the row
+cutting drops, so the floorplan check takes the core from the floorplan stage and
+holds the rows to it. The keep-out's west edge lies 1,488 um into this core, where
+the east edge of a TopMetal1 mesh strap falls with the mesh offset of 45 um, and
+the via stacks of that strap reached 10 nm into the keep-out. The part's mesh is
+therefore offset by 42 um, 3 um further west, at the same width and pitch. The
+lane, scheduler, selection and register file fill the centre, and the distance
+from the lane's centre to each macro's pin edge on the final layout is given in
+the following table (``make layout-reach``).
+
+========  ========  ==========================  ==========================
+SRAM      Pin edge  Baryte-TRK8 (um)            Baryte-TRK-C (um)
+                    east-west, total            east-west, total
+========  ========  ==========================  ==========================
+u_win0    north     387, 1,479                  238, 1,123
+u_win1    north     40, 1,131                   0, 885
+u_ctx0    south     486, 979                    320, 894
+u_ctx1    south     0, 493                      0, 574
+u_ctx2    south     139, 272                    63, 297
+u_ctx3    north     139, 145                    63, 157
+u_ctx4    south     139, 625                    63, 282
+========  ========  ==========================  ==========================
+
+17.6 Scan
+---------
+
+The eight chains hold 931 or 932 registers, stitched by the rule of section 15.3,
+so a pattern takes 932 shift cycles at 25 MHz at most. The scan wire is 287.3 mm
+against 313.9 mm in revision 4.0.
