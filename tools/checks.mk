@@ -205,7 +205,8 @@ figures:
 	    > $(FIGURES_DIR)/clocks_$$mode.log 2>&1 || { echo "figures: clock run of $$mode failed"; tail -5 $(FIGURES_DIR)/clocks_$$mode.log; failed=1; }; \
 	  reports="$$reports --clock-report $(FIGURES_DIR)/clocks_$$mode.txt"; \
 	done; \
-	python3 scripts/layout_figures.py --def $(CHECKS_DEF) --spare-prefix $(FIGURES_SPARE_PREFIX) \
+	python3 scripts/layout_figures.py --def $(CHECKS_DEF) --core-report $(FLOORPLAN_DIR)/reports/floorplan.txt \
+	  --spare-prefix $(FIGURES_SPARE_PREFIX) \
 	  --output-clocks cmd_clk --table $(FIGURES_DIR)/figures.txt --spare-list $(FIGURES_DIR)/spare_groups.txt \
 	  $$reports || failed=1; \
 	echo "figures: $(elapsed) s"; \
