@@ -159,6 +159,8 @@ def measure(design, masters, prefix):
 def main():
     parser = argparse.ArgumentParser(description="Layout figures and their targets")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
+    parser.add_argument("--core-report", required=True,
+                        help="the floorplan stage's report, which gives the core that the rows may not fill")
     parser.add_argument("--clock-report", action="append", default=[], help="clock latency report of one mode")
     parser.add_argument("--spare-prefix", required=True, help="instance name prefix of the spare cells")
     parser.add_argument("--output-clocks", default="", help="clocks that reach only ports, comma separated")
@@ -188,7 +190,12 @@ def main():
         print("figures: FAIL")
         return 1
     design["row_height"] = round(site["height"] * design["units"])
-    design["core"] = floorplan.core_box(design)
+    try:
+        design["core"] = floorplan.read_core(args.core_report, design["units"])
+    except (OSError, ValueError) as error:
+        print("figures: cannot read the core: %s" % error)
+        print("figures: FAIL")
+        return 1
 
     figures = measure(design, masters, args.spare_prefix)
     area = figures["area"]

@@ -19,6 +19,12 @@ set die_side          2590.0
 set core_rows         473
 set core_sites        3725
 
+# Spare cells
+# The 300 um grid lands on 36 rows of this core, 1.5% of the cell area in
+# single groups. A pitch of 260 um lands on 49, 2.05%, and leaves a register
+# at most 184 um from a grid point.
+set spare_pitch       260.0
+
 # Power
 # The keep-out's west edge lies 1,488 um into this core, on the east edge of the
 # seventeenth mesh stripe, whose via stacks to the rails then reach 10 nm into
