@@ -63,6 +63,22 @@ baryte_125_eco31,setup_slack_ns,0.536632
 baryte_125_eco31,synth_cells,34502
 baryte_125_eco31,timed_endpoints,71839
 baryte_125_eco31,wire_length_um,2.76357e+06
+baryte_c,bench_burst_cycles,5274
+baryte_c,bench_burst_end_ns,143024
+baryte_c,bench_burst_start_ns,98193
+baryte_c,cell_area_um2,855018
+baryte_c,core_area_um2,2.87918e+06
+baryte_c,die_area_um2,6.7081e+06
+baryte_c,excepted_endpoints,10526
+baryte_c,exceptions,28
+baryte_c,hold_slack_ns,0.058581
+baryte_c,max_delays_ns,68.5
+baryte_c,period_ns,8.5
+baryte_c,power_mw,57.4032
+baryte_c,setup_slack_ns,1.01287
+baryte_c,synth_cells,34555
+baryte_c,timed_endpoints,71385
+baryte_c,wire_length_um,2.62133e+06
 baryte_eco1,bench_burst_cycles,5274
 baryte_eco1,bench_burst_end_ns,143024
 baryte_eco1,bench_burst_start_ns,98193
