@@ -43,12 +43,14 @@ The core's highest load is the burst in which all 32 windows close in one frame.
 Its power at the typical corner over that burst, and the static drop on the core
 grid at that power and at 1.25 times it, are given in the following table for
 each speed grade of revision 4.0 (sign-off run 032), of Baryte-TRK8 (release
-5.0, run 038) and of the parts already shipped. The limit is 2% per rail at 1.25 times the burst power. The pads' own
+5.0, run 038), of Baryte-TRK-C (release 6.0, run 042) and of the parts already
+shipped. The limit is 2% per rail at 1.25 times the burst power. The pads' own
 current is not included.
 
 ========  ==========  ===========  =================  ======================
 Release   Grade       Burst power  Drop VDD / VSS     Drop at 1.25 x
 ========  ==========  ===========  =================  ======================
+6.0 (C)   117.6 MHz   57.4 mW      0.493% / 0.266%    0.616% / 0.333%
 5.0 (8)   117.6 MHz   58.4 mW      0.462% / 0.323%    0.578% / 0.404%
 4.0       125 MHz     60.9 mW      0.439% / 0.365%    0.548% / 0.456%
 4.0       117.6 MHz   57.9 mW      0.413% / 0.344%    0.517% / 0.430%
@@ -63,7 +65,8 @@ Release   Grade       Burst power  Drop VDD / VSS     Drop at 1.25 x
 
 A board supply sized for release 1.0 serves every later release of Baryte-TRK,
 since revisions 3.0, 3.1 and 4.0 draw less in both grades. Baryte-TRK8 draws 58.4 mW over a
-burst twice as long (89 us, 5.2 uJ), also less than release 1.0. Release 2.0 at 125 MHz draws 2.5 mW more than that.
+burst twice as long (89 us, 5.2 uJ), also less than release 1.0, and
+Baryte-TRK-C draws 57.4 mW over the burst of Baryte-TRK (44.8 us, 2.6 uJ). Release 2.0 at 125 MHz draws 2.5 mW more than that.
 
 3. Clocks
 =========
@@ -232,6 +235,13 @@ The sign-off extracts the layout with the kit's rules. In release 1.1 it read se
 at the slow corner about 0.14 ns better than the models did, so the models are the
 more pessimistic. Shift and capture run on the 40 ns scan clock, and their views,
 with the asynchronous pads bounded at 8.0 ns, serve both grades.
+
+Baryte-TRK8 and Baryte-TRK-C have views of the same kinds from their own final
+layouts, named ``baryte8`` and ``baryte_c`` under ``build/baryte8/handoff`` and
+``build/baryte_c/handoff``, with the SDC of the four modes at 8.5 ns only. The
+abstract of Baryte-TRK-C has the outline of its 2,590 um die and its pins on its
+own bond pads, which ``make PART=baryte_c pad-ring`` holds to the positions that
+the pad rule gives (section 11.1).
 
 8.1 Four-state simulation
 -------------------------

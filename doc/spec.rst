@@ -1731,3 +1731,31 @@ u_ctx4    south     139, 625                    63, 282
 The eight chains hold 931 or 932 registers, stitched by the rule of section 15.3,
 so a pattern takes 932 shift cycles at 25 MHz at most. The scan wire is 287.3 mm
 against 313.9 mm in revision 4.0.
+
+17.7 Sign-off figures
+---------------------
+
+The part's sign-off at 8.5 ns (run 042) gave the figures of the following table
+beside those of Baryte-TRK at 117.6 MHz (run 032).
+
+===============================  ===================================  ===============
+Figure                           Baryte-TRK-C                         Baryte-TRK
+===============================  ===================================  ===============
+Setup, every mode and corner     +1.013 ns, discriminator ``y_l4``    +1.063 ns
+                                 to ``y_l5``
+Hold, every mode and corner      +0.059 ns, command FIFO entry to     +0.060 ns
+                                 its read register (shift, capture)
+Burst power                      57.40 mW                             57.91 mW
+Burst energy                     2,573 nJ over 44.8 us                2,596 nJ
+Drop at 1.25 x burst, VDD / VSS  0.616% / 0.333%                      0.517% / 0.430%
+Cell area                        855,018 um2                          869,353 um2
+Die area                         6,708,100 um2                        7,745,089 um2
+Hold buffers (on scan inputs)    222 (39)                             359 (35)
+Spare cells                      2.06%, 49 groups                     1.90%, 46 groups
+===============================  ===================================  ===============
+
+The hold margins of section 15.4 were measured again on the part's first layout
+(run 041). The SRAM data inputs eroded up to 122 ps from the tree's estimate and
+80 ps from global route, which the post-route stage covers, and 35 ps from the
+post-route stage, within its floor of 0.045 ns, so the margins of Baryte-TRK are
+kept.

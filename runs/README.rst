@@ -10,7 +10,7 @@ the stage that each run reached and its main figures. Slack is setup slack of
 ``clk`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns uncertainty,
 at 8.5 ns up to run 014 and at 8.0 ns from run 015 on, unless the record says
 otherwise. Runs 021, 022, 025, 029 and 036 give the flow's slack after the repair
-stage or the ECO, with its own extraction, and runs 037, 038 and 041 the
+stage or the ECO, with its own extraction, and runs 037, 038, 041 and 042 the
 derivatives' sign-off slack at their 8.5 ns, and run 040 the flow's slack of
 Baryte-TRK-C's release layout. A cell area marked (plan) is that of the standard cells after scan swap
 at the floorplan, the others that of every placed standard cell.
@@ -59,4 +59,5 @@ Run  Record                          Stage             WNS (ns)  TNS (ns)  Hold 
 039  039-synthesis-baryte-c.rst      synthesis         n/a       n/a       n/a     n/a       n/a  n/a
 040  040-layout-baryte-c.rst         GDS, floorplan    +0.224    0.000     +0.067  0         0    728,518 (plan)
 041  041-signoff-baryte-c.rst        sign-off, 8.5 ns  +1.163    0.000     +0.062  0         0    855,136 (cells)
+042  042-release-6.0.rst             release, views    +1.013    0.000     +0.059  0         0    855,018 (cells)
 ===  ==============================  ================  ========  ========  ======  ========  ===  ===============
