@@ -50,7 +50,7 @@ checks, in 2 hours 2 minutes, with exit 0 (run 042). `signoff/baryte_c.toml` end
 (5199ef7), and the release run, `signoff run signoff/baryte_c.toml --release`,
 in the same clone, ended in SIGNOFF PASS with 30 checks passed and nothing open, the record check finding all 18 figures within 2% of `runs/signoff.csv` (DRC without the extra rules, 591 rules, as for every release of over 10,000 cells). In the same clone `make handoff` built the views of the three parts (16, 14 and 14), `make PART=baryte_c pad-ring` held Baryte-TRK-C's final pads and abstract pins to its derived table, `make PART=baryte_c handoff-sims` passed 3 of 3 on its hand-off netlist, and `make PART=baryte_c handoff-xsim` passed 3 of 3 (`handoff-xsim-bad` saw the three fail without the MBIST run). `tb/pending` is empty,
 and no miss needs an entry in `signoff/pending`. CI (`.ci/run` in a fresh clone
-with an empty HOME) passed «CI». Later commits hold the record, run records and
+with an empty HOME) passed 31 of 31 steps at commit 0724814 in about 12 minutes. Later commits hold the record, run records and
 documents only.
 
 ### Releases
