@@ -145,6 +145,17 @@ def select_full(results, survivors):
     return entries, best
 
 
+def worst_entry(kept, word):
+    """Index of the lowest metric of a final kept set, ties to the highest branch
+    number (the nibble of the decision word), as the kept set finds its worst entry"""
+    worst = 0
+    for n in range(1, len(kept)):
+        branch, worst_branch = (word >> (4 * n)) & 0xF, (word >> (4 * worst)) & 0xF
+        if kept[n].metric < kept[worst].metric or (kept[n].metric == kept[worst].metric and branch > worst_branch):
+            worst = n
+    return worst
+
+
 def normalize(contexts, best):
     top = contexts[best].metric
     for ctx in contexts:
@@ -167,6 +178,8 @@ class Outcome:
     bit_erased:  int
     word:        int
     best_index:  int
+    walk:        tuple = ()     # survivor index whose nibble each walk step takes, step 0 first
+    worst_index: int = 0        # lowest metric of the kept set, ties to the highest branch
 
 
 class ChannelTrack:
@@ -202,6 +215,7 @@ class ChannelTrack:
             for n, (branch, _) in enumerate(entries):
                 word |= branch << (4 * n)
 
+        worst = worst_entry(kept, word)
         normalize(kept, best)
         self.contexts = kept
         self.trace = (self.trace + 1) % TRACE_DEPTH
@@ -209,15 +223,17 @@ class ChannelTrack:
         self.processed = min(self.processed + 1, TRACE_DEPTH)
 
         bit = bit_valid = bit_erased = 0
+        walk = []
         if self.processed >= TRACE_DEPTH:
             s = best
             for step in range(TRACE_DEPTH):
+                walk.append(s)
                 nibble = (self.words[(self.trace - step) % TRACE_DEPTH] >> (4 * s)) & 0xF
                 bit = nibble & 1
                 s = nibble >> 1
             bit_valid = 1
             bit_erased = (kept[best].history >> 31) & 1
-        return Outcome(kept[best], bit, bit_valid, bit_erased, word, best)
+        return Outcome(kept[best], bit, bit_valid, bit_erased, word, best, tuple(walk), worst)
 
 
 # =============================================================================

@@ -12,8 +12,8 @@ taken elsewhere) and:
   (bits 15:12), reads give back the nibble 3 last written at their address,
   and no read of a written address gives back another word.
 A missing monitor line, an unparsed monitor line or a count of zero fails. The
-walk steps that take nibble 3 are printed and not judged: in the model, no
-walk of any case at four survivors passes survivor 3."""
+walk steps that take nibble 3 are printed and not judged here: coast_c's walks
+never pass survivor 3, and make walks judges the walk case's indices."""
 
 import argparse
 import re
