@@ -127,13 +127,13 @@ mbist-sim-unguarded:
 # Extra bench cases on the RTL and a netlist
 # =============================================================================
 
-# The locked testbench with the MBIST refusal and restart cases, which the
-# sign-off bench list leaves out, at the core clock period of each speed grade
-# of the part. A grade takes a case's NAME_125 folder where the period changes
+# The locked testbench with the MBIST refusal and restart cases and the walk
+# case, which the sign-off bench list leaves out (it takes twelve runs at most),
+# at the core clock period of each speed grade of the part. A grade takes a case's NAME_125 folder where the period changes
 # the case, and the derivative its NAME_s8 cases.
 BENCH_EXTRA_DIR     ?= $(CHECKS_DIR)/bench_extra
 BENCH_EXTRA_NETLIST ?= $(CHECKS_NETLIST)
-BENCH_EXTRA_CASES   ?= $(addsuffix $(CASE_SUFFIX),mbist_refuse mbist_restart)
+BENCH_EXTRA_CASES   ?= $(addsuffix $(CASE_SUFFIX),mbist_refuse mbist_restart walk)
 BENCH_EXTRA_FIRST   := $(call design_period,$(DESIGN_$(firstword $(GRADES))))
 BENCH_EXTRA_PERIODS := $(foreach grade,$(GRADES),$(call design_period,$(DESIGN_$(grade))))
 

@@ -13,19 +13,29 @@
 # else the final netlist, as by handoff-sims, and clk runs at the period of the
 # part's first speed grade.
 #
-# handoff-xsim runs the part's cases XSIM_CASES on its hand-off netlist in the
-# locked testbench, each behind an MBIST run over SPI (scripts/mbist_first.py
+# handoff-xsim runs every case of the part on its hand-off netlist in the
+# locked testbench: the bench cases of each grade's design description and the
+# cases of bench-extra, at the grade's clk period (a later grade runs only its
+# own NAME_125 forms, the others being the same), as XSIM_RUNS lists them in
+# CASE:PERIOD pairs. Each runs behind an MBIST run over SPI (scripts/mbist_first.py
 # writes the copy, in XSIM_DIR/after_mbist/tests/cases, where it runs), with
 # window_read_watch of tests/window_reads.sv bound into the window SRAMs, and
 # scripts/window_x_check.py judges each log: a clean bench pass, no unknown
 # window read. handoff-xsim-bad runs the cases as committed, started without
 # MBIST, and must see every one fail on unknown outputs and unknown window
-# reads. XSIM_NETLIST names another netlist; XSIM_RTL=1 runs the part's RTL in
+# reads (XSIM_CASES, at the first grade's period). XSIM_NETLIST names another netlist; XSIM_RTL=1 runs the part's RTL in
 # place of a netlist, with window_reads_rtl naming the windows that read
 # unknown words.
 XSIM_DIR      ?= $(CHECKS_DIR)/handoff_xsim$(if $(filter 1,$(XSIM_RTL)),_rtl)
 XSIM_CASES    ?= $(addsuffix $(CASE_SUFFIX),errors random overrun)
 XSIM_PERIOD   ?= $(call design_period,$(DESIGN_$(firstword $(GRADES))))
+xsim_cases     = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(1)"))["bench"]["plusargs"]))')
+XSIM_RUNS     ?= $(foreach case,$(call xsim_cases,$(DESIGN_$(firstword $(GRADES)))) $(BENCH_EXTRA_CASES),$(case):$(XSIM_PERIOD)) \
+                 $(foreach grade,$(wordlist 2,$(words $(GRADES)),$(GRADES)), \
+                   $(foreach case,$(filter %_125,$(call xsim_cases,$(DESIGN_$(grade))) \
+                                    $(foreach extra,$(BENCH_EXTRA_CASES),$(wildcard tests/cases/$(extra)_125))), \
+                     $(notdir $(case)):$(call design_period,$(DESIGN_$(grade)))))
+XSIM_SUMMARY  ?= $(XSIM_DIR)/after_mbist/summary.txt
 XSIM_NETLIST  ?=
 XSIM_RTL      ?=
 
@@ -57,24 +67,30 @@ handoff-xsim:
 	@rm -rf $(XSIM_DIR)/after_mbist
 	@mkdir -p $(XSIM_DIR)/after_mbist/tests/cases
 	@$(xsim_design); \
-	echo "handoff-xsim: $$source, cases behind an MBIST run, clk at $(XSIM_PERIOD) ns"; \
+	echo "handoff-xsim: $$source, $(words $(XSIM_RUNS)) cases behind an MBIST run"; \
 	$(call require,handoff-xsim,$(CHECKS_MODELS) $$need tb/baryte_tb.sv tests/window_reads.sv); \
-	start=$$(date +%s%N); passed=0; failed=0; \
-	for name in $(XSIM_CASES); do \
+	start=$$(date +%s%N); passed=0; failed=0; : > $(XSIM_SUMMARY); \
+	for run in $(XSIM_RUNS); do \
+	  name=$${run%%:*}; period=$${run#*:}; \
 	  log=$(XSIM_DIR)/after_mbist/$$name.log; status=0; \
-	  if ! python3 scripts/mbist_first.py $$name --out $(XSIM_DIR)/after_mbist/tests/cases --period $(XSIM_PERIOD); then \
-	    echo "handoff-xsim: FAIL, no copy of $$name"; failed=$$((failed + 1)); continue; \
+	  if ! python3 scripts/mbist_first.py $$name --out $(XSIM_DIR)/after_mbist/tests/cases --period $$period; then \
+	    echo "handoff-xsim: FAIL, no copy of $$name"; failed=$$((failed + 1)); \
+	    echo "$$name $$period FAIL no copy" >> $(XSIM_SUMMARY); continue; \
 	  fi; \
-	  $(call xsim_run,$(XSIM_DIR)/after_mbist,$${name}_after_mbist,$(XSIM_DIR)/after_mbist/$${name}.log) || status=$$?; \
+	  ( cd $(XSIM_DIR)/after_mbist && $(CHECKS_SIM) $$design $(abspath tb/baryte_tb.sv tests/window_reads.sv) --top baryte_tb $$tops \
+	      +test=$${name}_after_mbist +period_ns=$$period > $(abspath $(XSIM_DIR))/after_mbist/$$name.log 2>&1 ) || status=$$?; \
 	  if python3 scripts/window_x_check.py $$log --case $${name}_after_mbist --status $$status \
 	       > $(XSIM_DIR)/after_mbist/$$name.txt; then \
-	    passed=$$((passed + 1)); \
+	    passed=$$((passed + 1)); verdict=PASS; \
 	  else \
-	    failed=$$((failed + 1)); \
+	    failed=$$((failed + 1)); verdict=FAIL; \
 	  fi; \
 	  cat $(XSIM_DIR)/after_mbist/$$name.txt; \
+	  echo "$$name $$period $$verdict $$(sed -n 's/^window-x: [a-z0-9_]*: \([0-9]* of [0-9]* commands, .*\)/\1/p' $(XSIM_DIR)/after_mbist/$$name.txt | head -1)" \
+	    >> $(XSIM_SUMMARY); \
 	done; \
 	echo "handoff-xsim: $(elapsed) s"; \
+	echo "handoff-xsim: $(XSIM_SUMMARY):"; cat $(XSIM_SUMMARY); \
 	echo "handoff-xsim: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0 && echo "handoff-xsim: PASS" || { echo "handoff-xsim: FAIL"; exit 1; }
 
