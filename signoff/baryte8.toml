@@ -53,6 +53,20 @@ sdc  = ["constraints/mbist.sdc"]
 vars = { CLK_PERIOD_NS = "8.5" }
 
 # =============================================================================
+# Extra bench
+# =============================================================================
+
+# The walk case (survivor indices at the start, inside and at the last step of
+# the traceback walks) in the locked testbench. The command's bench takes twelve
+# runs at most, which the part's other cases fill, so the walk case joins the
+# coverage and mutant runs here (not at a release, by the command's rule), and
+# the project's own checks run it on the RTL and the netlists.
+[[extra_bench]]
+top      = "baryte_tb"
+files    = ["tb/baryte_tb.sv"]
+plusargs = ["+test=walk_s8"]
+
+# =============================================================================
 # Goals
 # =============================================================================
 
