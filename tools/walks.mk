@@ -8,8 +8,9 @@
 # no unknown step, every index taken at the start, inside and at the last step
 # of a walk, and the counts equal to the model's. WALK_ON=synth runs the
 # part's synthesized netlist instead and WALK_ON=netlist its final netlist,
-# with the registers started at 0, as the case's coasted one-epoch windows read
-# window words that were never written. walks-netlist runs both. clk runs at CLK_PERIOD_NS (the grade's
+# in four states from unknown registers and memories as on the RTL (the case's
+# coasted windows read only words that its full windows wrote). walks-netlist
+# runs both. clk runs at CLK_PERIOD_NS (the grade's
 # period in the sign-off's own checks), else at the part's first grade's.
 WALKS_DIR     ?= $(CHECKS_DIR)/walks
 WALK_ON       ?= rtl
@@ -41,7 +42,7 @@ walks:
 	  for net in $(WALK_NETS); do \
 	    grep -q "u_core\.$$net\[" $$netlist || { echo "walks: FAIL, $$netlist holds no $$net"; exit 1; }; \
 	  done; \
-	  design="--x-initial 0 +define+WALK_NETLIST $$netlist"; source="$$netlist"; \
+	  design="+define+WALK_NETLIST $$netlist"; source="$$netlist"; \
 	else \
 	  $(call require,walks,$(CHECKS_MODELS) $(RTL_FILES) tb/baryte_tb.sv tests/walk_monitor.sv); \
 	  design="$(SIM_DEFINES) $(RTL_FILES)"; source="the RTL$(if $(SIM_DEFINES), with $(SIM_DEFINES))"; \
