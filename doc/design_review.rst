@@ -655,4 +655,7 @@ plan review.
        section 9
      - ``make memory-reach`` shows nibble 3 written and read at the macro pins in
        ``coast_c`` (122 words written on each traceback macro, 320 reads).
-       ``make memory-reach-bad`` fails on its log with those reads zeroed
+       ``make memory-reach-bad`` fails on its log with those reads zeroed. Closed
+       in release 6.1: ``walk_c`` takes nibble 3 at 8 starts, 245 inner steps and
+       8 last steps, judged by ``make walks`` on the RTL and the netlists
+       (specification, section 6.5)

@@ -286,20 +286,50 @@ the traffic, as in the runs below. Writing known values into the
 SRAM models' memory arrays at time zero from the testbench avoids it in the
 same way. That was not run.
 
-``make handoff-xsim`` runs errors, random and overrun this way on the hand-off
-netlist of the part in a four-state simulation of the locked bench with ``clk``
-at 8.5 ns (the 125 MHz grade's cases were not run): reset,
-``LINK_RESET``, ``MBIST_START``, ``MBIST_RESULT`` read back as 0x00010000, then
-the case as committed, from its own reset. With ``PART=baryte8`` on the hand-off
-netlist of Baryte-TRK8 and with ``PART=baryte`` on the final netlist of
-revision 4.0 (its hand-off netlist was not in the build folder), each of the
-three cases passes with every command and no error, and none of the window
-SRAMs' reads returns an unknown half. ``make handoff-xsim-bad`` runs the same
-cases from their first reset without MBIST, and each fails on unknown
-``cmd_out_data``. The same two targets with ``XSIM_CASES`` naming active,
-errors, overrun, random, reset_link and spi, and at eight survivors reset_core
-too, give the same outcome: every case passes behind MBIST and fails without
-it.
+``make handoff-xsim`` runs every case of a part this way on its hand-off
+netlist, in a four-state simulation of the locked bench: the twelve bench cases
+of each grade's sign-off configuration, the MBIST refusal and restart cases and
+the walk case, with ``clk`` at the grade's period (8.5 ns, and for the 125 MHz
+grade its own forms of the cases that the period changes at 8.0 ns). Each run is
+reset, ``LINK_RESET``, ``MBIST_START``, ``MBIST_RESULT`` read back as 0x00010000,
+then the case as committed, from its own reset. It passes when every command is
+given without error, the bench passes, and none of the window SRAMs' reads
+returns an unknown half. The results are given in the following table (run 043,
+on the hand-off netlists of release 6.0, built in run 042; and again in the
+clean-checkout run 044). Every case of every part passes, so no case shows an
+unknown output after the MBIST run, and there is no finding to list.
+
+==================  ========  ====================  =================  ====================
+Case                clk (ns)  Baryte-TRK            Baryte-TRK8        Baryte-TRK-C
+==================  ========  ====================  =================  ====================
+workload            8.5       pass, 96 commands     pass, 96           pass, 96
+spi                 8.5       pass, 8               pass, 8            pass, 8
+errors              8.5       pass, 382             pass, 382          pass, 382
+overrun             8.5       pass, 160             pass, 225          pass, 160
+gains               8.5       pass, 128             pass, 128          pass, 128
+mbist               8.5       pass, 128             pass, 128          pass, 128
+reset_core          8.5       pass, 260             pass, 261          pass, 260
+reset_link          8.5       pass, 387             pass, 387          pass, 387
+reset_spi           8.5       pass, 96              pass, 96           pass, 96
+coast               8.5       pass, 244             pass, 527          pass, 244
+active              8.5       pass, 131             pass, 131          pass, 131
+random              8.5       pass, 101             pass, 101          pass, 101
+mbist_refuse        8.5       pass, 96              pass, 96           pass, 96
+mbist_restart       8.5       pass, 96              pass, 96           pass, 96
+walk                8.5       pass, 356             pass, 364          pass, 356
+mbist_125           8.0       pass, 128             n/a                n/a
+reset_link_125      8.0       pass, 387             n/a                n/a
+random_125          8.0       pass, 101             n/a                n/a
+mbist_restart_125   8.0       pass, 96              n/a                n/a
+==================  ========  ====================  =================  ====================
+
+The cases of Baryte-TRK8 and Baryte-TRK-C are their own forms (``NAME_s8``,
+``NAME_c``). The 125 MHz grade shares the other cases with the 117.6 MHz grade,
+which the runs at 8.5 ns cover. ``make handoff-xsim-bad`` runs errors, random and
+overrun from their first reset without MBIST, and each fails on unknown
+``cmd_out_data``. The same target with ``XSIM_CASES`` naming active, errors,
+overrun, random, reset_link and spi, and at eight survivors reset_core too, gave
+the same outcome before release 6.1: each of them fails without MBIST.
 
 9. Known weaknesses
 ===================
@@ -322,11 +352,11 @@ it.
   where its outcome is certain, so the two ``clk`` edges of the read pointer's
   synchronizer are not checked exactly. An assertion of the RTL checks instead
   that the FIFO's write side takes the read pointer only from its synchronizer.
-* On Baryte-TRK-C no traceback walk of any case passes through survivor 3, so the
-  walk's use of nibble 3, the top nibble of the 16-bit decision word, is counted
-  but not judged by a command. ``make memory-reach`` shows nibble 3 written and
-  read at the traceback SRAMs' pins in ``coast_c`` (122 words written and 320
-  reads on each).
+* Until release 6.1 no traceback walk of any case at four survivors passed
+  through survivor 3. The walk cases of release 6.1 take every index at the start,
+  inside and at the last step of a walk on every part (on Baryte-TRK-C, nibble 3
+  starts 8 walks and is taken at 245 inner and 8 last steps; specification,
+  section 6.5).
 
 10. Revisions
 =============

@@ -532,6 +532,52 @@ The channel's processed-window count (including this window) saturates at 32. Be
 32 no walk is made, and the command's decided bit, bit-valid and bit-erased flags
 are 0.
 
+Every survivor index can be taken at each place of a walk. In a full window the
+branches 0 to ``SURVIVORS`` - 1 fill the kept set in order of ``b`` and stay at the
+index of their branch number unless replaced (6.2), and branch ``b = 2p + h``
+descends from parent ``p``. On a strong carrier the best branch is the best
+parent's child with the data bit as its hypothesis, so a fresh channel (survivor 0
+best, 6.4) moves its best entry from ``p`` to ``2p + h`` while that is below
+``SURVIVORS``, and reaches index ``n`` after as many windows as ``n`` has binary
+digits below ``SURVIVORS``, with those digits as its data bits. A coasted window
+copies index ``n`` to index ``n`` and keeps the best there, so the walks that follow
+start at ``n``, take nibble ``n`` at every step inside and end on it. No index is
+unreachable at the start, inside or at the last step of a walk.
+
+The ``walk`` case (``walk_s8`` at eight survivors, ``walk_c`` on Baryte-TRK-C) is
+built on these rules. Index channels start fresh with the digits of their index
+as data bits (channels 4n and 4n + 16 at four survivors, one on each traceback
+SRAM, and channel 4n at eight), then coast in 33 one-epoch windows. Channels 2
+and 18 run five full windows at 18 dB-Hz from noise seeds whose path takes an
+earlier window's worst entry at four survivors, and an entry that was not that
+window's best at eight, where none of the first 1,000 seeds reaches the worst.
+The walk monitor counts, at the traceback, the walks that start at each index, the
+steps 1 to 30 that take its nibble and the last steps (the decided bit) that take
+it, and the judge requires each to be above zero and equal to the model's counts
+(``make walks``, on the RTL and on each part's synthesized and final netlist,
+run 043). The counts are given in the following table.
+
+===========  ===========================================  ===========================================
+Index        Four survivors (``walk``, ``walk_c``):       Eight survivors (``walk_s8``):
+             start, inside, last                          start, inside, last
+===========  ===========================================  ===========================================
+0            15, 444, 14                                  12, 359, 15
+1            8, 244, 13                                   5, 153, 11
+2            15, 447, 11                                  5, 151, 5
+3            8, 245, 8                                    5, 155, 7
+4            n/a                                          5, 149, 3
+5            n/a                                          5, 149, 3
+6            n/a                                          5, 151, 4
+7            n/a                                          12, 353, 6
+===========  ===========================================  ===========================================
+
+Before release 6.1 no case at four survivors had a walk through index 3: over the
+14 cases of release 6.0 the model's counts of index 3 are 0 at every place, and
+``coast``'s walks never start at index 2 (``make walks-bad``). A copy of the RTL
+whose walk takes nibble 0 in place of nibble ``SURVIVORS`` - 1 fails ``walk`` on 7
+of its 356 commands and ``walk_s8`` on 4 of its 364, each differing in the decided
+bit and the command's CRC only (``make walks-copy-bad``).
+
 6.6 Commands
 ------------
 
@@ -1360,6 +1406,11 @@ are used only at 8. MBIST marches over every address of every SRAM in both parts
 so each word that the derivative uses is tested. ``coast_s8`` reads context word
 511 128 times and writes it 124 times. It reads nibble 7 2,106 times, 33 of them
 at the last step of a walk, where the decided bit comes from nibble 7 (run 035).
+``walk_s8`` takes every index from 0 to 7 at the start, inside and at the last
+step of its walks: nibble 7 starts 12 walks, is taken at 353 inner steps and at 6
+last steps, and the fewest are 5 starts (indices 1 to 6), 149 inner steps and 3
+last steps (indices 4 and 5), equal on the RTL and the synthesized and final
+netlists (section 6.5, run 043).
 
 16.6 Burst
 ----------
@@ -1602,8 +1653,10 @@ The ports of a context SRAM still never meet on one word, since dropping a bit t
 is always zero joins no two addresses. In ``coast_c`` each context macro is written
 and read at word 255 at its own pins, and each traceback macro takes 122 decision
 words with a nonzero nibble 3 and returns them in 320 reads (``make
-memory-reach``). No walk of any case passes through survivor 3, so the walk's use of
-nibble 3 is counted but rests on the same logic as nibbles 0 to 2.
+memory-reach``). ``coast_c``'s walks never pass through survivor 3, but those of
+``walk_c`` do: nibble 3 starts 8 walks and is taken at 245 inner steps and 8 last
+steps, and every index from 0 to 3 is taken at each place, as in ``walk``, on the
+part's RTL and its synthesized and final netlists (section 6.5, run 043).
 
 17.3 MBIST over a smaller macro
 -------------------------------
@@ -1754,8 +1807,22 @@ Hold buffers (on scan inputs)    222 (39)                             359 (35)
 Spare cells                      2.06%, 49 groups                     1.90%, 46 groups
 ===============================  ===================================  ===============
 
-The hold margins of section 15.4 were measured again on the part's first layout
-(run 041). The SRAM data inputs eroded up to 122 ps from the tree's estimate and
-80 ps from global route, which the post-route stage covers, and 35 ps from the
-post-route stage, within its floor of 0.045 ns, so the margins of Baryte-TRK are
-kept.
+The hold margins of section 15.4 were measured again on the part's release
+layout (run 043, on the layout and fast parasitics of run 042), as they had been
+on its first layout (run 041). The figures are given in the following table.
+
+===============================  =================================  ==============================
+Stage to sign-off                Release layout (run 043)           First layout (run 041)
+===============================  =================================  ==============================
+Clock tree estimate              176 ps, ``u_win0`` A_DIN[29]       122 ps, ``u_ctx2`` B_DIN[28]
+Global route estimate            89 ps, ``u_win0`` A_DIN[26]        80 ps, ``u_ctx3`` B_DIN[10]
+Post-route stage                 38 ps, lane ``gain_k1[15]``        35 ps, lane ``sample_q[13]``
+Routed to post-route             9 ps, scheduler ``g_pair[8]``      15 ps, ``u_win0`` A_DIN[26]
+===============================  =================================  ==============================
+
+The SRAM data inputs erode more than the tree and global-route margins of
+0.05 ns on both layouts, by up to 176 ps on the release layout, and the
+post-route stage, which repairs on the routed extraction, covers them. From the
+post-route stage the worst erosion is 38 ps, within its floor of 0.045 ns, and
+the routed-to-post-route shift of 9 ps stays within the 0.065 ns target less
+that floor, so the margins of Baryte-TRK are kept for this part.
