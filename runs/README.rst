@@ -61,4 +61,5 @@ Run  Record                          Stage             WNS (ns)  TNS (ns)  Hold 
 041  041-signoff-baryte-c.rst        sign-off, 8.5 ns  +1.163    0.000     +0.062  0         0    855,136 (cells)
 042  042-release-6.0.rst             release, views    +1.013    0.000     +0.059  0         0    855,018 (cells)
 043  043-walk-coverage.rst           bench, erosion    n/a       n/a       n/a     n/a       n/a  n/a
+044  044-release-6.1.rst             release, views    +1.013    0.000     +0.059  0         0    855,018 (cells)
 ===  ==============================  ================  ========  ========  ======  ========  ===  ===============

@@ -27,6 +27,47 @@ and [doc/layout_4.0.png](doc/layout_4.0.png).
 
 ## Status
 
+Release 6.1 is a verification release on the layouts of release 6.0: no part's
+RTL, constraints, flow scripts, settings or floorplan changed, and the three
+parts' synthesized netlists and final DEFs built from its commit equal those of
+release 6.0 (commit a2e1634) byte for byte (run 044). Until 6.1 no traceback walk
+of any case at four survivors passed through survivor 3. Each part now has a walk
+case (`walk`, `walk_s8`, `walk_c`), built by the model from the selection and walk
+rules (specification, section 6.5), whose walks take every survivor index at
+their start, inside and at their last step, and a walk monitor whose judge fails
+on any zero count and on counts other than the model's (`make walks`, `make
+walks-netlist`). It passes on each part's RTL, synthesized and final netlist; the
+judge fails on release 6.0's cases at four survivors (`make walks-bad`), and the
+walk cases fail on a copy of the RTL whose walk takes nibble 0 for the highest
+index, at four and at eight survivors (`make walks-copy-bad`). Every case of each
+part now runs in four states on its hand-off netlist after an MBIST run (`make
+handoff-xsim`, 19, 15 and 15 cases, all passing; integration notes, section 8.1),
+and Baryte-TRK-C's hold erosion was measured on its release layout (margins
+kept; specification, section 17.7). The signoff command's bench takes twelve
+runs at most, which the parts' other cases fill, so the walk case is not among
+its bench and gate-level runs. It runs there as an extra bench, which the
+command's coverage and mutant runs take (not at a release), and the own checks
+run it on the RTL and the netlists (see the open items below).
+
+Release 6.1 is the design of commit 7784a3f. In a fresh clone of that commit
+with an empty build folder, `make signoff SIGNOFF_RECORD="baryte_c baryte8 baryte
+baryte_125"`, run whole as one command, built the three parts' layouts, passed
+the floorplan check on each, and ran the four sign-off configurations two at a
+time, each followed by its own checks, in 2 hours 8 minutes, with exit 0 (run
+044). `signoff/baryte_c.toml` and `signoff/baryte8.toml` ended in **SIGNOFF
+PASS** (29 checks, the kit's extra DRC rules on, 863 rules) with 17 of 17 own
+checks, and `signoff/baryte.toml` and `signoff/baryte_125.toml` in **SIGNOFF
+PASS** (29 checks, extra rules on) with 15 of 15; the walk checks are among the
+own checks of every grade. The four records came out equal to the committed
+`runs/signoff.csv`. In the same clone `signoff run signoff/NAME.toml --release`
+passed with nothing open for each of the four configurations, two at a time,
+each with its own `--out`: SIGNOFF PASS, 30 checks, nothing open and the record check finding all 18 figures within 2% in each (DRC without the extra rules, 591 rules, by the command's rule). In the same clone `make handoff` built the views of the three parts (16, 14 and 14), `make PART=baryte_c pad-ring` passed, `make PART=NAME handoff-sims` passed 3 of 3 on each part's hand-off netlist, and `make PART=NAME handoff-xsim` passed every case of each part in four states behind an MBIST run (19, 15 and 15). `tb/pending` is
+empty, and no miss needs an entry in `signoff/pending`. CI (`.ci/run` in a fresh
+clone with an empty HOME) passed 34 of 34 steps at commit 741c76b in 21 minutes,
+while the sign-off ran beside it. Later commits hold run records and documents
+only. The figures of the targets tables below are unchanged from release 6.0
+unless a row names run 043 or 044.
+
 Release 6.0 adds Baryte-TRK-C, a cost-down part with the function of release 4.0
 at four survivors, cycle for cycle, on the kit's 256 x 32 context SRAMs and
 512 x 16 traceback SRAMs (958,501 um2 of macros against 1,354,756 um2). Its core
@@ -60,7 +101,8 @@ to an empty folder, by the command in the following table. `make signoff` at a
 commit builds that commit's layouts and runs its sign-off configurations and own
 checks. At release 5.0 it built both parts and ran the three configurations one
 after another; from release 6.0 on it builds the three parts and runs the four
-configurations two at a time. The lock check compares a project with the locked limits of the day, so
+configurations two at a time; release 6.1 is a verification release on those
+layouts. The lock check compares a project with the locked limits of the day, so
 at an older commit it passes only with the lock of its own day beside it.
 
 | Release | Commit | Grade | Sign-off configuration | Rebuild |
@@ -80,6 +122,9 @@ at an older commit it passes only with the lock of its own day beside it.
 | 6.0 | a2e1634 | 117.6 MHz, Baryte-TRK-C | `signoff/baryte_c.toml` | `git checkout a2e1634 && make signoff` |
 | 6.0 | a2e1634 | 117.6 MHz, Baryte-TRK8 | `signoff/baryte8.toml` (layout of 5.0) | the same run |
 | 6.0 | a2e1634 | 125 MHz and 117.6 MHz, Baryte-TRK | `signoff/baryte_125.toml`, `signoff/baryte.toml` (layout of 4.0) | the same run |
+| 6.1 | 7784a3f | 117.6 MHz, Baryte-TRK-C | `signoff/baryte_c.toml` (layout of 6.0) | `git checkout 7784a3f && make signoff` |
+| 6.1 | 7784a3f | 117.6 MHz, Baryte-TRK8 | `signoff/baryte8.toml` (layout of 5.0) | the same run |
+| 6.1 | 7784a3f | 125 MHz and 117.6 MHz, Baryte-TRK | `signoff/baryte_125.toml`, `signoff/baryte.toml` (layout of 4.0) | the same run |
 
 Releases 1.1 and 3.1 were metal ECOs whose RTL, model and case changes were
 patches (`eco/1.1`, `eco/3.1`) that make applied to a copy of the sources, with
@@ -120,12 +165,13 @@ same run gave again.
 | Pad ring | release 1.0's order, cells and sides at the positions that the pad rule gives the die | 65 pads of the final DEF and 49 pins of the abstract equal to the derived table; fails on a pad moved by one pitch and on two pads swapped | pad order document, 49 pins equal to 3.0's | `make pad-ring`, `make pad-ring-bad` | met |
 | Keep-out, macros, ring and grid | on the new core by the same queries | keep-out 300 um at the northeast corner, macros flush, mesh 3 um west so that no via reaches into the keep-out | the same | floorplan check, CI | met |
 | MBIST | each macro over its own words and bits, seeded fault in each macro type | clean run passes; faults in every word and in word 255 only of `u_ctx2`, at bit 15 of `u_tb0` and in `u_win0` found; 5,134 cycles as on Baryte-TRK | the same run length | own checks, `make handoff-sims` | met |
-| Context word 255 and decision nibble 3 | written and read on the smaller SRAMs | each context SRAM's word 255 written and read at its pins; 122 decision words with a nonzero nibble 3 written and 320 read on each traceback SRAM (no walk passes survivor 3) | n/a | `make memory-reach` on `coast_c` | met |
+| Context word 255 and decision nibble 3 | written and read on the smaller SRAMs | each context SRAM's word 255 written and read at its pins; 122 decision words with a nonzero nibble 3 written and 320 read on each traceback SRAM (`coast_c`'s walks do not pass survivor 3; `walk_c`'s do, next row) | n/a | `make memory-reach` on `coast_c` | met |
+| Walks through every survivor index | each index at a walk's start, inside and last step, equal to the model's counts | `walk_c`: index 0 15 starts, 444 inner and 14 last steps; 1: 8, 244, 13; 2: 15, 447, 11; 3: 8, 245, 8; on the RTL and the synthesized and final netlists; the walk fails on an RTL copy taking nibble 0 for index 3 | the same counts (`walk`) | `make walks`, `walks-netlist`, runs 043 and 044 | met |
 | Hold buffers, final netlist | at most 820 | 222 | 359 | `make hold-buffers` | met |
 | Hold buffers driving a scan input (run 022's count) | at most 326 | 39 | 35 | `make hold-buffers` | met |
 | Hold buffers by class | each class's target (specification 15.2) | scan into gated 7, gated into ungated 16, between gates 0, within a bank 0, between leaves 18, from ports 33, SRAM inputs 18, functional 130, gate enables 0 | 8, 12, 4, 0, 28, 37, 20, 250, 0 | `make hold-buffers` | met |
 | Hold buffers that drive nothing | none | none | none | `make hold-buffers` | met |
-| Hold erosion | measured again, margins kept or re-derived | SRAM inputs 122 ps from the tree, 80 ps from global route; 35 ps from the post-route stage, within its floor of 0.045 ns, so 4.0's margins are kept | 86 ps from the tree (run 030) | `make hold-erosion`, run 041 | met |
+| Hold erosion | measured again, margins kept or re-derived | release layout: SRAM inputs 176 ps from the tree, 89 ps from global route; 38 ps from the post-route stage, within its floor of 0.045 ns, so 4.0's margins are kept (first layout, run 041: 122, 80, 35 ps) | 86 ps from the tree (run 030) | `make hold-erosion`, run 043 | met |
 | Per-gate clock latency against ungated neighbours | within 0.15 ns | worst +0.085 ns slow, +0.037 ns fast, 118 gates | +0.127 ns slow, +0.048 ns fast | `make gate-latency` | met |
 | Scan chains | eight, lengths equal within one | 931 or 932 flops, 287.3 mm of scan wire | 936 flops, 313.9 mm | scan check, `make layout-reach` | met |
 | Lane to SRAM pin edges (east-west along Metal5, total) | recorded | `u_win0` 238 um, 1,123 um; `u_win1` 0, 885; `u_ctx0` 320, 894; `u_ctx1` 0, 574; `u_ctx2` 63, 297; `u_ctx3` 63, 157; `u_ctx4` 63, 282 | 164, 1,292; 252, 1,380; 263, 707; 0, 445; 351, 436; 351, 406; 351, 885 | `make layout-reach`, run 040 | recorded |
@@ -134,11 +180,11 @@ same run gave again.
 | LVS | clean | 27 of 27 items (135,512 instances, 46,001 nets, 49 ports) | 26 of 26 | sign-off 042 | met |
 | Spare cells | about 2% of cell area within 250 um | 2.06% in 49 groups on a 260 um grid, farthest register 188 um | 1.90%, 210 um | `make figures` | met |
 | Decap | at least 60% of the empty row space | 67.2% | 66.5% | `make figures` | met |
-| Testbench and gate-level runs | pass | 12 of 12 runs of the part's cases, 24 of 24 netlist runs | the same | sign-off 042 | met |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (the metric clamp's compare bit and the MBIST wait count survive, release 1.0's kinds) | 29 of 30, 18 of 20 | sign-off 042 | met |
-| Line and branch coverage | 90% | 99.29% lines, 99.09% branches | 99.43%, 99.21% | sign-off 042 | met |
+| Testbench and gate-level runs | pass | 12 of 12 runs of the part's cases (the command's most), 24 of 24 netlist runs; `walk_c` and the MBIST cases on the RTL and the final netlist in `make bench-extra`; every case in four states after MBIST, 15 of 15 | the same, 19 of 19 in four states | sign-off 044, runs 043 and 044 | met |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 with `walk_c` as extra bench (the metric clamp's compare bit and the MBIST wait count survive, release 1.0's kinds); the draw's traceback mutants are caught | 29 of 30, 18 of 20 | sign-off 044 | met |
+| Line and branch coverage | 90% | 99.29% lines, 99.09% branches | 99.43%, 99.21% | sign-off 044 | met |
 | Equivalence, RTL match, crossings | proved, clean | equiv and rtl pass, crossings clean | the same | sign-off 042 | met |
-| Scan shift, MBIST, guard, reset X check | pass | scan shift through 8 chains, MBIST runs with seeded faults, guard and its failing copy, reset X check, pass on the final netlist (own checks 15 of 15) | the same | own checks, `make handoff-sims` | met |
+| Scan shift, MBIST, guard, reset X check | pass | scan shift through 8 chains, MBIST runs with seeded faults, guard and its failing copy, reset X check, pass on the final netlist (own checks 17 of 17 with the walk checks, run 044) | the same | own checks, `make handoff-sims` | met |
 
 ### Targets of Baryte-TRK8
 
@@ -175,9 +221,10 @@ same run gave again.
 | LVS | clean | 26 of 26 items | 26 of 26 | sign-off 038 | met |
 | Spare cells | about 2% of cell area within 250 um | 1.85% in 46 groups, farthest register 211 um | 1.90%, 210 um | `make figures` | met |
 | Decap | at least 60% of the empty row space | 66.2% | 66.5% | `make figures` | met |
-| Testbench and gate-level runs | pass | 12 of 12 runs of the derivative's cases, 24 of 24 netlist runs | the same | sign-off 038 | met |
+| Testbench and gate-level runs | pass | 12 of 12 runs of the derivative's cases, 24 of 24 netlist runs (sign-off 038, again in 044); `walk_s8` and the MBIST cases in `make bench-extra`; every case in four states after MBIST, 15 of 15 (runs 043, 044) | the same | sign-off 038 and 044 | met |
+| Walks through every survivor index | each index at a walk's start, inside and last step, equal to the model's counts | `walk_s8`: starts 5 to 12, inner steps 149 to 359, last steps 3 to 15 per index (index 7: 12, 353, 6), on the RTL and the synthesized and final netlists; fails on an RTL copy taking nibble 0 for index 7 | n/a | `make walks`, `walks-netlist`, runs 043 and 044 | met |
 | Hazards of eight survivors | each written and read | context word 511, traceback nibble 7, 14 tied branches, coasted windows of 8, adjacent coasted windows, an early close behind the burst (16 frames dropped with the overrun flag) | n/a | `coast_s8`, `overrun_s8`, `make hazards`, run 035 | met |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 (a lost reset of `bank_take` and three of 1.0's kinds survive) | 29 of 30, 18 of 20 | sign-off 038 | met |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 (a lost reset of `bank_take` and three of 1.0's kinds survive), the same with `walk_s8` as extra bench | 29 of 30, 18 of 20 | sign-off 038 and 044 | met |
 | Line and branch coverage | 90% | 99.57% lines, 99.47% branches | 99.43%, 99.21% | sign-off 038 | met |
 | Equivalence, RTL match, crossings | proved, clean | equiv and rtl pass, crossings clean, `make equiv` proves the final netlist equal to the RTL | the same | sign-off 038 | met |
 | Scan shift, MBIST with a seeded fault in each macro type, guard, reset X check | pass | pass on the final and the hand-off netlist | the same | own checks, `make handoff-sims` | met |
@@ -212,7 +259,8 @@ Release 3.0's figures are those of runs 023 and 026, release 2.0's those of run 
 | Utilization at the floorplan | 53.0 +/- 0.5% | 52.99% (core of 3.0, 525 rows of 4,134 sites) | 53.02% | 52.58% | floorplan check | met |
 | Spare cells | about 2% of cell area within 250 um | 1.90% in 46 full groups, farthest register 210 um | 1.87%, 213 um | 1.89%, 211 um | `make figures`, run 032 | met |
 | Decap | at least 60% of the empty row space | 66.5% | 65.6% | 65.6% | `make figures`, run 032 | met |
-| Testbench, gate-level runs | pass in both grades | 12 of 12 runs at 8.5 ns and 8.0 ns, 24 of 24 netlist runs in each | the same | the same | sign-off 032 | met |
+| Testbench, gate-level runs | pass in both grades | 12 of 12 runs at 8.5 ns and 8.0 ns, 24 of 24 netlist runs in each (again in sign-off 044); `walk` and the MBIST cases in `make bench-extra` at both periods; every case in four states after MBIST, 19 of 19 with the 125 MHz grade's forms (runs 043, 044) | the same | the same | sign-off 032 and 044 | met |
+| Walks through every survivor index (release 6.1) | each index at a walk's start, inside and last step, equal to the model's counts | `walk`: index 0 15 starts, 444 inner and 14 last steps; 1: 8, 244, 13; 2: 15, 447, 11; 3: 8, 245, 8; on the RTL and the synthesized and final netlists, at 8.5 and 8.0 ns; release 6.0's cases leave index 3 at zero (`make walks-bad`); fails on an RTL copy taking nibble 0 for index 3 | no walk through index 3 | the same | `make walks`, `walks-netlist`, runs 043 and 044 | met |
 | `COMMAND_DROPPED` at `LINK_RESET` (3.1 function) | every lost command reported | the 3.1 cases with only the ID read changed, on the RTL and the netlists of both grades; an RTL assertion that the write side takes the read pointer only from its synchronizer (fails on such a copy, run 027) | not reported (3.1: reported) | not reported | sign-off 032 (bench, gatesim) | met |
 | Mutants | 85% of 30, 70% of 20, in both grades | 29 of 30, 18 of 20 in each | 29 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off 032 | met |
 | Line and branch coverage | 90% | 99.43% lines, 99.21% branches at 8.5 ns and 99.34% at 8.0 ns | 99.42%, 99.20% and 99.33% | 99.42%, 99.21% and 99.34% | sign-off 032 | met |
@@ -223,12 +271,23 @@ Release 3.0's figures are those of runs 023 and 026, release 2.0's those of run 
 
 None of the following fails a check.
 
-- No traceback walk of any case passes through survivor 3 on Baryte-TRK-C, so
-  the walk's use of decision nibble 3 is counted but not judged by a command.
-  `make memory-reach` shows nibble 3 written and read at the 16-bit macros' pins
-  in `coast_c` (122 words written and 320 read on each) and context word 255
-  written and read at each 256-word macro's pins; nibbles 0 to 3 share one
-  selection in the walk.
+- Open, tool: the signoff command's bench takes twelve runs at most ("bench/runs:
+  13 runs (at most 12)" with the walk case added, run 043), so no configuration
+  runs thirteen kinds of bench run, and the walk case is not among the command's
+  bench and gate-level runs. With a pending row the design check goes OPEN, which
+  no release run accepts, so the bench list keeps its twelve runs. The walk case
+  runs as an `[[extra_bench]]` of each configuration, which the command's coverage
+  and mutant runs take (not at a release, by its rule), and the own checks stand
+  in for its bench and gate-level runs: `make walks` on the RTL, `make
+  walks-netlist` on the synthesized and final netlists, and `make bench-extra` on
+  the RTL and the final netlist at each grade's period.
+- Walk coverage is measured, not proved: the walk cases take every index at the
+  start, inside and at the last step of a walk (at four survivors 8 to 15 starts,
+  244 to 447 inner steps and 8 to 14 last steps per index; at eight 5 to 12, 149
+  to 359 and 3 to 15; specification, section 6.5). The paths that turn away from
+  an earlier window's best come from searched noise seeds; at eight survivors none
+  of the first 1,000 seeds gives a path through an earlier window's worst entry,
+  so that case takes a non-best entry instead.
 - Baryte-TRK-C is not pin compatible with the earlier parts at the die. Its pads
   keep release 1.0's order, cells and signals, but their positions and bond pad
   centres are those of its own 2,590 um die (the Baryte-TRK-C pad order
@@ -236,18 +295,14 @@ None of the following fails a check.
   abstract-pins`, which holds an abstract to release 3.0's, applies to Baryte-TRK
   and Baryte-TRK8 only; `make pad-ring` holds Baryte-TRK-C's abstract to its
   derived table.
-- Baryte-TRK-C's hold erosion was measured on its first layout (run 041); the
-  release layout differs from it in the spare grid only. Its SRAM data inputs
-  eroded up to 122 ps from the tree's estimate and 80 ps from global route,
-  above the 0.05 ns margins, which the post-route stage covers (35 ps from
-  there, within its floor of 0.045 ns).
+- Baryte-TRK-C's SRAM data inputs erode up to 176 ps from the tree's estimate
+  and 89 ps from global route on its release layout (122 and 80 ps on its first
+  layout), above the 0.05 ns margins, which the post-route stage covers (38 ps
+  from there, within its floor of 0.045 ns; run 043).
 - Synthesis removes the six selection registers that held survivor-index bit 2
   for Baryte-TRK-C's context address, which the part drops (run 039). The
   equivalence and rtl checks pass on the part's netlists.
-- Baryte-TRK-C's cases in four states: errors, random and overrun were run on its
-  hand-off netlist after an MBIST run (`make PART=baryte_c handoff-xsim`, 3 of 3,
-  run 042); its other cases were not run in four states. `make id-bad` starts
-  the registers at zero.
+- `make PART=baryte_c id-bad` starts the registers at zero.
 - Baryte-TRK8's sign-off hold is +0.040 ns, at the data inputs of `u_ctx0` in
   every mode at the fast corner. Its SRAM data inputs eroded up to 50 ps from the
   post-route stage to sign-off and up to 113 ps from the tree's placement
@@ -270,10 +325,11 @@ None of the following fails a check.
   and also active, reset_link and spi, at four and eight survivors, and
   reset_core at eight). In silicon the product is zero. The integration notes
   (section 8.1) state when it happens and that an MBIST run first avoids it:
-  `make handoff-xsim` runs errors, random and overrun that way on the hand-off
-  netlist of Baryte-TRK8 and the final netlist of Baryte-TRK, 3 of 3 each, and
-  `make handoff-xsim-bad` sees the three fail without it. Preloading the SRAM
-  models was not run, nor the 125 MHz grade's cases. The RTL was not changed.
+  `make handoff-xsim` runs every case of each part that way on its hand-off
+  netlist (19 on Baryte-TRK with the 125 MHz grade's own forms, 15 on each
+  derivative, all passing), and `make handoff-xsim-bad` sees errors, random and
+  overrun fail without it. Preloading the SRAM models was not run. The RTL was
+  not changed.
 - The derivative is laid out with the flow's constraints at 8.0 ns, shared with
   Baryte-TRK, although it is sold at 8.5 ns only.
 - `make signoff` was not run whole at release 5.0's commit 34f3fba: its grades
@@ -337,8 +393,9 @@ None of the following fails a check.
 - `mbist_restart` rests on the model's run length of 5,126 to 5,134 cycles from an
   exact start. The interface specification states 5,130 (section 5.5), and the
   model keeps four cycles of margin on either side, so the case does not check the
-  figure exactly. The two MBIST cases run outside the sign-off's twelve bench runs,
-  in `make bench-extra`, and ran in the project's simulator, not in the sign-off's.
+  figure exactly. The two MBIST cases and the walk case run outside the sign-off's
+  twelve bench runs, in `make bench-extra`, and ran in the project's simulator,
+  not in the sign-off's (the walk case also as the command's extra bench).
 - The guard check was shown failing only at the falling edge of `BIST_EN`.
 - Three mutants of the sign-off's draw survive in both grades, of release 1.0's
   kinds (the metric clamp's compare bit, an MBIST read enable during the run and
@@ -369,8 +426,8 @@ None of the following fails a check.
 - The hold erosion figures behind the margins were taken at the fast corner with
   the flow's constraints, not per sign-off mode.
 - The release run of 4.0 was made for the 125 MHz grade only, that of 5.0 for
-  Baryte-TRK8 only and that of 6.0 for Baryte-TRK-C only. The other grades' whole
-  sign-off passed in the same clean runs.
+  Baryte-TRK8 only and that of 6.0 for Baryte-TRK-C only; release 6.1's release
+  runs cover all four configurations (run 044).
 
 ## Hand-off views
 
@@ -383,7 +440,8 @@ Baryte-TRK8. Baryte-TRK-C's abstract is held to its derived pad table by `make
 PART=baryte_c pad-ring`. The views of Baryte-TRK listed below were built in the
 clean clone of run 032, those of Baryte-TRK8 (named `baryte8`, with its SDC at
 8.5 ns only) in that of run 038, and those of Baryte-TRK-C (named `baryte_c`) in
-that of run 042.
+that of run 042. All three parts' views were built again from the same layouts
+in the clean clone of release 6.1 (run 044).
 
 | View | File | Make target | Run |
 |---|---|---|---|
@@ -423,12 +481,12 @@ kit in `$PDK_ROOT`, OpenROAD, KLayout, ImageMagick and Python 3, and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants, the 125 MHz grade's bench, the cases of every part, the lane arithmetic proof, synthesis, flow through placement at 8.0 ns, equivalence, early sign-off of both grades, floorplan and pad order checks, netlist simulations, the MBIST guard check and its failing copy, the MBIST cases; for Baryte-TRK8 its synthesis, placement, floorplan check, early sign-off and bench runs; the memory sizes' elaboration, Baryte-TRK-C's cases against Baryte-TRK's, the pad table; for Baryte-TRK-C its synthesis, placement, floorplan and pad-ring checks, early sign-off and bench runs |
+| `make ci` | The test command: bench, coverage and mutants, the 125 MHz grade's bench, the cases of every part, the lane arithmetic proof, synthesis, flow through placement at 8.0 ns, equivalence, early sign-off of both grades, floorplan and pad order checks, netlist simulations, the MBIST guard check and its failing copy, the MBIST cases; for Baryte-TRK8 its synthesis, placement, floorplan check, early sign-off and bench runs; the memory sizes' elaboration, Baryte-TRK-C's cases against Baryte-TRK's, the pad table; for Baryte-TRK-C its synthesis, placement, floorplan and pad-ring checks, early sign-off and bench runs; the walk case with its monitor on the RTL, the judge failing on release 6.0's cases and the walk cases failing on the nibble-0 copy |
 | `make PART=baryte8 TARGET` | Any target below for Baryte-TRK8, in `build/baryte8/` (`PART=baryte_c` for Baryte-TRK-C, in `build/baryte_c/`) |
 | `make synth` | Synthesis into `build/baryte/synth/baryte.v` |
 | `make place` | Floorplan, pads, power grid, scan, placement into `build/baryte/place/` |
 | `make final` | Clock trees, routing, the post-route repair stage, fill, seal ring and GDS into `build/baryte/final/` |
-| `make bench` | The testbench's twelve runs through `signoff` at 8.5 ns (`make bench-125` at 8.0 ns) |
+| `make bench` | The testbench's twelve runs (the command's most) through `signoff` at 8.5 ns (`make bench-125` at 8.0 ns) |
 | `make cases` | Regenerates the cases of every part and grade into `build/cases` and compares them with `tests/cases` |
 | `make cases-same` | Baryte-TRK-C's cases against Baryte-TRK's 8.5 ns cases, every word but the ID read (`make cases-same-bad` shows it failing) |
 | `make sizes` | Elaborates the part with its memory sizes and sees elaboration stop on sizes that cannot hold the survivors |
@@ -443,13 +501,14 @@ kit in `$PDK_ROOT`, OpenROAD, KLayout, ImageMagick and Python 3, and the
 | `make worklist` | Failing endpoints of a routed layout at a period, grouped by lane stage and unit |
 | `make power-breakdown` | Burst power of the sign-off runs by group, unit and register bank |
 | `make gating-timing` | Enable setup and hold at every clock gate and hold at the SRAM inputs, func and mbist, slow and fast |
-| `make bench-extra` | The MBIST refusal and restart cases on the RTL and a netlist at both periods |
+| `make bench-extra` | The MBIST refusal and restart cases and the walk case on the RTL and a netlist at each grade's period |
+| `make walks` | The part's walk case on its RTL with the walk monitor, judged per survivor index against the model (`walks-netlist` on the synthesized and final netlists, `walks-bad` shows the judge failing on release 6.0's cases, `walks-copy-bad` the walk cases failing on an RTL copy whose walk takes nibble 0 for the highest index) |
 | `make handoff` | The hand-off views of both parts |
 | `make hazards` | The derivative's workload, coast and overrun cases on the RTL with the hazard monitor (`make hazards-bad` shows its check failing) |
 | `make PART=baryte8 reset-window` | `reset_core_s8`'s core reset must fall with the last coasted branch in L2 (`reset-window-bad` shows it failing) |
 | `make PART=baryte_c memory-reach` | Context word 255 and decision nibble 3 written and read at the smaller SRAMs' pins in `coast_c` (`memory-reach-bad` shows the judge failing) |
 | `make PART=baryte_c id-bad` | `spi_c` on a build that reads 0x42540404 must fail on its ID reads and nothing else |
-| `make handoff-xsim` | errors, random and overrun in four states on the hand-off netlist after an MBIST run (`handoff-xsim-bad` shows them failing without it) |
+| `make handoff-xsim` | Every case of the part in four states on its hand-off netlist after an MBIST run, with a summary per case (`handoff-xsim-bad` shows errors, random and overrun failing without it) |
 | `make hold-erosion` | Each repairing stage's hold slack against the final layout on sign-off's fast parasitics |
 | `make layout-reach` | Scan chain lengths and wire, and the lane's distance to the SRAM pin edges |
 | `make handoff-sims` | Scan, MBIST and reset simulations of the hand-off netlist |
