@@ -63,8 +63,8 @@ own checks of every grade. The four records came out equal to the committed
 passed with nothing open for each of the four configurations, two at a time,
 each with its own `--out`: SIGNOFF PASS, 30 checks, nothing open and the record check finding all 18 figures within 2% in each (DRC without the extra rules, 591 rules, by the command's rule). In the same clone `make handoff` built the views of the three parts (16, 14 and 14), `make PART=baryte_c pad-ring` passed, `make PART=NAME handoff-sims` passed 3 of 3 on each part's hand-off netlist, and `make PART=NAME handoff-xsim` passed every case of each part in four states behind an MBIST run (19, 15 and 15). `tb/pending` is
 empty, and no miss needs an entry in `signoff/pending`. CI (`.ci/run` in a fresh
-clone with an empty HOME) passed 34 of 34 steps at commit 741c76b in 21 minutes,
-while the sign-off ran beside it. Later commits hold run records and documents
+clone with an empty HOME) passed 34 of 34 steps at commit 23e9728 in about 13
+minutes (and at 741c76b in 21 minutes with the sign-off running beside it). Later commits hold run records and documents
 only. The figures of the targets tables below are unchanged from release 6.0
 unless a row names run 043 or 044.
 
