@@ -90,7 +90,7 @@ endef
 
 include $(sort $(wildcard tools/*.mk))
 
-OWN_CHECKS += hold-buffers gate-latency walks walks-netlist
+OWN_CHECKS += hold-buffers gate-latency walks walks-netlist spi-reset spi-reset-netlist spi-reset-bad
 OWN_CHECKS += $(if $(filter baryte,$(PART)),walks-bad walks-copy-bad)
 OWN_CHECKS += $(if $(filter baryte8,$(PART)),hazards hazards-bad reset-window reset-window-bad)
 OWN_CHECKS += $(if $(filter baryte_c,$(PART)),memory-reach memory-reach-bad id-bad pad-ring-final)
@@ -590,7 +590,8 @@ cases-same-bad:
 CI_STEPS := bench-ci bench-125 cases lane-equiv synth place equiv early placed-checks check-floorplan check-floorplan-swap scan-sim xcheck-sim mbist-sim mbist-sim-unguarded bench-extra \
             synth@baryte8 place@baryte8 check-floorplan@baryte8 early@baryte8 bench@baryte8 \
             sizes cases-same pad-table synth@baryte_c place@baryte_c check-floorplan@baryte_c pad-ring-placed@baryte_c \
-            early@baryte_c bench@baryte_c walks walks-bad walks-copy-bad
+            early@baryte_c bench@baryte_c walks walks-bad walks-copy-bad spi-reset spi-reset-bad \
+            spi-reset@baryte8 spi-reset@baryte_c
 
 ci:
 	@passed=0; failed=0; \

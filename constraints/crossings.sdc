@@ -25,11 +25,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks {link_clk cmd_clk}]
 # which stays still for 4 us after its toggle
 set_max_delay $::clk_period -ignore_clock_latency \
   -from [get_clocks spi_clk] -to [get_clocks clk]
+# spi_cs_n into its synchronizer. Its input delay on spi_clk counts in the
+# bound, so the path from the pad gets one core clock period beyond it.
+set_max_delay [expr {$::spi_input_max + $::clk_period}] -ignore_clock_latency \
+  -from [get_ports spi_cs_n] -to [get_clocks clk]
 # Synchronized crossing, no hold relation between the clocks
 set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks clk]
 
 # Core to SPI: the read word of reg_file, loaded 100 ns after the request and
-# held while spi_slave shifts it out
+# held while spi_slave shifts it out, and the release of the shift logic,
+# which changes only while spi_sclk is idle
 set_max_delay $::clk_period -ignore_clock_latency \
   -from [get_clocks clk] -to [get_clocks spi_clk]
 # Held word, no hold relation between the clocks

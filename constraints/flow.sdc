@@ -3,8 +3,8 @@
 # =============================================================================
 
 # test_mode and scan_en stay free here, so that one layout run repairs the
-# functional clocks and the shift clock together. The sign-off modes hold them
-# by case analysis.
+# functional clocks and the shift clock together. The sign-off modes hold
+# test_mode by case analysis, and scan_en in every mode but shift.
 
 set constraints [file dirname [info script]]
 
@@ -32,14 +32,6 @@ source $constraints/ports_func.sdc
 source $constraints/ports_shift.sdc
 source $constraints/ports_async.sdc
 source $constraints/crossings.sdc
-
-# Scan enable, so that it gets a buffer tree timed for shift
-set_input_delay -clock scan_clk -max 16.000 [get_ports scan_en]
-set_input_delay -clock scan_clk -min  0.000 [get_ports scan_en]
-# scan_en is held by case analysis in every sign-off mode and changes on the
-# tester only between shift and capture, so its hold to the scan flops is not
-# repaired, which would take thousands of buffers behind a 2 ns clock tree
-set_false_path -hold -from [get_ports scan_en]
 
 # Forwarded clock pad in shift mode
 # scan_clk leaves on cmd_out_clk through the link clock mux, as data that

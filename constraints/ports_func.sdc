@@ -15,9 +15,12 @@ set command_outputs [get_ports {cmd_out_data[*] cmd_out_frame}]
 set_output_delay -clock cmd_clk -max 11.000 $command_outputs
 set_output_delay -clock cmd_clk -min  0.000 $command_outputs
 
-# SPI register port, spi_miso launched and sampled on rising edges
+# SPI register port, spi_miso launched and sampled on rising edges. spi_cs_n
+# keeps the host's budget on spi_clk, although only its synchronizer on clk
+# samples it (crossings.sdc).
+set ::spi_input_max 45.000
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set_input_delay  -clock spi_clk -max 45.000 $spi_inputs
+set_input_delay  -clock spi_clk -max $::spi_input_max $spi_inputs
 set_input_delay  -clock spi_clk -min  0.000 $spi_inputs
 set_output_delay -clock spi_clk -max 50.000 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min  0.000 [get_ports spi_miso]

@@ -1,5 +1,5 @@
 # =============================================================================
-# shift.sdc : scan shift at 25 MHz
+# shift.sdc : scan shift and scan enable at 25 MHz
 # =============================================================================
 
 set constraints [file dirname [info script]]
@@ -9,8 +9,8 @@ source $constraints/clocks_shift.sdc
 # Shift mode
 # test_mode high puts every register on the clk pad through the clock muxes
 set_case_analysis 1 [get_ports test_mode]
-# scan_en high selects the scan inputs of the scan registers
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that its change between shift and capture is timed
+# here against scan_clk, together with the chains and the capture paths
 
 source $constraints/board.sdc
 source $constraints/derates.sdc

@@ -31,9 +31,9 @@ R1     high      A coasted window gives both children of    A coasted window run
                  half holds only three tracks, then two,    A channel starts from one live survivor and the
                  then one                                   others at the lowest metric (specification 6.2,
                                                             6.4)
-R2     high      A synchronized SPI reset loses the first   The SPI shift logic is reset by ``rst_n`` or        ``spi`` run, first transfer at
-                 two bits of the first transfer after       ``spi_cs_n`` high and released by ``spi_cs_n``      the 50 ns minimum
-                 ``rst_n``                                  falling. A read has one turnaround bit
+R2     high      A synchronized SPI reset loses the first   The SPI shift logic is released within four         ``spi`` run, first transfer at
+                 two bits of the first transfer after       ``clk`` periods after ``spi_cs_n`` falls (T1),      the 50 ns minimum
+                 ``rst_n``                                  before the first edge. One turnaround bit
 R3     high      A 32-bit path metric wraps after about     Kept metrics are stored relative to the best        Assertion in ``survivor_select``
                  3,277 windows                              kept branch and saturate at 27 bits                 in every run, model unit test
 R4     medium    A lost frame leaves a 19-epoch window      Epochs are counted by number, a window closes at    ``errors`` run against the model
@@ -659,3 +659,50 @@ plan review.
        in release 6.1: ``walk_c`` takes nibble 3 at 8 starts, 245 inner steps and
        8 last steps, judged by ``make walks`` on the RTL and the netlists
        (specification, section 6.5)
+
+11. Review of the SPI port and scan timing, revision 7.0
+========================================================
+
+The SPI port and the scan timing were read again against the interface
+specification, sections 5, 6 and 8, after release 6.1. The findings of the
+following table hold for every part and grade, which share the sources, and are
+fixed in revision 7.0 with one new layout of each part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 30 26
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - ``rst_n`` low for 320 ns inside a read of ``CLASS_LO`` after its first
+       edge, ``spi_cs_n`` kept low. The shift logic was released when ``rst_n``
+       rose and took the next edge as edge 1, so the rest of the read became a
+       write of ``GAIN``. A write whose transfer met ``rst_n`` before its first
+       edge was taken whole
+     - The shift logic is released only after ``spi_cs_n`` has been seen high
+       since the core reset, through a synchronizer on ``clk`` (specification
+       9.3, interface specification, section 6)
+     - ``make spi-reset`` on the RTL and the netlists, cases (a) and (b);
+       ``make spi-reset-bad`` fails on a copy with the former release
+   * - T2
+     - ``spi_cs_n`` rising 0 ns after edge 40 cleared ``edge_count`` and
+       ``read_op`` asynchronously, and the clear raced the ``spi_sclk`` tree to
+       the write holding register's enable. The timer times no clear-to-output
+       arc, so no mode checked it
+     - ``spi_cs_n`` reaches the shift logic only through the synchronizer, so
+       the clear comes at least two ``clk`` periods after ``spi_cs_n`` rises. The
+       synchronizer's input and the release into the ``spi_clk`` registers are
+       ordinary timed paths with a bound of one ``clk`` period
+     - ``func`` and ``mbist`` timing of the paths from ``spi_cs_n`` and from
+       ``spi_release``, the crossings check, and case (d) of ``make spi-reset``
+   * - T3
+     - ``scan_en`` was held by case analysis in every sign-off mode, and its
+       hold was waived in the layout, so its change between shift and capture
+       was never timed
+     - ``scan_en`` is a timed input of the ``shift`` mode, from 4 ns to 16 ns
+       after the edge (interface specification, section 8), and the layout
+       times it too
+     - ``shift`` timing at the slow and fast corners in every sign-off

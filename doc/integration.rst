@@ -161,19 +161,23 @@ within 45 ns of the rising ``spi_sclk`` edge and ``spi_miso`` is valid within
 6.1 Scan
 --------
 
-The chip has eight scan chains of 936 registers between ``scan_in[7:0]``
+The chip has eight scan chains of 936 or 937 registers between ``scan_in[7:0]``
 and ``scan_out[7:0]``. Every register but the first stage of each synchronizer is
 on a chain. Baryte-TRK8 has the same chains with 960 or 961 registers each, so it
 shifts 961 cycles a pattern (Baryte-TRK specification, section 16.9). Baryte-TRK-C
-has 931 or 932 registers a chain and shifts 932 cycles a pattern (Baryte-TRK
-specification, section 17.6). A tester enters scan as follows.
+has 932 or 933 registers a chain and shifts 933 cycles a pattern (Baryte-TRK
+specification, section 18). A tester enters scan as follows.
 
 1. Drive ``test_mode`` high. The link and SPI registers move onto ``clk`` through
    the test clock multiplexers, and the reset synchronizers are bypassed, so
    ``rst_n`` reaches every register directly.
 2. Hold ``rst_n`` high and the functional inputs still.
-3. Shift with ``scan_en`` high and ``clk`` at 25 MHz at most, 936 cycles a pattern.
+3. Shift with ``scan_en`` high and ``clk`` at 25 MHz at most, 937 cycles a pattern.
 4. Capture with ``scan_en`` low for one ``clk`` pulse, then shift again.
+
+``scan_en`` may change from 4 ns to 16 ns after the rising edge of ``clk`` at the
+pins, both where the last shift edge ends and where the capture pulse ends
+(interface specification, section 8).
 
 ``scan_out`` is gated by ``test_mode`` and stays low in operation. From revision
 3.0 on, the registers behind clock gates are clocked in shift through each gate's

@@ -374,6 +374,12 @@ at least 100 ns between transfers, and the first rising edge of ``spi_sclk`` mus
 come at least 50 ns after ``spi_cs_n`` falls. SPI transfers are ignored while
 ``rst_n`` is low.
 
+``spi_cs_n`` is sampled on ``clk`` only, through a two-stage synchronizer. The shift
+logic is cleared two to four ``clk`` periods after ``spi_cs_n`` rises, which is why a
+write whose ``spi_cs_n`` rises at once after edge 40 is still taken at that edge,
+and it is released two to four ``clk`` periods after ``spi_cs_n`` falls, within the
+50 ns before the first edge. The SPI port therefore needs ``clk`` running.
+
 5.2 Register map
 ----------------
 
@@ -519,8 +525,9 @@ progress has no effect, and the next frame then shows a skipped epoch. A frame
 taken before ``LINK_RESET`` arrives closes its windows as usual, and the commands
 that they form after the set edge are dropped with ``COMMAND_DROPPED``. ``LINK_RESET`` takes hold within 4 ``clk``
 periods after edge 40 of the write that sets it. ``rst_n`` clears ``LINK_RESET``.
-A write whose edge 40 comes after ``rst_n`` falls is lost, and edges that follow
-the rise of ``rst_n`` within the same transfer form a short transfer with no effect.
+A write whose edge 40 comes after ``rst_n`` falls is lost. Edges that follow the
+rise of ``rst_n`` within the same transfer are ignored until ``spi_cs_n`` rises, and
+``spi_miso`` stays 0 for them.
 
 No port accepts a transfer while the logic behind it is in reset. Link bytes are
 ignored while ``rst_n`` is low or ``LINK_RESET`` is set. SPI edges are ignored while
@@ -560,9 +567,9 @@ next transfer
 ==============
 
 Port timing is given in the following table. Every budget is taken at the pin of
-the clock named. The budgets are those of release 1.0 and hold in both speed
-grades, since each is taken against the link, SPI or scan clock, whose periods do
-not change.
+the clock named. The budgets are those of release 1.0, with the ``scan_en`` row
+added in revision 7.0, and hold in both speed grades, since each is taken against
+the link, SPI or scan clock, whose periods do not change.
 
 ======================================  ==========  =================================  ============
 Ports                                   Clock       Budget                             Modes
@@ -572,9 +579,16 @@ Ports                                   Clock       Budget                      
 ``spi_cs_n``, ``spi_mosi``              spi_clk     input 45 ns max                    func, mbist
 ``spi_miso``                            spi_clk     output 50 ns max                   func, mbist
 ``scan_in``, ``scan_out``               scan_clk    input 16 ns, output 20 ns          shift
+``scan_en``                             scan_clk    input 4 ns min, 16 ns max          shift
 ``scan_out``                            scan_clk    40 ns maximum delay                capture
 ``rst_n``, ``irq``                      none        asynchronous                       all
 ======================================  ==========  =================================  ============
+
+``scan_en`` changes between shift and capture, in either direction, no earlier
+than 4 ns and no later than 16 ns after the rising edge of ``clk`` at its pin. The
+``shift`` mode times that change for setup and hold at every scan register and
+clock gate. ``spi_cs_n`` keeps its budget against ``spi_sclk``, although only its
+synchronizer on ``clk`` samples it (section 5.1).
 
 9. Figures of the testbench
 ===========================

@@ -665,6 +665,8 @@ From                     To                           Scheme
 SPI write holding word   ``reg_file``                 Toggle synchronized, word held 4 us
 SPI read request         ``reg_file``                 Toggle synchronized
 ``reg_file`` read word   ``spi_slave``                Held word, loaded 100 ns after the request
+``spi_cs_n``             SPI shift logic              Synchronized on ``clk``, release changes only
+                                                      while ``spi_sclk`` is idle
 ``LINK_RESET``           link clock domain            Reset synchronizer
 ``rst_n``                every clock domain           Reset synchronizer
 =======================  ===========================  ==========================================
@@ -673,10 +675,16 @@ SPI read request         ``reg_file``                 Toggle synchronized
 ----------
 
 ``rst_n`` resets every domain. It is asserted asynchronously and released through
-``reset_sync`` on ``clk`` and on the link clock. The SPI shift logic is reset while
-``rst_n`` is low or ``spi_cs_n`` is high. The SPI write holding register, its toggle
-and ``spi_miso``'s flop are reset by ``rst_n`` alone, so a write completed at the
-last ``spi_sclk`` edge survives ``spi_cs_n`` rising at once. ``LINK_RESET`` holds
+``reset_sync`` on ``clk`` and on the link clock. The SPI shift logic is held in
+reset by ``spi_release``, a register on ``clk`` that follows ``spi_cs_n`` through a
+two-stage synchronizer. It is cleared by the core reset and rises only once
+``spi_cs_n`` has been seen high since then, so the rest of a transfer that ``rst_n``
+met is ignored. Its fall reaches the shift logic at least two ``clk`` periods after
+``spi_cs_n`` rises, long after the holding register has taken edge 40, and its
+rise comes within four ``clk`` periods of the fall of ``spi_cs_n``, inside the 50 ns
+before the first edge. The SPI write holding register, its toggle and
+``spi_miso``'s flop are reset by ``rst_n`` alone, so a write completed at the last
+``spi_sclk`` edge survives ``spi_cs_n`` rising at once. ``LINK_RESET`` holds
 ``link_rx``, ``cmd_tx`` and both FIFOs in reset. The outcome of each reset and its
 minimum length are given in the interface specification, section 6. In test mode
 the synchronizers are bypassed and ``rst_n`` reaches every register directly.
@@ -685,8 +693,10 @@ the synchronizers are bypassed and ``rst_n`` reaches every register directly.
 ---------
 
 ``func`` is normal operation. ``shift`` is scan shift at 25 MHz on eight chains,
-with ``test_mode`` and ``scan_en`` at 1. ``capture`` is the scan capture pulse on
-the same 40 ns clock, with ``test_mode`` at 1 and ``scan_en`` at 0. Every register
+with ``test_mode`` at 1 and ``scan_en`` free as a timed input, so that its change
+between shift and capture is timed for setup and hold at every scan register and
+clock gate (interface specification, section 8). ``capture`` is the scan capture
+pulse on the same 40 ns clock, with ``test_mode`` at 1 and ``scan_en`` at 0. Every register
 then takes ``scan_clk`` through the test multiplexers, so the paths across the
 FIFOs and the SPI holding words become paths within one clock and are timed for
 setup and hold, and the layout repairs their hold on ``scan_clk``. The tester holds
@@ -1826,3 +1836,27 @@ post-route stage, which repairs on the routed extraction, covers them. From the
 post-route stage the worst erosion is 38 ps, within its floor of 0.045 ns, and
 the routed-to-post-route shift of 9 ps stays within the 0.065 ns target less
 that floor, so the margins of Baryte-TRK are kept for this part.
+
+18. Revision 7.0
+================
+
+Revision 7.0 gives every part a new layout for two changes at the SPI port and
+one in the scan timing (design review, section 11). The SPI shift logic is held
+in reset by ``spi_release`` on ``clk``, which follows ``spi_cs_n`` through a
+two-stage synchronizer and rises only once ``spi_cs_n`` has been seen high since
+the core reset (section 9.3). ``scan_en`` is a timed input of the ``shift`` mode
+and of the layout constraints, from 4 ns to 16 ns after the edge of ``scan_clk``
+(section 9.4). The logic adds four registers to each part, three of which join
+the scan chains. The chain lengths of revision 7.0 are given in the following
+table.
+
+============================  ==============  ==============  ==============
+Part                          Baryte-TRK      Baryte-TRK8     Baryte-TRK-C
+============================  ==============  ==============  ==============
+Scan chain length             936 or 937      960 or 961      932 or 933
+Shift cycles a pattern        937             961             933
+``scan_en`` buffer tree       1,088 buffers   1,116 buffers   1,083 buffers
+============================  ==============  ==============  ==============
+
+The layouts are built by the flow of revision 6.0 with the changed constraints,
+and the floorplans, macro placements, pad rings and settings are unchanged.

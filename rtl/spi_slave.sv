@@ -22,7 +22,7 @@ module spi_slave (
 );
 
   // ===========================================================================
-  // Shift logic, cleared while spi_cs_n is high
+  // Shift logic, cleared between transfers
   // ===========================================================================
 
   // Edges seen since spi_cs_n fell, held at 41

@@ -66,6 +66,13 @@ top      = "baryte_tb"
 files    = ["tb/baryte_tb.sv"]
 plusargs = ["+test=walk"]
 
+# SPI transfers that a reset meets and a write whose spi_cs_n rises at once
+# after edge 40, with the part's ID
+[[extra_bench]]
+top      = "spi_reset_tb"
+files    = ["tests/spi_reset_tb.sv"]
+plusargs = ["+id=42540404"]
+
 # =============================================================================
 # Goals
 # =============================================================================

@@ -34,6 +34,13 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
 # Timing
 # =============================================================================
 
+# The tester changes scan_en between shift and capture, from 4 ns to 16 ns after
+# the edge (interface specification, section 8)
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [4.0, 16.0]
+
 [[timing.macro_pin]]
 name   = ["u_pad_cmd_out_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
 reason = "the 10 pF board load lies above the output pads' Liberty capacitance limit but inside their delay tables"
@@ -77,8 +84,8 @@ reason = "in test mode the reset synchronizers are bypassed and rst_n reaches ev
 [[crossing]]
 scheme = "other"
 from   = ["link_in_data*", "link_in_frame", "spi_mosi"]
-modes  = ["capture"]
-reason = "the tester holds the functional inputs still through each capture pulse of scan_clk and changes them only between patterns"
+modes  = ["shift", "capture"]
+reason = "the tester holds the functional inputs still through shift and capture and changes them only between patterns"
 
 [[crossing]]
 scheme = "reset"
@@ -96,6 +103,18 @@ reason = "Gray pointers of the link and command FIFOs, each bit through a two-st
 scheme = "synchroniser"
 from   = ["u_core.u_spi_slave.spi_write_toggle", "u_core.u_spi_slave.spi_read_toggle"]
 reason = "SPI write and read request toggles, each through a two-stage synchronizer into reg_file"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+reason = "spi_cs_n through a two-stage synchronizer on clk, the only place where it is sampled"
+
+[[crossing]]
+scheme = "other"
+to     = ["u_core.u_spi_slave.*"]
+from   = ["u_core.u_reset_ctrl.spi_release"]
+modes  = ["func", "mbist"]
+reason = "the release of the SPI shift logic changes only while spi_sclk is idle: it falls at least two clk periods after spi_cs_n rises and rises within four clk periods after spi_cs_n falls, 50 ns before the first edge"
 
 [[crossing]]
 scheme = "qualified"
