@@ -322,8 +322,9 @@ take revisions 2.0, 3.0 and 4.0 and Baryte-TRK-C for 1.0, and 3.1 for 1.1. Relea
 at 8. Its ID differs from that of 4.0 in bits 3:0 only, and every rule of section
 4 that names revision 4.0 holds for it. Baryte-TRK-C differs from revision 4.0 in
 bits 15:8, and every rule of section 4 that names revision 4.0 names it as well.
-The revisions are told apart as given in the following table, with ``SURVIVORS``
-at 4 up to revision 4.0, at 8 in release 5.0 and at 4 in release 6.0.
+Revision 7.0 keeps the ID of each part that it replaces (section 6). The
+revisions are told apart as given in the following table, with ``SURVIVORS`` at 4
+up to revision 4.0, at 8 in release 5.0 and at 4 in release 6.0.
 
 ========  =============  ==========  ========================  ==========================
 Revision  ID bits 31:4   ID          ``LINK_RESET`` with       ``LINK_RESET`` with a
@@ -375,10 +376,12 @@ come at least 50 ns after ``spi_cs_n`` falls. SPI transfers are ignored while
 ``rst_n`` is low.
 
 ``spi_cs_n`` is sampled on ``clk`` only, through a two-stage synchronizer. The shift
-logic is cleared two to four ``clk`` periods after ``spi_cs_n`` rises, which is why a
-write whose ``spi_cs_n`` rises at once after edge 40 is still taken at that edge,
-and it is released two to four ``clk`` periods after ``spi_cs_n`` falls, within the
-50 ns before the first edge. The SPI port therefore needs ``clk`` running.
+logic is cleared two to four ``clk`` periods after ``spi_cs_n`` rises, so a write
+whose ``spi_cs_n`` rises at once after edge 40 is still taken at that edge, while a
+rise within the input budget of section 8 after edge 39 clears the logic before
+edge 40. The shift logic is released two to four ``clk`` periods after ``spi_cs_n``
+falls, within the 50 ns before the first edge, so the SPI port needs ``clk``
+running.
 
 5.2 Register map
 ----------------
@@ -537,6 +540,13 @@ byte of a frame may be sampled at the fifth rising edge of ``link_in_clk`` after
 clears ``LINK_RESET``. ``LINK_RESET`` must be released between frames, because the
 tail of a frame in progress is received as a short, bad frame. The first SPI
 transfer may start 50 ns after ``rst_n`` rises.
+
+Revisions up to 6.1 release the SPI shift logic as soon as ``rst_n`` rises, so the
+edges that follow within the same transfer are counted again from edge 1 and can
+form a write. A host that resets those parts during a transfer raises
+``spi_cs_n`` at least 100 ns before it releases ``rst_n``. Revision 7.0 keeps the IDs
+of revisions 4.0, 5.0 and 6.0, so the ID does not tell it from them, and the same
+sequence is harmless on it.
 
 7. Contention
 =============

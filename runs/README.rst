@@ -62,4 +62,5 @@ Run  Record                          Stage             WNS (ns)  TNS (ns)  Hold 
 042  042-release-6.0.rst             release, views    +1.013    0.000     +0.059  0         0    855,018 (cells)
 043  043-walk-coverage.rst           bench, erosion    n/a       n/a       n/a     n/a       n/a  n/a
 044  044-release-6.1.rst             release, views    +1.013    0.000     +0.059  0         0    855,018 (cells)
+045  045-spi-reset-scan-en.rst       timing, 8.5 ns    +0.810    0.000     +0.056  0         n/a  n/a
 ===  ==============================  ================  ========  ========  ======  ========  ===  ===============
