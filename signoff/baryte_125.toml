@@ -67,11 +67,12 @@ files    = ["tb/baryte_tb.sv"]
 plusargs = ["+test=walk"]
 
 # SPI transfers that a reset meets and a write whose spi_cs_n rises at once
-# after edge 40, with the part's ID
+# after edge 40, with the part's ID. Each entry is a run of its own, and the
+# command gives every run the grade's clk period.
 [[extra_bench]]
 top      = "spi_reset_tb"
 files    = ["tests/spi_reset_tb.sv"]
-plusargs = ["+id=42540404", "+period_ns=8.0"]
+plusargs = ["+id=42540404"]
 
 # =============================================================================
 # Goals
