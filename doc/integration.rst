@@ -42,14 +42,18 @@ IOVSS      0 V       4      Pad ring ground, beside each IOVDD pad
 The core's highest load is the burst in which all 32 windows close in one frame.
 Its power at the typical corner over that burst, and the static drop on the core
 grid at that power and at 1.25 times it, are given in the following table for
-each speed grade of revision 4.0 (sign-off run 032), of Baryte-TRK8 (release
-5.0, run 038), of Baryte-TRK-C (release 6.0, run 042) and of the parts already
-shipped. The limit is 2% per rail at 1.25 times the burst power. The pads' own
+each part and speed grade of release 7.0 (sign-off run 046), of revision 4.0
+(run 032), of Baryte-TRK8 (release 5.0, run 038), of Baryte-TRK-C (release 6.0,
+run 042) and of the parts already shipped. The limit is 2% per rail at 1.25 times the burst power. The pads' own
 current is not included.
 
 ========  ==========  ===========  =================  ======================
 Release   Grade       Burst power  Drop VDD / VSS     Drop at 1.25 x
 ========  ==========  ===========  =================  ======================
+7.0       125 MHz     61.0 mW      0.427% / 0.325%    0.533% / 0.406%
+7.0       117.6 MHz   58.0 mW      0.402% / 0.306%    0.503% / 0.383%
+7.0 (8)   117.6 MHz   58.2 mW      0.363% / 0.322%    0.454% / 0.402%
+7.0 (C)   117.6 MHz   57.6 mW      0.608% / 0.278%    0.760% / 0.347%
 6.0 (C)   117.6 MHz   57.4 mW      0.493% / 0.266%    0.616% / 0.333%
 5.0 (8)   117.6 MHz   58.4 mW      0.462% / 0.323%    0.578% / 0.404%
 4.0       125 MHz     60.9 mW      0.439% / 0.365%    0.548% / 0.456%
@@ -64,7 +68,7 @@ Release   Grade       Burst power  Drop VDD / VSS     Drop at 1.25 x
 ========  ==========  ===========  =================  ======================
 
 A board supply sized for release 1.0 serves every later release of Baryte-TRK,
-since revisions 3.0, 3.1 and 4.0 draw less in both grades. Baryte-TRK8 draws 58.4 mW over a
+since revisions 3.0, 3.1, 4.0 and 7.0 draw less in both grades. Baryte-TRK8 draws 58.4 mW over a
 burst twice as long (89 us, 5.2 uJ), also less than release 1.0, and
 Baryte-TRK-C draws 57.4 mW over the burst of Baryte-TRK (44.8 us, 2.6 uJ). Release 2.0 at 125 MHz draws 2.5 mW more than that.
 
@@ -391,6 +395,9 @@ Release   Metal revision  ID               Behaviour
                                            new base layers, 117.6 MHz only
 6.0       0               0x42540504       Baryte-TRK-C: as 4.0 on smaller SRAMs, new
                                            base layers and a smaller die, 117.6 MHz only
+7.0       0               0x42540404,      Each part as before on new base layers, with
+                          0x42540408,      the SPI port ignoring the rest of a transfer
+                          0x42540504       that ``rst_n`` met; the IDs of 4.0, 5.0 and 6.0
 ========  ==============  ===============  ================================================
 
 Release 1.1 is a metal-only change of release 1.0. The base layers, the placement,

@@ -1860,3 +1860,24 @@ Shift cycles a pattern        937             961             933
 
 The layouts are built by the flow of revision 6.0 with the changed constraints,
 and the floorplans, macro placements, pad rings and settings are unchanged.
+
+The sign-off figures of revision 7.0 (run 046) are given in the following table.
+
+===============================  ==============  ==============  ==============  ==============
+Figure                           Baryte-TRK,     Baryte-TRK,     Baryte-TRK8     Baryte-TRK-C
+                                 125 MHz         117.6 MHz
+===============================  ==============  ==============  ==============  ==============
+Setup, every mode and corner     +0.611 ns       +1.111 ns       +0.810 ns       +1.166 ns
+Hold, every mode and corner      +0.062 ns       +0.062 ns       +0.056 ns       +0.062 ns
+Burst power                      60.98 mW        57.98 mW        58.15 mW        57.60 mW
+Cells (``synth_cells``)          34,484          34,484          36,355          34,450
+Hold buffers                     351             351             374             253
+Scan wire                        293.4 mm        293.4 mm        322.2 mm        288.5 mm
+===============================  ==============  ==============  ==============  ==============
+
+The hold erosion from each repairing stage to sign-off was measured again on the
+7.0 layouts (``make hold-erosion``). On Baryte-TRK the post-route stage's
+erosion is 49 ps over the ends that the stage saw below 0.2 ns, 4 ps above its
+floor of 0.045 ns, so the rule of section 15.4 does not hold for that layout,
+although no end is short of hold at sign-off. Baryte-TRK8 (48 ps against its
+floor of 0.055 ns) and Baryte-TRK-C (44 ps) keep it.

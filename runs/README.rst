@@ -12,7 +12,8 @@ at 8.5 ns up to run 014 and at 8.0 ns from run 015 on, unless the record says
 otherwise. Runs 021, 022, 025, 029 and 036 give the flow's slack after the repair
 stage or the ECO, with its own extraction, and runs 037, 038, 041 and 042 the
 derivatives' sign-off slack at their 8.5 ns, and run 040 the flow's slack of
-Baryte-TRK-C's release layout. A cell area marked (plan) is that of the standard cells after scan swap
+Baryte-TRK-C's release layout. Runs 045 and 046 give the worst of the three
+parts at 8.5 ns (Baryte-TRK8's slack, Baryte-TRK-C's cell area). A cell area marked (plan) is that of the standard cells after scan swap
 at the floorplan, the others that of every placed standard cell.
 
 ===  ==============================  ================  ========  ========  ======  ========  ===  ===============
@@ -63,4 +64,5 @@ Run  Record                          Stage             WNS (ns)  TNS (ns)  Hold 
 043  043-walk-coverage.rst           bench, erosion    n/a       n/a       n/a     n/a       n/a  n/a
 044  044-release-6.1.rst             release, views    +1.013    0.000     +0.059  0         0    855,018 (cells)
 045  045-spi-reset-scan-en.rst       timing, 8.5 ns    +0.810    0.000     +0.056  0         n/a  n/a
+046  046-release-7.0.rst             release, views    +0.810    0.000     +0.056  0         0    856,232 (cells)
 ===  ==============================  ================  ========  ========  ======  ========  ===  ===============

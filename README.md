@@ -10,89 +10,83 @@ ring and holds nine SRAMs.
 
 Three parts are built from the one set of sources. They share the pad order,
 pad cells, pins' functions, clocks, modes, registers and formats, and are told
-apart by the ID register, as given in the following table.
+apart by the ID register, as given in the following table. Release 7.0 gives
+each of them a new layout and keeps its ID.
 
 | Part | `SURVIVORS` | SRAMs (context, traceback) | Die | ID | Grades | Sign-off configurations | Build |
 |---|---|---|---|---|---|---|---|
-| Baryte-TRK (release 4.0) | 4 | 2P 512 x 32, 2P 512 x 32 | 2,783 um | 0x42540404 | 125 MHz and 117.6 MHz, one layout | `signoff/baryte_125.toml`, `signoff/baryte.toml` | `make`, `build/baryte/` |
-| Baryte-TRK8 (release 5.0) | 8 | 2P 512 x 32, 2P 512 x 32 | 2,783 um | 0x42540408 | 117.6 MHz | `signoff/baryte8.toml` | `make PART=baryte8`, `build/baryte8/` |
-| Baryte-TRK-C (release 6.0) | 4 | 2P 256 x 32, 2P 512 x 16 | 2,590 um | 0x42540504 | 117.6 MHz | `signoff/baryte_c.toml` | `make PART=baryte_c`, `build/baryte_c/` |
+| Baryte-TRK (release 7.0, from 4.0) | 4 | 2P 512 x 32, 2P 512 x 32 | 2,783 um | 0x42540404 | 125 MHz and 117.6 MHz, one layout | `signoff/baryte_125.toml`, `signoff/baryte.toml` | `make`, `build/baryte/` |
+| Baryte-TRK8 (release 7.0, from 5.0) | 8 | 2P 512 x 32, 2P 512 x 32 | 2,783 um | 0x42540408 | 117.6 MHz | `signoff/baryte8.toml` | `make PART=baryte8`, `build/baryte8/` |
+| Baryte-TRK-C (release 7.0, from 6.0) | 4 | 2P 256 x 32, 2P 512 x 16 | 2,590 um | 0x42540504 | 117.6 MHz | `signoff/baryte_c.toml` | `make PART=baryte_c`, `build/baryte_c/` |
 
 ![Final layout of Baryte-TRK-C](doc/layout_baryte_c.png)
 
-The picture is the final DEF of Baryte-TRK-C from run 042, drawn by
+The picture is the final DEF of Baryte-TRK-C from run 046, drawn by
 `flow/picture.tcl` and reduced to 640 pixels. The final layouts of Baryte-TRK8
-and of Baryte-TRK (release 4.0) are in [doc/layout_baryte8.png](doc/layout_baryte8.png)
-and [doc/layout_4.0.png](doc/layout_4.0.png).
+and Baryte-TRK from the same run are in [doc/layout_baryte8.png](doc/layout_baryte8.png)
+and [doc/layout_baryte.png](doc/layout_baryte.png).
 
 ## Status
 
-Release 6.1 is a verification release on the layouts of release 6.0: no part's
-RTL, constraints, flow scripts, settings or floorplan changed, and the three
-parts' synthesized netlists and final DEFs built from its commit equal those of
-release 6.0 (commit a2e1634) byte for byte (run 044). Until 6.1 no traceback walk
-of any case at four survivors passed through survivor 3. Each part now has a walk
-case (`walk`, `walk_s8`, `walk_c`), built by the model from the selection and walk
-rules (specification, section 6.5), whose walks take every survivor index at
-their start, inside and at their last step, and a walk monitor whose judge fails
-on any zero count and on counts other than the model's (`make walks`, `make
-walks-netlist`). It passes on each part's RTL, synthesized and final netlist; the
-judge fails on release 6.0's cases at four survivors (`make walks-bad`), and the
-walk cases fail on a copy of the RTL whose walk takes nibble 0 for the highest
-index, at four and at eight survivors (`make walks-copy-bad`). Every case of each
-part now runs in four states on its hand-off netlist after an MBIST run (`make
-handoff-xsim`, 19, 15 and 15 cases, all passing; integration notes, section 8.1),
-and Baryte-TRK-C's hold erosion was measured on its release layout (margins
-kept; specification, section 17.7). The signoff command's bench takes twelve
-runs at most, which the parts' other cases fill, so the walk case is not among
-its bench and gate-level runs. It runs there as an extra bench, which the
-command's coverage and mutant runs take (not at a release), and the own checks
-run it on the RTL and the netlists (see the open items below).
+Release 7.0 mends three faults of the SPI port and the scan timing in every part
+and grade, with one new layout of each part (design review, section 11).
 
-Release 6.1 is the design of commit 7784a3f. In a fresh clone of that commit
-with an empty build folder, `make signoff SIGNOFF_RECORD="baryte_c baryte8 baryte
-baryte_125"`, run whole as one command, built the three parts' layouts, passed
-the floorplan check on each, and ran the four sign-off configurations two at a
-time, each followed by its own checks, in 2 hours 8 minutes, with exit 0 (run
-044). `signoff/baryte_c.toml` and `signoff/baryte8.toml` ended in **SIGNOFF
-PASS** (29 checks, the kit's extra DRC rules on, 863 rules) with 17 of 17 own
-checks, and `signoff/baryte.toml` and `signoff/baryte_125.toml` in **SIGNOFF
-PASS** (29 checks, extra rules on) with 15 of 15; the walk checks are among the
-own checks of every grade. The four records came out equal to the committed
-`runs/signoff.csv`. In the same clone `signoff run signoff/NAME.toml --release`
-passed with nothing open for each of the four configurations, two at a time,
-each with its own `--out`: SIGNOFF PASS, 30 checks, nothing open and the record check finding all 18 figures within 2% in each (DRC without the extra rules, 591 rules, by the command's rule). In the same clone `make handoff` built the views of the three parts (16, 14 and 14), `make PART=baryte_c pad-ring` passed, `make PART=NAME handoff-sims` passed 3 of 3 on each part's hand-off netlist, and `make PART=NAME handoff-xsim` passed every case of each part in four states behind an MBIST run (19, 15 and 15). `tb/pending` is
-empty, and no miss needs an entry in `signoff/pending`. CI (`.ci/run` in a fresh
-clone with an empty HOME) passed 34 of 34 steps at commit 23e9728 in about 13
-minutes (and at 741c76b in 21 minutes with the sign-off running beside it). Later commits hold run records and documents
-only. The figures of the targets tables below are unchanged from release 6.0
-unless a row names run 043 or 044.
+- A transfer that `rst_n` met is no longer taken up again. The SPI shift logic
+  was released as soon as `rst_n` rose, with `spi_cs_n` still low, so the next
+  edge counted as edge 1 and the rest of a cut read could write a register. It
+  is now held in reset by `spi_release`, a register on `clk` that follows
+  `spi_cs_n` through a two-stage synchronizer and rises only once `spi_cs_n` has
+  been seen high since the core reset (specification 9.3, interface
+  specification, section 6).
+- The write at edge 40 no longer races `spi_cs_n`. Its rise cleared the edge
+  count asynchronously through clear-to-output arcs that no mode timed; it now
+  reaches the shift logic only through the synchronizer, at least two `clk`
+  periods later, and its paths are ordinary timed ones (interface specification,
+  section 5.1).
+- `scan_en` is timed. The `shift` mode takes it as an input from 4 ns to 16 ns
+  after the edge (interface specification, section 8), at the slow and fast
+  corners, and the layout times its hold instead of waiving it.
 
-Release 6.0 adds Baryte-TRK-C, a cost-down part with the function of release 4.0
-at four survivors, cycle for cycle, on the kit's 256 x 32 context SRAMs and
-512 x 16 traceback SRAMs (958,501 um2 of macros against 1,354,756 um2). Its core
-is sized by the 53% rule but no smaller than its north row of macros needs, 473
-rows of 3,725 sites (52.77%), and its die is set by release 1.0's pad rule at
-2,590 um square, 13.4% less area than 2,783 um (specification, section 17). The
-context depth, the traceback width and the ID's base-layer field are chosen per
-part beside `SURVIVORS` (`design_c.json`), with the package defaults of the
-other parts, and elaboration stops on sizes that cannot hold the survivors
-(`make sizes`). The part's cases are Baryte-TRK's with the ID read changed
-(`make cases-same`), and its pads are held to a table derived from the die and
-the pad rule (`make pad-ring`). Baryte-TRK and Baryte-TRK8 stay on main: their
-synthesized netlists and final DEFs built from main equal those of release 5.0
-(commit 34f3fba) byte for byte (runs 039 and 042).
+`tests/spi_reset_tb.sv`, written from the interface specification, runs the cut
+reads, a whole write after a reset inside its transfer, the first write after
+power-up and a write with `spi_cs_n` rising 1 ps after edge 40. On release
+6.1's RTL it fails in the cut reads and the whole write (run 045). It passes on
+each part's RTL, synthesized and final netlist (`make spi-reset`, `make
+spi-reset-netlist`), fails as it should on a copy with the former release (`make
+spi-reset-bad`), and is an extra bench of every configuration.
 
-Release 6.0 is the design of commit a2e1634. In a fresh clone of that commit
-with an empty build folder, `make signoff SIGNOFF_RECORD=baryte_c`, run whole as
-one command, built the three parts' layouts, passed the floorplan check on each,
-and ran the four sign-off configurations two at a time, each followed by its own
-checks, in 2 hours 2 minutes, with exit 0 (run 042). `signoff/baryte_c.toml` ended in **SIGNOFF PASS** (29 checks, the kit's extra DRC rules on, 863 rules) with its 15 own checks passing, `signoff/baryte8.toml` in SIGNOFF PASS (30 checks) with 15 of 15, and `signoff/baryte.toml` and `signoff/baryte_125.toml` each in SIGNOFF PASS (30 checks, extra DRC rules on) with 11 of 11. The record of `baryte_c` was committed
-(5199ef7), and the release run, `signoff run signoff/baryte_c.toml --release`,
-in the same clone, ended in SIGNOFF PASS with 30 checks passed and nothing open, the record check finding all 18 figures within 2% of `runs/signoff.csv` (DRC without the extra rules, 591 rules, as for every release of over 10,000 cells). In the same clone `make handoff` built the views of the three parts (16, 14 and 14), `make PART=baryte_c pad-ring` held Baryte-TRK-C's final pads and abstract pins to its derived table, `make PART=baryte_c handoff-sims` passed 3 of 3 on its hand-off netlist, and `make PART=baryte_c handoff-xsim` passed 3 of 3 (`handoff-xsim-bad` saw the three fail without the MBIST run). `tb/pending` is empty,
-and no miss needs an entry in `signoff/pending`. CI (`.ci/run` in a fresh clone
-with an empty HOME) passed 31 of 31 steps at commit 0724814 in about 12 minutes. Later commits hold the record, run records and
-documents only.
+Release 7.0 is commit a051f18: the design of commit 8a65848, the 125 MHz grade's
+extra bench mended in 9610a7d, and the records of run 046. In a fresh clone of
+8a65848 with an empty build folder, `make signoff SIGNOFF_RECORD="baryte_c
+baryte8 baryte baryte_125"`, run whole as one command, built the three parts'
+layouts, passed the floorplan check on each, and ran the four configurations two
+at a time, each followed by its own checks, in 2 hours 10 minutes (run 046).
+`signoff/baryte_c.toml`, `signoff/baryte8.toml` and `signoff/baryte.toml` ended in
+**SIGNOFF PASS** (29 checks, the kit's extra DRC rules on, 863 rules) with 20 of
+20, 20 of 20 and 18 of 18 own checks. `signoff/baryte_125.toml` failed its
+coverage and mutant checks, because its SPI reset bench was given as two runs, the
+second without the part's ID, and the command exited 2. After the mend and the
+record commit, the same clone at a051f18 ran that grade again
+(`make PART=baryte signoff-grade GRADE=baryte_125`): **SIGNOFF PASS** (30 checks,
+the record check finding its 18 figures within 2%) with 18 of 18 own checks. No
+other configuration's inputs changed between 8a65848 and a051f18. In the same
+clone `signoff run signoff/NAME.toml --release` passed with nothing open for each
+of the four configurations, each with its own `--out`: SIGNOFF PASS, 30 checks, nothing open and the record check finding all 18 figures within 2% in each (DRC without the extra rules, 591 rules, by the command's rule), 23 to 25 minutes each. In the same clone `make handoff` built the
+views of the three parts (16, 14 and 14), `make abstract-pins` held Baryte-TRK's and
+Baryte-TRK8's abstracts to release 3.0's 49 pins, `make PART=baryte_c pad-ring`
+passed, `make PART=NAME handoff-sims` passed 3 of 3 on each part's hand-off
+netlist, `make PART=NAME handoff-xsim` passed every case of each part in four
+states behind an MBIST run (19, 15 and 15), and `make pad-order` left both pad
+order documents unchanged. `tb/pending` is empty, and no miss needs an entry in
+`signoff/pending`. CI (`.ci/run` in a fresh clone with an empty HOME) passed 38
+of 38 steps at commit 1c0bc74 in 27 minutes, with the sign-off running beside it.
+Later commits hold the run records and documents only.
+
+What stays open is listed under the weaknesses below: Baryte-TRK's 7.0 layout
+erodes 4 ps more hold from its post-route stage to sign-off than the stage's
+floor allows for (no violation results), the SPI clear-to-output arcs are still
+untimed, the parts keep their IDs, and the walk and SPI reset benches run outside
+the command's twelve bench runs.
 
 ### Releases
 
@@ -102,7 +96,7 @@ commit builds that commit's layouts and runs its sign-off configurations and own
 checks. At release 5.0 it built both parts and ran the three configurations one
 after another; from release 6.0 on it builds the three parts and runs the four
 configurations two at a time; release 6.1 is a verification release on those
-layouts. The lock check compares a project with the locked limits of the day, so
+layouts, and release 7.0 lays out the three parts anew. The lock check compares a project with the locked limits of the day, so
 at an older commit it passes only with the lock of its own day beside it.
 
 | Release | Commit | Grade | Sign-off configuration | Rebuild |
@@ -125,6 +119,9 @@ at an older commit it passes only with the lock of its own day beside it.
 | 6.1 | 7784a3f | 117.6 MHz, Baryte-TRK-C | `signoff/baryte_c.toml` (layout of 6.0) | `git checkout 7784a3f && make signoff` |
 | 6.1 | 7784a3f | 117.6 MHz, Baryte-TRK8 | `signoff/baryte8.toml` (layout of 5.0) | the same run |
 | 6.1 | 7784a3f | 125 MHz and 117.6 MHz, Baryte-TRK | `signoff/baryte_125.toml`, `signoff/baryte.toml` (layout of 4.0) | the same run |
+| 7.0 | a051f18 | 125 MHz and 117.6 MHz, Baryte-TRK | `signoff/baryte_125.toml`, `signoff/baryte.toml` | `git checkout a051f18 && make signoff` |
+| 7.0 | a051f18 | 117.6 MHz, Baryte-TRK8 | `signoff/baryte8.toml` | the same run |
+| 7.0 | a051f18 | 117.6 MHz, Baryte-TRK-C | `signoff/baryte_c.toml` | the same run |
 
 Releases 1.1 and 3.1 were metal ECOs whose RTL, model and case changes were
 patches (`eco/1.1`, `eco/3.1`) that make applied to a copy of the sources, with
@@ -141,131 +138,139 @@ commit 9d8c19d) in place of its own. No such rebuild has been made.
 
 ### Targets of Baryte-TRK-C
 
-The figures below come from the sign-off of commit a2e1634 from a clean checkout
-in run 042 (runs/042-release-6.0.rst), unless the row names another run.
-Baryte-TRK's figures at 117.6 MHz are those of release 4.0 (run 032), which the
-same run gave again.
+The figures below come from the sign-off of commit 8a65848 from a clean
+checkout in run 046 (runs/046-release-7.0.rst), unless the row names another
+run. Release 6.0's figures are those of run 042, which release 6.1 gave again.
 
-| Target | Required | Baryte-TRK-C | Baryte-TRK, 4.0, 117.6 MHz | Run | State |
+| Target | Required | Release 7.0 | Release 6.0 | Run | State |
 |---|---|---|---|---|---|
-| Core clock setup, every mode and corner, 5% OCV | no violation at 8.5 ns | +1.013 ns (func and mbist, slow, discriminator `y_l4[0]` to `y_l5[10]`) | +1.063 ns | sign-off 042 | met |
-| Hold, every mode and corner | no violation | +0.059 ns (shift and capture, fast, command FIFO `g_entry[1].word[69]` to `read_data[69]`); func and mbist +0.068 ns (lane filter `next_rate[0]` to the data input of `u_ctx2`) | +0.060 ns | sign-off 042 | met |
+| Core clock setup, every mode and corner, 5% OCV | no violation at 8.5 ns | +1.166 ns (func and mbist, slow, discriminator `x_l5[8]` to `error[6]`) | +1.013 ns | sign-off 046 | met |
+| Hold, every mode and corner | no violation | +0.062 ns (every mode, fast, window buffer `write_data[6]` to the data input of `u_win1`) | +0.059 ns | sign-off 046 | met |
+| SPI transfers met by a reset, write at edge 40 | interface specification, sections 5.1 and 6 | cut reads, a whole write after a reset in its transfer, the first write after power-up and a write with `spi_cs_n` rising 1 ps after edge 40 pass on the RTL, the synthesized and the final netlist; the cut reads and the whole write fail on a copy with 6.1's release | fails the cut reads and the whole write (run 045) | `make spi-reset`, `spi-reset-netlist`, `spi-reset-bad`, sign-off 046 | met |
+| `scan_en` change between shift and capture | timed for setup and hold at both corners | input of the `shift` mode, 4 ns to 16 ns after the edge, slow and fast corners pass | held by case analysis, not timed | sign-off 046 | met |
 | Burst of 32 windows | at most 11,760 cycles | 5,274 cycles (44.8%) | 5,274 cycles | bench run `+test=workload_c` | met |
-| Function of Baryte-TRK | every command of every case the same but the ID | 14 cases, 347,650 words equal, the 2 ID reads differ | n/a | `make cases-same` | met |
-| ID | 0x42540504, its case failing on 0x42540404 | `spi_c` reads 0x42540504; on a build that reads 0x42540404 exactly its 2 ID reads fail | 0x42540404 | bench, `make id-bad` | met |
-| Burst power | recorded | 57.40 mW | 57.91 mW | sign-off 042 | recorded |
-| Burst energy | recorded | 2,573 nJ over 44.8 us | 2,596 nJ over 44.8 us | sign-off 042 | recorded |
-| Static IR drop per rail at 1.25 x its own burst power | at most 2% (1.6% at burst power) | VDD 0.616%, VSS 0.333% (0.493% and 0.266% at burst power) | VDD 0.517%, VSS 0.430% | sign-off 042, `make ir-figures` | met |
-| First synthesis | recorded | 34,584 cells, 7,473 flops (32 traceback read registers and 6 selection registers fewer, 5 compare enables more) | 34,715 cells, 7,506 flops | run 039 | recorded |
-| Cells (sign-off `synth_cells`) | planned 43,500 | 34,555 | 34,686 | sign-off 042 | recorded |
-| Cell area (sign-off `cell_area_um2`) | recorded | 855,018 um2 | 869,353 um2 | sign-off 042 | recorded |
-| SRAM macro area | recorded | 958,501 um2 (5 x 96,267, 2 x 88,482, 2 x 150,102) | 1,354,756 um2 | run 039 | recorded |
-| Die | at most 6,708,100 um2 | 2,590 um square, 6,708,100 um2, set by the pad rule (west gaps of 1 um) | 2,783 um, 7,745,089 um2 | sign-off goal, floorplan check | met |
-| Core and utilization at the floorplan | 53.0 +/- 0.5%, no smaller than the macro plan | 473 rows of 3,725 sites, 1,788.00 x 1,787.94 um, 52.77% (the 53% rule's 472 x 3,717 is 1.50 um too narrow for the north row) | 525 x 4,134, 1,984.32 x 1,984.50 um, 52.99% | floorplan check, run 040 | met |
-| Pad ring | release 1.0's order, cells and sides at the positions that the pad rule gives the die | 65 pads of the final DEF and 49 pins of the abstract equal to the derived table; fails on a pad moved by one pitch and on two pads swapped | pad order document, 49 pins equal to 3.0's | `make pad-ring`, `make pad-ring-bad` | met |
+| Function of Baryte-TRK | every command of every case the same but the ID | 14 cases, 347,650 words equal, the 2 ID reads differ; `walk_c` equal to `walk` | the same | `make cases-same`, CI | met |
+| ID | 0x42540504, its case failing on 0x42540404 | `spi_c` reads 0x42540504; on a build that reads 0x42540404 exactly its 2 ID reads fail | the same | bench, `make id-bad` | met |
+| Burst power | recorded | 57.60 mW | 57.40 mW | sign-off 046 | recorded |
+| Burst energy | recorded | 2,582 nJ over 44.8 us | 2,573 nJ | sign-off 046 | recorded |
+| Static IR drop per rail at 1.25 x its own burst power | at most 2% (1.6% at burst power) | VDD 0.760%, VSS 0.347% (0.608% and 0.278% at burst power) | VDD 0.616%, VSS 0.333% | sign-off 046, `make ir-figures` | met |
+| Cells (sign-off `synth_cells`) | planned 43,500 | 34,450, 7,477 registers | 34,555 | sign-off 046 | recorded |
+| Cell area (sign-off `cell_area_um2`) | recorded | 856,232 um2 | 855,018 um2 | sign-off 046 | recorded |
+| SRAM macro area | recorded | 958,501 um2 (5 x 96,267, 2 x 88,482, 2 x 150,102) | the same | run 039 | recorded |
+| Die | at most 6,708,100 um2 | 2,590 um square, 6,708,100 um2, set by the pad rule (west gaps of 1 um) | the same | sign-off goal, floorplan check | met |
+| Core and utilization at the floorplan | 53.0 +/- 0.5%, no smaller than the macro plan | 473 rows of 3,725 sites, 1,788.00 x 1,787.94 um, 52.77% (the 53% rule's 472 x 3,717 is 1.50 um too narrow for the north row) | the same | floorplan check, runs 040 and 046 | met |
+| Pad ring | release 1.0's order, cells and sides at the positions that the pad rule gives the die | 65 pads of the final DEF and 49 pins of the abstract equal to the derived table; fails on a pad moved by one pitch and on two pads swapped | the same | `make pad-ring`, `make pad-ring-bad`, own checks 046 | met |
 | Keep-out, macros, ring and grid | on the new core by the same queries | keep-out 300 um at the northeast corner, macros flush, mesh 3 um west so that no via reaches into the keep-out | the same | floorplan check, CI | met |
-| MBIST | each macro over its own words and bits, seeded fault in each macro type | clean run passes; faults in every word and in word 255 only of `u_ctx2`, at bit 15 of `u_tb0` and in `u_win0` found; 5,134 cycles as on Baryte-TRK | the same run length | own checks, `make handoff-sims` | met |
-| Context word 255 and decision nibble 3 | written and read on the smaller SRAMs | each context SRAM's word 255 written and read at its pins; 122 decision words with a nonzero nibble 3 written and 320 read on each traceback SRAM (`coast_c`'s walks do not pass survivor 3; `walk_c`'s do, next row) | n/a | `make memory-reach` on `coast_c` | met |
-| Walks through every survivor index | each index at a walk's start, inside and last step, equal to the model's counts | `walk_c`: index 0 15 starts, 444 inner and 14 last steps; 1: 8, 244, 13; 2: 15, 447, 11; 3: 8, 245, 8; on the RTL and the synthesized and final netlists; the walk fails on an RTL copy taking nibble 0 for index 3 | the same counts (`walk`) | `make walks`, `walks-netlist`, runs 043 and 044 | met |
-| Hold buffers, final netlist | at most 820 | 222 | 359 | `make hold-buffers` | met |
-| Hold buffers driving a scan input (run 022's count) | at most 326 | 39 | 35 | `make hold-buffers` | met |
-| Hold buffers by class | each class's target (specification 15.2) | scan into gated 7, gated into ungated 16, between gates 0, within a bank 0, between leaves 18, from ports 33, SRAM inputs 18, functional 130, gate enables 0 | 8, 12, 4, 0, 28, 37, 20, 250, 0 | `make hold-buffers` | met |
+| MBIST | each macro over its own words and bits, seeded fault in each macro type | clean run passes; faults in every word and in word 255 only of `u_ctx2`, at bit 15 of `u_tb0` and in `u_win0` found; 5,134 cycles | the same | own checks 046 | met |
+| Context word 255 and decision nibble 3 | written and read on the smaller SRAMs | each context SRAM's word 255 written and read at its pins; 122 decision words with a nonzero nibble 3 written and 320 read on each traceback SRAM in `coast_c` | the same | `make memory-reach`, own checks 046 | met |
+| Walks through every survivor index | each index at a walk's start, inside and last step, equal to the model's counts | `walk_c`: index 0 15 starts, 444 inner and 14 last steps; 1: 8, 244, 13; 2: 15, 447, 11; 3: 8, 245, 8; on the RTL and the synthesized and final netlists | the same (release 6.1) | `make walks`, `walks-netlist`, own checks 046 | met |
+| Hold buffers, final netlist | at most 820 | 253 | 222 | `make hold-buffers` | met |
+| Hold buffers driving a scan input (run 022's count) | at most 326 | 43 | 39 | `make hold-buffers` | met |
+| Hold buffers by class | each class's target (specification 15.2) | scan into gated 7, gated into ungated 18, between gates 0, within a bank 0, between leaves 28, from ports 42, SRAM inputs 21, functional 137, gate enables 0 | 7, 16, 0, 0, 18, 33, 18, 130, 0 | `make hold-buffers` | met |
 | Hold buffers that drive nothing | none | none | none | `make hold-buffers` | met |
-| Hold erosion | measured again, margins kept or re-derived | release layout: SRAM inputs 176 ps from the tree, 89 ps from global route; 38 ps from the post-route stage, within its floor of 0.045 ns, so 4.0's margins are kept (first layout, run 041: 122, 80, 35 ps) | 86 ps from the tree (run 030) | `make hold-erosion`, run 043 | met |
-| Per-gate clock latency against ungated neighbours | within 0.15 ns | worst +0.085 ns slow, +0.037 ns fast, 118 gates | +0.127 ns slow, +0.048 ns fast | `make gate-latency` | met |
-| Scan chains | eight, lengths equal within one | 931 or 932 flops, 287.3 mm of scan wire | 936 flops, 313.9 mm | scan check, `make layout-reach` | met |
-| Lane to SRAM pin edges (east-west along Metal5, total) | recorded | `u_win0` 238 um, 1,123 um; `u_win1` 0, 885; `u_ctx0` 320, 894; `u_ctx1` 0, 574; `u_ctx2` 63, 297; `u_ctx3` 63, 157; `u_ctx4` 63, 282 | 164, 1,292; 252, 1,380; 263, 707; 0, 445; 351, 436; 351, 406; 351, 885 | `make layout-reach`, run 040 | recorded |
-| Antenna violations | 0 | 0 | 0 | sign-off 042 | met |
-| DRC, the kit's extra rules, density and seal ring | clean | clean, 863 rules | clean | sign-off 042 | met |
-| LVS | clean | 27 of 27 items (135,512 instances, 46,001 nets, 49 ports) | 26 of 26 | sign-off 042 | met |
-| Spare cells | about 2% of cell area within 250 um | 2.06% in 49 groups on a 260 um grid, farthest register 188 um | 1.90%, 210 um | `make figures` | met |
-| Decap | at least 60% of the empty row space | 67.2% | 66.5% | `make figures` | met |
-| Testbench and gate-level runs | pass | 12 of 12 runs of the part's cases (the command's most), 24 of 24 netlist runs; `walk_c` and the MBIST cases on the RTL and the final netlist in `make bench-extra`; every case in four states after MBIST, 15 of 15 | the same, 19 of 19 in four states | sign-off 044, runs 043 and 044 | met |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 with `walk_c` as extra bench (the metric clamp's compare bit and the MBIST wait count survive, release 1.0's kinds); the draw's traceback mutants are caught | 29 of 30, 18 of 20 | sign-off 044 | met |
-| Line and branch coverage | 90% | 99.29% lines, 99.09% branches | 99.43%, 99.21% | sign-off 044 | met |
-| Equivalence, RTL match, crossings | proved, clean | equiv and rtl pass, crossings clean | the same | sign-off 042 | met |
-| Scan shift, MBIST, guard, reset X check | pass | scan shift through 8 chains, MBIST runs with seeded faults, guard and its failing copy, reset X check, pass on the final netlist (own checks 17 of 17 with the walk checks, run 044) | the same | own checks, `make handoff-sims` | met |
+| Hold erosion | measured again, margins kept or re-derived | tree 127 ps (`u_ctx2` B_DIN[27]), global route 81 ps (`u_win1` A_DIN[37]), post-route stage 44 ps over the ends it saw below 0.2 ns (49 ps below 0.3 ns, at a BIST data input of `u_win1` with 0.293 ns), routed to post-route 9 ps; the post-route floor of 0.045 ns holds by the specification's rule (section 15.4) | 176, 89, 38, 9 ps on the release layout (run 043) | `make hold-erosion`, run 046 | met |
+| Per-gate clock latency against ungated neighbours | within 0.15 ns | worst +0.097 ns slow, +0.058 ns fast, 118 gates | +0.085 ns, +0.037 ns | `make gate-latency` | met |
+| Scan chains | eight, lengths equal within one | 932 or 933 flops, 288.5 mm of scan wire | 931 or 932, 287.3 mm | scan check, `make layout-reach` | met |
+| Lane to SRAM pin edges (east-west along Metal5, total) | recorded | `u_win0` 139 um, 1,127 um; `u_win1` 80, 1,069; `u_ctx0` 220, 691; `u_ctx1` 0, 471; `u_ctx2` 162, 293; `u_ctx3` 162, 171; `u_ctx4` 162, 485 | 238, 1,123; 0, 885; 320, 894; 0, 574; 63, 297; 63, 157; 63, 282 | `make layout-reach`, run 046 | recorded |
+| Antenna violations | 0 | 0 | 0 | sign-off 046 | met |
+| DRC, the kit's extra rules, density and seal ring | clean | clean, 863 rules | clean | sign-off 046 | met |
+| LVS | clean | 27 of 27 items (135,030 instances, 46,152 nets, 49 ports) | 27 of 27 | sign-off 046 | met |
+| Spare cells | about 2% of cell area within 250 um | 2.06% in 49 groups on a 260 um grid, farthest register 185 um | 2.06%, 188 um | `make figures` | met |
+| Decap | at least 60% of the empty row space | 67.3% | 67.2% | `make figures` | met |
+| Testbench and gate-level runs | pass | 12 of 12 runs of the part's cases (the command's most), 24 of 24 netlist runs; `walk_c` and the SPI reset bench as extra benches; `walk_c` and the MBIST cases on the RTL and the final netlist in `make bench-extra`; every case in four states on the hand-off netlist after MBIST, 15 of 15 | the same, 15 of 15 in four states | sign-off 046 | met |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 with both extra benches (the metric clamp's compare bit and the MBIST wait count survive, release 1.0's kinds) | 29 of 30, 19 of 20 | sign-off 046 | met |
+| Line and branch coverage | 90% | 99.30% lines, 99.09% branches | 99.29%, 99.09% | sign-off 046 | met |
+| Equivalence, RTL match, crossings | proved, clean | equiv and rtl pass, crossings clean with the `spi_cs_n` synchronizer and the release of the shift logic listed | the same | sign-off 046 | met |
+| Scan shift, MBIST, guard, reset X check | pass | scan shift through 8 chains, MBIST runs with seeded faults, guard and its failing copy, reset X check, pass on the final netlist (own checks 20 of 20) | 17 of 17 | own checks 046 | met |
 
 ### Targets of Baryte-TRK8
 
-The figures below come from the sign-off of commit 34f3fba from a clean
-checkout in run 038 (runs/038-release-5.0.rst), unless the row names another run.
-Baryte-TRK's figures at 117.6 MHz are those of release 4.0 (run 032), which the
-same run gave again.
+The figures below come from the sign-off of commit 8a65848 from a clean
+checkout in run 046, unless the row names another run. Release 5.0's figures
+are those of run 038, which releases 6.0 and 6.1 gave again.
 
-| Target | Required | Baryte-TRK8 | Baryte-TRK, 4.0, 117.6 MHz | Run | State |
+| Target | Required | Release 7.0 | Release 5.0 | Run | State |
 |---|---|---|---|---|---|
-| Core clock setup, every mode and corner, 5% OCV | no violation at 8.5 ns | +0.755 ns (func and mbist, slow, selection `final_metric[0][1]` to the data input of `u_ctx3`) | +1.063 ns | sign-off 038 | met |
-| Hold, every mode and corner | no violation | +0.040 ns (every mode, fast, lane filter `next_phase[18]` to the data input of `u_ctx0`) | +0.060 ns | sign-off 038 | met |
-| Burst of 32 windows | at most 11,760 cycles | 10,474 cycles (89.1%) | 5,274 cycles | bench run `+test=workload_s8` | met |
-| Keep-up margin, 20 frames at 5 us | last fetch before 100 us | 88.4 us, 11.6 us in hand | 55 us in hand | run 035 | met |
-| Idle slot turns, two coasted windows between full ones | recorded | 11 turns, burst 10,112 cycles; none in the workload | n/a | `make hazards`, run 035 | recorded |
-| Burst power | recorded | 58.42 mW | 57.91 mW | sign-off 038 | recorded |
-| Burst energy | recorded | 5,201 nJ over 89.0 us | 2,596 nJ over 44.8 us | sign-off 038 | recorded |
-| Static IR drop per rail at 1.25 x its own burst power | at most 2% (1.6% at burst power) | VDD 0.578%, VSS 0.404% | VDD 0.517%, VSS 0.430% | sign-off 038, `make ir-figures` | met |
-| First synthesis at 8 | recorded | 36,597 cells (run 001 on the first RTL: 45,104), 7,701 flops, 195 added in selection and the scheduler | 34,715 cells, 7,506 flops | run 034 | recorded |
-| Cells (sign-off `synth_cells`) | planned 45,100 | 36,568 | 34,686 | sign-off 038 | recorded |
-| Cell area (sign-off `cell_area_um2`) | recorded | 890,705 um2 | 869,353 um2 | sign-off 038 | recorded |
-| Utilization at the floorplan | 53.0 +/- 0.5% | 53.06% on a core of 528 rows of 4,158 sites (1,995.84 um), 53.67% on 4.0's core | 52.99% | floorplan check | met |
-| Die, pad order, abstract pins | those of 3.0 | 2,783 um die, pad order held, 49 pins equal to 3.0's | the same | floorplan check, `make abstract-pins` | met |
+| Core clock setup, every mode and corner, 5% OCV | no violation at 8.5 ns | +0.810 ns (func and mbist, slow, discriminator `x_l4[5]` to `y_l5[9]`) | +0.755 ns | sign-off 046 | met |
+| Hold, every mode and corner | no violation | +0.056 ns (every mode, fast, command FIFO `write_bin[2]` to the scan data input of a gain register) | +0.040 ns | sign-off 046 | met |
+| SPI transfers met by a reset, write at edge 40 | interface specification, sections 5.1 and 6 | the SPI reset bench passes on the RTL, the synthesized and the final netlist, and fails as it should on a copy with 6.1's release | fails the cut reads and the whole write (run 045) | `make spi-reset`, `spi-reset-netlist`, `spi-reset-bad`, sign-off 046 | met |
+| `scan_en` change between shift and capture | timed for setup and hold at both corners | input of the `shift` mode, 4 ns to 16 ns after the edge, slow and fast corners pass | not timed | sign-off 046 | met |
+| Burst of 32 windows | at most 11,760 cycles | 10,474 cycles (89.1%) | 10,474 cycles | bench run `+test=workload_s8` | met |
+| Keep-up margin, 20 frames at 5 us | last fetch before 100 us | 88.4 us, 11.6 us in hand | the same | run 035 | met |
+| Idle slot turns, two coasted windows between full ones | recorded | 11 turns, burst 10,112 cycles; none in the workload | the same | `make hazards`, run 035 | recorded |
+| Burst power | recorded | 58.15 mW | 58.42 mW | sign-off 046 | recorded |
+| Burst energy | recorded | 5,177 nJ over 89.0 us | 5,201 nJ | sign-off 046 | recorded |
+| Static IR drop per rail at 1.25 x its own burst power | at most 2% (1.6% at burst power) | VDD 0.454%, VSS 0.402% | VDD 0.578%, VSS 0.404% | sign-off 046, `make ir-figures` | met |
+| Cells (sign-off `synth_cells`) | planned 45,100 | 36,355, 7,705 registers | 36,568 | sign-off 046 | recorded |
+| Cell area (sign-off `cell_area_um2`) | recorded | 889,332 um2 | 890,705 um2 | sign-off 046 | recorded |
+| Utilization at the floorplan | 53.0 +/- 0.5% | 53.06% on a core of 528 rows of 4,158 sites (1,995.84 um) | the same | floorplan check | met |
+| Die, pad order, abstract pins | those of 3.0 | 2,783 um die, pad order held, 49 pins of the abstract equal to 3.0's | the same | floorplan check, `make abstract-pins` | met |
 | Keep-out, macros, ring and grid | on the new core by the same queries | keep-out 300 um at the northeast corner, macros flush, floorplan check passes | the same | floorplan check, CI | met |
-| Hold buffers, final netlist | at most 820 | 378 | 359 | `make hold-buffers` | met |
-| Hold buffers driving a scan input (run 022's count) | at most 326 | 40 | 35 | `make hold-buffers` | met |
-| Hold buffers by class | each class's target (specification 15.2) | scan into gated 3, gated into ungated 12, between gates 0, within a bank 0, between leaves 34, from ports 46, SRAM inputs 21, functional 262, gate enables 0 | 8, 12, 4, 0, 28, 37, 20, 250, 0 | `make hold-buffers` | met |
+| Hold buffers, final netlist | at most 820 | 374 | 378 | `make hold-buffers` | met |
+| Hold buffers driving a scan input (run 022's count) | at most 326 | 39 | 40 | `make hold-buffers` | met |
+| Hold buffers by class | each class's target (specification 15.2) | scan into gated 2, gated into ungated 28, between gates 0, within a bank 0, between leaves 32, from ports 50, SRAM inputs 4, functional 258, gate enables 0 | 3, 12, 0, 0, 34, 46, 21, 262, 0 | `make hold-buffers` | met |
 | Hold buffers that drive nothing | none | none | none | `make hold-buffers` | met |
-| Per-gate clock latency against ungated neighbours | within 0.15 ns | worst +0.118 ns slow, +0.055 ns fast, 118 gates | +0.127 ns slow, +0.048 ns fast | `make gate-latency` | met |
-| Scan chains | eight, lengths equal within one | 960 or 961 flops, 284.9 mm of scan wire | 936 flops, 313.9 mm | scan check, `make layout-reach` | met |
-| Lane to SRAM pin edges (east-west along Metal5, total) | recorded | `u_win0` 387 um, 1,479 um; `u_win1` 40, 1,131; `u_ctx0` 486, 979; `u_ctx1` 0, 493; `u_ctx2` 139, 272; `u_ctx3` 139, 145; `u_ctx4` 139, 625 | 164, 1,292; 252, 1,380; 263, 707; 0, 445; 351, 436; 351, 406; 351, 885 | `make layout-reach`, run 036 | recorded |
-| Antenna violations | 0 | 0 | 0 | sign-off 038 | met |
-| DRC, the kit's extra rules, density and seal ring | clean | clean, 863 rules | clean | sign-off 038 | met |
-| LVS | clean | 26 of 26 items | 26 of 26 | sign-off 038 | met |
-| Spare cells | about 2% of cell area within 250 um | 1.85% in 46 groups, farthest register 211 um | 1.90%, 210 um | `make figures` | met |
-| Decap | at least 60% of the empty row space | 66.2% | 66.5% | `make figures` | met |
-| Testbench and gate-level runs | pass | 12 of 12 runs of the derivative's cases, 24 of 24 netlist runs (sign-off 038, again in 044); `walk_s8` and the MBIST cases in `make bench-extra`; every case in four states after MBIST, 15 of 15 (runs 043, 044) | the same | sign-off 038 and 044 | met |
-| Walks through every survivor index | each index at a walk's start, inside and last step, equal to the model's counts | `walk_s8`: starts 5 to 12, inner steps 149 to 359, last steps 3 to 15 per index (index 7: 12, 353, 6), on the RTL and the synthesized and final netlists; fails on an RTL copy taking nibble 0 for index 7 | n/a | `make walks`, `walks-netlist`, runs 043 and 044 | met |
-| Hazards of eight survivors | each written and read | context word 511, traceback nibble 7, 14 tied branches, coasted windows of 8, adjacent coasted windows, an early close behind the burst (16 frames dropped with the overrun flag) | n/a | `coast_s8`, `overrun_s8`, `make hazards`, run 035 | met |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 (a lost reset of `bank_take` and three of 1.0's kinds survive), the same with `walk_s8` as extra bench | 29 of 30, 18 of 20 | sign-off 038 and 044 | met |
-| Line and branch coverage | 90% | 99.57% lines, 99.47% branches | 99.43%, 99.21% | sign-off 038 | met |
-| Equivalence, RTL match, crossings | proved, clean | equiv and rtl pass, crossings clean, `make equiv` proves the final netlist equal to the RTL | the same | sign-off 038 | met |
-| Scan shift, MBIST with a seeded fault in each macro type, guard, reset X check | pass | pass on the final and the hand-off netlist | the same | own checks, `make handoff-sims` | met |
+| Hold erosion | measured again, margins kept | tree 110 ps (`u_ctx2` B_DIN[11]), global route 55 ps, post-route stage 48 ps below 0.2 ns and 0.3 ns alike (within the derivative's floor of 0.055 ns), routed to post-route 0.4 ps | 113, 107, 50 ps (run 036) | `make hold-erosion`, run 046 | met |
+| Per-gate clock latency against ungated neighbours | within 0.15 ns | worst +0.106 ns slow, +0.064 ns fast, 118 gates | +0.118 ns, +0.055 ns | `make gate-latency` | met |
+| Scan chains | eight, lengths equal within one | 960 or 961 flops, 322.2 mm of scan wire | 960 or 961, 284.9 mm | scan check, `make layout-reach` | met |
+| Lane to SRAM pin edges (east-west along Metal5, total) | recorded | `u_win0` 326 um, 1,408 um; `u_win1` 101, 1,184; `u_ctx0` 425, 927; `u_ctx1` 0, 502; `u_ctx2` 200, 343; `u_ctx3` 200, 203; `u_ctx4` 200, 677 | 387, 1,479; 40, 1,131; 486, 979; 0, 493; 139, 272; 139, 145; 139, 625 | `make layout-reach`, run 046 | recorded |
+| Antenna violations | 0 | 0 | 0 | sign-off 046 | met |
+| DRC, the kit's extra rules, density and seal ring | clean | clean, 863 rules | clean | sign-off 046 | met |
+| LVS | clean | 26 of 26 items (161,212 instances, 48,336 nets, 49 ports) | 26 of 26 | sign-off 046 | met |
+| Spare cells | about 2% of cell area within 250 um | 1.85% in 46 groups, farthest register 210 um | 1.85%, 211 um | `make figures` | met |
+| Decap | at least 60% of the empty row space | 66.0% | 66.2% | `make figures` | met |
+| Testbench and gate-level runs | pass | 12 of 12 runs of the derivative's cases, 24 of 24 netlist runs; `walk_s8` and the SPI reset bench as extra benches; `walk_s8` and the MBIST cases in `make bench-extra`; every case in four states after MBIST, 15 of 15 | the same, 15 of 15 in four states | sign-off 046 | met |
+| Walks through every survivor index | each index at a walk's start, inside and last step, equal to the model's counts | `walk_s8`: starts 5 to 12, inner steps 149 to 359, last steps 3 to 15 per index (index 7: 12, 353, 6), on the RTL and the synthesized and final netlists | the same (release 6.1) | `make walks`, `walks-netlist`, own checks 046 | met |
+| Hazards of eight survivors | each written and read | context word 511, traceback nibble 7, 14 tied branches, coasted windows of 8, adjacent coasted windows, an early close behind the burst (16 frames dropped with the overrun flag) | the same | `coast_s8`, `overrun_s8`, `make hazards`, own checks 046 | met |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 with both extra benches (a lost reset of `bank_take` and three of 1.0's kinds survive) | 28 of 30, 18 of 20 | sign-off 046 | met |
+| Line and branch coverage | 90% | 99.57% lines, 99.47% branches | the same | sign-off 046 | met |
+| Equivalence, RTL match, crossings | proved, clean | equiv and rtl pass, crossings clean | the same | sign-off 046 | met |
+| Scan shift, MBIST with a seeded fault in each macro type, guard, reset X check | pass | pass on the final netlist (own checks 20 of 20) and the hand-off netlist | the same | own checks 046, `make handoff-sims` | met |
 
-### Targets of Baryte-TRK, release 4.0
+### Targets of Baryte-TRK
 
-The figures below come from the sign-off of commit 9d8c19d from a clean
-checkout in run 032 (runs/032-release-4.0.rst), unless the row names another run.
-Release 3.0's figures are those of runs 023 and 026, release 2.0's those of run 019.
+The figures below come from the sign-off of commit 8a65848 from a clean
+checkout in run 046, and for the 125 MHz grade's coverage and mutants from its
+run again at commit 9610a7d, unless the row names another run. Release 4.0's
+figures are those of run 032, which releases 5.0 to 6.1 gave again on the same
+layout.
 
-| Target | Required | Measured, revision 4.0 | Release 3.0 | Release 2.0 | Run | State |
-|---|---|---|---|---|---|---|
-| Hold buffers, final netlist | at most 820 | 359 in both grades (one layout) | 2,165 | 820 | `make hold-buffers`, run 032 | met |
-| Hold buffers driving a scan input (run 022's count) | at most 326 | 35 | 1,513 | 326 | `make hold-buffers`, run 032 | met |
-| Hold buffers by class | each class's target, summing to 820 (specification 15.2) | scan into gated 8, gated into ungated 12, between gates 4, within a bank 0, between leaves 28, from ports 37, SRAM inputs 20, functional 250 | 132, 104, 1,267, 14, 68, 62, 126, 392 | not classed | `make hold-buffers`, run 032 | met |
-| Hold buffers that drive nothing | none | none | none | not checked | `make hold-buffers`, run 032 | met |
-| Area of the hold buffers | recorded | 5,427 um2 | 20,120 um2 | not taken | `make hold-buffers`, run 032 | recorded |
-| Cell area (sign-off `cell_area_um2`) | recorded | 869,353 um2 | 880,746 um2 | 911,952 um2 | sign-off 032 | recorded |
-| Burst power, 125 MHz grade | at most 70.5 mW | 60.90 mW | 60.63 mW | 78.4 mW | sign-off 032, `baryte_125` | met |
-| Burst power, 117.6 MHz grade | recorded | 57.91 mW | 57.66 mW | 74.5 mW | sign-off 032, `baryte` | recorded |
-| Core clock setup, 125 MHz grade, every mode and corner, 5% OCV | no violation at 8.0 ns | +0.563 ns (func and mbist, slow, lane rotate `vector_x[0]` to discriminator `y_l4[13]`) | +0.537 ns | +0.530 ns | sign-off 032, `baryte_125` | met |
-| Core clock setup, 117.6 MHz grade | no violation at 8.5 ns | +1.063 ns (the same path) | +1.037 ns | +1.030 ns | sign-off 032, `baryte` | met |
-| Hold, every mode and corner, both grades | no violation | +0.060 ns in both (every mode, fast, lane filter `next_phase[15]` to the data input of `u_ctx0`) | +0.139 ns | +0.129 ns | sign-off 032 | met |
-| Per-gate clock latency against ungated neighbours | within 0.15 ns | worst +0.127 ns slow, +0.048 ns fast, 118 gates | not taken | n/a | `make gate-latency`, run 032 | met |
-| Scan wire of the eight chains | recorded | 313.9 mm, 182 entries into gated banks | 235.3 mm, 2,487 entries | not taken | `scripts/scan_wire.py`, runs 029 and 030 | recorded |
-| Burst of 32 windows | at most 11,760 cycles | 5,276 cycles at 8.0 ns, 5,274 at 8.5 ns | the same | 5,276, 5,274 | bench run `+test=workload` | met |
-| Static IR drop per rail at 1.25 x the burst power | at most 2% (1.6% at burst power) | VDD 0.548%, VSS 0.456% (125 MHz); VDD 0.517%, VSS 0.430% (117.6 MHz) | 0.605%, 0.409% | 0.643%, 0.503% | sign-off 032, `make ir-figures` | met |
-| Antenna violations | 0 | 0 | 0 | 0 | sign-off 032 | met |
-| DRC on the final GDS, the kit's extra rules and density included | clean | clean in both grades, 863 rules | clean without the extra rules | clean without the extra rules | sign-off 032, `--only drc` run 031 | met |
-| LVS on the final GDS | clean | 26 of 26 items | 26 of 26 | 26 of 26 | sign-off 032 | met |
-| Die, pad order, abstract pins | those of 3.0 | 2,783 um die, pad order held, 49 pins of the abstract equal to 3.0's | 7,745,089 um2 | the same die | floorplan check, `make abstract-pins`, run 032 | met |
-| Utilization at the floorplan | 53.0 +/- 0.5% | 52.99% (core of 3.0, 525 rows of 4,134 sites) | 53.02% | 52.58% | floorplan check | met |
-| Spare cells | about 2% of cell area within 250 um | 1.90% in 46 full groups, farthest register 210 um | 1.87%, 213 um | 1.89%, 211 um | `make figures`, run 032 | met |
-| Decap | at least 60% of the empty row space | 66.5% | 65.6% | 65.6% | `make figures`, run 032 | met |
-| Testbench, gate-level runs | pass in both grades | 12 of 12 runs at 8.5 ns and 8.0 ns, 24 of 24 netlist runs in each (again in sign-off 044); `walk` and the MBIST cases in `make bench-extra` at both periods; every case in four states after MBIST, 19 of 19 with the 125 MHz grade's forms (runs 043, 044) | the same | the same | sign-off 032 and 044 | met |
-| Walks through every survivor index (release 6.1) | each index at a walk's start, inside and last step, equal to the model's counts | `walk`: index 0 15 starts, 444 inner and 14 last steps; 1: 8, 244, 13; 2: 15, 447, 11; 3: 8, 245, 8; on the RTL and the synthesized and final netlists, at 8.5 and 8.0 ns; release 6.0's cases leave index 3 at zero (`make walks-bad`); fails on an RTL copy taking nibble 0 for index 3 | no walk through index 3 | the same | `make walks`, `walks-netlist`, runs 043 and 044 | met |
-| `COMMAND_DROPPED` at `LINK_RESET` (3.1 function) | every lost command reported | the 3.1 cases with only the ID read changed, on the RTL and the netlists of both grades; an RTL assertion that the write side takes the read pointer only from its synchronizer (fails on such a copy, run 027) | not reported (3.1: reported) | not reported | sign-off 032 (bench, gatesim) | met |
-| Mutants | 85% of 30, 70% of 20, in both grades | 29 of 30, 18 of 20 in each | 29 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off 032 | met |
-| Line and branch coverage | 90% | 99.43% lines, 99.21% branches at 8.5 ns and 99.34% at 8.0 ns | 99.42%, 99.20% and 99.33% | 99.42%, 99.21% and 99.34% | sign-off 032 | met |
-| Equivalence, RTL match, crossings | proved, clean | equiv and rtl pass, crossings clean in both grades, `make equiv` proves the final netlist equal to the RTL, `make lane-equiv` passes | the same | the same | sign-off 032, CI | met |
-| Scan shift, MBIST at 8.0 ns with seeded faults, guard, reset X check | pass | pass on the final netlist and the hand-off netlist, both grades | the same | the same | own checks and `make handoff-sims`, run 032 | met |
+| Target | Required | Release 7.0 | Release 4.0 | Run | State |
+|---|---|---|---|---|---|
+| Core clock setup, 125 MHz grade, every mode and corner, 5% OCV | no violation at 8.0 ns | +0.611 ns (func and mbist, slow, scheduler `tag_channel[0][4]` to selection `next_trace[24][0]`) | +0.563 ns | sign-off 046, `baryte_125` | met |
+| Core clock setup, 117.6 MHz grade | no violation at 8.5 ns | +1.111 ns (func and mbist, slow, scheduler `tag_channel[0][4]` to selection `next_trace[24][0]`) | +1.063 ns | sign-off 046, `baryte` | met |
+| Hold, every mode and corner, both grades | no violation | +0.062 ns in both (shift and capture, fast, SPI read toggle to its synchronizer in `reg_file`); func and mbist +0.063 ns (`u_ctx4` read register to its own data input) | +0.060 ns | sign-off 046 | met |
+| SPI transfers met by a reset, write at edge 40 | interface specification, sections 5.1 and 6 | cut reads, a whole write after a reset in its transfer, the first write after power-up and a write with `spi_cs_n` rising 1 ps after edge 40 pass on the RTL, the synthesized and the final netlist at 8.5 ns and 8.0 ns; the cut reads and the whole write fail on a copy with 6.1's release | fails the cut reads and the whole write (run 045) | `make spi-reset`, `spi-reset-netlist`, `spi-reset-bad`, sign-off 046 | met |
+| `scan_en` change between shift and capture | timed for setup and hold at both corners | input of the `shift` mode, 4 ns to 16 ns after the edge, slow and fast corners pass | held by case analysis, not timed | sign-off 046 | met |
+| Burst power, 125 MHz grade | at most 70.5 mW | 60.98 mW | 60.90 mW | sign-off 046, `baryte_125` | met |
+| Burst power, 117.6 MHz grade | recorded | 57.98 mW | 57.91 mW | sign-off 046, `baryte` | recorded |
+| Burst of 32 windows | at most 11,760 cycles | 5,276 cycles at 8.0 ns, 5,274 at 8.5 ns | the same | bench run `+test=workload` | met |
+| Static IR drop per rail at 1.25 x the burst power | at most 2% (1.6% at burst power) | VDD 0.533%, VSS 0.406% (125 MHz); VDD 0.503%, VSS 0.383% (117.6 MHz) | 0.548%, 0.456%; 0.517%, 0.430% | sign-off 046, `make ir-figures` | met |
+| Cells (sign-off `synth_cells`) | planned 43,500 | 34,484, 7,510 registers | 34,686 | sign-off 046 | recorded |
+| Cell area (sign-off `cell_area_um2`) | recorded | 869,876 um2 | 869,353 um2 | sign-off 046 | recorded |
+| Hold buffers, final netlist | at most 820 | 351 in both grades (one layout) | 359 | `make hold-buffers` | met |
+| Hold buffers driving a scan input (run 022's count) | at most 326 | 42 | 35 | `make hold-buffers` | met |
+| Hold buffers by class | each class's target (specification 15.2) | scan into gated 8, gated into ungated 18, between gates 2, within a bank 0, between leaves 37, from ports 42, SRAM inputs 8, functional 236, gate enables 0 | 8, 12, 4, 0, 28, 37, 20, 250, 0 | `make hold-buffers` | met |
+| Hold buffers that drive nothing | none | none | none | `make hold-buffers` | met |
+| Area of the hold buffers | recorded | 5,441 um2 | 5,427 um2 | `make hold-buffers` | recorded |
+| Hold erosion | measured again, margins kept or re-derived | tree 139 ps (`u_ctx2` B_DIN[31]), global route 122 ps (`u_win0` A_DIN[31]), post-route stage 49 ps over the ends it saw below 0.2 ns (54 ps below 0.3 ns), routed to post-route 0.8 ps; the post-route erosion lies 4 ps above the floor of 0.045 ns, so the margin rule of specification 15.4 does not hold for this layout (sign-off hold +0.062 ns) | 86 ps from the tree (run 030) | `make hold-erosion`, run 046 | open |
+| Per-gate clock latency against ungated neighbours | within 0.15 ns | worst +0.136 ns slow, +0.052 ns fast, 118 gates | +0.127 ns slow, +0.048 ns fast | `make gate-latency` | met |
+| Scan chains | eight, lengths equal within one | 936 or 937 flops, 293.4 mm of scan wire | 936 flops, 313.9 mm | scan check, `make layout-reach` | met |
+| Lane to SRAM pin edges (east-west along Metal5, total) | recorded | `u_win0` 381 um, 1,469 um; `u_win1` 34, 1,122; `u_ctx0` 480, 966; `u_ctx1` 0, 486; `u_ctx2` 133, 259; `u_ctx3` 133, 147; `u_ctx4` 133, 627 | 164, 1,292; 252, 1,380; 263, 707; 0, 445; 351, 436; 351, 406; 351, 885 | `make layout-reach`, run 046 | recorded |
+| Antenna violations | 0 | 0 | 0 | sign-off 046 | met |
+| DRC on the final GDS, the kit's extra rules and density included | clean | clean in both grades, 863 rules | clean, 863 rules | sign-off 046 | met |
+| LVS on the final GDS | clean | 26 of 26 items (156,758 instances, 46,898 nets, 49 ports) | 26 of 26 | sign-off 046 | met |
+| Die, pad order, abstract pins | those of 3.0 | 2,783 um die, pad order held, 49 pins of the abstract equal to 3.0's | the same | floorplan check, `make abstract-pins` | met |
+| Utilization at the floorplan | 53.0 +/- 0.5% | 52.99% (core of 3.0, 525 rows of 4,134 sites) | the same | floorplan check | met |
+| Spare cells | about 2% of cell area within 250 um | 1.90% in 46 full groups, farthest register 212 um | 1.90%, 210 um | `make figures` | met |
+| Decap | at least 60% of the empty row space | 66.5% | 66.5% | `make figures` | met |
+| Testbench, gate-level runs | pass in both grades | 12 of 12 runs at 8.5 ns and 8.0 ns, 24 of 24 netlist runs in each; `walk` and the SPI reset bench as extra benches; `walk` and the MBIST cases in `make bench-extra` at both periods; every case in four states after MBIST, 19 of 19 with the 125 MHz grade's forms | the same, 19 of 19 in four states | sign-off 046 | met |
+| Walks through every survivor index | each index at a walk's start, inside and last step, equal to the model's counts | `walk`: index 0 15 starts, 444 inner and 14 last steps; 1: 8, 244, 13; 2: 15, 447, 11; 3: 8, 245, 8; on the RTL and the synthesized and final netlists, at 8.5 and 8.0 ns; release 6.0's cases leave index 3 at zero (`make walks-bad`); fails on an RTL copy taking nibble 0 for index 3 | the same (release 6.1) | `make walks`, `walks-netlist`, own checks 046 | met |
+| `COMMAND_DROPPED` at `LINK_RESET` (3.1 function) | every lost command reported | the 3.1 cases with only the ID read changed, on the RTL and the netlists of both grades; an RTL assertion that the write side takes the read pointer only from its synchronizer (fails on such a copy, run 027) | the same | sign-off 046 (bench, gatesim) | met |
+| Mutants | 85% of 30, 70% of 20, in both grades | 29 of 30, 18 of 20 in each grade with both extra benches (the metric clamp's compare bit, an MBIST read enable during the run and the MBIST wait count survive, release 1.0's kinds) | 29 of 30, 18 of 20 in each | sign-off 046 | met |
+| Line and branch coverage | 90% | 99.43% lines, 99.21% branches at 8.5 ns and 99.34% at 8.0 ns | 99.43%, 99.21% and 99.34% | sign-off 046 | met |
+| Equivalence, RTL match, crossings | proved, clean | equiv and rtl pass, crossings clean in both grades with the `spi_cs_n` synchronizer and the release of the shift logic listed, `make lane-equiv` passes | the same | sign-off 046, CI | met |
+| Scan shift, MBIST at 8.0 ns with seeded faults, guard, reset X check | pass | pass on the final netlist (own checks 18 of 18 in each grade) and the hand-off netlist | the same | own checks 046, `make handoff-sims` | met |
 
 ### Weaknesses and what is not checked
 
@@ -281,6 +286,29 @@ None of the following fails a check.
   in for its bench and gate-level runs: `make walks` on the RTL, `make
   walks-netlist` on the synthesized and final netlists, and `make bench-extra` on
   the RTL and the final netlist at each grade's period.
+- The clear-to-output arcs from `spi_release` through `edge_count` and
+  `read_op` to the enable of the SPI write holding register are still not timed,
+  since no mode enables such arcs. That the clear comes at least two `clk`
+  periods after `spi_cs_n` rises rests on the synchronizer's structure, which the
+  crossings check verifies, and the crossings check takes the release into the
+  `spi_clk` registers as `other`, on its reason (changes only while `spi_sclk`
+  is idle), without verifying it. The recovery of that release is timed under
+  the one-period bound between the clocks.
+- The SPI reset bench runs as an extra bench of every configuration, which the
+  command's coverage and mutant runs take but not a release run, and in the own
+  checks on the RTL and the netlists; it is not among the command's twelve bench
+  runs (the item above). Its power-up case also fails in four states on the copy
+  with the former release, on start values that the former reset term never
+  clears, so `make spi-reset-bad` requires only the cut reads and the whole write
+  to fail and the write at edge 40 to pass.
+- Release 7.0 keeps each part's ID, so a host cannot tell it from revisions 4.0,
+  5.0 and 6.0 by the ID. The interface specification (section 6) gives the host
+  sequence that avoids the SPI reset fault on the earlier revisions and is
+  harmless on 7.0.
+- `scan_en`'s earliest change of 4 ns after the edge is a chosen budget that the
+  layouts meet, not the least that they would meet. Its port budget stands in the
+  project's sign-off configuration, because the specification's port limits name
+  only `scan_in` and `scan_out`.
 - Walk coverage is measured, not proved: the walk cases take every index at the
   start, inside and at the last step of a walk (at four survivors 8 to 15 starts,
   244 to 447 inner steps and 8 to 14 last steps per index; at eight 5 to 12, 149
@@ -295,22 +323,39 @@ None of the following fails a check.
   abstract-pins`, which holds an abstract to release 3.0's, applies to Baryte-TRK
   and Baryte-TRK8 only; `make pad-ring` holds Baryte-TRK-C's abstract to its
   derived table.
-- Baryte-TRK-C's SRAM data inputs erode up to 176 ps from the tree's estimate
-  and 89 ps from global route on its release layout (122 and 80 ps on its first
-  layout), above the 0.05 ns margins, which the post-route stage covers (38 ps
-  from there, within its floor of 0.045 ns; run 043).
+- Baryte-TRK's 7.0 layout erodes by 49 ps from the post-route stage to
+  sign-off over the ends that the stage saw below 0.2 ns (at the scan data input
+  of a `reg_file` register; 54 ps over the ends below 0.3 ns, at a data input of
+  `u_ctx0`), 4 ps more than the stage's floor of 0.045 ns. The margin rule of the
+  specification (section 15.4) therefore does not hold for this layout: an end
+  that the stage left at its floor could end 4 ps below zero at sign-off. No end
+  did, since the sign-off's worst hold is +0.062 ns in both grades, and the
+  layout was not changed. Baryte-TRK8 has the floor at 0.055 ns for the same
+  reason (run 036); Baryte-TRK's floor is to be raised in the same way at its
+  next layout.
+- Baryte-TRK-C's SRAM data inputs erode up to 127 ps from the tree's estimate
+  and 81 ps from global route on its 7.0 layout (176 and 89 ps on 6.0's), above
+  the 0.05 ns margins, which the post-route stage covers. From the post-route
+  stage the worst erosion is 44 ps over the ends that the stage saw below 0.2 ns,
+  the population of the specification's rule (section 15.4), within the floor of
+  0.045 ns by 1 ps. Over the ends below 0.3 ns, which `make hold-erosion` reports,
+  it is 49 ps, at a BIST data input of `u_win1` that the stage saw at 0.293 ns
+  (run 046). The floor was not raised, since the rule holds and the sign-off's
+  hold is +0.062 ns.
 - Synthesis removes the six selection registers that held survivor-index bit 2
   for Baryte-TRK-C's context address, which the part drops (run 039). The
   equivalence and rtl checks pass on the part's netlists.
 - `make PART=baryte_c id-bad` starts the registers at zero.
-- Baryte-TRK8's sign-off hold is +0.040 ns, at the data inputs of `u_ctx0` in
-  every mode at the fast corner. Its SRAM data inputs eroded up to 50 ps from the
+- Baryte-TRK8's sign-off hold is +0.056 ns in 7.0 (+0.040 ns in 5.0), at a gain
+  register's scan data input in every mode at the fast corner. On the 5.0 layout
+  its SRAM data inputs eroded up to 50 ps from the
   post-route stage to sign-off and up to 113 ps from the tree's placement
   estimate (registers 44 and 48 ps), so the derivative's post-route floor was
   raised to 0.055 ns, and the tree and global-route margins of 0.05 ns were kept,
-  the later repairs covering the SRAM inputs (run 036). In the flow's extraction
-  30 SRAM inputs keep less than 0.1 ns of hold at the fast corner (worst
-  +0.065 ns).
+  the later repairs covering the SRAM inputs (run 036); on the 7.0 layout the
+  post-route erosion is 48 ps (run 046). On sign-off's parasitics 15 SRAM inputs
+  keep less than 0.1 ns of hold at the fast corner in 7.0 (worst +0.068 ns;
+  Baryte-TRK-C 19, worst +0.072 ns).
 - At eight survivors three window tags stall the lane when two coasted windows
   follow a full one: 11 idle slot turns in the case built for it, whose burst
   still ends at 10,112 cycles. No fourth tag was added. `make hazards` holds the
@@ -348,23 +393,23 @@ None of the following fails a check.
 - The scan wire's share of the burst power (run 033) was measured on release 4.0
   only.
 
-- Sign-off hold fell from +0.139 ns in 3.0 to +0.060 ns, because the flow's hold
-  margins now come from the measured erosion between each stage and sign-off
-  (specification, section 15.4). The SRAM data inputs eroded by up to 86 ps from
+- Sign-off hold fell from +0.139 ns in 3.0 to +0.060 ns in 4.0 (+0.062 ns in
+  7.0), because the flow's hold margins come from the measured erosion between
+  each stage and sign-off (specification, section 15.4). The SRAM data inputs eroded by up to 86 ps from
   the tree's placement estimate on the 4.0 layout, above the tree margin of
-  50 ps; the global-route and post-route repairs cover them (run 030). In the
-  flow's extraction 13 SRAM inputs keep less than 0.1 ns of hold at the fast
-  corner (worst +0.067 ns), where release 3.0 had none.
+  50 ps; the global-route and post-route repairs cover them (run 030). On
+  sign-off's parasitics 32 SRAM inputs of the 7.0 layout keep less than 0.1 ns
+  of hold at the fast corner (worst +0.067 ns), where release 3.0 had none.
 - In shift and capture the link registers are clocked about 1 ns (slow corner)
   after the core registers, because the link multiplexer's test input cannot be
   reached as early as the link tree's insertion asks. The paths between them hold
-  most of the 250 functional hold buffers.
+  most of the functional hold buffers (236 in 7.0, 250 in 4.0).
 - A restitch of the chains after the clock tree, by leaf cluster and by clock
   arrival, was tried and left out, since it did not lower the buffers between
   leaf clusters (run 029). The scan wire grew by a third with the grouping by
   clock gate. Each scan input hangs on the output net of the register before it,
-  so the scan branches toggle with the function in every cycle. They draw
-  2.61 mW of the 60.90 mW burst power at 125 MHz, 2.21 mW of it in the scan
+  so the scan branches toggle with the function in every cycle. In release 4.0
+  they drew 2.61 mW of the 60.90 mW burst power at 125 MHz, 2.21 mW of it in the scan
   inputs' own internal power and 0.11 mW in the switching of their own wire.
   Release 3.0's chains drew the same 2.61 mW, so the longer scan wire is not the
   cause of the 0.27 mW rise (run 033).
@@ -426,8 +471,8 @@ None of the following fails a check.
 - The hold erosion figures behind the margins were taken at the fast corner with
   the flow's constraints, not per sign-off mode.
 - The release run of 4.0 was made for the 125 MHz grade only, that of 5.0 for
-  Baryte-TRK8 only and that of 6.0 for Baryte-TRK-C only; release 6.1's release
-  runs cover all four configurations (run 044).
+  Baryte-TRK8 only and that of 6.0 for Baryte-TRK-C only; the release runs of
+  releases 6.1 and 7.0 cover all four configurations (runs 044 and 046).
 
 ## Hand-off views
 
@@ -437,32 +482,33 @@ under `build/baryte/handoff`, `build/baryte8/handoff` and `build/baryte_c/handof
 empty. `make abstract-pins` holds the abstract's size and pins to release 3.0's
 (`doc/abstract_pins.txt`), and `make PART=baryte8 abstract-pins` does so for
 Baryte-TRK8. Baryte-TRK-C's abstract is held to its derived pad table by `make
-PART=baryte_c pad-ring`. The views of Baryte-TRK listed below were built in the
-clean clone of run 032, those of Baryte-TRK8 (named `baryte8`, with its SDC at
-8.5 ns only) in that of run 038, and those of Baryte-TRK-C (named `baryte_c`) in
-that of run 042. All three parts' views were built again from the same layouts
-in the clean clone of release 6.1 (run 044).
+PART=baryte_c pad-ring`. The views of the three parts listed below (Baryte-TRK8's
+named `baryte8`, with its SDC at 8.5 ns only, and Baryte-TRK-C's named
+`baryte_c`) were built from the 7.0 layouts in the clean clone of run 046, 16, 14
+and 14 views, where `make abstract-pins` held Baryte-TRK's and Baryte-TRK8's
+abstracts to release 3.0's pins and `make PART=baryte_c pad-ring` Baryte-TRK-C's
+to its derived table.
 
 | View | File | Make target | Run |
 |---|---|---|---|
-| GDS with seal ring and fill | `baryte.gds` | `make handoff` | 032 |
-| LEF abstract, pins equal to 3.0's | `baryte.lef` | `make handoff`, `make abstract-pins` | 032 |
-| Netlist, without and with supply pins | `baryte.v`, `baryte_pg.v` | `make handoff` | 032 |
-| Liberty, slow, typical and fast, one session each | `baryte_CORNER.lib` | `make handoff` | 032 |
-| SPEF, slow, typical and fast | `baryte_CORNER.spef` | `make handoff` | 032 |
-| SDC of func, shift, capture and mbist at 8.0 ns | `sdc/MODE.sdc` | `make handoff` | 032 |
-| SDC of func and mbist at 8.5 ns | `sdc/MODE_8p5.sdc` | `make handoff` | 032 |
-| Netlist simulations | `build/checks/handoff_sims.txt` | `make handoff-sims` | 032 |
-| Baryte-TRK8: GDS, LEF (pins equal to 3.0's), netlists, Liberty and SPEF of three corners, SDC of four modes at 8.5 ns | `build/baryte8/handoff/baryte8*` | `make handoff`, `make PART=baryte8 abstract-pins` | 038 |
-| Baryte-TRK8 netlist simulations | `build/checks/baryte8/handoff_sims.txt` | `make PART=baryte8 handoff-sims` | 038 |
-| Baryte-TRK-C: GDS, LEF (pins held to the derived pad table), netlists, Liberty and SPEF of three corners, SDC of four modes at 8.5 ns | `build/baryte_c/handoff/baryte_c*` | `make handoff`, `make PART=baryte_c pad-ring` | 042 |
-| Baryte-TRK-C netlist simulations | `build/checks/baryte_c/handoff_sims.txt` | `make PART=baryte_c handoff-sims` | 042 |
+| GDS with seal ring and fill | `baryte.gds` | `make handoff` | 046 |
+| LEF abstract, pins equal to 3.0's | `baryte.lef` | `make handoff`, `make abstract-pins` | 046 |
+| Netlist, without and with supply pins | `baryte.v`, `baryte_pg.v` | `make handoff` | 046 |
+| Liberty, slow, typical and fast, one session each | `baryte_CORNER.lib` | `make handoff` | 046 |
+| SPEF, slow, typical and fast | `baryte_CORNER.spef` | `make handoff` | 046 |
+| SDC of func, shift, capture and mbist at 8.0 ns | `sdc/MODE.sdc` | `make handoff` | 046 |
+| SDC of func and mbist at 8.5 ns | `sdc/MODE_8p5.sdc` | `make handoff` | 046 |
+| Netlist simulations | `build/checks/handoff_sims.txt` | `make handoff-sims` | 046 |
+| Baryte-TRK8: GDS, LEF (pins equal to 3.0's), netlists, Liberty and SPEF of three corners, SDC of four modes at 8.5 ns | `build/baryte8/handoff/baryte8*` | `make handoff`, `make PART=baryte8 abstract-pins` | 046 |
+| Baryte-TRK8 netlist simulations | `build/checks/baryte8/handoff_sims.txt` | `make PART=baryte8 handoff-sims` | 046 |
+| Baryte-TRK-C: GDS, LEF (pins held to the derived pad table), netlists, Liberty and SPEF of three corners, SDC of four modes at 8.5 ns | `build/baryte_c/handoff/baryte_c*` | `make handoff`, `make PART=baryte_c pad-ring` | 046 |
+| Baryte-TRK-C netlist simulations | `build/checks/baryte_c/handoff_sims.txt` | `make PART=baryte_c handoff-sims` | 046 |
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | Specification: units, lane arithmetic, selection, memories, clocks, budgets, floorplan, revisions 3.1 and 4.0, the derivatives Baryte-TRK8 and Baryte-TRK-C |
+| [doc/spec.rst](doc/spec.rst) | Specification: units, lane arithmetic, selection, memories, clocks, budgets, floorplan, revisions 3.1, 4.0 and 7.0, the derivatives Baryte-TRK8 and Baryte-TRK-C |
 | [doc/interface.rst](doc/interface.rst) | Ports, frame and command formats, SPI registers, resets, contention |
 | [doc/integration.rst](doc/integration.rst) | Supplies, clocks, reset, test modes, keep-out, hand-off views, revisions and parts |
 | [doc/pad_order.rst](doc/pad_order.rst) | Pad ring order, pad cells, signals and bond pad centres of Baryte-TRK and Baryte-TRK8 (generated) |
@@ -481,7 +527,7 @@ kit in `$PDK_ROOT`, OpenROAD, KLayout, ImageMagick and Python 3, and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants, the 125 MHz grade's bench, the cases of every part, the lane arithmetic proof, synthesis, flow through placement at 8.0 ns, equivalence, early sign-off of both grades, floorplan and pad order checks, netlist simulations, the MBIST guard check and its failing copy, the MBIST cases; for Baryte-TRK8 its synthesis, placement, floorplan check, early sign-off and bench runs; the memory sizes' elaboration, Baryte-TRK-C's cases against Baryte-TRK's, the pad table; for Baryte-TRK-C its synthesis, placement, floorplan and pad-ring checks, early sign-off and bench runs; the walk case with its monitor on the RTL, the judge failing on release 6.0's cases and the walk cases failing on the nibble-0 copy |
+| `make ci` | The test command: bench, coverage and mutants, the 125 MHz grade's bench, the cases of every part, the lane arithmetic proof, synthesis, flow through placement at 8.0 ns, equivalence, early sign-off of both grades, floorplan and pad order checks, netlist simulations, the MBIST guard check and its failing copy, the MBIST cases; for Baryte-TRK8 its synthesis, placement, floorplan check, early sign-off and bench runs; the memory sizes' elaboration, Baryte-TRK-C's cases against Baryte-TRK's, the pad table; for Baryte-TRK-C its synthesis, placement, floorplan and pad-ring checks, early sign-off and bench runs; the walk case with its monitor on the RTL, the judge failing on release 6.0's cases and the walk cases failing on the nibble-0 copy; the SPI reset bench on each part's RTL and its failing copy |
 | `make PART=baryte8 TARGET` | Any target below for Baryte-TRK8, in `build/baryte8/` (`PART=baryte_c` for Baryte-TRK-C, in `build/baryte_c/`) |
 | `make synth` | Synthesis into `build/baryte/synth/baryte.v` |
 | `make place` | Floorplan, pads, power grid, scan, placement into `build/baryte/place/` |
@@ -503,7 +549,8 @@ kit in `$PDK_ROOT`, OpenROAD, KLayout, ImageMagick and Python 3, and the
 | `make gating-timing` | Enable setup and hold at every clock gate and hold at the SRAM inputs, func and mbist, slow and fast |
 | `make bench-extra` | The MBIST refusal and restart cases and the walk case on the RTL and a netlist at each grade's period |
 | `make walks` | The part's walk case on its RTL with the walk monitor, judged per survivor index against the model (`walks-netlist` on the synthesized and final netlists, `walks-bad` shows the judge failing on release 6.0's cases, `walks-copy-bad` the walk cases failing on an RTL copy whose walk takes nibble 0 for the highest index) |
-| `make handoff` | The hand-off views of both parts |
+| `make spi-reset` | The SPI reset bench on the part's RTL (`spi-reset-netlist` on the synthesized and final netlists, `spi-reset-bad` shows it failing on a copy whose shift logic is released as soon as `rst_n` rises) |
+| `make handoff` | The hand-off views of the three parts |
 | `make hazards` | The derivative's workload, coast and overrun cases on the RTL with the hazard monitor (`make hazards-bad` shows its check failing) |
 | `make PART=baryte8 reset-window` | `reset_core_s8`'s core reset must fall with the last coasted branch in L2 (`reset-window-bad` shows it failing) |
 | `make PART=baryte_c memory-reach` | Context word 255 and decision nibble 3 written and read at the smaller SRAMs' pins in `coast_c` (`memory-reach-bad` shows the judge failing) |
