@@ -166,7 +166,8 @@ flow's final pictures of this clone by ``convert build/PART/final/PART.png
 -resize 640x640 -colors 256 PNG8:doc/layout_PART.png``.
 
 CI (``.ci/run`` in a fresh clone of 1c0bc74 with an empty HOME) passed 38 of 38
-steps in 1,605 s, with this run's sign-off going on beside it.
+steps in 1,605 s, with this run's sign-off going on beside it, and again at
+dfef0c0, the commit that holds this record's first form, in 753 s.
 
 7. Not checked
 --------------

@@ -79,7 +79,8 @@ netlist, `make PART=NAME handoff-xsim` passed every case of each part in four
 states behind an MBIST run (19, 15 and 15), and `make pad-order` left both pad
 order documents unchanged. `tb/pending` is empty, and no miss needs an entry in
 `signoff/pending`. CI (`.ci/run` in a fresh clone with an empty HOME) passed 38
-of 38 steps at commit 1c0bc74 in 27 minutes, with the sign-off running beside it.
+of 38 steps at commit dfef0c0 in about 13 minutes (and at 1c0bc74 in 27 minutes,
+with the sign-off running beside it).
 Later commits hold the run records and documents only.
 
 What stays open is listed under the weaknesses below: Baryte-TRK's 7.0 layout
