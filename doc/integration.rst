@@ -93,9 +93,10 @@ judged by the sign-off of its grade. A part of the 117.6 MHz grade takes ``clk``
 117.6 MHz, and a part of the 125 MHz grade at up to 125 MHz. Baryte-TRK8 and
 Baryte-TRK-C are sold in the 117.6 MHz grade only and take ``clk`` at 117.6 MHz.
 Each has a layout of its own, built for ``clk`` at 8.5 ns. ``clk`` and
-``link_in_clk`` must run while ``rst_n`` is low. ``link_in_clk`` may stop between
-frames, and the command path then holds back the lane (interface
-specification, section 4).
+``link_in_clk`` must run while ``rst_n`` is low. ``link_in_clk`` may stop once it
+has given three rising edges after the one that samples a frame's last byte, and
+the command path then holds back the lane (interface specification, sections 4
+and 6).
 ``cmd_out_clk`` follows ``link_in_clk`` in every state, reset included.
 
 4. Reset and start-up

@@ -51,10 +51,11 @@ Port                Dir   Bits   Function
 3.1 Frame format
 ----------------
 
-A frame carries one epoch for all 32 channels. ``link_in_frame`` is high for
-exactly 140 consecutive bytes and low for at least one cycle between frames. The
-bytes are listed in the following table. Multi-byte fields are sent most
-significant byte first.
+A frame carries one epoch for all 32 channels. ``link_in_frame`` is high for exactly
+140 consecutive bytes and low for at least one cycle between frames.
+``link_in_data`` is ignored while ``link_in_frame`` is low. The bytes are listed in
+the following table. Multi-byte fields are sent most significant byte first.
+
 
 =========  ======  ===========================================================
 Bytes      Field   Content
@@ -101,7 +102,8 @@ Repeated epoch number, or ``N >= 40``           Window closes, damaged. The chan
                                                 from the start state with a new damaged window
                                                 at count 1. The close bit is ignored
 Sample for a side still held by the lane        Sample dropped, window damaged, command has
-                                                ``OVERRUN``, ``OVERRUN`` status set
+                                                ``OVERRUN``. ``OVERRUN`` status set only when
+                                                the frame leaves its channel active
 Close of a window whose side is still held      Window discarded without a command, ``OVERRUN``
                                                 set. The channel restarts, and its next command
                                                 has ``RESTART`` and ``OVERRUN``
@@ -134,7 +136,9 @@ Bytes      Content
 10-11      CRC-16/CCITT-FALSE of bytes 0 to 9
 =========  ==============================================================
 
-The flag bits of byte 1 are listed in the following table.
+Multi-byte fields are sent most significant byte first. The flag bits of byte 1 are
+listed in the following table.
+
 
 =====  ==================  =================================================================
 Bit    Name                Meaning
@@ -364,6 +368,7 @@ Edge       Meaning
 9          Read: turnaround, ``spi_mosi`` ignored
 9-40       Read: data bits 31 to 0 launched on ``spi_miso``, sampled by the host
            on edges 10 to 41
+10-41      Read: ``spi_mosi`` ignored
 =========  =============================================================
 
 A write takes effect when edge 40 has been seen, also if ``spi_cs_n`` rises at once
@@ -429,7 +434,8 @@ clears it. An event in the same cycle as the clear wins, and the bit stays set.
 Bit    Name                   Set when
 =====  =====================  ====================================================
 0      CRC_ERROR              A bad frame was received
-1      OVERRUN                A sample was dropped at a held side
+1      OVERRUN                A sample was dropped at a held side, only when
+                              the frame leaves its channel active
 2      EPOCH_GAP              A good frame skipped or repeated an epoch number
 3      MBIST_REFUSED          ``MBIST_START`` was written while not allowed
 4      MBIST_DONE             An MBIST run ended
@@ -480,11 +486,12 @@ Writing ``MBIST_START`` while ``LINK_RESET`` is set, ``LANE_IDLE`` is set and
 ``MBIST_BUSY`` is clear starts a March C- run on all nine SRAMs (Baryte-TRK
 specification, section 8). Otherwise the write sets ``MBIST_REFUSED`` and nothing
 else happens, so a start written during a run, its last guard cycles included, is
-refused. During the run ``MBIST_BUSY`` is set, and frames are discarded. A frame
-whose first record arrives during the run is discarded up to its END record, even
-where it ends after the run. At the end ``MBIST_DONE`` is set,
-MBIST_RESULT holds the outcome, and every channel restarts. MBIST_RESULT is cleared
-when a run starts.
+refused. During the run ``MBIST_BUSY`` is set, and frames are discarded without
+counting in FRAME_COUNT or setting a STATUS bit. A frame whose first record arrives
+during the run is discarded up to its END record, even where it ends after the run.
+At the end ``MBIST_DONE`` is set, MBIST_RESULT holds the outcome, and every channel
+restarts. MBIST_RESULT is cleared when a run starts.
+
 
 The write of ``MBIST_START`` takes effect at one rising edge of ``clk``, 2 to 4
 ``clk`` periods after edge 40 of the write, as every SPI write does (section 4.1).
@@ -523,23 +530,28 @@ Reset               Minimum length                       Outcome
 ==================  ===================================  ===================================================
 
 A frame is in progress until the core has taken its last record, which happens
-within 140 ns of its last byte. A frame that ``rst_n`` or ``LINK_RESET`` meets in
-progress has no effect, and the next frame then shows a skipped epoch. A frame
-taken before ``LINK_RESET`` arrives closes its windows as usual, and the commands
-that they form after the set edge are dropped with ``COMMAND_DROPPED``. ``LINK_RESET`` takes hold within 4 ``clk``
-periods after edge 40 of the write that sets it. ``rst_n`` clears ``LINK_RESET``.
-A write whose edge 40 comes after ``rst_n`` falls is lost. Edges that follow the
-rise of ``rst_n`` within the same transfer are ignored until ``spi_cs_n`` rises, and
-``spi_miso`` stays 0 for them.
+within 140 ns of its last byte with ``link_in_clk`` running. ``link_in_clk`` may
+stop once it has given three rising edges after the one that samples a frame's last
+byte. With fewer, the frame stays in progress until the clock runs again. A frame
+that ``rst_n`` or ``LINK_RESET`` meets in progress has no effect, and the next frame
+then shows a skipped epoch. A frame taken before ``LINK_RESET`` arrives closes its
+windows as usual, and the commands that they form after the set edge are dropped
+with ``COMMAND_DROPPED``. ``LINK_RESET`` takes hold within 4 ``clk`` periods after
+edge 40 of the write that sets it. ``rst_n`` clears ``LINK_RESET``. A write whose
+edge 40 comes after ``rst_n`` falls is lost. Edges that follow the rise of ``rst_n``
+within the same transfer are ignored until ``spi_cs_n`` rises, and ``spi_miso``
+stays 0 for them.
+
 
 No port accepts a transfer while the logic behind it is in reset. Link bytes are
 ignored while ``rst_n`` is low or ``LINK_RESET`` is set. SPI edges are ignored while
 ``rst_n`` is low. ``cmd_out_clk`` follows ``link_in_clk`` in every state. The first
 byte of a frame may be sampled at the fifth rising edge of ``link_in_clk`` after
-``rst_n`` rises, or 12 ``link_in_clk`` cycles after edge 40 of the SPI write that
-clears ``LINK_RESET``. ``LINK_RESET`` must be released between frames, because the
-tail of a frame in progress is received as a short, bad frame. The first SPI
-transfer may start 50 ns after ``rst_n`` rises.
+``rst_n`` rises, or at the 12th rising edge of ``link_in_clk`` after edge 40 of the
+SPI write that clears ``LINK_RESET``. ``LINK_RESET`` must be released between
+frames, because the tail of a frame in progress is received as a short, bad frame.
+The first SPI transfer may start 50 ns after ``rst_n`` rises.
+
 
 Revisions up to 6.1 release the SPI shift logic as soon as ``rst_n`` rises, so the
 edges that follow within the same transfer are counted again from edge 1 and can

@@ -171,10 +171,12 @@ Kind   Name          Data
 =====  ============  =====================================================
 
 A frame always ends with an END record, also when it was cut short by
-``link_in_frame`` falling early. Bytes after the 140th are not passed on, and the
-frame's END record is then bad. ``link_fifo`` has 8 entries. It can't overflow,
-because records arrive at most once every four link cycles (80 ns) and
-``window_buffer`` stalls reads for at most 40 core cycles at a frame end.
+``link_in_frame`` falling early. A sample cut short by the end of its frame gives no
+record. Bytes after the 140th are not passed on, and the frame's END record is then
+bad. ``link_fifo`` has 8 entries. It can't overflow, because records arrive at most
+once every four link cycles (80 ns) and ``window_buffer`` stalls reads for at most
+40 core cycles at a frame end.
+
 
 4. Window buffer
 ================
@@ -243,14 +245,18 @@ it first sets ``d = (e - E) mod 65536`` (``d = 1`` when ``E`` is not valid), the
      fresh and damaged, with ``count = 1``. ``C`` is ignored in this frame.
 
 In every case a set ``dropped`` damages the window that holds the sample and marks
-it as overrun, and ``dropped`` is then cleared.
+it as overrun, and ``dropped`` is then cleared. A sample dropped in a frame whose
+gap closes the window marks the window that closes.
 
 A bad frame (END bit 0) is taken as the next epoch with no close bits: ``E`` is
 incremented, and each active channel proceeds as for ``d = 1`` and ``C = 0``, with
 its window damaged. Inactive channels stay inactive. A bad frame before the first
-good one changes nothing. A frame cut off by ``LINK_RESET`` (records without an
-END) changes nothing. Samples that it wrote lie at the position of the next sample
+good one changes no window state. It is counted in FRAME_COUNT and sets
+``CRC_ERROR`` like any bad frame. A frame cut off by ``LINK_RESET`` (records without
+an END) changes nothing: a sample that it dropped at a held side marks no window and
+sets no ``OVERRUN``. Samples that it wrote lie at the position of the next sample
 and are rewritten by the next good frame, or lie in a window that is damaged.
+
 
 4.5 Close
 ---------
@@ -277,9 +283,12 @@ The lane releases a side after the last fetch of its window, and ``held[side]`` 
 cleared. A window that closes while its own side is still held has lost all its
 samples, and queuing it would give its channel a third outstanding window. It is
 discarded without a command, the channel keeps its side and restarts, and its next
-window is fresh, damaged and overrun. Every queued window so holds a side of its
-own, and the ready queue, a FIFO of 64 entries (two sides for each of 32 channels),
-can't overflow.
+window is fresh, damaged and overrun. When an epoch gap closes a window whose side
+is still held, the window is discarded and the new window opens fresh, damaged and
+overrun at the count that section 4.4 gives (``N - 20``, or 1 for ``N`` of 40 or
+more). Every queued window so holds a side of its own, and the ready queue, a FIFO
+of 64 entries (two sides for each of 32 channels), can't overflow.
+
 
 ``rst_n`` and the end of MBIST make every channel inactive with ``count = 0``,
 ``side = 0``, no side held, an empty ready queue and ``E`` not valid.
