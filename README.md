@@ -83,6 +83,17 @@ of 38 steps at commit dfef0c0 in about 13 minutes (and at 1c0bc74 in 27 minutes,
 with the sign-off running beside it).
 Later commits hold the run records and documents only.
 
+Commit 82cc16d states ten outcomes that the interface specification, the
+specification and the integration notes had left open: the command byte order,
+bad frames before the first good one, the `OVERRUN` status bit of a sample
+dropped on a channel that the frame leaves inactive, frames during MBIST, when
+`link_in_clk` may stop after a frame, an epoch gap that closes a window whose
+side is still held, a sample cut short by its frame's end, the first frame after
+`LINK_RESET` is cleared, ignored `link_in_data` and `spi_mosi` bits, and a
+dropped sample in a frame that `LINK_RESET` cuts off. It changes documents only:
+no design input, test, constraint, configuration or record changed, so release
+7.0 and the figures of run 046 stand for it.
+
 What stays open is listed under the weaknesses below: Baryte-TRK's 7.0 layout
 erodes 4 ps more hold from its post-route stage to sign-off than the stage's
 floor allows for (no violation results), the SPI clear-to-output arcs are still
