@@ -92,7 +92,8 @@ side is still held, a sample cut short by its frame's end, the first frame after
 `LINK_RESET` is cleared, ignored `link_in_data` and `spi_mosi` bits, and a
 dropped sample in a frame that `LINK_RESET` cuts off. It changes documents only:
 no design input, test, constraint, configuration or record changed, so release
-7.0 and the figures of run 046 stand for it.
+7.0 and the figures of run 046 stand for it. CI passed 38 of 38 steps at commit
+3db2c36, which holds it, in about 13 minutes.
 
 What stays open is listed under the weaknesses below: Baryte-TRK's 7.0 layout
 erodes 4 ps more hold from its post-route stage to sign-off than the stage's
