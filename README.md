@@ -289,6 +289,13 @@ layout.
 
 None of the following fails a check.
 
+- Documents: the STATUS `OVERRUN` row of the interface specification (section
+  5.2) names dropped samples only, while a window that closes into its
+  still-held side also sets the bit (section 3.2 states that case). The two
+  differ only for a window in none of whose frames the channel's sample arrived,
+  that is, in short bad frames. Seen by reading `window_buffer` for commit
+  82cc16d, whose change was held to the ten outcomes it states; the row is
+  unchanged.
 - Open, tool: the signoff command's bench takes twelve runs at most ("bench/runs:
   13 runs (at most 12)" with the walk case added, run 043), so no configuration
   runs thirteen kinds of bench run, and the walk case is not among the command's
