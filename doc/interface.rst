@@ -400,15 +400,17 @@ layers (1 in revision 3.1, 0 in revisions 3.0 and 4.0 and in releases 5.0 and
 6.0), and bits 3:0 give ``SURVIVORS``. ID therefore reads 0x42540404 in revision
 4.0 (four survivors), 0x42540408 in Baryte-TRK8, release 5.0 (eight survivors,
 section 10), and 0x42540504 in Baryte-TRK-C, release 6.0 (four survivors, section
-11). A revision is known only from the whole ID (section 4.2).
+11). A part of release 7.0 reads the ID of the part that it replaces (section
+6), so the whole ID tells the revision up to 6.0 only (section 4.2).
 
 =======  ===============  ======  ============  ==================================================
 Addr     Name             Access  Reset         Content
 =======  ===============  ======  ============  ==================================================
 0x00     ID               RO      see content   Bits 3:0 ``SURVIVORS``, bits 7:4 metal
                                                 revision, bits 31:8 chip and base layers.
-                                                0x42540404 in revision 4.0, 0x42540408 in
-                                                release 5.0, 0x42540504 in release 6.0
+                                                0x42540404 in revisions 4.0 and 7.0,
+                                                0x42540408 in releases 5.0 and 7.0,
+                                                0x42540504 in releases 6.0 and 7.0
 0x01     CONTROL          RW      0             Bit 0 ``LINK_RESET``
 0x02     ACTION           WO      none          Bit 0 ``MBIST_START``, bit 1 ``GAIN_COMMIT``,
                                                 reads 0
@@ -435,7 +437,9 @@ Bit    Name                   Set when
 =====  =====================  ====================================================
 0      CRC_ERROR              A bad frame was received
 1      OVERRUN                A sample was dropped at a held side, only when
-                              the frame leaves its channel active
+                              the frame leaves its channel active, or a window
+                              closed while its side was still held (section
+                              3.2)
 2      EPOCH_GAP              A good frame skipped or repeated an epoch number
 3      MBIST_REFUSED          ``MBIST_START`` was written while not allowed
 4      MBIST_DONE             An MBIST run ended
