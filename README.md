@@ -95,6 +95,13 @@ no design input, test, constraint, configuration or record changed, so release
 7.0 and the figures of run 046 stand for it. CI passed 38 of 38 steps at commit
 3db2c36, which holds it, in about 13 minutes.
 
+Commit 84e35c3 makes section 5.2 of the interface specification agree with
+sections 3.2, 4.2 and 6 and with the parts: the ID paragraph and register row
+say that each part of release 7.0 reads the ID of the part that it replaces,
+so the whole ID tells the revision up to 6.0 only, and the STATUS `OVERRUN`
+row adds a window closed while its side was still held. Documents only, so
+release 7.0 and the figures of run 046 stand for it.
+
 What stays open is listed under the weaknesses below: Baryte-TRK's 7.0 layout
 erodes 4 ps more hold from its post-route stage to sign-off than the stage's
 floor allows for (no violation results), the SPI clear-to-output arcs are still
@@ -289,13 +296,6 @@ layout.
 
 None of the following fails a check.
 
-- Documents: the STATUS `OVERRUN` row of the interface specification (section
-  5.2) names dropped samples only, while a window that closes into its
-  still-held side also sets the bit (section 3.2 states that case). The two
-  differ only for a window in none of whose frames the channel's sample arrived,
-  that is, in short bad frames. Seen by reading `window_buffer` for commit
-  82cc16d, whose change was held to the ten outcomes it states; the row is
-  unchanged.
 - Open, tool: the signoff command's bench takes twelve runs at most ("bench/runs:
   13 runs (at most 12)" with the walk case added, run 043), so no configuration
   runs thirteen kinds of bench run, and the walk case is not among the command's
