@@ -305,7 +305,11 @@ None of the following fails a check.
   and mutant runs take (not at a release, by its rule), and the own checks stand
   in for its bench and gate-level runs: `make walks` on the RTL, `make
   walks-netlist` on the synthesized and final netlists, and `make bench-extra` on
-  the RTL and the final netlist at each grade's period.
+  the RTL and the final netlist at each grade's period. Tried again at commit
+  ecb4084 with the same command version (signoff 1.6d): with the walk case as a
+  thirteenth bench run, `--only design,bench` on `signoff/baryte.toml` gave
+  "fail bench/runs: 13 runs (at most 12)" in the design check while the bench
+  check passed its 13 runs in 22 s, so the row stays open.
 - The clear-to-output arcs from `spi_release` through `edge_count` and
   `read_op` to the enable of the SPI write holding register are still not timed,
   since no mode enables such arcs. That the clear comes at least two `clk`
