@@ -100,7 +100,8 @@ sections 3.2, 4.2 and 6 and with the parts: the ID paragraph and register row
 say that each part of release 7.0 reads the ID of the part that it replaces,
 so the whole ID tells the revision up to 6.0 only, and the STATUS `OVERRUN`
 row adds a window closed while its side was still held. Documents only, so
-release 7.0 and the figures of run 046 stand for it.
+release 7.0 and the figures of run 046 stand for it. CI passed 38 of 38 steps at
+commit 9e3babc, which holds it, in about 13 minutes.
 
 What stays open is listed under the weaknesses below: Baryte-TRK's 7.0 layout
 erodes 4 ps more hold from its post-route stage to sign-off than the stage's
